@@ -1,0 +1,71 @@
+Shrimp-MRN design review
+========================
+
+The plan was reviewed before design work in three independent passes, each given only the requirements and the plan. One pass worked ordinary operation through the plan, one worked limits, errors and mode changes, and one recomputed the budgets. Each finding below was shown with a failing case and fixed in the plan before the RTL was written. The last column names the test or run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A load pairs with a younger store of its own group. With a depth of 32, a load in slot 0 predicted at distance 31 reads the entry that a store in slot 2 of the same group overwrote, so the load is renamed to data that depends on itself.
+     - serious
+     - A prediction is used only when its distance plus the candidate stores in later slots of the group is less than the depth.
+     - testbench run ``test=pairing``: 32 candidate stores per iteration, at distance 31 with 0 to 5 later stores
+   * - 2
+     - A second overflow in one group gets no sync. With a carried delta of +2040, five pops and then ``ret 2032``, slot 0 overflows and restarts, slot 5 overflows again and its delta wraps to -2016.
+     - serious
+     - Adjustments over 256 bytes are not absorbed: the slot gets a sync, updates RSP itself, and the delta is 0 after it. After one restart the rest of a group moves the delta by at most 1,536 bytes.
+     - testbench run ``test=stack``: delta limits of both signs with large ``ret`` immediates
+   * - 3
+     - A non-stack write of RSP does not reset the delta. After ``mov rsp, rbp`` the pop and ``ret`` of an epilogue get a delta of -8 and load the wrong words.
+     - serious
+     - The slots after a non-stack RSP write take their delta from that slot and ignore the carried delta, with no sync.
+     - testbench run ``test=stack``: frame-pointer prologue and epilogue, with ``mov rsp, rbp`` and ``lea rsp``
+   * - 4
+     - One fetch block per group caps throughput. Straight-line blocks of 16 micro-ops give groups of 6, 6 and 4, which is 4.27 G micro-ops/s.
+     - serious
+     - A group names two fetch blocks with a select per slot, and the prediction buffer has two read ports.
+     - testbench run ``test=workload``, figure ``bench_throughput_muops``
+   * - 5
+     - The fetch port accepts transfers in reset. A fetch block sent in the cycle after ``rst_n`` rises is dropped, and its group reads a stale prediction-buffer entry.
+     - serious
+     - ``rn_ready`` also qualifies ``fb_`` transfers, and the prediction buffer's valid bits are reset.
+     - testbench run ``test=reset_core``: a fetch block and a group at the first accepting edge after release
+   * - 6
+     - A core reset stops the AXI clock. The phase register takes the core reset, the clock gate closes, and an AXI read of a counter during the reset hangs instead of returning ``SLVERR``.
+     - serious
+     - The phase register has no reset.
+     - testbench run ``test=reset_core``: AXI reads and writes in flight through the core reset
+   * - 7
+     - The candidate sequence number and the store-file index use different moduli when the depth is not 32. With a depth of 24, a pair that straddles the wrap learns distance 43 and never pairs.
+     - minor
+     - The sequence number is a free-running 6-bit count kept apart from the write pointer.
+     - unit test of ``mrn_store_file`` at depths 24, 32 and 40 across both wraps
+   * - 8
+     - The north pins do not fit at every fifth M5 track. 1,100 pins need 264 um, and the renamer's 713 pins did not fit a 70% share once the M5 straps are counted.
+     - serious
+     - Pins on every fourth M5 track (0.192 um), and the edge split by pin count with 74% for the renamer.
+     - floorplan check in CI: pin sides, order and spacing
+   * - 9
+     - The 144 south pins do not fit a 20 um gap in the macro row.
+     - minor
+     - The gap is about 32 um, and the slack of the row goes to the channels.
+     - floorplan check in CI
+   * - 10
+     - An epoch wrap misses stores written in the same cycle. Stores with epoch 4095 land at the edge at which the next group wraps the epoch, and stay valid until the epoch comes round again.
+     - minor
+     - The invalidation is made when the wrapping group writes the store file and covers the entries already written and the group's own stores with that base.
+     - testbench run ``test=epoch_wrap``: 4,096 writes of one base register with stores in flight at the wrap
+   * - 11
+     - The kit's macro models OR the write data into the row and drive X without chip enable, so the clear after reset leaves X in every row and the four-state check fails.
+     - minor
+     - The project keeps its own simulation model of each macro, in which a write replaces the row.
+     - four-state simulation after reset, and the gate-level runs of sign-off
+
+The budget pass found the two loops, the store-file read, the SRAM read path, the port budgets and hold at the SRAM pins within the period at SS by estimate. It could not check the static drop because the plan gave no strap size. The plan now gives a starting strap size, and the figure comes from the first routed run.

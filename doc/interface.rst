@@ -1,0 +1,434 @@
+Shrimp-MRN interface
+====================
+
+Shrimp-MRN sits beside the register renamer. For every slot of a six-slot rename group it returns a stack-pointer override and, for a load that is predicted to read a recent store, the physical register that holds the store's data. This document gives everything that is visible at the ports and registers, cycle by cycle, and is the reference for the testbench and the reference model.
+
+Time is counted in rising edges of ``clk``. A transfer is accepted at edge *n* when its valid and ready are high just before that edge. Unless stated otherwise an output changes just after an edge and holds until the next one.
+
+Ports
+-----
+
+Per-slot fields are packed vectors with slot 0 in the low bits. Field ``x`` of slot *i* with width *w* is ``x[w*i +: w]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous assertion
+   * - ``axi_clk_en``
+     - in
+     - 1
+     - AXI clock phase, high in the core cycle before each ``clk_axi`` rising edge
+   * - ``rn_valid``
+     - in
+     - 6
+     - slot holds a micro-op
+   * - ``rn_kind``
+     - in
+     - 6 x 4
+     - micro-op kind, see below
+   * - ``rn_reads_rsp``
+     - in
+     - 6
+     - micro-op reads RSP explicitly
+   * - ``rn_dest_valid``, ``rn_dest``
+     - in
+     - 6, 6 x 4
+     - architectural destination register
+   * - ``rn_base_valid``, ``rn_base``
+     - in
+     - 6, 6 x 4
+     - base register of the memory access
+   * - ``rn_indexed``
+     - in
+     - 6
+     - address has an index register
+   * - ``rn_disp``
+     - in
+     - 6 x 32
+     - address displacement
+   * - ``rn_size``
+     - in
+     - 6 x 2
+     - access size, 2\ :sup:`size` bytes
+   * - ``rn_imm``
+     - in
+     - 6 x 16
+     - immediate of ``ret imm16`` (unsigned) and of an RSP adjustment (signed)
+   * - ``rn_data_preg``
+     - in
+     - 6 x 8
+     - physical register of a store's data
+   * - ``rn_pos``
+     - in
+     - 6 x 4
+     - position of the micro-op in its fetch block
+   * - ``rn_fb_id``, ``rn_fb_id_next``
+     - in
+     - 4, 4
+     - the two fetch blocks that the group may span
+   * - ``rn_fb_sel``
+     - in
+     - 6
+     - slot belongs to ``rn_fb_id_next`` (1) or ``rn_fb_id`` (0)
+   * - ``rn_flush``, ``rn_flush_delta``
+     - in
+     - 1, 12
+     - flush, and the RSP delta of the restored state
+   * - ``rn_ready``
+     - out
+     - 1
+     - the block accepts ``rn_`` and ``fb_`` transfers
+   * - ``ov_valid``
+     - out
+     - 6
+     - override of a slot of a group accepted five edges earlier
+   * - ``ov_sync``
+     - out
+     - 6
+     - insert a sync micro-op before the slot
+   * - ``ov_rsp_delta``
+     - out
+     - 6 x 12
+     - RSP delta in effect at the slot, two's complement
+   * - ``ov_paired``, ``ov_preg``
+     - out
+     - 6, 6 x 8
+     - load reads the data of physical register ``ov_preg``
+   * - ``ov_csn``
+     - out
+     - 6 x 6
+     - candidate sequence number of the slot
+   * - ``fb_valid``, ``fb_id``, ``fb_addr``
+     - in
+     - 1, 4, 42
+     - fetch block and its address bits 47 to 6
+   * - ``ls_vd_valid``
+     - in
+     - 2
+     - verdict lane holds a verdict
+   * - ``ls_vd_kind``
+     - in
+     - 2 x 2
+     - 0 confirm, 1 mispair, 2 learn, 3 ignored
+   * - ``ls_vd_rob``
+     - in
+     - 2 x 8
+     - ROB index of the load
+   * - ``ls_vd_load_addr``, ``ls_vd_load_pos``, ``ls_vd_load_csn``
+     - in
+     - 2 x 42, 2 x 4, 2 x 6
+     - load's fetch block address, position and ``ov_csn``
+   * - ``ls_vd_store_addr``, ``ls_vd_store_pos``, ``ls_vd_store_csn``
+     - in
+     - 2 x 42, 2 x 4, 2 x 6
+     - store's fetch block address, position and ``ov_csn``
+   * - ``ls_vd_store_cand``
+     - in
+     - 2
+     - the store was a candidate store
+   * - ``ls_vd_ready``
+     - out
+     - 1
+     - the block accepts verdicts on both lanes
+   * - ``ls_rp_valid``, ``ls_rp_rob``
+     - out
+     - 2, 2 x 8
+     - replay request for the load at ROB index ``ls_rp_rob``
+   * - ``axi_*``
+     - 
+     - 106
+     - AXI4-Lite slave on ``clk_axi``, 12-bit address, 32-bit data, no ``prot``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable, test mode; both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains; ``scan_out`` is low whenever ``test_mode`` is low
+
+Micro-op kinds
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - memory access
+     - stack adjustment (bytes)
+   * - 0
+     - other
+     - none
+     - 0
+   * - 1
+     - load
+     - load
+     - 0
+   * - 2
+     - store
+     - store
+     - 0
+   * - 3
+     - push
+     - store
+     - -2\ :sup:`size`
+   * - 4
+     - pop
+     - load
+     - +2\ :sup:`size`
+   * - 5
+     - call
+     - store
+     - -8
+   * - 6
+     - ret
+     - load
+     - +8 + ``imm`` (unsigned)
+   * - 7
+     - RSP adjustment (``add rsp``, ``sub rsp``)
+     - none
+     - ``imm``, sign-extended
+   * - 8 to 15
+     - other
+     - none
+     - 0
+
+Kinds 3 to 7 are the stack kinds. The renamer gives push, pop, call and ret ``base_valid`` = 1 and ``base`` = 4 (RSP). A slot with ``dest_valid`` and ``dest`` = 4 is a non-stack RSP write, whatever its kind, and its own stack adjustment is then taken as 0. An access is pairable when ``base_valid`` is 1 and ``indexed`` is 0. Fields that a kind does not use are ignored. A slot with ``rn_valid`` low has no effect on any state, and its override has ``ov_valid`` low.
+
+Rename group and overrides
+--------------------------
+
+A group is accepted at edge *n* when ``rn_ready`` and any ``rn_valid`` bit are high and ``rn_flush`` is low. Its overrides appear on ``ov_`` just after edge *n* + 5 and hold for one cycle. ``ov_valid[i]`` equals the slot's ``rn_valid[i]``. In a cycle with no override, every ``ov_`` output is 0. A group sent together with ``rn_flush`` is ignored. The block accepts a group in every cycle.
+
+Stack engine
+~~~~~~~~~~~~
+
+The block keeps a 12-bit signed RSP delta *D*, the difference between the true RSP and the RSP that the renamer last wrote, and a 32-bit stack offset *S*, the sum of every stack adjustment since RSP was last written by a non-stack micro-op. Both are 0 after reset. The slots of a group are taken in order 0 to 5, skipping slots with ``rn_valid`` low. For a slot with stack adjustment *a*:
+
+1. The slot gets a sync (``ov_sync`` = 1) when any of the following holds, and *D* is then taken as 0 before the slot:
+
+   - ``reads_rsp`` is 1;
+   - \|*a*\| > 256 (a large adjustment);
+   - *D* + *a* lies outside -2048 to 2047 (an overflow).
+
+2. ``ov_rsp_delta`` is *D* before the slot, after the sync.
+3. *D* after the slot is 0 for a non-stack RSP write or a large adjustment, and otherwise *D* + *a*.
+4. *S* after the slot is 0 for a non-stack RSP write, and otherwise *S* + *a*, modulo 2\ :sup:`32`.
+
+The sync micro-op sets RSP to its true value, so a micro-op with a large adjustment updates RSP itself. After one sync in a group the rest of the group moves *D* by at most 1,536 bytes, so at most one overflow sync can occur in a group. A non-stack RSP write resets *D* without a sync.
+
+Epochs and keys
+~~~~~~~~~~~~~~~
+
+Each of the 16 architectural registers has a 12-bit epoch, 0 after reset. Every slot with ``dest_valid`` adds 1 to the epoch of ``dest``, modulo 4,096. The base epoch of a slot is the epoch of its ``base`` after the writes of earlier slots in the group and before its own.
+
+A pairable access has the key (base, base epoch, address offset). The address offset is ``disp`` when the base is not RSP. With base RSP it is *S* before the slot plus ``disp`` for every kind except push and call, which use *S* after the slot plus ``disp``. All sums are modulo 2\ :sup:`32`.
+
+When a group's writes take the epoch of a register from 4,095 to 0, every store-file entry with that base register is invalidated when the group writes the store file, and the group's own candidate stores with that base register are written invalid.
+
+Candidate stores and sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate store is a valid slot of kind store, push or call that is pairable and either has its store-site bit set (see the prediction buffer) or is accepted while ``CTRL.all_stores`` is 1. The block keeps a free-running 6-bit candidate sequence number *C*, 0 after reset. The candidate stores of a group take the numbers *C*, *C* + 1 and so on in slot order, modulo 64. ``ov_csn`` of any valid slot is *C* plus the number of candidate stores in earlier slots of its group, so a candidate store reports its own number and a load reports the number that the next candidate store will take.
+
+The store file holds the last *D* = 32 candidate stores (the depth is a design parameter, 24 to 40). Each entry holds a valid bit, base, base epoch, address offset and ``data_preg``. Its write pointer *W* counts modulo the depth and is 0 after reset. A group writes its candidate stores at *W*, *W* + 1 and so on, and both *W* and *C* advance by the number of candidate stores.
+
+Load pairing
+~~~~~~~~~~~~
+
+A valid slot of kind load, pop or ret that is pairable gets ``ov_paired`` = 1 when all of the following hold:
+
+1. ``CTRL.pair_enable`` is 1 when the group is accepted;
+2. the slot has a prediction with distance *d* (see the prediction buffer);
+3. *d* plus the number of candidate stores in later slots of the group is less than the store-file depth;
+4. the store-file entry at *W* + *k* - 1 - *d* modulo the depth, with *k* the number of candidate stores in earlier slots of the group and *W* the pointer before the group, is valid and has the load's key.
+
+``ov_preg`` is then that entry's ``data_preg``, else 0. The entry is read after the group's own candidate stores are written and before any later group writes, so a load may pair with an earlier store of its own group. Rule 3 keeps a load from reading an entry that a later store of its own group has overwritten.
+
+Flush
+~~~~~
+
+``rn_flush`` is accepted at edge *n* when ``rn_ready`` is high. Groups accepted at edges *n* - 4 to *n* - 1 are killed: their overrides are not sent (``ov_valid`` is low after edges *n* + 1 to *n* + 4), and they change no state after edge *n*. State that those groups changed at or before edge *n* keeps the change, with these exceptions, which take effect at edge *n* + 1: *D* is loaded from ``rn_flush_delta``, every store-file entry and every prediction-buffer entry becomes invalid, and fetch blocks accepted at edges *n* - 2 and *n* - 1 are discarded. The state updates of a group are made at these edges after its acceptance at edge *g*: *D*, *S* and the epochs at *g* + 2, the store file, *W* and *C* at *g* + 3. A fetch block accepted together with the flush is kept. The training queue and the predictor tables are not affected.
+
+Fetch blocks and prediction
+---------------------------
+
+A fetch block is accepted at edge *f* when ``fb_valid`` and ``rn_ready`` are high. Its prediction-buffer entry ``fb_id`` is written at edge *f* + 3. A group must be accepted at edge *f* + 3 or later to read it, and the front end keeps at most 16 fetch blocks between ``fb_`` and ``rn_``.
+
+Hashes
+~~~~~~
+
+With *a* = ``fb_addr`` (or a verdict's load or store address):
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - bits
+     - formula
+   * - predictor set
+     - 10
+     - ``a[9:0] ^ a[19:10] ^ a[29:20]``
+   * - predictor tag
+     - 18
+     - ``a[27:10] ^ {4'b0, a[41:28]}``
+   * - store-site index
+     - 9
+     - ``a[8:0] ^ a[17:9]``
+   * - store-site tag
+     - 15
+     - ``a[23:9] ^ a[41:27]``
+
+Tables
+~~~~~~
+
+The predictor has 1,024 sets of 4 ways. Set bit 0 selects the bank, bits 8 to 1 the row and bit 9 the half of the 64-bit row (bits 31 to 0 for 0). An entry is ``{valid, tag[17:0], load_pos[3:0], distance[5:0], confidence[2:0]}`` from bit 31 down. The store-site table has 512 entries. Index bit 0 selects the bank and bits 8 to 1 the row, and an entry is ``{valid, tag[14:0], mask[15:0]}``. Every entry is invalid after the clear that follows a core reset.
+
+Prediction buffer
+~~~~~~~~~~~~~~~~~
+
+A fetch block's read finds, for each way *w* of its predictor set, ``hit[w]`` = valid and tag equal, with that way's load position, distance and confidence, and from its store-site entry the mask when the entry is valid and its tag equal, else 0. These are written to prediction-buffer entry ``fb_id`` with its valid bit set. A read that the clear or a training operation displaced (see below) writes ``hit`` = 0 for the table concerned (predictor) or a mask of 0 (store site).
+
+A slot reads the entry of ``rn_fb_id`` or ``rn_fb_id_next`` as ``rn_fb_sel`` selects. With the entry invalid the slot has no prediction and no store-site bit. Its store-site bit is ``mask[pos]``. It has a prediction when some way has ``hit``, a load position equal to its ``pos`` and a confidence of at least ``THRESH.pair``. The lowest such way gives the distance.
+
+Verdicts, training and replay
+-----------------------------
+
+Verdicts are accepted on both lanes at edge *v* when ``ls_vd_ready`` is high. Lane 0 is queued before lane 1. Kind 3 is dropped without effect.
+
+A mispair raises ``ls_rp_valid`` of its lane with ``ls_rp_rob`` = its ``rob`` just after edge *v* + 1, for one cycle. Replay does not depend on the queue or on ``CTRL.train_enable``.
+
+Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at edge *v*, and are dropped otherwise. ``ls_vd_ready`` is high when the queue has at least two free entries, the core is out of reset and the clear has finished. A queued operation is applied by a read-modify-write of one table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - table and index
+     - change
+   * - confirm
+     - predictor, load address
+     - the way with valid, equal tag and ``load_pos``: confidence + 1, at most 7
+   * - mispair
+     - predictor, load address
+     - that way: confidence - 2, at least 0
+   * - learn, ``store_cand`` = 1
+     - predictor, load address
+     - that way, else the lowest invalid way, else the lowest way of least confidence: valid, tag, ``load_pos``, distance ``load_csn - store_csn - 1`` modulo 64, confidence ``THRESH.init``
+   * - learn, ``store_cand`` = 0
+     - store site, store address
+     - with valid and equal tag: set ``mask[store_pos]``, else the entry becomes valid with the tag and only that bit
+
+A confirm or mispair that finds no way changes nothing.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank of each table is single-ported. A fetch block accepted at edge *f* reads one bank of each table at edge *f* + 1. The queue is applied in order, one operation at a time from its head. The head operation reads all ways of its row at edge *r*, and writes one macro row at *r* + 2. It may read at edge *r* when no earlier operation on the same bank writes at *r* or later and either no fetch block reads that bank at *r* or its wait count is 8 or more. The wait count is 0 when the operation becomes the head and rises by one at every edge at which it does not read. The earliest read of an operation queued at edge *v* is at edge *v* + 1, and a new head can read at the edge after its predecessor read. In that last case, and whenever a write at *r* + 2 meets a fetch read of the same bank, the fetch read is displaced. A fetch read at *r* + 1 of the bank being trained reads the row before the write.
+
+Reset and clear
+---------------
+
+Each reset is asserted asynchronously and released through two flip-flops in its own domain. The last flip-flop of a domain releases at the second rising edge of its clock after the reset input rises.
+
+``rn_ready`` and ``ls_vd_ready`` go low as soon as ``rst_n`` falls. Let edge *k* be the edge at which the core reset synchronizer releases, the second rising edge of ``clk`` after ``rst_n`` rises. ``rn_ready`` is high just after edge *k*, so the first transfer can be accepted at edge *k* + 1. The block then writes row *j* of every macro invalid at edge *k* + 1 + *j*, for *j* = 0 to 255. A fetch read at any of those edges is displaced. ``ls_vd_ready`` is high just after edge *k* + 256 when the queue allows, so the first verdict can be accepted at edge *k* + 257. A core reset returns *D*, *S*, the epochs, *W*, *C*, the store file, the prediction buffer, the training queue, the counters and the pipelines to their reset values, and leaves the AXI registers unchanged. While the core is in reset an AXI read of a counter returns ``SLVERR`` with data 0, and other registers answer as usual.
+
+An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. No AXI transfer is accepted while the AXI domain is in reset.
+
+AXI4-Lite registers
+-------------------
+
+``clk_axi`` rises on every second rising edge of ``clk``, at the edges after which ``axi_clk_en`` was high. The AXI interface is timed on ``clk_axi``. Write address and write data are accepted independently, one of each at a time. The write takes effect at the ``clk_axi`` edge after both are held, and the response follows on ``axi_bvalid`` at that edge. A read is accepted when no read response is pending, and its data follows on ``axi_rvalid`` at the next ``clk_axi`` edge. ``axi_wstrb`` is honored per byte. An address outside the map, or one that is not 4-byte aligned, answers ``SLVERR``, and a write to a read-only register is ignored with ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``CTRL``
+     - read-write
+     - 0x0000_0009
+     - 0 ``pair_enable``, 1 ``all_stores``, 2 reserved, 3 ``train_enable``
+   * - 0x004
+     - ``THRESH``
+     - read-write
+     - 0x0000_0044
+     - 2:0 ``pair``, 6:4 ``init``
+   * - 0x008
+     - ``INFO``
+     - read-only
+     - 
+     - 31:16 0x4D52, 15:8 store-file depth, 7:0 1
+   * - 0x010
+     - ``GROUPS``
+     - read-only, core
+     - 0
+     - groups accepted
+   * - 0x014
+     - ``PAIRED``
+     - read-only, core
+     - 0
+     - overrides sent with ``ov_paired``
+   * - 0x018
+     - ``SYNCS``
+     - read-only, core
+     - 0
+     - overrides sent with ``ov_sync``
+   * - 0x01C
+     - ``REPLAYS``
+     - read-only, core
+     - 0
+     - replay requests raised
+   * - 0x020
+     - ``VERDICTS``
+     - read-only, core
+     - 0
+     - verdicts queued
+   * - 0x024
+     - ``DISPLACED``
+     - read-only, core
+     - 0
+     - fetch reads displaced by training (not by the clear)
+
+The counters are 32 bits and wrap. Reserved bits read as 0. A configuration written at a ``clk_axi`` edge applies to groups, fetch blocks and verdicts accepted at later ``clk`` edges.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two verdicts on one predictor entry, in one cycle or in a row
+     - applied in queue order, lane 0 first, each reading the other's result
+   * - a training operation and a fetch read on one bank
+     - the fetch read wins, unless the operation has waited eight edges or the meeting is at its write
+   * - a flush with groups and fetch blocks in flight
+     - see Flush
+   * - a store and a load in one group
+     - the load sees the store when the store is a candidate in an earlier slot
+   * - a configuration change in mid-traffic
+     - takes effect for transfers accepted after the write's edge
+   * - an AXI read and write at one ``clk_axi`` edge
+     - independent; a read of the written register returns the old value

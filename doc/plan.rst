@@ -1,0 +1,189 @@
+Shrimp-MRN implementation plan
+==============================
+
+Shrimp-MRN is the memory renaming and stack engine of the server core. One instance sits beside the register renamer of each core. Every cycle it takes a rename group of up to six micro-ops and returns, for each slot, a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds that store's data. The block is implemented flat as ``shrimp_mrn`` on ASAP7 with M8 and M9 removed, so signals route on M2 to M7 and the power grid tops out at M7. The ports and registers are specified in the Shrimp-MRN interface document, and this plan covers the structure, the clocks, the floorplan and the budgets.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 1.25 ns (800 MHz) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+   * - AXI clock ``clk_axi``
+     - 2.5 ns, divided from ``clk`` by a clock gate, synchronous to it
+   * - scan shift
+     - 10 ns (100 MHz)
+   * - uncertainty
+     - 40 ps setup, 10 ps hold
+   * - throughput
+     - one six-slot group per cycle, 4,800 micro-ops per microsecond
+   * - size
+     - about 50,000 standard cells and ten SRAM macros
+   * - outline
+     - rectangle 2.2 times as wide as tall, 46% starting utilization
+   * - SLVT share
+     - at most 35% of cells
+   * - static IR drop
+     - at most 3% per rail, with 4 mW per 256x64 macro and 2 mW per 256x32 macro
+   * - metal
+     - no shape on M8, M9 or their vias
+
+Modes and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held inputs
+   * - ``func``
+     - ``clk`` 1.25 ns, ``clk_axi`` 2.5 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``scan_shift``
+     - ``clk`` 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Setup is timed at SS and hold at SS, TT and FF. The SRAM macros have a typical view only, so they carry a 10% derate on top of the 5% OCV of the standard cells, and every figure that rests on their timing is an estimate.
+
+Structure
+---------
+
+The block has one group pipeline and one fetch pipeline that meet at the prediction buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge or stage
+     - fetch side
+     - group side
+   * - edge 0
+     - ``fb_`` registered at the pins
+     - group registered at the pins
+   * - 1
+     - set index and tag hashes, SRAM address and chip enable
+     - slot decode, stack adjustments and prefix sums, write counts, prediction-buffer read, prediction select, candidate-store marks
+   * - 2
+     - SRAM read data registered beside each macro
+     - stack-delta loop, epoch loop, stack-offset loop
+   * - 3
+     - tag compare, prediction-buffer write
+     - store keys, store-file write, load read indexes
+   * - 4
+     - 
+     - six store-file reads, selected entries registered
+   * - 5
+     - 
+     - key compare, overrides registered at the pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``mrn_group_in``
+     - input registers, slot decode, prefix sums, prediction select
+   * - ``mrn_stack_engine``
+     - RSP delta loop, sync requests, stack offset
+   * - ``mrn_epoch_table``
+     - epoch per architectural register, base epoch per slot
+   * - ``mrn_store_file``
+     - last 32 candidate stores, six writes and six reads a cycle, key compare
+   * - ``mrn_override``
+     - override assembly and output registers
+   * - ``mrn_predictor``
+     - fetch pipeline, eight predictor macros, tag compare, prediction buffer
+   * - ``mrn_store_site``
+     - store-site table, two macros
+   * - ``mrn_train``
+     - verdict queue, read-modify-write of both tables, replay, bank arbitration, clear after reset
+   * - ``mrn_csr``, ``mrn_counters``
+     - AXI4-Lite slave, configuration, event counters
+   * - ``mrn_clock_reset``
+     - AXI clock gate and phase register, reset synchronizers
+   * - wrappers
+     - ``mrn_sram_256x64``, ``mrn_sram_256x32``, ``mrn_clock_gate``, ``mrn_reset_sync``
+
+The two one-cycle loops, the RSP delta and the epoch table, carry state from one group to the next, so they cannot be pipelined. Everything that does not depend on the carried state is computed in stage 1: the prefix sums of the stack adjustments from each restart point, the restart points themselves and the write count of each register. Stage 2 then holds only a 12-bit add and compare per slot and a first-overflow select for the delta, and a 12-bit add per register for the epochs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - entries
+     - macros
+     - organisation
+   * - pairing predictor
+     - 1,024 sets x 4 ways x 32 bits
+     - 8 x ``fakeram_256x64`` (16.72 x 42.0 um)
+     - set bit 0 selects the bank, one macro per way and bank, set bit 9 the half row
+   * - store-site table
+     - 512 x 32 bits
+     - 2 x ``fakeram7_256x32`` (8.36 x 42.0 um)
+     - index bit 0 selects the bank
+
+Every macro is single-ported. A fetch reads one bank of each table, and training uses the other bank, so the two rarely meet. A training read-modify-write reads a row at one edge and writes it two edges later, and only one such operation is in flight per bank. The macro area is 8 x 702.24 + 2 x 351.12 = 6,320 um2.
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the south edge and drives one clock tree. ``axi_clk_en`` is registered on ``clk`` and enables the AXI clock gate, so ``clk_axi`` rises on every second edge of ``clk``. ``clk_axi`` is a generated clock on the gate's output (edges 1, 2 and 5 of ``clk``), and paths between the two domains are timed as synchronous paths with no exception. The phase register has no reset, so a core reset never stops ``clk_axi``.
+
+Each reset is asserted asynchronously and released by a two-flop synchronizer in its own domain. All other flops take the synchronized reset synchronously, and only control state is reset. In test mode the synchronized resets are held inactive and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. The reset synchronizer flops are not scanned.
+
+Floorplan
+---------
+
+The core is sized from the cell and macro area at 46% utilization and drawn 2.2 times as wide as tall. With the estimate of 6,800 um2 of cells and 6,320 um2 of macros, the core is 28,520 um2, about 250 x 114 um. The first synthesis fixes the figure, and the flow derives the core from the synthesized area on every run.
+
+The ten macros stand in one row flush with the south core edge. Each predictor way is a facing pair: bank 0 mirrored (MY) on the west and bank 1 unrotated (R0) on the east, with their pins on a shared channel of about 10 um that holds the way's address, data and read-data registers and its tag compare. From west to east the row holds way 0, way 1, a gap of about 32 um, way 2, way 3 and the store-site pair. The macros take 150.5 um of the row, the gap 32 um and five channels about 50 um, and the remaining slack widens the channels. No standard-cell row narrower than 14 um is left beside a macro, because such rows get no tap cells.
+
+The gap in the macro row carries the 144 south pins (AXI, clock, resets and scan), the AXI clock gate and the CSR logic. The north edge carries the wide interfaces. The renamer's pins take the west 74% of the edge in slot order, with each slot's group inputs beside its override outputs, followed by ``fb_`` and the flush. The load-store pins take the east 26%: verdict lane 0, lane 1, replay and ready. The group pipeline is placed under the renamer pins, the store file and the two loops in the middle band, the prediction buffer between the store file and the macro row, and the training logic in the east under the load-store pins.
+
+Pins stand on every fourth M5 track, a pitch of 0.192 um. The 1,100 north pins that the requirements name take 211 um of the 250 um edge, and the M5 straps that cross the edge take about 23 um more.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. M5 straps run vertically over the whole core and join the macros' M4 pins. M6 horizontal and M7 vertical straps start at 0.544 um wide, with a VDD and VSS pair every 10.8 um, and the static drop analysis sets their final width and pitch. The chip's bumps are taken as a 50 um square array for each rail, VSS offset from VDD by 25 um in both directions, each bump a 16 um pad on M7, with the array origin at the core's lower-left corner. The requirements give no bump pitch, so this is an assumption that chip integration must confirm.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - ``rn_`` input to first register
+     - 1.25 - 0.50 - 0.04 = 0.71 ns
+   * - ``fb_`` input to first register
+     - 1.25 - 0.55 - 0.04 = 0.66 ns
+   * - ``ls_vd_`` input to first register
+     - 1.25 - 0.68 - 0.04 = 0.53 ns
+   * - register to ``ov_`` and ``rn_ready`` outputs
+     - 1.25 - 0.60 - 0.04 = 0.61 ns
+   * - register to ``ls_`` outputs
+     - 1.25 - 0.68 - 0.04 = 0.53 ns
+   * - ``axi_clk_en`` to the phase register
+     - 1.25 - 1.00 - 0.04 = 0.21 ns
+   * - SRAM clock to output
+     - about 0.22 ns, 0.24 ns with the 10% typical-view derate
+   * - static IR drop
+     - 3% of 0.7 V, 21 mV per rail
+   * - power at TT
+     - about 40 mW of logic and 36 mW of macros (estimate)
+
+Every input and output is registered at the pins, so each port budget leaves most of a cycle for one register and its wire. The inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+Size
+----
+
+The planned size is 50,000 cells with about 8,800 flops. The store-file depth moves the size most, since each entry adds a 57-bit register and a leg of six 57-bit read multiplexers. The depth is planned at 32, and 24 to 40 are accepted.
