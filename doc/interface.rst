@@ -214,7 +214,7 @@ Kinds 3 to 7 are the stack kinds. The renamer gives push, pop, call and ret ``ba
 Rename group and overrides
 --------------------------
 
-A group is accepted at edge *n* when ``rn_ready`` and any ``rn_valid`` bit are high and ``rn_flush`` is low. Its overrides appear on ``ov_`` just after edge *n* + 5 and hold for one cycle. ``ov_valid[i]`` equals the slot's ``rn_valid[i]``. In a cycle with no override, every ``ov_`` output is 0. A group sent together with ``rn_flush`` is ignored. The block accepts a group in every cycle.
+A group is accepted at edge *n* when ``rn_ready`` and any ``rn_valid`` bit are high and ``rn_flush`` is low. Its overrides appear on ``ov_`` just after edge *n* + 5 and hold for one cycle. ``ov_valid[i]`` equals the slot's ``rn_valid[i]``. Every field of a slot with ``ov_valid`` low is 0, and in a cycle with no override every ``ov_`` output is 0. A valid slot always carries its ``ov_sync``, ``ov_rsp_delta`` and ``ov_csn``, and ``ov_paired`` and ``ov_preg`` are 0 unless it pairs. ``CTRL.pair_enable``, ``CTRL.all_stores`` and ``THRESH.pair`` are taken at the edge at which the group is accepted. A group sent together with ``rn_flush`` is ignored. The block accepts a group in every cycle.
 
 Stack engine
 ~~~~~~~~~~~~
@@ -240,7 +240,7 @@ Each of the 16 architectural registers has a 12-bit epoch, 0 after reset. Every 
 
 A pairable access has the key (base, base epoch, address offset). The address offset is ``disp`` when the base is not RSP. With base RSP it is *S* before the slot plus ``disp`` for every kind except push and call, which use *S* after the slot plus ``disp``. All sums are modulo 2\ :sup:`32`.
 
-When a group's writes take the epoch of a register from 4,095 to 0, every store-file entry with that base register is invalidated when the group writes the store file, and the group's own candidate stores with that base register are written invalid.
+When a group's writes take the epoch of a register from 4,095 to 0, every store-file entry with that base register is invalidated when the group writes the store file, and every one of the group's own candidate stores with that base register is written invalid, including those after the wrapping write.
 
 Candidate stores and sequence numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,7 +314,7 @@ Verdicts are accepted on both lanes at edge *v* when ``ls_vd_ready`` is high. La
 
 A mispair raises ``ls_rp_valid`` of its lane with ``ls_rp_rob`` = its ``rob`` just after edge *v* + 1, for one cycle. Replay does not depend on the queue or on ``CTRL.train_enable``.
 
-Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at edge *v*, and are dropped otherwise. ``ls_vd_ready`` is high when the queue has at least two free entries, the core is out of reset and the clear has finished. A queued operation is applied by a read-modify-write of one table:
+Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at edge *v*, and are dropped otherwise. ``THRESH.init`` is also taken at edge *v* and travels with the operation. An operation leaves the queue at the edge at which it reads, and its write two edges later is tracked outside the queue. ``ls_vd_ready`` is high when the queue held at most six operations after the last edge, the core is out of reset and the clear has finished. A queued operation is applied by a read-modify-write of one table:
 
 .. list-table::
    :header-rows: 1
@@ -335,26 +335,28 @@ Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at 
      - store site, store address
      - with valid and equal tag: set ``mask[store_pos]``, else the entry becomes valid with the tag and only that bit
 
-A confirm or mispair that finds no way changes nothing.
+A confirm or mispair that finds no way, or a confirm at confidence 7, leaves the row unchanged, but still writes it back at *r* + 2.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Each bank of each table is single-ported. A fetch block accepted at edge *f* reads one bank of each table at edge *f* + 1. The queue is applied in order, one operation at a time from its head. The head operation reads all ways of its row at edge *r*, and writes one macro row at *r* + 2. It may read at edge *r* when no earlier operation on the same bank writes at *r* or later and either no fetch block reads that bank at *r* or its wait count is 8 or more. The wait count is 0 when the operation becomes the head and rises by one at every edge at which it does not read. The earliest read of an operation queued at edge *v* is at edge *v* + 1, and a new head can read at the edge after its predecessor read. In that last case, and whenever a write at *r* + 2 meets a fetch read of the same bank, the fetch read is displaced. A fetch read at *r* + 1 of the bank being trained reads the row before the write.
+Each bank of each table is single-ported. A bank is one bank bit of one table, so predictor bank 0 and store-site bank 0 never conflict. A fetch block accepted at edge *f* reads one bank of each table at edge *f* + 1. The queue is applied in order, one operation at a time from its head. The head operation reads all ways of its row at edge *r*, and writes one macro row at *r* + 2. It may read at edge *r* when no earlier operation on the same bank writes at *r* or later and either no fetch block reads that bank at *r* or its wait count is 8 or more. The wait count is 0 when the operation becomes the head and rises by one at every edge at which it does not read. The earliest read of an operation queued at edge *v* is at edge *v* + 1, and a new head can read at the edge after its predecessor read. In that last case, and whenever a write at *r* + 2 meets a fetch read of the same bank, the fetch read is displaced. A displaced read affects only its own table. Fetch blocks that a flush discards still read the tables, take part in arbitration and can be displaced. A fetch read at *r* + 1 of the bank being trained reads the row before the write.
 
 Reset and clear
 ---------------
 
 Each reset is asserted asynchronously and released through two flip-flops in its own domain. The last flip-flop of a domain releases at the second rising edge of its clock after the reset input rises.
 
-``rn_ready`` and ``ls_vd_ready`` go low as soon as ``rst_n`` falls. Let edge *k* be the edge at which the core reset synchronizer releases, the second rising edge of ``clk`` after ``rst_n`` rises. ``rn_ready`` is high just after edge *k*, so the first transfer can be accepted at edge *k* + 1. The block then writes row *j* of every macro invalid at edge *k* + 1 + *j*, for *j* = 0 to 255. A fetch read at any of those edges is displaced. ``ls_vd_ready`` is high just after edge *k* + 256 when the queue allows, so the first verdict can be accepted at edge *k* + 257. A core reset returns *D*, *S*, the epochs, *W*, *C*, the store file, the prediction buffer, the training queue, the counters and the pipelines to their reset values, and leaves the AXI registers unchanged. While the core is in reset an AXI read of a counter returns ``SLVERR`` with data 0, and other registers answer as usual.
+``rn_ready`` and ``ls_vd_ready`` go low as soon as ``rst_n`` falls. Every other output of the core domain is a register with a synchronous reset, so an override or replay already registered stays until the next edge, and all outputs are 0 from the first edge at which the synchronizer holds the reset. Let edge *k* be the edge at which the core reset synchronizer releases, the second rising edge of ``clk`` after ``rst_n`` rises. ``rn_ready`` is high just after edge *k*, so the first transfer can be accepted at edge *k* + 1. The block then writes row *j* of every macro invalid at edge *k* + 1 + *j*, for *j* = 0 to 255. A fetch read at any of those edges is displaced. ``ls_vd_ready`` is high just after edge *k* + 256 when the queue allows, so the first verdict can be accepted at edge *k* + 257. A core reset returns *D*, *S*, the epochs, *W*, *C*, the store file, the prediction buffer, the training queue, the counters and the pipelines to their reset values, and leaves the AXI registers unchanged. While the core is in reset an AXI read of a counter returns ``SLVERR`` with data 0, and other registers answer as usual.
 
-An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. No AXI transfer is accepted while the AXI domain is in reset.
+An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. ``axi_awready``, ``axi_wready`` and ``axi_arready`` go low as soon as ``axi_rst_n`` falls, so no AXI transfer is accepted while the AXI domain is in reset. The responses, ``CTRL`` and ``THRESH`` return to their reset values at the first ``clk_axi`` edge at which the AXI synchronizer holds the reset.
 
 AXI4-Lite registers
 -------------------
 
-``clk_axi`` rises on every second rising edge of ``clk``, at the edges after which ``axi_clk_en`` was high. The AXI interface is timed on ``clk_axi``. Write address and write data are accepted independently, one of each at a time. The write takes effect at the ``clk_axi`` edge after both are held, and the response follows on ``axi_bvalid`` at that edge. A read is accepted when no read response is pending, and its data follows on ``axi_rvalid`` at the next ``clk_axi`` edge. ``axi_wstrb`` is honored per byte. An address outside the map, or one that is not 4-byte aligned, answers ``SLVERR``, and a write to a read-only register is ignored with ``OKAY``.
+``axi_clk_en`` is sampled at every rising edge of ``clk``, and ``clk_axi`` rises at edge *e* when ``axi_clk_en`` was high at edge *e* - 1. Driven high and low in alternate cycles, it makes ``clk_axi`` rise on every second edge of ``clk``. The AXI interface is timed on ``clk_axi``, and the edges below are ``clk_axi`` edges.
+
+Write address and write data are accepted independently. ``axi_awready`` is high while no address is held and no response is pending, and ``axi_wready`` likewise for data. The write takes effect at the edge after both are held, and ``axi_bvalid`` rises at that edge. A read address accepted at edge *a* is answered at edge *a* + 1 with ``axi_rvalid``, and ``axi_arready`` is low while an address is held or a read response is pending. ``axi_wstrb`` is honored per byte. An address outside the map (0x00C is a hole), or one that is not 4-byte aligned, answers ``SLVERR``, a read answered with ``SLVERR`` returns data 0, and a write to a read-only register is ignored with ``OKAY``. A counter read answers ``SLVERR`` when the core synchronizer holds the reset at the edge that registers the read data.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +412,7 @@ AXI4-Lite registers
      - 0
      - fetch reads displaced by training (not by the clear)
 
-The counters are 32 bits and wrap. Reserved bits read as 0. A configuration written at a ``clk_axi`` edge applies to groups, fetch blocks and verdicts accepted at later ``clk`` edges.
+The counters are 32 bits and wrap. A counter may count an event up to four ``clk`` edges after it, so it is exact once traffic has stopped for eight cycles. ``GROUPS`` counts groups that a flush later kills, ``PAIRED`` and ``SYNCS`` count slots of overrides that are sent, and ``DISPLACED`` counts displaced table reads, so one fetch block can add 2. Reserved bits read as 0. A configuration written at a ``clk_axi`` edge applies to groups, fetch blocks and verdicts accepted at later ``clk`` edges.
 
 Where requests meet
 -------------------

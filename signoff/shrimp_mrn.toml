@@ -7,6 +7,22 @@ synth = "build/shrimp_mrn/1_synth.v"
 odb = "build/shrimp_mrn/6_final.odb"
 gds = "build/shrimp_mrn/6_final.gds"
 
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/kit/gds/asap7sc7p5t_28_R_220121a.gds", "build/kit/gds/asap7sc7p5t_28_L_220121a.gds", "build/kit/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+[[corner]]
+name = "SS"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit/rcx_patterns.rules"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/shrimp_mrn_func.sdc"]
