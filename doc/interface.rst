@@ -312,9 +312,11 @@ Verdicts, training and replay
 
 Verdicts are accepted on both lanes at edge *v* when ``ls_vd_ready`` is high. Lane 0 is queued before lane 1. Kind 3 is dropped without effect.
 
-A mispair raises ``ls_rp_valid`` of its lane with ``ls_rp_rob`` = its ``rob`` just after edge *v* + 1, for one cycle. Replay does not depend on the queue or on ``CTRL.train_enable``.
+A verdict need not be held while ``ls_vd_ready`` is low, and the load-store unit withdraws the verdict of a load that a flush has killed before the next edge. The block keeps no record of register allocation, so a pair whose store's data register has been freed and reused is caught only by the load-store unit, which checks every paired load by its data and answers mispair.
 
-Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at edge *v*, and are dropped otherwise. ``THRESH.init`` is also taken at edge *v* and travels with the operation. An operation leaves the queue at the edge at which it reads, and its write two edges later is tracked outside the queue. ``ls_vd_ready`` is high when the queue held at most six operations after the last edge, the core is out of reset and the clear has finished. A queued operation is applied by a read-modify-write of one table:
+A mispair raises ``ls_rp_valid`` of its lane with ``ls_rp_rob`` = its ``rob`` just after edge *v* + 1, for one cycle. Replay does not depend on the queue or on ``CTRL.train_enable``. A mispair accepted in the flush cycle still raises its replay, and the core ignores a replay for a load that it has flushed. The core must not give that ROB index to a new micro-op before the replay has left, which holds when ROB entries are allocated from the overrides, since the first group after a flush sends its overrides six edges after the flush.
+
+Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at edge *v*, and are dropped otherwise. ``THRESH.init`` is also taken at edge *v* and travels with the operation. An operation leaves the queue at the edge at which it reads, and its write two edges later is tracked outside the queue. ``ls_vd_ready`` is high when the queue held at most six operations after the last edge, the core is out of reset and the clear has finished. Outside reset and the clear it is never low for more than 17 edges in a row, a bound that follows from the arbitration rules below. A queued operation is applied by a read-modify-write of one table:
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +351,7 @@ Each reset is asserted asynchronously and released through two flip-flops in its
 
 ``rn_ready`` and ``ls_vd_ready`` go low as soon as ``rst_n`` falls. Every other output of the core domain is a register with a synchronous reset, so an override or replay already registered stays until the next edge, and all outputs are 0 from the first edge at which the synchronizer holds the reset. Let edge *k* be the edge at which the core reset synchronizer releases, the second rising edge of ``clk`` after ``rst_n`` rises. ``rn_ready`` is high just after edge *k*, so the first transfer can be accepted at edge *k* + 1. The block then writes row *j* of every macro invalid at edge *k* + 1 + *j*, for *j* = 0 to 255. A fetch read at any of those edges is displaced. ``ls_vd_ready`` is high just after edge *k* + 256 when the queue allows, so the first verdict can be accepted at edge *k* + 257. A core reset returns *D*, *S*, the epochs, *W*, *C*, the store file, the prediction buffer, the training queue, the counters and the pipelines to their reset values, and leaves the AXI registers unchanged. While the core is in reset an AXI read of a counter returns ``SLVERR`` with data 0, and other registers answer as usual.
 
-An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. ``axi_awready``, ``axi_wready`` and ``axi_arready`` go low as soon as ``axi_rst_n`` falls, so no AXI transfer is accepted while the AXI domain is in reset. The responses, ``CTRL`` and ``THRESH`` return to their reset values at the first ``clk_axi`` edge at which the AXI synchronizer holds the reset.
+An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. ``axi_awready``, ``axi_wready`` and ``axi_arready`` go low as soon as ``axi_rst_n`` falls, so no AXI transfer is accepted while the AXI domain is in reset. ``axi_bvalid`` and ``axi_rvalid`` are also held low from that moment, as the protocol requires. The responses, ``CTRL`` and ``THRESH`` return to their reset values at the first ``clk_axi`` edge at which the AXI synchronizer holds the reset.
 
 AXI4-Lite registers
 -------------------
@@ -423,7 +425,7 @@ Where requests meet
    * - case
      - outcome
    * - two verdicts on one predictor entry, in one cycle or in a row
-     - applied in queue order, lane 0 first, each reading the other's result
+     - applied in queue order, lane 0 first, the later one reading the earlier one's result
    * - a training operation and a fetch read on one bank
      - the fetch read wins, unless the operation has waited eight edges or the meeting is at its write
    * - a flush with groups and fetch blocks in flight
