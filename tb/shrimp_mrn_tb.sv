@@ -1,0 +1,2312 @@
+module shrimp_mrn_tb;
+
+  import mrn_tb_pkg::*;
+
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int WAIT_LIMIT = 400;
+
+  typedef struct packed {
+    micro_op_t [5:0] slot;
+    logic [3:0]      fb_id;
+    logic [3:0]      fb_id_next;
+  } group_t;
+
+  // run control
+  real period_ns = 1.25;
+  real quarter_ns = 0.3125;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int max_fail = 1;
+  int fail_count = 0;
+  bit compare_enable = 1'b0;
+
+  // bench random generator, kept apart from $urandom so that a run repeats exactly
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // clock, resets and phase
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  logic axi_clk_en = 1'b0;
+
+  // rename group
+  logic         rn_flush = 1'b0;
+  logic [11:0]  rn_flush_delta = '0;
+  logic [5:0]   rn_valid = '0;
+  logic [23:0]  rn_kind = '0;
+  logic [5:0]   rn_reads_rsp = '0;
+  logic [5:0]   rn_dest_valid = '0;
+  logic [23:0]  rn_dest = '0;
+  logic [5:0]   rn_base_valid = '0;
+  logic [23:0]  rn_base = '0;
+  logic [5:0]   rn_indexed = '0;
+  logic [191:0] rn_disp = '0;
+  logic [11:0]  rn_size = '0;
+  logic [95:0]  rn_imm = '0;
+  logic [47:0]  rn_data_preg = '0;
+  logic [23:0]  rn_pos = '0;
+  logic [3:0]   rn_fb_id = '0;
+  logic [3:0]   rn_fb_id_next = '0;
+  logic [5:0]   rn_fb_sel = '0;
+
+  // fetch block
+  logic         fb_valid = 1'b0;
+  logic [3:0]   fb_id = '0;
+  logic [41:0]  fb_addr = '0;
+
+  // verdicts
+  logic [1:0]   ls_vd_valid = '0;
+  logic [3:0]   ls_vd_kind = '0;
+  logic [15:0]  ls_vd_rob = '0;
+  logic [83:0]  ls_vd_load_addr = '0;
+  logic [7:0]   ls_vd_load_pos = '0;
+  logic [11:0]  ls_vd_load_csn = '0;
+  logic [83:0]  ls_vd_store_addr = '0;
+  logic [7:0]   ls_vd_store_pos = '0;
+  logic [11:0]  ls_vd_store_csn = '0;
+  logic [1:0]   ls_vd_store_cand = '0;
+
+  // axi master
+  logic         axi_awvalid = 1'b0;
+  logic [11:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bready = 1'b1;
+  logic         axi_arvalid = 1'b0;
+  logic [11:0]  axi_araddr = '0;
+  logic         axi_rready = 1'b1;
+
+  // scan, idle in every run
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+
+  // design outputs
+  logic         rn_ready;
+  logic [5:0]   ov_valid;
+  logic [5:0]   ov_sync;
+  logic [71:0]  ov_rsp_delta;
+  logic [5:0]   ov_paired;
+  logic [47:0]  ov_preg;
+  logic [35:0]  ov_csn;
+  logic         ls_vd_ready;
+  logic [1:0]   ls_rp_valid;
+  logic [15:0]  ls_rp_rob;
+  logic         axi_awready;
+  logic         axi_wready;
+  logic         axi_bvalid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arready;
+  logic         axi_rvalid;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic [15:0]  scan_out;
+
+  // model outputs
+  logic         model_rn_ready;
+  logic [5:0]   model_ov_valid;
+  logic [5:0]   model_ov_sync;
+  logic [71:0]  model_ov_rsp_delta;
+  logic [5:0]   model_ov_paired;
+  logic [47:0]  model_ov_preg;
+  logic [35:0]  model_ov_csn;
+  logic         model_ls_vd_ready;
+  logic [1:0]   model_ls_rp_valid;
+  logic [15:0]  model_ls_rp_rob;
+  logic         model_axi_awready;
+  logic         model_axi_wready;
+  logic         model_axi_bvalid;
+  logic [1:0]   model_axi_bresp;
+  logic         model_axi_arready;
+  logic         model_axi_rvalid;
+  logic [31:0]  model_axi_rdata;
+  logic [1:0]   model_axi_rresp;
+  logic [15:0]  model_scan_out;
+
+  shrimp_mrn dut (.*);
+
+  mrn_ref reference (
+    .rn_ready(model_rn_ready),
+    .ov_valid(model_ov_valid),
+    .ov_sync(model_ov_sync),
+    .ov_rsp_delta(model_ov_rsp_delta),
+    .ov_paired(model_ov_paired),
+    .ov_preg(model_ov_preg),
+    .ov_csn(model_ov_csn),
+    .ls_vd_ready(model_ls_vd_ready),
+    .ls_rp_valid(model_ls_rp_valid),
+    .ls_rp_rob(model_ls_rp_rob),
+    .axi_awready(model_axi_awready),
+    .axi_wready(model_axi_wready),
+    .axi_bvalid(model_axi_bvalid),
+    .axi_bresp(model_axi_bresp),
+    .axi_arready(model_axi_arready),
+    .axi_rvalid(model_axi_rvalid),
+    .axi_rdata(model_axi_rdata),
+    .axi_rresp(model_axi_rresp),
+    .scan_out(model_scan_out),
+    .*
+  );
+
+  // edge bookkeeping
+  int unsigned edge_count = 0;
+  bit axi_phase = 1'b0;
+  int unsigned axi_edge_count = 0;
+  int unsigned group_edge = 0;
+  int unsigned fb_edge = 0;
+  int unsigned flush_edge = 0;
+  int unsigned verdict_edge = 0;
+  int unsigned aw_edge = 0;
+  int unsigned w_edge = 0;
+  int unsigned b_edge = 0;
+  int unsigned ar_edge = 0;
+  int unsigned r_edge = 0;
+  logic [1:0] b_resp_seen = '0;
+  logic [1:0] r_resp_seen = '0;
+  logic [31:0] r_data_seen = '0;
+  int unsigned groups_accepted = 0;
+  int unsigned micro_ops_accepted = 0;
+
+  // measured window of the workload
+  bit window_open = 1'b0;
+  int unsigned window_edges = 0;
+  int unsigned window_micro_ops = 0;
+
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+    if (rn_ready && rn_flush) flush_edge = edge_count;
+    if (rn_ready && !rn_flush && |rn_valid) begin
+      group_edge = edge_count;
+      groups_accepted = groups_accepted + 1;
+      micro_ops_accepted = micro_ops_accepted + $countones(rn_valid);
+    end
+    if (rn_ready && fb_valid) fb_edge = edge_count;
+    if (ls_vd_ready && |ls_vd_valid) verdict_edge = edge_count;
+    if (window_open) begin
+      window_edges = window_edges + 1;
+      if (!rn_ready) fail($sformatf("rn_ready low in the measured window at cycle %0d", edge_count));
+      if (!ls_vd_ready) fail($sformatf("ls_vd_ready low in the measured window at cycle %0d", edge_count));
+      if (!rn_flush && |rn_valid) window_micro_ops = window_micro_ops + $countones(rn_valid);
+    end
+
+    // axi_clk_en is registered, so a clk_axi edge follows the edge that sampled it high
+    if (axi_phase) begin
+      axi_edge_count = axi_edge_count + 1;
+      if (axi_awvalid && axi_awready) aw_edge = edge_count;
+      if (axi_wvalid && axi_wready) w_edge = edge_count;
+      if (axi_bvalid && axi_bready) begin
+        b_edge = edge_count;
+        b_resp_seen = axi_bresp;
+      end
+      if (axi_arvalid && axi_arready) ar_edge = edge_count;
+      if (axi_rvalid && axi_rready) begin
+        r_edge = edge_count;
+        r_resp_seen = axi_rresp;
+        r_data_seen = axi_rdata;
+      end
+    end
+    axi_phase = axi_clk_en;
+  end
+
+  // failure and end of run
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s", message);
+    fail_count = fail_count + 1;
+    if (fail_count >= max_fail) $finish;
+  endfunction
+
+  function automatic void check(string what, logic [31:0] expected, logic [31:0] actual);
+    if (actual !== expected)
+      fail($sformatf("cycle %0d %s expected 0x%0h actual 0x%0h", edge_count, what, expected, actual));
+  endfunction
+
+  // port comparison against the model
+  function automatic void compare_port(string port, logic [127:0] expected, logic [127:0] actual);
+    if (actual !== expected)
+      fail($sformatf("cycle %0d port %s expected 0x%0h actual 0x%0h", edge_count, port, expected, actual));
+  endfunction
+
+  function automatic void compare_outputs();
+    compare_port("rn_ready", 128'(model_rn_ready), 128'(rn_ready));
+    compare_port("ov_valid", 128'(model_ov_valid), 128'(ov_valid));
+    compare_port("ov_sync", 128'(model_ov_sync), 128'(ov_sync));
+    compare_port("ov_rsp_delta", 128'(model_ov_rsp_delta), 128'(ov_rsp_delta));
+    compare_port("ov_paired", 128'(model_ov_paired), 128'(ov_paired));
+    compare_port("ov_preg", 128'(model_ov_preg), 128'(ov_preg));
+    compare_port("ov_csn", 128'(model_ov_csn), 128'(ov_csn));
+    compare_port("ls_vd_ready", 128'(model_ls_vd_ready), 128'(ls_vd_ready));
+    compare_port("ls_rp_valid", 128'(model_ls_rp_valid), 128'(ls_rp_valid));
+    compare_port("ls_rp_rob", 128'(model_ls_rp_rob), 128'(ls_rp_rob));
+    compare_port("axi_awready", 128'(model_axi_awready), 128'(axi_awready));
+    compare_port("axi_wready", 128'(model_axi_wready), 128'(axi_wready));
+    compare_port("axi_bvalid", 128'(model_axi_bvalid), 128'(axi_bvalid));
+    compare_port("axi_bresp", 128'(model_axi_bresp), 128'(axi_bresp));
+    compare_port("axi_arready", 128'(model_axi_arready), 128'(axi_arready));
+    compare_port("axi_rvalid", 128'(model_axi_rvalid), 128'(axi_rvalid));
+    compare_port("axi_rdata", 128'(model_axi_rdata), 128'(axi_rdata));
+    compare_port("axi_rresp", 128'(model_axi_rresp), 128'(axi_rresp));
+    compare_port("scan_out", 128'(model_scan_out), 128'(scan_out));
+  endfunction
+
+  // own expected values, keyed by cycle, slot and field
+  localparam int F_VALID = 0;
+  localparam int F_SYNC = 1;
+  localparam int F_DELTA = 2;
+  localparam int F_PAIRED = 3;
+  localparam int F_PREG = 4;
+  localparam int F_CSN = 5;
+  localparam int MISC = 6;
+  localparam int F_RN_READY = 0;
+  localparam int F_VD_READY = 1;
+  localparam int F_RP_VALID0 = 2;
+  localparam int F_RP_ROB0 = 3;
+  localparam int F_RP_VALID1 = 4;
+  localparam int F_RP_ROB1 = 5;
+
+  logic [31:0] expected_value [longint unsigned];
+  int expectations_checked = 0;
+
+  function automatic longint unsigned expectation_key(int unsigned cycle, int slot, int field);
+    return (longint'(cycle) << 6) | longint'(slot << 3) | longint'(field);
+  endfunction
+
+  function automatic logic [31:0] delta_bits(int delta);
+    logic [11:0] bits = 12'(delta);
+    return {20'd0, bits};
+  endfunction
+
+  function automatic logic [31:0] csn_bits(int csn);
+    logic [5:0] bits = 6'(csn);
+    return {26'd0, bits};
+  endfunction
+
+  function automatic void expect_at(int unsigned cycle, int slot, int field, logic [31:0] value);
+    expected_value[expectation_key(cycle, slot, field)] = value;
+  endfunction
+
+  function automatic string field_name(int slot, int field);
+    string names [6] = '{"ov_valid", "ov_sync", "ov_rsp_delta", "ov_paired", "ov_preg", "ov_csn"};
+    string misc [6] = '{"rn_ready", "ls_vd_ready", "ls_rp_valid[0]", "ls_rp_rob[0]", "ls_rp_valid[1]",
+                        "ls_rp_rob[1]"};
+    if (slot == MISC) return misc[field];
+    return $sformatf("%s slot %0d", names[field], slot);
+  endfunction
+
+  function automatic logic [31:0] observed(int slot, int field);
+    if (slot == MISC) begin
+      case (field)
+        F_RN_READY: return 32'(rn_ready);
+        F_VD_READY: return 32'(ls_vd_ready);
+        F_RP_VALID0: return 32'(ls_rp_valid[0]);
+        F_RP_ROB0: return 32'(ls_rp_rob[7:0]);
+        F_RP_VALID1: return 32'(ls_rp_valid[1]);
+        default: return 32'(ls_rp_rob[15:8]);
+      endcase
+    end
+    case (field)
+      F_VALID: return 32'(ov_valid[slot]);
+      F_SYNC: return 32'(ov_sync[slot]);
+      F_DELTA: return 32'(ov_rsp_delta[12*slot +: 12]);
+      F_PAIRED: return 32'(ov_paired[slot]);
+      F_PREG: return 32'(ov_preg[8*slot +: 8]);
+      default: return 32'(ov_csn[6*slot +: 6]);
+    endcase
+  endfunction
+
+  function automatic void check_expectations();
+    longint unsigned key;
+    for (int slot = 0; slot <= MISC; slot++) begin
+      for (int field = 0; field < 6; field++) begin
+        key = expectation_key(edge_count, slot, field);
+        if (expected_value.exists(key)) begin
+          expectations_checked++;
+          if (observed(slot, field) !== expected_value[key])
+            fail($sformatf("cycle %0d own check %s expected 0x%0h actual 0x%0h", edge_count,
+                           field_name(slot, field), expected_value[key], observed(slot, field)));
+          expected_value.delete(key);
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (compare_enable) compare_outputs();
+    check_expectations();
+  end
+
+  // outside reset and the clear, ls_vd_ready is never low for more than 17 edges in a row
+  bit clear_finished = 1'b0;
+  int verdict_stall = 0;
+
+  always @(negedge clk) begin
+    if (!rn_ready) clear_finished = 1'b0;
+    else if (ls_vd_ready) clear_finished = 1'b1;
+    verdict_stall = (clear_finished && !ls_vd_ready) ? verdict_stall + 1 : 0;
+    if (verdict_stall > 17) fail($sformatf("cycle %0d ls_vd_ready low for %0d edges", edge_count, verdict_stall));
+  end
+
+  // overrides of a group accepted at edge e are seen after edge e + 5
+  function automatic void expect_override(int unsigned accepted, int slot, logic sync, int delta,
+                                          logic paired, logic [7:0] preg, int csn);
+    int unsigned cycle = accepted + 5;
+    expect_at(cycle, slot, F_VALID, 32'd1);
+    expect_at(cycle, slot, F_SYNC, 32'(sync));
+    expect_at(cycle, slot, F_DELTA, delta_bits(delta));
+    expect_at(cycle, slot, F_PAIRED, 32'(paired));
+    expect_at(cycle, slot, F_PREG, 32'(preg));
+    expect_at(cycle, slot, F_CSN, csn_bits(csn));
+  endfunction
+
+  function automatic void expect_stack(int unsigned accepted, logic [5:0] sync, int d0, int d1, int d2,
+                                       int d3, int d4, int d5);
+    int delta [6] = '{d0, d1, d2, d3, d4, d5};
+    for (int i = 0; i < 6; i++) begin
+      expect_at(accepted + 5, i, F_SYNC, 32'(sync[i]));
+      expect_at(accepted + 5, i, F_DELTA, delta_bits(delta[i]));
+    end
+  endfunction
+
+  function automatic void expect_valid(int unsigned accepted, logic [5:0] valid);
+    for (int i = 0; i < 6; i++) expect_at(accepted + 5, i, F_VALID, 32'(valid[i]));
+  endfunction
+
+  function automatic void expect_pairing(int unsigned accepted, int slot, logic paired, logic [7:0] preg);
+    expect_at(accepted + 5, slot, F_PAIRED, 32'(paired));
+    expect_at(accepted + 5, slot, F_PREG, 32'(paired ? preg : 8'h00));
+  endfunction
+
+  function automatic void expect_csn(int unsigned accepted, int slot, int csn);
+    expect_at(accepted + 5, slot, F_CSN, csn_bits(csn));
+  endfunction
+
+  function automatic void expect_no_override(int unsigned cycle);
+    for (int i = 0; i < 6; i++) expect_at(cycle, i, F_VALID, 32'd0);
+  endfunction
+
+  function automatic void expect_quiet(int unsigned cycle);
+    for (int i = 0; i < 6; i++)
+      for (int field = F_VALID; field <= F_CSN; field++) expect_at(cycle, i, field, 32'd0);
+    for (int field = F_RP_VALID0; field <= F_RP_ROB1; field++) expect_at(cycle, MISC, field, 32'd0);
+  endfunction
+
+  function automatic void expect_replay(int unsigned accepted, int lane, logic [7:0] rob);
+    expect_at(accepted + 1, MISC, lane == 0 ? F_RP_VALID0 : F_RP_VALID1, 32'd1);
+    expect_at(accepted + 1, MISC, lane == 0 ? F_RP_ROB0 : F_RP_ROB1, 32'(rob));
+  endfunction
+
+  function automatic void expect_no_replay(int unsigned accepted, int lane);
+    expect_at(accepted + 1, MISC, lane == 0 ? F_RP_VALID0 : F_RP_VALID1, 32'd0);
+  endfunction
+
+  // bench random numbers
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // cycle stepping: inputs change a quarter period after the falling edge
+  task automatic step();
+    @(negedge clk);
+    #(quarter_ns);
+  endtask
+
+  task automatic cycle();
+    step();
+    if (rn_flush && flush_edge == edge_count) begin
+      rn_flush = 1'b0;
+      rn_valid = '0;
+    end
+    if (|rn_valid && group_edge == edge_count) rn_valid = '0;
+    if (fb_valid && fb_edge == edge_count) fb_valid = 1'b0;
+    if (|ls_vd_valid && verdict_edge == edge_count) ls_vd_valid = '0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) cycle();
+  endtask
+
+  // group and fetch-block drivers
+  function automatic group_t group_of(micro_op_t s0, micro_op_t s1 = op_empty(), micro_op_t s2 = op_empty(),
+                                      micro_op_t s3 = op_empty(), micro_op_t s4 = op_empty(),
+                                      micro_op_t s5 = op_empty(), int block = 15, int next_block = 15);
+    group_t g;
+    g.slot[0] = s0;
+    g.slot[1] = s1;
+    g.slot[2] = s2;
+    g.slot[3] = s3;
+    g.slot[4] = s4;
+    g.slot[5] = s5;
+    g.fb_id = block[3:0];
+    g.fb_id_next = next_block[3:0];
+    return g;
+  endfunction
+
+  task automatic put_group(group_t g);
+    for (int i = 0; i < 6; i++) begin
+      rn_valid[i] = g.slot[i].valid;
+      rn_kind[4*i +: 4] = g.slot[i].kind;
+      rn_reads_rsp[i] = g.slot[i].reads_rsp;
+      rn_dest_valid[i] = g.slot[i].dest_valid;
+      rn_dest[4*i +: 4] = g.slot[i].dest;
+      rn_base_valid[i] = g.slot[i].base_valid;
+      rn_base[4*i +: 4] = g.slot[i].base;
+      rn_indexed[i] = g.slot[i].indexed;
+      rn_disp[32*i +: 32] = g.slot[i].disp;
+      rn_size[2*i +: 2] = g.slot[i].size;
+      rn_imm[16*i +: 16] = g.slot[i].imm;
+      rn_data_preg[8*i +: 8] = g.slot[i].data_preg;
+      rn_pos[4*i +: 4] = g.slot[i].pos;
+      rn_fb_sel[i] = g.slot[i].fb_sel;
+    end
+    rn_fb_id = g.fb_id;
+    rn_fb_id_next = g.fb_id_next;
+  endtask
+
+  task automatic put_fetch(int id, logic [41:0] address);
+    fb_valid = 1'b1;
+    fb_id = id[3:0];
+    fb_addr = address;
+  endtask
+
+  task automatic put_verdict(int lane, verdict_t v);
+    ls_vd_valid[lane] = v.valid;
+    ls_vd_kind[2*lane +: 2] = v.kind;
+    ls_vd_rob[8*lane +: 8] = v.rob;
+    ls_vd_load_addr[42*lane +: 42] = v.load_addr;
+    ls_vd_load_pos[4*lane +: 4] = v.load_pos;
+    ls_vd_load_csn[6*lane +: 6] = v.load_csn;
+    ls_vd_store_addr[42*lane +: 42] = v.store_addr;
+    ls_vd_store_pos[4*lane +: 4] = v.store_pos;
+    ls_vd_store_csn[6*lane +: 6] = v.store_csn;
+    ls_vd_store_cand[lane] = v.store_cand;
+  endtask
+
+  task automatic put_flush(int delta);
+    rn_flush = 1'b1;
+    rn_flush_delta = 12'(delta);
+  endtask
+
+  // present and hold until every valid input is taken
+  task automatic settle();
+    int unsigned limit = edge_count + WAIT_LIMIT;
+    do begin
+      cycle();
+      if (edge_count > limit) fail("transfer not accepted");
+    end while (|rn_valid || fb_valid || |ls_vd_valid || rn_flush);
+  endtask
+
+  task automatic send_group(group_t g, output int unsigned accepted);
+    put_group(g);
+    settle();
+    accepted = group_edge;
+  endtask
+
+  task automatic send_fetch(int id, logic [41:0] address);
+    put_fetch(id, address);
+    settle();
+  endtask
+
+  task automatic send_verdicts(verdict_t v0, verdict_t v1 = '0, output int unsigned accepted);
+    put_verdict(0, v0);
+    put_verdict(1, v1);
+    settle();
+    accepted = verdict_edge;
+  endtask
+
+  task automatic send_flush(int delta);
+    put_flush(delta);
+    settle();
+  endtask
+
+  // axi master: the bench keeps bready and rready high unless a test holds them
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                           output logic [1:0] resp, input int order = 0, input int gap = 0);
+    int unsigned start = edge_count;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int wait_cycles = 0;
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_awvalid = (order != 2);
+    axi_wvalid = (order != 1);
+    resp = 2'b11;
+    forever begin
+      step();
+      if (axi_awvalid && aw_edge == edge_count) begin
+        axi_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (axi_wvalid && w_edge == edge_count) begin
+        axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (address_done && !data_done && !axi_wvalid || data_done && !address_done && !axi_awvalid) begin
+        if (wait_cycles >= gap) begin
+          axi_wvalid = !data_done;
+          axi_awvalid = !address_done;
+        end
+        wait_cycles++;
+      end
+      if (address_done && data_done && b_edge == edge_count && b_edge > start) begin
+        resp = b_resp_seen;
+        break;
+      end
+      if (!axi_rst_n) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        break;
+      end
+      if (edge_count > start + WAIT_LIMIT) begin
+        fail($sformatf("axi write to 0x%0h not answered", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int unsigned start = edge_count;
+    bit address_done = 1'b0;
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    data = '0;
+    resp = 2'b11;
+    forever begin
+      step();
+      if (axi_arvalid && ar_edge == edge_count) begin
+        axi_arvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (address_done && r_edge == edge_count && r_edge > ar_edge) begin
+        data = r_data_seen;
+        resp = r_resp_seen;
+        break;
+      end
+      if (!axi_rst_n) begin
+        axi_arvalid = 1'b0;
+        break;
+      end
+      if (edge_count > start + WAIT_LIMIT) begin
+        fail($sformatf("axi read of 0x%0h not answered", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] expected_resp = RESP_OKAY,
+                                input logic [3:0] strobe = 4'hF, input int order = 0, input int gap = 0);
+    logic [1:0] resp;
+    axi_write(address, data, strobe, resp, order, gap);
+    check($sformatf("write response of 0x%03h", address), 32'(expected_resp), 32'(resp));
+  endtask
+
+  task automatic read_register(logic [11:0] address, logic [31:0] expected_data,
+                               logic [1:0] expected_resp = RESP_OKAY);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    check($sformatf("read response of 0x%03h", address), 32'(expected_resp), 32'(resp));
+    check($sformatf("read data of 0x%03h", address), expected_data, data);
+  endtask
+
+  task automatic read_response(logic [11:0] address, logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    check($sformatf("read response of 0x%03h", address), 32'(expected_resp), 32'(resp));
+    if (resp == RESP_SLVERR) check($sformatf("read data of 0x%03h with slverr", address), 32'd0, data);
+  endtask
+
+  // resets
+  task automatic power_on();
+    step();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (6) step();
+    compare_enable = 1'b1;
+    repeat (4) step();
+    release_resets();
+  endtask
+
+  // release both resets and check the core's first ready edge
+  task automatic release_resets(bit core = 1'b1, bit axi = 1'b1);
+    int unsigned released;
+    if (core) rst_n = 1'b1;
+    if (axi) axi_rst_n = 1'b1;
+    released = edge_count + 2;
+    if (core) begin
+      expect_at(released - 1, MISC, F_RN_READY, 32'd0);
+      expect_at(released, MISC, F_RN_READY, 32'd1);
+    end
+  endtask
+
+  // the clear after a core reset ends 256 edges after release
+  task automatic wait_clear();
+    int unsigned limit = edge_count + 600;
+    while (!ls_vd_ready) begin
+      step();
+      if (edge_count > limit) begin
+        fail("ls_vd_ready never rose after reset");
+        break;
+      end
+    end
+  endtask
+
+  task automatic configure(logic [31:0] ctrl, logic [31:0] thresh = THRESH_RESET);
+    write_register(REG_CTRL, ctrl);
+    write_register(REG_THRESH, thresh);
+  endtask
+
+  // watchdog
+  initial begin
+    #1;
+    #(real'(WATCHDOG_CYCLES) * period_ns);
+    $display("BENCH FAIL watchdog after %0d cycles in test %s", edge_count, test_name);
+    $finish;
+  end
+
+  // clock and phase
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_fail=%d", max_fail));
+    quarter_ns = period_ns / 4.0;
+    random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(negedge clk) begin
+    #(quarter_ns);
+    axi_clk_en = ~axi_clk_en;
+  end
+
+  // stack engine
+  task automatic test_stack();
+    int unsigned e;
+    power_on();
+    idle(4);
+
+    // push, call and partial sizes
+    send_group(group_of(op_push(8'h10), op_push(8'h11), op_call(), op_push(8'h12, 2'd1), op_pop(RBX, 2'd2),
+                        op_adjust(16)), e);
+    expect_valid(e, 6'b111111);
+    expect_stack(e, 6'b000000, 0, -8, -16, -24, -26, -22);
+
+    // explicit read of rsp and a large ret immediate
+    send_group(group_of(op_ret(), op_pop(RBP), op_read_rsp(RAX), op_push(8'h13), op_adjust(-256), op_ret(16'd249)), e);
+    expect_stack(e, 6'b100100, -6, 2, 0, 0, -8, 0);
+
+    // carried delta up to +2040
+    send_group(group_of(op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256),
+                        op_adjust(256)), e);
+    expect_stack(e, 6'b000000, 0, 256, 512, 768, 1024, 1280);
+    send_group(group_of(op_adjust(256), op_adjust(248), op_nop(), op_nop(), op_nop(), op_nop()), e);
+    expect_stack(e, 6'b000000, 1536, 1792, 2040, 2040, 2040, 2040);
+
+    // overflow in slot 0, then ret 2032 must not wrap the delta
+    send_group(group_of(op_pop(RBX), op_pop(RCX), op_pop(RDX), op_pop(RSI), op_pop(RDI), op_ret(16'd2032)), e);
+    expect_stack(e, 6'b100001, 0, 8, 16, 24, 32, 0);
+
+    // the same at -2044 with a large sub rsp
+    send_group(group_of(op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256),
+                        op_adjust(-256)), e);
+    expect_stack(e, 6'b000000, 0, -256, -512, -768, -1024, -1280);
+    send_group(group_of(op_adjust(-256), op_adjust(-252), op_nop(), op_nop(), op_nop(), op_nop()), e);
+    expect_stack(e, 6'b000000, -1536, -1792, -2044, -2044, -2044, -2044);
+    send_group(group_of(op_push(8'h20), op_push(8'h21), op_push(8'h22), op_push(8'h23), op_push(8'h24),
+                        op_adjust(-2032)), e);
+    expect_stack(e, 6'b100001, 0, -8, -16, -24, -32, 0);
+
+    // exact limits: 2047 holds, 2048 overflows, 256 is absorbed and 257 is not
+    send_group(group_of(op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256),
+                        op_adjust(255)), e);
+    expect_stack(e, 6'b000000, 0, 256, 512, 768, 1024, 1280);
+    send_group(group_of(op_adjust(256), op_adjust(256), op_pop(RAX, 2'd0), op_push(8'h25, 2'd0), op_adjust(-256),
+                        op_ret(16'd248)), e);
+    expect_stack(e, 6'b000100, 1535, 1791, 0, 1, 0, -256);
+    send_group(group_of(op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256),
+                        op_adjust(-256)), e);
+    expect_stack(e, 6'b000000, 0, -256, -512, -768, -1024, -1280);
+    send_group(group_of(op_adjust(-256), op_adjust(-256), op_pop(RAX, 2'd0), op_push(8'h26, 2'd0),
+                        op_push(8'h27, 2'd0), op_adjust(-257)), e);
+    expect_stack(e, 6'b110000, -1536, -1792, -2048, -2047, 0, 0);
+
+    // empty slots take no part
+    begin
+      group_t g;
+      g = group_of(op_push(8'h30), op_pop(RAX), op_push(8'h31), op_call(), op_read_rsp(RAX), op_pop(RCX));
+      g.slot[1].valid = 1'b0;
+      g.slot[4].valid = 1'b0;
+      send_group(g, e);
+      expect_valid(e, 6'b101101);
+      expect_at(e + 5, 0, F_DELTA, delta_bits(0));
+      expect_at(e + 5, 2, F_DELTA, delta_bits(-8));
+      expect_at(e + 5, 3, F_DELTA, delta_bits(-16));
+      expect_at(e + 5, 5, F_DELTA, delta_bits(-24));
+      for (int i = 0; i < 6; i++) expect_at(e + 5, i, F_SYNC, 32'd0);
+    end
+
+    // frame-pointer prologue
+    send_group(group_of(op_call(), op_push(8'h32), op_read_rsp(RBP), op_adjust(-32), op_store(RBP, -8, 8'h33),
+                        op_load(RSP, 8, RAX)), e);
+    expect_stack(e, 6'b000100, -16, -24, 0, 0, -32, -32);
+
+    // epilogue with mov rsp, rbp
+    send_group(group_of(op_push(8'h34), op_pop(RSI), op_rsp_write(), op_pop(RBP), op_ret(), op_push(8'h35)), e);
+    expect_stack(e, 6'b000000, -32, -40, -32, 0, 8, 16);
+
+    // epilogue with lea rsp, [rbp - 16]
+    send_group(group_of(op_adjust(-64), op_call(), op_rsp_write(), op_pop(RBX), op_pop(RBP), op_ret(16'd16)), e);
+    expect_stack(e, 6'b000000, 8, -56, -64, 0, 8, 16);
+
+    // pop rsp, and an rsp write that also reads rsp
+    begin
+      group_t g;
+      g = group_of(op_pop(RSP), op_push(8'h36), op_rsp_write(), op_call(), op_ret(), op_pop(RAX));
+      g.slot[2].reads_rsp = 1'b1;
+      send_group(g, e);
+      expect_stack(e, 6'b000100, 40, 0, 0, 0, -8, 0);
+    end
+
+    // large adjustments of both signs, and push rsp
+    begin
+      group_t g;
+      g = group_of(op_ret(16'hFFFF), op_adjust(32767), op_adjust(-32768), op_push(8'h37), op_adjust(256),
+                   op_adjust(-257));
+      g.slot[3].reads_rsp = 1'b1;
+      send_group(g, e);
+      expect_stack(e, 6'b101111, 0, 0, 0, 0, -8, 0);
+    end
+
+    // no candidate stores without all_stores or a store site
+    for (int i = 0; i < 6; i++) begin
+      expect_csn(e, i, 0);
+      expect_pairing(e, i, 1'b0, 8'h00);
+    end
+    idle(8);
+    read_register(REG_GROUPS, 32'd18);
+    read_register(REG_SYNCS, 32'd16);
+    read_register(REG_PAIRED, 32'd0);
+  endtask
+
+  // learn verdicts, two a cycle
+  task automatic send_learns(verdict_t learns [$]);
+    int unsigned v;
+    while (learns.size() > 0) begin
+      verdict_t first;
+      verdict_t second;
+      first = learns.pop_front();
+      second = '0;
+      if (learns.size() > 0) second = learns.pop_front();
+      send_verdicts(first, second, v);
+    end
+  endtask
+
+  function automatic micro_op_t filler_store(int index);
+    return op_store(RDI, 32'h1000 + 32'(8 * index), 8'(8'h80 + index % 32));
+  endfunction
+
+  // count of paired slots among the own checks
+  int paired_expected = 0;
+
+  function automatic void expect_paired_slot(int unsigned accepted, int slot, logic paired, logic [7:0] preg);
+    expect_pairing(accepted, slot, paired, preg);
+    if (paired) paired_expected++;
+  endfunction
+
+  // load pairing
+  task automatic test_pairing();
+    int unsigned e;
+    int csn = 0;
+    verdict_t learns [$];
+    logic [41:0] overwrite_address [10];
+    logic [41:0] first_block = block_address(40, 1);
+    logic [41:0] second_block = block_address(41, 1);
+    logic [41:0] stack_block = block_address(50, 1);
+    logic [41:0] epoch_block = block_address(51, 1);
+    logic [41:0] call_block = block_address(52, 1);
+    logic [41:0] indexed_block = block_address(53, 1);
+    logic [41:0] site_block = block_address(60, 1);
+
+    power_on();
+    wait_clear();
+    configure(CTRL_ALL_STORES);
+
+    // predictions for every case below
+    for (int i = 0; i < 10; i++) begin
+      int later = 1 + i / 2;
+      int distance = (i % 2 == 0) ? 31 - later : 32 - later;
+      overwrite_address[i] = block_address(16 + i, 1);
+      learns.push_back(learn_distance(overwrite_address[i], 0, distance));
+    end
+    learns.push_back(learn_distance(first_block, 14, 1));
+    learns.push_back(learn_distance(second_block, 1, 0));
+    learns.push_back(learn_distance(stack_block, 3, 0));
+    learns.push_back(learn_distance(stack_block, 4, 1));
+    learns.push_back(learn_distance(epoch_block, 3, 0));
+    learns.push_back(learn_distance(call_block, 2, 0));
+    learns.push_back(learn_distance(indexed_block, 1, 0));
+    learns.push_back(learn_distance(indexed_block, 3, 0));
+    learns.push_back(learn_distance(indexed_block, 5, 0));
+    learns.push_back(learn_site(site_block, 2));
+    learns.push_back(learn_distance(site_block, 4, 0));
+    send_learns(learns);
+    idle(20);
+
+    // depth 32: a prediction is used only when distance plus later stores is under 32
+    for (int i = 0; i < 10; i++) begin
+      int later = 1 + i / 2;
+      int distance = (i % 2 == 0) ? 31 - later : 32 - later;
+      logic [31:0] disp = 32'h100 + 32'(8 * i);
+      logic [7:0] target_preg = 8'(8'h40 + i);
+      logic [7:0] overwrite_preg = 8'(8'hC0 + i);
+      int placed = 0;
+      int slot = 1;
+      int load_csn;
+      group_t g;
+
+      idle(5);
+      send_flush(0);
+      send_fetch(1, overwrite_address[i]);
+
+      // target store, then exactly distance candidate stores
+      g = group_of(op_store(RBX, disp, target_preg));
+      while (placed < distance) begin
+        if (slot == 6) begin
+          send_group(g, e);
+          g = group_of(op_empty());
+          slot = 0;
+        end
+        g.slot[slot] = filler_store(placed);
+        placed++;
+        slot++;
+      end
+      send_group(g, e);
+      csn += 1 + distance;
+
+      // load in slot 0, later stores ending with one to the same address
+      g = group_of(at(op_load(RBX, disp, RAX), 0), op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), 1);
+      for (int j = 1; j < later; j++) g.slot[j] = filler_store(40 + j);
+      g.slot[later] = op_store(RBX, disp, overwrite_preg);
+      send_group(g, e);
+      load_csn = csn;
+      expect_override(e, 0, 1'b0, 0, distance + later < 32, distance + later < 32 ? target_preg : 8'h00, load_csn);
+      if (distance + later < 32) paired_expected++;
+      for (int j = 1; j < 6; j++) begin
+        expect_csn(e, j, j <= later ? load_csn + j - 1 : load_csn + later);
+        expect_pairing(e, j, 1'b0, 8'h00);
+      end
+      csn += later;
+    end
+
+    // groups that span two fetch blocks
+    send_fetch(2, first_block);
+    send_fetch(3, second_block);
+    idle(3);
+    send_group(group_of(at(op_store(RSI, 32'h20, 8'h21), 12), at(op_store(RSI, 32'h28, 8'h22), 13),
+                        at(op_load(RSI, 32'h20, RAX), 14), at(op_nop(), 0, 1), at(op_load(RSI, 32'h28, RCX), 1, 1),
+                        at(op_load(RSI, 32'h28, RDX), 14, 1), 2, 3), e);
+    expect_paired_slot(e, 2, 1'b1, 8'h21);
+    expect_paired_slot(e, 4, 1'b1, 8'h22);
+    expect_paired_slot(e, 5, 1'b0, 8'h00);
+    expect_csn(e, 0, csn);
+    expect_csn(e, 1, csn + 1);
+    expect_csn(e, 5, csn + 2);
+    csn += 2;
+    send_group(group_of(at(op_store(RSI, 32'h30, 8'h23), 0), at(op_load(RSI, 32'h30, RAX), 1),
+                        at(op_store(RSI, 32'h38, 8'h24), 12, 1), at(op_store(RSI, 32'h40, 8'h25), 13, 1),
+                        at(op_load(RSI, 32'h38, RCX), 14, 1), at(op_load(RSI, 32'h40, RDX), 1, 1), 3, 2), e);
+    expect_paired_slot(e, 1, 1'b1, 8'h23);
+    expect_paired_slot(e, 4, 1'b1, 8'h24);
+    expect_paired_slot(e, 5, 1'b0, 8'h00);
+    expect_csn(e, 3, csn + 2);
+    expect_csn(e, 4, csn + 3);
+    csn += 3;
+    send_group(group_of(at(op_store(RSI, 32'h48, 8'h26), 12), at(op_store(RSI, 32'h50, 8'h27), 13, 1),
+                        at(op_load(RSI, 32'h48, RAX), 14, 1), op_nop(), op_nop(), op_nop(), 2, 2), e);
+    expect_paired_slot(e, 2, 1'b1, 8'h26);
+    csn += 2;
+
+    // stack keys: push and pop pair on the stack offset, an rsp write starts a new epoch
+    send_fetch(4, stack_block);
+    send_fetch(5, epoch_block);
+    send_fetch(6, call_block);
+    idle(3);
+    send_group(group_of(at(op_rsp_write(), 0), at(op_push(8'h31), 1), at(op_push(8'h32), 2), at(op_pop(RCX), 3),
+                        at(op_pop(RBX), 4), at(op_nop(), 5), 4), e);
+    expect_paired_slot(e, 3, 1'b1, 8'h32);
+    expect_paired_slot(e, 4, 1'b1, 8'h31);
+    expect_csn(e, 1, csn);
+    expect_csn(e, 2, csn + 1);
+    expect_csn(e, 3, csn + 2);
+    csn += 2;
+    send_group(group_of(at(op_push(8'h33), 0), at(op_rsp_write(), 1), at(op_adjust(-8), 2), at(op_pop(RAX), 3),
+                        at(op_load(RSP, 0, RCX), 4), at(op_nop(), 5), 5), e);
+    expect_paired_slot(e, 3, 1'b0, 8'h00);
+    expect_paired_slot(e, 4, 1'b0, 8'h00);
+    csn += 1;
+    send_group(group_of(at(op_call(8'h34), 0), at(op_nop(), 1), at(op_ret(), 2), op_empty(), op_empty(), op_empty(),
+                        6), e);
+    expect_paired_slot(e, 2, 1'b1, 8'h34);
+    expect_csn(e, 2, csn + 1);
+    csn += 1;
+
+    // indexed and absolute accesses are not pairable
+    send_fetch(7, indexed_block);
+    idle(3);
+    begin
+      group_t g;
+      g = group_of(at(op_store(RBX, 32'h80, 8'h41), 0), at(op_load(RBX, 32'h80, RAX), 1),
+                   at(op_store(RBX, 32'h88, 8'h42), 2), at(op_load(RBX, 32'h88, RCX), 3),
+                   at(op_store(RBX, 32'h90, 8'h43), 4), at(op_load(RBX, 32'h80, RDX), 5), 7);
+      g.slot[1].indexed = 1'b1;
+      g.slot[2].indexed = 1'b1;
+      g.slot[4].base_valid = 1'b0;
+      send_group(g, e);
+      expect_paired_slot(e, 1, 1'b0, 8'h00);
+      expect_paired_slot(e, 3, 1'b0, 8'h00);
+      expect_paired_slot(e, 5, 1'b1, 8'h41);
+      for (int j = 1; j < 6; j++) expect_csn(e, j, csn + 1);
+      csn += 1;
+    end
+
+    // pair_enable off
+    write_register(REG_CTRL, 32'h0000_000A);
+    send_fetch(8, call_block);
+    idle(3);
+    send_group(group_of(at(op_call(8'h35), 0), at(op_nop(), 1), at(op_ret(), 2), op_empty(), op_empty(), op_empty(),
+                        8), e);
+    expect_paired_slot(e, 2, 1'b0, 8'h00);
+    csn += 1;
+
+    // candidates from the store-site table alone
+    write_register(REG_CTRL, CTRL_RESET);
+    send_fetch(9, site_block);
+    idle(3);
+    send_group(group_of(at(op_store(RDX, 8, 8'h51), 0), at(op_nop(), 1), at(op_store(RDX, 16, 8'h52), 2),
+                        at(op_nop(), 3), at(op_load(RDX, 16, RAX), 4), at(op_load(RDX, 8, RCX), 5), 9), e);
+    expect_csn(e, 0, csn);
+    expect_csn(e, 2, csn);
+    expect_csn(e, 3, csn + 1);
+    expect_paired_slot(e, 4, 1'b1, 8'h52);
+    expect_paired_slot(e, 5, 1'b0, 8'h00);
+    csn += 1;
+    send_group(group_of(at(op_store(RDX, 8, 8'h53), 0), at(op_nop(), 1), at(op_store(RDX, 16, 8'h54), 2),
+                        at(op_nop(), 3), op_empty(), op_empty(), 15), e);
+    expect_csn(e, 3, csn);
+
+    idle(8);
+    read_register(REG_PAIRED, 32'(paired_expected));
+    read_register(REG_GROUPS, groups_accepted);
+  endtask
+
+  function automatic bit inputs_idle();
+    return !(|rn_valid || fb_valid || |ls_vd_valid || rn_flush);
+  endfunction
+
+  // flush with groups, fetch blocks and verdicts in flight
+  task automatic test_flush();
+    int unsigned e;
+    int unsigned first_group = 0;
+    int unsigned flush_at = 0;
+    int csn = 0;
+    logic [41:0] kept_block = block_address(70, 1);
+    logic [41:0] dropped_block = block_address(71, 1);
+    logic [41:0] queued_block = block_address(72, 1);
+    verdict_t learns [$];
+
+    power_on();
+    wait_clear();
+    configure(CTRL_ALL_STORES);
+    learns.push_back(learn_distance(kept_block, 1, 0));
+    learns.push_back(learn_distance(dropped_block, 1, 0));
+    send_learns(learns);
+    idle(20);
+
+    // five groups in flight, then the flush at step 0
+    for (int t = -5; t <= 5; t++) begin
+      if (t < 0) put_group(group_of(op_store(RBX, 32'(8 * (t + 5)), 8'(8'h60 + t + 5)), op_adjust(-16)));
+      if (t == -3) put_fetch(11, kept_block);
+      if (t == -1) begin
+        put_fetch(9, dropped_block);
+        put_verdict(0, verdict(VD_MISPAIR, 8'h77, queued_block, 3));
+        put_verdict(1, learn_distance(queued_block, 1, 0));
+      end
+      if (t == 0) begin
+        put_flush(12'h123);
+        put_group(group_of(op_store(RBX, 32'h200, 8'h6F), op_push(8'h6E)));
+        put_fetch(10, kept_block);
+        put_verdict(0, '0);
+        put_verdict(1, verdict(VD_MISPAIR, 8'h78, queued_block, 4));
+      end
+      if (t == 1) put_group(group_of(op_nop(), op_push(8'h71)));
+      if (t == 3) put_group(group_of(at(op_store(RCX, 8, 8'h61), 0), at(op_load(RCX, 8, RAX), 1), op_empty(),
+                                     op_empty(), op_empty(), op_empty(), 10));
+      if (t == 4) put_group(group_of(at(op_store(RCX, 16, 8'h62), 0), at(op_load(RCX, 16, RAX), 1), op_empty(),
+                                     op_empty(), op_empty(), op_empty(), 9));
+      if (t == 5) put_group(group_of(at(op_store(RCX, 24, 8'h63), 0), at(op_load(RCX, 24, RAX), 1), op_empty(),
+                                     op_empty(), op_empty(), op_empty(), 11));
+      cycle();
+      if (!inputs_idle()) fail($sformatf("flush sequence step %0d not accepted", t));
+
+      // the group five edges before the flush is sent, the four after it and the ignored one are not
+      if (t == -5) begin
+        first_group = group_edge;
+        expect_valid(first_group, 6'b000011);
+        expect_csn(first_group, 0, csn);
+      end
+
+      // replays of verdicts on both sides of the flush
+      if (t == -1) begin
+        expect_replay(verdict_edge, 0, 8'h77);
+        expect_no_replay(verdict_edge, 1);
+      end
+      if (t == 0) begin
+        flush_at = flush_edge;
+        if (flush_at != first_group + 5) fail("flush sequence out of step");
+        for (int i = 1; i <= 5; i++) expect_no_override(flush_at + i);
+        expect_replay(flush_at, 1, 8'h78);
+        expect_no_replay(flush_at, 0);
+
+        // three killed groups had counted their stores by the flush edge
+        csn += 3;
+      end
+      if (t == 1) begin
+        expect_override(group_edge, 0, 1'b0, 12'h123, 1'b0, 8'h00, csn);
+        expect_override(group_edge, 1, 1'b0, 12'h123, 1'b0, 8'h00, csn);
+        csn += 1;
+      end
+      if (t == 3) begin
+        expect_override(group_edge, 0, 1'b0, 12'h123 - 8, 1'b0, 8'h00, csn);
+        expect_override(group_edge, 1, 1'b0, 12'h123 - 8, 1'b1, 8'h61, csn + 1);
+        csn += 1;
+      end
+      if (t == 4) begin
+        expect_pairing(group_edge, 1, 1'b0, 8'h00);
+        expect_csn(group_edge, 1, csn + 1);
+        csn += 1;
+      end
+      if (t == 5) begin
+        expect_pairing(group_edge, 1, 1'b0, 8'h00);
+        csn += 1;
+      end
+    end
+    idle(8);
+
+    // training queued before the flush is still applied
+    send_fetch(12, queued_block);
+    idle(3);
+    send_group(group_of(at(op_store(RCX, 32, 8'h64), 0), at(op_load(RCX, 32, RAX), 1), op_empty(), op_empty(),
+                        op_empty(), op_empty(), 12), e);
+    expect_pairing(e, 1, 1'b1, 8'h64);
+    expect_csn(e, 1, csn + 1);
+    csn += 1;
+    idle(6);
+
+    // two flushes in a row, the second delta wins
+    send_flush(100);
+    put_flush(-200);
+    cycle();
+    send_group(group_of(op_nop(), op_call()), e);
+    expect_override(e, 0, 1'b0, -200, 1'b0, 8'h00, csn);
+    expect_override(e, 1, 1'b0, -200, 1'b0, 8'h00, csn);
+    csn += 1;
+    idle(6);
+
+    // flush while a full group of stores is waiting behind it
+    for (int t = 0; t < 4; t++) begin
+      put_group(group_of(op_store(RDX, 0, 8'h01), op_store(RDX, 8, 8'h02), op_push(8'h03), op_call(), op_pop(RAX),
+                         op_ret()));
+      if (t == 2) put_flush(7);
+      cycle();
+    end
+    settle();
+    send_group(group_of(op_nop()), e);
+    expect_at(e + 5, 0, F_DELTA, 32'd7);
+    idle(8);
+    read_register(REG_GROUPS, groups_accepted);
+  endtask
+
+  task automatic axi_wait(int edges);
+    int unsigned target = axi_edge_count + edges;
+    while (axi_edge_count < target) step();
+  endtask
+
+  // register access
+  task automatic test_axi();
+    int unsigned v;
+    int unsigned e;
+    logic [11:0] unmapped [6] = '{12'h00C, 12'h028, 12'h02C, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unaligned [5] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h011};
+    logic [11:0] counters [6] = '{REG_GROUPS, REG_PAIRED, REG_SYNCS, REG_REPLAYS, REG_VERDICTS, REG_DISPLACED};
+
+    power_on();
+
+    // reset values
+    read_register(REG_CTRL, CTRL_RESET);
+    read_register(REG_THRESH, THRESH_RESET);
+    read_register(REG_INFO, 32'h4D52_2001);
+    foreach (counters[i]) read_register(counters[i], 32'd0);
+
+    // unmapped and unaligned addresses
+    foreach (unmapped[i]) begin
+      read_response(unmapped[i], RESP_SLVERR);
+      write_register(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    foreach (unaligned[i]) begin
+      read_response(unaligned[i], RESP_SLVERR);
+      write_register(unaligned[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    read_register(REG_CTRL, CTRL_RESET);
+    read_register(REG_THRESH, THRESH_RESET);
+
+    // reserved bits read as zero
+    write_register(REG_CTRL, 32'hFFFF_FFFF);
+    read_register(REG_CTRL, 32'h0000_000B);
+    write_register(REG_THRESH, 32'hFFFF_FFFF);
+    read_register(REG_THRESH, 32'h0000_0077);
+
+    // byte strobes
+    write_register(REG_THRESH, 32'h0000_0012, RESP_OKAY, 4'h1);
+    read_register(REG_THRESH, 32'h0000_0012);
+    write_register(REG_THRESH, 32'h0000_0055, RESP_OKAY, 4'h0);
+    read_register(REG_THRESH, 32'h0000_0012);
+    write_register(REG_THRESH, 32'h0000_0033, RESP_OKAY, 4'hE);
+    read_register(REG_THRESH, 32'h0000_0012);
+    write_register(REG_CTRL, 32'h0000_0000, RESP_OKAY, 4'h2);
+    read_register(REG_CTRL, 32'h0000_000B);
+    write_register(REG_CTRL, 32'h0000_0004, RESP_OKAY, 4'h1);
+    read_register(REG_CTRL, 32'h0000_0000);
+
+    // read-only registers keep their values
+    write_register(REG_INFO, 32'h0000_0000);
+    read_register(REG_INFO, 32'h4D52_2001);
+    foreach (counters[i]) begin
+      write_register(counters[i], 32'h0000_1234);
+      read_register(counters[i], 32'd0);
+    end
+
+    // address before data and data before address
+    write_register(REG_THRESH, 32'h0000_0021, RESP_OKAY, 4'hF, 1, 3);
+    read_register(REG_THRESH, 32'h0000_0021);
+    write_register(REG_THRESH, 32'h0000_0065, RESP_OKAY, 4'hF, 2, 5);
+    read_register(REG_THRESH, 32'h0000_0065);
+    write_register(REG_CTRL, 32'h0000_0001, RESP_OKAY, 4'hF, 1, 0);
+    write_register(REG_CTRL, 32'h0000_0008, RESP_OKAY, 4'hF, 2, 0);
+    read_register(REG_CTRL, 32'h0000_0008);
+
+    // write response held by bready
+    axi_bready = 1'b0;
+    fork
+      write_register(REG_THRESH, 32'h0000_0047);
+      begin
+        axi_wait(6);
+        check("bvalid while bready is low", 32'd1, 32'(axi_bvalid));
+        axi_wait(2);
+        axi_bready = 1'b1;
+      end
+    join
+    read_register(REG_THRESH, 32'h0000_0047);
+
+    // read data held by rready
+    axi_rready = 1'b0;
+    fork
+      read_register(REG_INFO, 32'h4D52_2001);
+      begin
+        axi_wait(5);
+        check("rvalid while rready is low", 32'd1, 32'(axi_rvalid));
+        check("rdata while rready is low", 32'h4D52_2001, axi_rdata);
+        axi_wait(2);
+        axi_rready = 1'b1;
+      end
+    join
+
+    // read and write of one register at one edge: the read returns the old value
+    fork
+      write_register(REG_THRESH, 32'h0000_0013);
+      read_register(REG_THRESH, 32'h0000_0047);
+    join
+    read_register(REG_THRESH, 32'h0000_0013);
+
+    // back-to-back reads and writes on both channels
+    fork
+      begin
+        for (int i = 0; i < 4; i++) write_register(REG_THRESH, 32'(8'h10 + i));
+      end
+      begin
+        for (int i = 0; i < 4; i++) read_register(REG_INFO, 32'h4D52_2001);
+      end
+    join
+    read_register(REG_THRESH, 32'h0000_0013);
+
+    // counters
+    configure(CTRL_RESET);
+    wait_clear();
+    begin
+      group_t g;
+      send_group(group_of(op_push(8'h01), op_read_rsp(RBP), op_nop()), e);
+      send_group(group_of(op_ret(16'd600), op_nop()), e);
+      send_group(group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop()), e);
+    end
+    send_verdicts(verdict(VD_MISPAIR, 8'h11, block_address(5, 2), 1), verdict(VD_MISPAIR, 8'h12, block_address(6, 2), 1),
+                  v);
+    expect_replay(v, 0, 8'h11);
+    expect_replay(v, 1, 8'h12);
+    send_verdicts(verdict(VD_IGNORED, 8'h13, block_address(5, 2), 1), verdict(VD_CONFIRM, 8'h14, block_address(6, 2), 1),
+                  v);
+    expect_no_replay(v, 0);
+    expect_no_replay(v, 1);
+    write_register(REG_CTRL, 32'h0000_0001);
+    send_verdicts(verdict(VD_MISPAIR, 8'h15, block_address(5, 2), 1), '0, v);
+    expect_replay(v, 0, 8'h15);
+    idle(8);
+    read_register(REG_GROUPS, 32'd3);
+    read_register(REG_SYNCS, 32'd2);
+    read_register(REG_REPLAYS, 32'd3);
+    read_register(REG_VERDICTS, 32'd3);
+    read_register(REG_PAIRED, 32'd0);
+    read_register(REG_DISPLACED, 32'd0);
+  endtask
+
+  // random traffic
+  localparam int POOL_SIZE = 8;
+  logic [41:0] address_pool [POOL_SIZE];
+  int excluded_block = -1;
+  bit traffic_on = 1'b0;
+  bit traffic_verdicts = 1'b1;
+  int traffic_flush_percent = 0;
+
+  function automatic void make_pool(int first_set);
+    for (int i = 0; i < POOL_SIZE; i++) address_pool[i] = block_address(first_set + 3 * i, 1 + i % 3);
+  endfunction
+
+  function automatic logic [3:0] random_register();
+    logic [3:0] names [8] = '{RAX, RCX, RDX, RBX, RBP, RSI, RDI, R12};
+    return names[random_below(8)];
+  endfunction
+
+  function automatic logic [3:0] random_base();
+    logic [3:0] names [5] = '{RSP, RSP, RBX, RBP, RSI};
+    return names[random_below(5)];
+  endfunction
+
+  function automatic logic [31:0] random_disp();
+    int choices [8] = '{0, 8, 16, 24, 32, -8, -16, 64};
+    return 32'(choices[random_below(8)]);
+  endfunction
+
+  function automatic int random_adjust();
+    int choices [10] = '{8, 16, -16, -32, 64, -64, 256, -256, 257, -300};
+    return choices[random_below(10)];
+  endfunction
+
+  function automatic micro_op_t random_op();
+    int pick = random_below(100);
+    logic [63:0] bits = random64();
+    logic [7:0] preg = bits[7:0];
+    logic [1:0] size = chance(85) ? 2'd3 : bits[9:8];
+    micro_op_t op;
+    if (pick < 12) op = op_push(preg, size);
+    else if (pick < 24) op = op_pop(random_register(), size);
+    else if (pick < 28) op = op_call(preg);
+    else if (pick < 32) op = op_ret(chance(85) ? 16'd0 : bits[31:16]);
+    else if (pick < 44) op = op_load(random_base(), random_disp(), random_register());
+    else if (pick < 54) op = op_store(random_base(), random_disp(), preg);
+    else if (pick < 70) op = op_write(random_register());
+    else if (pick < 75) op = op_adjust(random_adjust());
+    else if (pick < 77) op = op_read_rsp(random_register());
+    else if (pick < 79) op = op_rsp_write();
+    else if (pick < 84) begin
+      op = chance(50) ? op_load(random_base(), random_disp(), random_register()) :
+                        op_store(random_base(), random_disp(), preg);
+      op.indexed = 1'b1;
+    end
+    else begin
+      op = micro_op_t'({random64(), random64()});
+      op.valid = 1'b1;
+      if (op.kind <= KIND_ADJUST && chance(50)) op.kind = KIND_NOP;
+    end
+    op.pos = bits[43:40];
+    op.fb_sel = bits[44];
+    return op;
+  endfunction
+
+  function automatic int random_block();
+    int id;
+    do id = random_below(16); while (id == excluded_block);
+    return id;
+  endfunction
+
+  function automatic group_t random_group(int full_percent = 80);
+    group_t g;
+    for (int i = 0; i < 6; i++) g.slot[i] = random_op();
+    if (!chance(full_percent)) begin
+      logic [63:0] mask = random64();
+      for (int i = 0; i < 6; i++) g.slot[i].valid = mask[i];
+    end
+    g.fb_id = random_block();
+    g.fb_id_next = random_block();
+    return g;
+  endfunction
+
+  function automatic verdict_t random_verdict();
+    logic [63:0] bits = random64();
+    verdict_t v;
+    v = verdict(bits[1:0], bits[15:8], address_pool[random_below(POOL_SIZE)], random_below(16));
+    v.load_csn = bits[21:16];
+    v.store_csn = v.load_csn - 6'(1 + random_below(6));
+    v.store_addr = address_pool[random_below(POOL_SIZE)];
+    v.store_pos = bits[27:24];
+    v.store_cand = bits[28];
+    return v;
+  endfunction
+
+  task automatic run_traffic(int group_percent = 90, int fetch_percent = 60, int verdict_percent = 12);
+    while (traffic_on) begin
+      logic [63:0] bits = random64();
+      rn_valid = '0;
+      rn_flush = 1'b0;
+      if (chance(group_percent)) put_group(random_group());
+      if (traffic_flush_percent > 0 && chance(traffic_flush_percent)) put_flush(int'(bits[11:0]));
+      fb_valid = 1'b0;
+      if (chance(fetch_percent)) put_fetch(random_block(), address_pool[random_below(POOL_SIZE)]);
+      for (int lane = 0; lane < 2; lane++) begin
+        put_verdict(lane, '0);
+        if (traffic_verdicts && chance(verdict_percent)) put_verdict(lane, random_verdict());
+      end
+      step();
+    end
+    rn_valid = '0;
+    rn_flush = 1'b0;
+    fb_valid = 1'b0;
+    ls_vd_valid = '0;
+  endtask
+
+  task automatic start_traffic(int group_percent = 90, int fetch_percent = 60, int verdict_percent = 12);
+    traffic_on = 1'b1;
+    fork
+      run_traffic(group_percent, fetch_percent, verdict_percent);
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    step();
+    step();
+  endtask
+
+  // outputs of a group accepted at edge e, read after edge e + 5
+  task automatic wait_override(int unsigned accepted);
+    while (edge_count < accepted + 5) @(negedge clk);
+    if (edge_count != accepted + 5) fail("override already gone");
+  endtask
+
+  // checks that hold in every cycle while a flag is set
+  bit core_in_reset_check = 1'b0;
+  bit axi_in_reset_check = 1'b0;
+
+  always @(negedge clk) begin
+    if (core_in_reset_check) begin
+      check("rn_ready in core reset", 32'd0, 32'(rn_ready));
+      check("ls_vd_ready in core reset", 32'd0, 32'(ls_vd_ready));
+    end
+    if (axi_in_reset_check) begin
+      check("axi_awready in axi reset", 32'd0, 32'(axi_awready));
+      check("axi_wready in axi reset", 32'd0, 32'(axi_wready));
+      check("axi_arready in axi reset", 32'd0, 32'(axi_arready));
+      check("axi_bvalid in axi reset", 32'd0, 32'(axi_bvalid));
+      check("axi_rvalid in axi reset", 32'd0, 32'(axi_rvalid));
+      check("rn_ready in axi reset", 32'd1, 32'(rn_ready));
+    end
+  end
+
+  function automatic group_t probe_group(int block);
+    return group_of(at(op_push(8'h50), 0), at(op_store(RBX, 8, 8'h51), 1), at(op_load(RBX, 8, RAX), 2),
+                    at(op_adjust(-16), 3), at(op_nop(), 4), at(op_pop(RCX), 5), block);
+  endfunction
+
+  // core reset alone, in mid-traffic
+  task automatic test_reset_core();
+    int unsigned e;
+    int unsigned release_edge;
+    int unsigned groups_before;
+    logic [41:0] stale_block = block_address(90, 1);
+    logic [31:0] data;
+    logic [1:0] resp;
+    verdict_t learns [$];
+
+    power_on();
+    wait_clear();
+    configure(CTRL_ALL_STORES);
+    learns.push_back(learn_distance(stale_block, 2, 0));
+    send_learns(learns);
+    idle(20);
+
+    // a live prediction-buffer entry that the reset must drop
+    send_fetch(5, stale_block);
+    idle(3);
+    send_group(probe_group(5), e);
+    expect_pairing(e, 2, 1'b1, 8'h51);
+
+    make_pool(200);
+    excluded_block = 5;
+    start_traffic();
+    repeat (40) step();
+
+    // reset asserted with an axi read and write in flight
+    fork
+      axi_read(REG_GROUPS, data, resp);
+      axi_write(REG_THRESH, 32'h0000_0035, 4'hF, resp);
+      begin
+        step();
+        step();
+        rst_n = 1'b0;
+        #(quarter_ns / 2.0);
+        check("rn_ready as rst_n falls", 32'd0, 32'(rn_ready));
+        check("ls_vd_ready as rst_n falls", 32'd0, 32'(ls_vd_ready));
+        expect_quiet(edge_count + 1);
+        core_in_reset_check = 1'b1;
+      end
+    join
+
+    // axi answers during the core reset, counters with slverr
+    read_register(REG_GROUPS, 32'd0, RESP_SLVERR);
+    read_register(REG_VERDICTS, 32'd0, RESP_SLVERR);
+    read_register(REG_DISPLACED, 32'd0, RESP_SLVERR);
+    read_register(REG_CTRL, CTRL_ALL_STORES);
+    read_register(REG_THRESH, 32'h0000_0035);
+    write_register(REG_THRESH, 32'h0000_0036);
+    read_register(REG_INFO, 32'h4D52_2001);
+    repeat (4) step();
+    stop_traffic();
+
+    // group, fetch block and verdict wait for the first accepting edge
+    put_group(probe_group(5));
+    put_fetch(6, stale_block);
+    put_verdict(0, verdict(VD_MISPAIR, 8'h5A, stale_block, 2));
+    core_in_reset_check = 1'b0;
+    rst_n = 1'b1;
+    release_edge = edge_count + 2;
+    groups_before = groups_accepted;
+    expect_at(release_edge - 1, MISC, F_RN_READY, 32'd0);
+    expect_at(release_edge, MISC, F_RN_READY, 32'd1);
+    expect_at(release_edge + 255, MISC, F_VD_READY, 32'd0);
+    expect_at(release_edge + 256, MISC, F_VD_READY, 32'd1);
+    while (|rn_valid || fb_valid) begin
+      cycle();
+      if (edge_count > release_edge + 4) begin
+        fail("no transfer accepted after core reset");
+        break;
+      end
+    end
+    check("edge of the first group after reset", release_edge + 1, group_edge);
+    check("edge of the first fetch block after reset", release_edge + 1, fb_edge);
+    expect_stack(release_edge + 1, 6'b000000, 0, -8, -8, -8, -24, -24);
+    expect_valid(release_edge + 1, 6'b111111);
+    for (int i = 0; i < 6; i++) expect_csn(release_edge + 1, i, i < 2 ? i : 2);
+    expect_pairing(release_edge + 1, 2, 1'b0, 8'h00);
+
+    // groups keep flowing through the clear
+    for (int i = 0; i < 40; i++) begin
+      put_group(group_of(op_push(8'(i)), op_pop(RAX), op_store(RSI, 32'(i * 8), 8'(i)), op_load(RSI, 0, RDX),
+                         op_call(), op_ret()));
+      cycle();
+      if (|rn_valid) fail("group refused during the clear");
+    end
+    settle();
+    check("edge of the first verdict after reset", release_edge + 257, verdict_edge);
+    expect_replay(release_edge + 257, 0, 8'h5A);
+    idle(8);
+    read_register(REG_GROUPS, groups_accepted - groups_before);
+    read_register(REG_REPLAYS, 32'd1);
+    read_register(REG_THRESH, 32'h0000_0036);
+    read_register(REG_CTRL, CTRL_ALL_STORES);
+
+    // a reset pulse shorter than a cycle
+    start_traffic();
+    repeat (30) step();
+    fork
+      axi_read(REG_SYNCS, data, resp);
+      begin
+        step();
+        rst_n = 1'b0;
+        #(quarter_ns);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (300) step();
+    stop_traffic();
+    idle(8);
+  endtask
+
+  // axi reset alone, in mid-traffic
+  task automatic test_reset_axi();
+    int unsigned e;
+    int unsigned axi_edges [3];
+    int found;
+    logic [41:0] probe_block = block_address(95, 1);
+    logic [31:0] data;
+    logic [1:0] resp;
+    verdict_t learns [$];
+    group_t probe;
+
+    power_on();
+    wait_clear();
+    configure(CTRL_ALL_STORES, 32'h0000_0033);
+    learns.push_back(learn_site(probe_block, 0));
+    learns.push_back(learn_distance(probe_block, 1, 0));
+    send_learns(learns);
+    idle(20);
+
+    // confidence 3 pairs at threshold 3, store at position 7 is a candidate only through all_stores
+    probe = group_of(at(op_store(RBX, 8, 8'h71), 0), at(op_load(RBX, 8, RAX), 1), at(op_store(RDI, 8, 8'h72), 7),
+                     at(op_nop(), 8), op_empty(), op_empty(), 1);
+    send_fetch(1, probe_block);
+    idle(3);
+    send_group(probe, e);
+    expect_pairing(e, 1, 1'b1, 8'h71);
+    expect_csn(e, 0, 0);
+    expect_csn(e, 1, 1);
+    expect_csn(e, 2, 1);
+    expect_csn(e, 3, 2);
+
+    make_pool(300);
+    excluded_block = 1;
+    start_traffic();
+    repeat (30) step();
+
+    // reset asserted with a write and a read in flight
+    fork
+      axi_write(REG_CTRL, 32'h0000_0003, 4'hF, resp);
+      axi_read(REG_THRESH, data, resp);
+      begin
+        step();
+        axi_rst_n = 1'b0;
+        #(quarter_ns / 2.0);
+        check("axi_awready as axi_rst_n falls", 32'd0, 32'(axi_awready));
+        check("axi_wready as axi_rst_n falls", 32'd0, 32'(axi_wready));
+        check("axi_arready as axi_rst_n falls", 32'd0, 32'(axi_arready));
+        check("axi_bvalid as axi_rst_n falls", 32'd0, 32'(axi_bvalid));
+        check("axi_rvalid as axi_rst_n falls", 32'd0, 32'(axi_rvalid));
+        axi_in_reset_check = 1'b1;
+      end
+    join
+    repeat (10) step();
+    stop_traffic();
+
+    // defaults apply to the core while the axi domain is in reset
+    send_fetch(1, probe_block);
+    idle(3);
+    send_group(probe, e);
+    wait_override(e);
+    check("paired at default threshold", 32'd0, 32'(ov_paired[1]));
+    check("site store is a candidate", 32'(6'(ov_csn[5:0] + 6'd1)), 32'(ov_csn[11:6]));
+    check("store at position 7 is no candidate by default", 32'(ov_csn[17:12]), 32'(ov_csn[23:18]));
+    idle(4);
+
+    // transfers waiting at release are accepted at the first clk_axi edge after it
+    axi_araddr = REG_THRESH;
+    axi_arvalid = 1'b1;
+    axi_awaddr = REG_CTRL;
+    axi_awvalid = 1'b1;
+    axi_wdata = CTRL_ALL_STORES;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    axi_in_reset_check = 1'b0;
+    axi_rst_n = 1'b1;
+    found = 0;
+    begin
+      int unsigned last = axi_edge_count;
+      while (found < 3) begin
+        step();
+        if (axi_edge_count != last) begin
+          axi_edges[found] = edge_count;
+          found++;
+          last = axi_edge_count;
+        end
+        if (ar_edge == edge_count) axi_arvalid = 1'b0;
+        if (aw_edge == edge_count) axi_awvalid = 1'b0;
+        if (w_edge == edge_count) axi_wvalid = 1'b0;
+      end
+    end
+    check("read address edge after axi reset", axi_edges[2], ar_edge);
+    check("write address edge after axi reset", axi_edges[2], aw_edge);
+    check("write data edge after axi reset", axi_edges[2], w_edge);
+    axi_arvalid = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    while (r_edge <= ar_edge || b_edge <= aw_edge) begin
+      step();
+      if (edge_count > axi_edges[2] + 20) begin
+        fail("no response after axi reset");
+        break;
+      end
+    end
+    check("read data after axi reset", THRESH_RESET, r_data_seen);
+    check("read response after axi reset", 32'(RESP_OKAY), 32'(r_resp_seen));
+    check("write response after axi reset", 32'(RESP_OKAY), 32'(b_resp_seen));
+    read_register(REG_CTRL, CTRL_ALL_STORES);
+
+    // counters kept their counts
+    idle(8);
+    read_register(REG_GROUPS, groups_accepted);
+
+    // threshold written again: the probe pairs once more
+    write_register(REG_THRESH, 32'h0000_0033);
+    send_fetch(1, probe_block);
+    idle(3);
+    send_group(probe, e);
+    expect_pairing(e, 1, 1'b1, 8'h71);
+    idle(8);
+  endtask
+
+  task automatic write_base(logic [3:0] base, int count);
+    int unsigned e;
+    while (count > 0) begin
+      group_t g;
+      g = group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop());
+      for (int i = 0; i < 6 && count > 0; i++) begin
+        g.slot[i] = op_write(base);
+        count--;
+      end
+      send_group(g, e);
+    end
+  endtask
+
+  // 4,096 writes of one base register with stores in flight at the wrap
+  task automatic test_epoch_wrap();
+    int unsigned e;
+    logic [41:0] block [6];
+    verdict_t learns [$];
+
+    power_on();
+    wait_clear();
+    configure(CTRL_ALL_STORES);
+    for (int i = 1; i <= 5; i++) block[i] = block_address(100 + i, 1);
+    learns.push_back(learn_distance(block[1], 1, 1));
+    learns.push_back(learn_distance(block[2], 3, 0));
+    learns.push_back(learn_distance(block[2], 4, 4));
+    learns.push_back(learn_distance(block[3], 1, 0));
+    learns.push_back(learn_distance(block[4], 0, 0));
+    learns.push_back(learn_distance(block[5], 0, 4));
+    learns.push_back(learn_distance(block[5], 1, 3));
+    learns.push_back(learn_distance(block[5], 2, 2));
+    learns.push_back(learn_distance(block[5], 4, 0));
+    send_learns(learns);
+    idle(20);
+
+    // a store at epoch 0, then rbx to epoch 4095
+    send_group(group_of(op_store(RBX, 32'h70, 8'h70)), e);
+    expect_csn(e, 0, 0);
+    write_base(RBX, 4095);
+    for (int i = 1; i <= 4; i++) send_fetch(i, block[i]);
+    idle(3);
+
+    // stores at epoch 4095 two and one groups before the wrap, and in the wrapping group
+    send_group(group_of(op_store(RBX, 32'h10, 8'h10)), e);
+    expect_csn(e, 0, 1);
+    send_group(group_of(at(op_store(RBX, 32'h20, 8'h20), 0), at(op_load(RBX, 32'h10, RAX), 1), op_empty(),
+                        op_empty(), op_empty(), op_empty(), 1), e);
+    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h10, 3);
+    send_group(group_of(at(op_store(RBX, 32'h30, 8'h30), 0), at(op_write(RBX), 1), at(op_store(RBX, 32'h40, 8'h40), 2),
+                        at(op_load(RBX, 32'h40, RAX), 3), at(op_load(RBX, 32'h70, RCX), 4), at(op_nop(), 5), 2), e);
+    expect_override(e, 3, 1'b0, 0, 1'b0, 8'h00, 5);
+    expect_override(e, 4, 1'b0, 0, 1'b0, 8'h00, 5);
+    expect_csn(e, 2, 4);
+
+    // stores after the wrap pair as usual
+    send_group(group_of(at(op_store(RBX, 32'h50, 8'h50), 0), at(op_load(RBX, 32'h50, RAX), 1), op_empty(), op_empty(),
+                        op_empty(), op_empty(), 3), e);
+    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h50, 6);
+    send_group(group_of(at(op_load(RBX, 32'h50, RCX), 0), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), 4),
+               e);
+    expect_override(e, 0, 1'b0, 0, 1'b1, 8'h50, 6);
+
+    // round to epoch 4095 again: the stores written before the wrap stay invalid
+    write_base(RBX, 4095);
+    send_fetch(5, block[5]);
+    idle(3);
+    send_group(group_of(at(op_load(RBX, 32'h10, RAX), 0), at(op_load(RBX, 32'h20, RCX), 1),
+                        at(op_load(RBX, 32'h30, RDX), 2), at(op_store(RBX, 32'h60, 8'h66), 3),
+                        at(op_load(RBX, 32'h60, RSI), 4), at(op_nop(), 5), 5), e);
+    for (int i = 0; i < 3; i++) expect_override(e, i, 1'b0, 0, 1'b0, 8'h00, 6);
+    expect_override(e, 4, 1'b0, 0, 1'b1, 8'h66, 7);
+    idle(8);
+    read_register(REG_GROUPS, groups_accepted);
+    read_register(REG_PAIRED, 32'd4);
+  endtask
+
+  int probe_count = 0;
+
+  // a store and a load predicted at distance 0 in one group
+  task automatic probe(logic [41:0] address, bit paired);
+    int unsigned e;
+    int id = 1 + probe_count % 14;
+    logic [31:0] disp = 32'h4000 + 32'(8 * probe_count);
+    logic [7:0] preg = 8'(8'h90 + probe_count % 64);
+    probe_count++;
+    send_fetch(id, address);
+    idle(3);
+    send_group(group_of(at(op_store(R12, disp, preg), 0), at(op_load(R12, disp, RAX), 1), op_empty(), op_empty(),
+                        op_empty(), op_empty(), id), e);
+    expect_pairing(e, 1, paired, preg);
+  endtask
+
+  task automatic train(verdict_t v0, verdict_t v1 = '0);
+    int unsigned v;
+    send_verdicts(v0, v1, v);
+    idle(8);
+  endtask
+
+  function automatic verdict_t confirm(logic [41:0] address);
+    return verdict(VD_CONFIRM, 8'h00, address, 1);
+  endfunction
+
+  function automatic verdict_t mispair(logic [41:0] address, logic [7:0] rob = 8'h00);
+    return verdict(VD_MISPAIR, rob, address, 1);
+  endfunction
+
+  // training, thresholds, replacement and bank arbitration
+  task automatic test_training();
+    int unsigned v;
+    int unsigned e;
+    int csn = 0;
+    int queued = 0;
+    logic [41:0] counted = block_address(110, 1);
+    logic [41:0] fresh = block_address(111, 1);
+    logic [41:0] ordered = block_address(130, 1);
+    logic [41:0] stream = block_address(170, 1);
+    logic [41:0] waiting = block_address(172, 1);
+    logic [41:0] other_bank = block_address(171, 1);
+    logic [41:0] site = block_address(160, 1);
+    logic [41:0] site_other_tag = block_address(160, 2);
+    logic [31:0] paired_before;
+    logic [1:0] resp;
+
+    // fetch reads during the clear are displaced but not counted
+    power_on();
+    for (int i = 0; i < 24; i++) send_fetch(i % 16, block_address(i, 7));
+    wait_clear();
+    configure(CTRL_ALL_STORES);
+    read_register(REG_DISPLACED, 32'd0);
+
+    // confidence rises to 7 and falls to 0
+    train(learn_distance(counted, 1, 0));
+    queued++;
+    probe(counted, 1'b1);
+    send_verdicts(mispair(counted, 8'hA1), '0, v);
+    expect_replay(v, 0, 8'hA1);
+    expect_no_replay(v, 1);
+    idle(8);
+    queued++;
+    probe(counted, 1'b0);
+    train(confirm(counted));
+    probe(counted, 1'b0);
+    train(confirm(counted));
+    probe(counted, 1'b1);
+    train(confirm(counted), confirm(counted));
+    train(confirm(counted), confirm(counted));
+    train(confirm(counted));
+    queued += 7;
+    probe(counted, 1'b1);
+    train(mispair(counted), mispair(counted));
+    probe(counted, 1'b0);
+    train(mispair(counted));
+    probe(counted, 1'b0);
+    train(mispair(counted));
+    probe(counted, 1'b0);
+    train(confirm(counted), confirm(counted));
+    train(confirm(counted), confirm(counted));
+    queued += 8;
+    probe(counted, 1'b1);
+
+    // thresholds
+    write_register(REG_THRESH, 32'h0000_0045);
+    probe(counted, 1'b0);
+    write_register(REG_THRESH, 32'h0000_0066);
+    train(learn_distance(fresh, 1, 0));
+    queued++;
+    probe(fresh, 1'b1);
+    probe(counted, 1'b0);
+    write_register(REG_THRESH, THRESH_RESET);
+
+    // replacement: the lowest way of least confidence goes
+    for (int t = 1; t <= 4; t++) train(learn_distance(block_address(120, t), 1, 0));
+    train(learn_distance(block_address(120, 5), 1, 0));
+    queued += 5;
+    probe(block_address(120, 1), 1'b0);
+    probe(block_address(120, 2), 1'b1);
+    probe(block_address(120, 5), 1'b1);
+    train(confirm(block_address(120, 2)), confirm(block_address(120, 5)));
+    train(learn_distance(block_address(120, 6), 1, 0));
+    queued += 3;
+    probe(block_address(120, 3), 1'b0);
+    probe(block_address(120, 4), 1'b1);
+    probe(block_address(120, 6), 1'b1);
+
+    // a learn on a live way replaces its distance
+    train(learn_distance(block_address(120, 4), 1, 5));
+    probe(block_address(120, 4), 1'b0);
+    train(learn_distance(block_address(120, 4), 1, 0));
+    probe(block_address(120, 4), 1'b1);
+    queued += 2;
+
+    // two verdicts on one entry in one cycle apply lane 0 first
+    write_register(REG_THRESH, 32'h0000_0041);
+    train(learn_distance(ordered, 1, 0));
+    train(mispair(ordered), mispair(ordered));
+    train(confirm(ordered));
+    probe(ordered, 1'b1);
+    train(mispair(ordered), confirm(ordered));
+    probe(ordered, 1'b1);
+    train(confirm(ordered), mispair(ordered));
+    probe(ordered, 1'b0);
+    queued += 8;
+    write_register(REG_THRESH, THRESH_RESET);
+
+    // two learns in one set in one cycle take two ways
+    train(learn_distance(block_address(140, 1), 1, 0), learn_distance(block_address(140, 2), 1, 0));
+    queued += 2;
+    probe(block_address(140, 1), 1'b1);
+    probe(block_address(140, 2), 1'b1);
+
+    // training off: verdicts dropped, replay still raised
+    write_register(REG_CTRL, 32'h0000_0003);
+    train(learn_distance(block_address(150, 1), 1, 0));
+    send_verdicts(mispair(counted, 8'hA2), verdict(VD_IGNORED, 8'hA3, counted, 1), v);
+    expect_replay(v, 0, 8'hA2);
+    expect_no_replay(v, 1);
+    idle(8);
+    probe(block_address(150, 1), 1'b0);
+    probe(counted, 1'b1);
+    write_register(REG_CTRL, CTRL_ALL_STORES);
+    read_register(REG_VERDICTS, 32'(queued));
+
+    // store-site masks
+    write_register(REG_CTRL, CTRL_RESET);
+    train(learn_site(site, 2), learn_site(site, 5));
+    csn = 0;
+    begin
+      group_t g;
+      g = group_of(at(op_store(RDX, 0, 8'h01), 0), at(op_store(RDX, 8, 8'h02), 1), at(op_store(RDX, 16, 8'h03), 2),
+                   at(op_store(RDX, 24, 8'h04), 3), at(op_store(RDX, 32, 8'h05), 4), at(op_store(RDX, 40, 8'h06), 5),
+                   15);
+      send_fetch(15, site);
+      idle(3);
+      send_group(g, e);
+      wait_override(e);
+      csn = ov_csn[5:0];
+      check("csn after site position 2", 32'(6'(csn + 1)), 32'(ov_csn[23:18]));
+      check("csn after site position 5", 32'(6'(csn + 1)), 32'(ov_csn[35:30]));
+      check("csn before site position 2", csn_bits(csn), 32'(ov_csn[17:12]));
+      train(learn_site(site_other_tag, 3));
+      send_fetch(15, site);
+      idle(3);
+      send_group(g, e);
+      wait_override(e);
+      check("csn with the site entry replaced", 32'(ov_csn[5:0]), 32'(ov_csn[35:30]));
+      send_fetch(15, site_other_tag);
+      idle(3);
+      send_group(g, e);
+      wait_override(e);
+      check("csn before the new tag's position", 32'(ov_csn[5:0]), 32'(ov_csn[17:12]));
+      check("csn after the new tag's position", 32'(6'(ov_csn[5:0] + 1)), 32'(ov_csn[35:30]));
+    end
+    write_register(REG_CTRL, CTRL_ALL_STORES);
+
+    // a training operation waits for fetch reads of its bank at most eight edges
+    train(learn_distance(stream, 1, 0), learn_distance(waiting, 1, 0));
+    train(learn_distance(other_bank, 1, 0));
+    idle(8);
+    begin
+      logic [31:0] data;
+      axi_read(REG_PAIRED, paired_before, resp);
+      for (int i = 0; i < 14; i++) begin
+        put_fetch(i, stream);
+        if (i == 1) begin
+          put_verdict(0, confirm(waiting));
+          put_verdict(1, confirm(other_bank));
+        end
+        cycle();
+        if (!inputs_idle()) fail("stream fetch refused");
+      end
+      idle(4);
+      for (int i = 0; i < 14; i++)
+        send_group(group_of(at(op_store(R12, 32'h8000 + 32'(8 * i), 8'(i)), 0), at(op_load(R12, 32'h8000 + 32'(8 * i), RAX), 1),
+                            op_empty(), op_empty(), op_empty(), op_empty(), i), e);
+      idle(8);
+      read_register(REG_PAIRED, paired_before + 12);
+      read_register(REG_DISPLACED, 32'd2);
+    end
+  endtask
+
+  // sustained workload
+  bit side_task_done = 1'b0;
+  localparam int PROGRAM_BLOCKS = 24;
+  localparam int RUN_GROUPS = 3000;
+  localparam int WINDOW_FIRST = 500;
+  localparam int WINDOW_GROUPS = 2400;
+  localparam int DYNAMIC_OPS = RUN_GROUPS * 6;
+  localparam int LEAD = 8;
+
+  logic [41:0] program_address [PROGRAM_BLOCKS];
+  int program_length [PROGRAM_BLOCKS];
+  micro_op_t program_op [PROGRAM_BLOCKS][16];
+
+  // dynamic stream: one entry per micro-op, one group per cycle
+  micro_op_t dynamic_op [];
+  int dynamic_instance [];
+  int dynamic_link [];
+  int dynamic_csn [];
+  bit dynamic_paired [];
+  logic [7:0] dynamic_preg [];
+  bit dynamic_candidate [];
+  int instance_block [$];
+  int instance_first_group [$];
+  int fetch_time [];
+  int fetch_at_cycle [int];
+
+  function automatic micro_op_t workload_op();
+    int pick = random_below(100);
+    logic [3:0] saved [4] = '{RBX, RBP, R12, 4'd13};
+    logic [3:0] scratch [6] = '{RAX, RCX, RDX, 4'd8, 4'd9, 4'd10};
+    logic [3:0] bases [4] = '{RBX, RSI, RDI, RBP};
+    micro_op_t op;
+    if (pick < 10) op = op_push(8'h00);
+    else if (pick < 20) op = op_pop(saved[random_below(4)]);
+    else if (pick < 23) op = op_call();
+    else if (pick < 26) op = op_ret();
+    else if (pick < 40) op = op_load(RSP, 32'(8 * random_below(8)), scratch[random_below(6)]);
+    else if (pick < 48) op = op_store(RSP, 32'(8 * random_below(8)), 8'h00);
+    else if (pick < 56) op = op_load(bases[random_below(4)], 32'(8 * random_below(6)), scratch[random_below(6)]);
+    else if (pick < 62) op = op_store(bases[random_below(4)], 32'(8 * random_below(6)), 8'h00);
+    else if (pick < 86) op = op_write(scratch[random_below(6)]);
+    else if (pick < 88) op = op_adjust(chance(50) ? 16 * (1 + random_below(3)) : -16 * (1 + random_below(3)));
+    else if (pick < 89) op = op_read_rsp(RAX);
+    else if (pick < 90) begin
+      op = op_load(RSI, 32'(8 * random_below(4)), RAX);
+      op.indexed = 1'b1;
+    end
+    else begin
+      op = op_nop();
+      op.kind = 4'(8 + random_below(8));
+    end
+    return op;
+  endfunction
+
+  function automatic bit is_store(micro_op_t op);
+    return op.kind == KIND_STORE || op.kind == KIND_PUSH || op.kind == KIND_CALL;
+  endfunction
+
+  function automatic bit is_load(micro_op_t op);
+    return op.kind == KIND_LOAD || op.kind == KIND_POP || op.kind == KIND_RET;
+  endfunction
+
+  function automatic bit pairable(micro_op_t op);
+    return op.valid && op.base_valid && !op.indexed && (is_store(op) || is_load(op));
+  endfunction
+
+  function automatic int adjustment(micro_op_t op);
+    if (op.dest_valid && op.dest == RSP) return 0;
+    case (op.kind)
+      KIND_PUSH: return -(1 << op.size);
+      KIND_POP: return 1 << op.size;
+      KIND_CALL: return -8;
+      KIND_RET: return 8 + int'(op.imm);
+      KIND_ADJUST: return int'(signed'(op.imm));
+      default: return 0;
+    endcase
+  endfunction
+
+  // program, stream, fetch schedule and the true source store of every load
+  function automatic void build_workload();
+    int current = 0;
+    int position = 0;
+    int register_version [16];
+    int stack_version = 0;
+    logic [31:0] stack_offset = '0;
+    int last_store [logic [67:0]];
+
+    for (int b = 0; b < PROGRAM_BLOCKS; b++) begin
+      program_address[b] = block_address((37 * b + 11) % 1024, 1 + b);
+      program_length[b] = 6 + random_below(11);
+      for (int p = 0; p < 16; p++) program_op[b][p] = workload_op();
+    end
+
+    dynamic_op = new[DYNAMIC_OPS];
+    dynamic_instance = new[DYNAMIC_OPS];
+    dynamic_link = new[DYNAMIC_OPS];
+    dynamic_csn = new[DYNAMIC_OPS];
+    dynamic_paired = new[DYNAMIC_OPS];
+    dynamic_preg = new[DYNAMIC_OPS];
+    dynamic_candidate = new[DYNAMIC_OPS];
+    instance_block.push_back(0);
+    instance_first_group.push_back(0);
+    foreach (register_version[r]) register_version[r] = 0;
+
+    for (int g = 0; g < RUN_GROUPS; g++) begin
+      for (int s = 0; s < 6; s++) begin
+        int i = 6 * g + s;
+        int block;
+        int a;
+        micro_op_t op;
+        if (position == program_length[instance_block[current]]) begin
+          instance_block.push_back((instance_block[current] + 1) % PROGRAM_BLOCKS);
+          instance_first_group.push_back(g);
+          current++;
+          position = 0;
+        end
+        block = instance_block[current];
+        op = program_op[block][position];
+        op.pos = 4'(position);
+        if (is_store(op)) op.data_preg = 8'(i % 251);
+        position++;
+        dynamic_op[i] = op;
+        dynamic_instance[i] = current;
+        dynamic_preg[i] = op.data_preg;
+        dynamic_link[i] = -1;
+        a = adjustment(op);
+        if (pairable(op)) begin
+          logic [67:0] key;
+          if (op.base == RSP)
+            key = {RSP, 32'(stack_version), stack_offset + op.disp + (op.kind == KIND_PUSH || op.kind == KIND_CALL ? 32'(a) : 32'd0)};
+          else
+            key = {op.base, 32'(register_version[op.base]), op.disp};
+          if (is_store(op)) last_store[key] = i;
+          else if (last_store.exists(key)) dynamic_link[i] = last_store[key];
+        end
+        if (op.dest_valid && op.dest == RSP) begin
+          stack_version++;
+          stack_offset = '0;
+        end
+        else stack_offset = stack_offset + 32'(a);
+        if (op.dest_valid && op.dest != RSP) register_version[op.dest]++;
+      end
+    end
+
+    // each block is fetched five cycles ahead of its first group, earlier where two would meet
+    fetch_time = new[instance_block.size()];
+    for (int j = instance_block.size() - 1; j >= 0; j--) begin
+      fetch_time[j] = instance_first_group[j] - 5;
+      if (j < instance_block.size() - 1 && fetch_time[j + 1] - 1 < fetch_time[j]) fetch_time[j] = fetch_time[j + 1] - 1;
+      fetch_at_cycle[fetch_time[j]] = j;
+    end
+  endfunction
+
+  function automatic group_t workload_group(int g);
+    group_t group;
+    int first = dynamic_instance[6 * g];
+    for (int s = 0; s < 6; s++) begin
+      group.slot[s] = dynamic_op[6 * g + s];
+      group.slot[s].fb_sel = dynamic_instance[6 * g + s] != first;
+    end
+    group.fb_id = 4'(first % 16);
+    group.fb_id_next = 4'((first + 1) % 16);
+    return group;
+  endfunction
+
+  // load-store unit: verdicts from the overrides and the true source stores
+  verdict_t pending_verdicts [$];
+  int loads_seen = 0;
+  int loads_paired = 0;
+  bit count_pairs = 1'b0;
+
+  function automatic void queue_verdict(verdict_t v);
+    if (pending_verdicts.size() < 24) pending_verdicts.push_back(v);
+  endfunction
+
+  function automatic void judge_load(int i);
+    int j = dynamic_link[i];
+    micro_op_t op = dynamic_op[i];
+    verdict_t v;
+    if (count_pairs) begin
+      loads_seen++;
+      if (dynamic_paired[i]) loads_paired++;
+    end
+    v = verdict(VD_CONFIRM, 8'(i), program_address[instance_block[dynamic_instance[i]]], int'(op.pos));
+    v.load_csn = 6'(dynamic_csn[i]);
+    if (dynamic_paired[i]) begin
+      if (j < 0 || dynamic_preg[j] != dynamic_preg[i]) v.kind = VD_MISPAIR;
+      queue_verdict(v);
+    end
+    else if (j >= 0) begin
+      v.kind = VD_LEARN;
+      v.store_addr = program_address[instance_block[dynamic_instance[j]]];
+      v.store_pos = dynamic_op[j].pos;
+      v.store_csn = 6'(dynamic_csn[j]);
+      v.store_cand = dynamic_candidate[j];
+      queue_verdict(v);
+    end
+  endfunction
+
+  // overrides of group g; a store's candidacy shows in the csn of the next micro-op
+  function automatic void observe_group(int g);
+    for (int s = 0; s < 6; s++) begin
+      int i = 6 * g + s;
+      dynamic_csn[i] = int'(ov_csn[6*s +: 6]);
+      dynamic_paired[i] = ov_paired[s];
+      if (ov_paired[s]) dynamic_preg[i] = ov_preg[8*s +: 8];
+      if (i > 0 && is_store(dynamic_op[i - 1]))
+        dynamic_candidate[i - 1] = pairable(dynamic_op[i - 1]) && 6'(dynamic_csn[i]) == 6'(dynamic_csn[i - 1] + 1);
+    end
+    for (int s = 0; s < 6; s++) begin
+      int i = 6 * g + s;
+      if (pairable(dynamic_op[i]) && is_load(dynamic_op[i])) judge_load(i);
+    end
+  endfunction
+
+  task automatic switch_all_stores();
+    int unsigned target;
+    target = edge_count + LEAD + WINDOW_FIRST + WINDOW_GROUPS / 3;
+    while (edge_count < target) step();
+    write_register(REG_CTRL, CTRL_ALL_STORES);
+    target = edge_count + WINDOW_GROUPS / 3;
+    while (edge_count < target) step();
+    write_register(REG_CTRL, CTRL_RESET);
+    side_task_done = 1'b1;
+  endtask
+
+  task automatic test_workload();
+    int accepted_edge [$];
+    int accepted_group [$];
+    int unsigned window_start_time_edge = 0;
+    longint period_ps;
+    longint throughput;
+    int verdict_lane_due [2] = '{0, 4};
+
+    build_workload();
+    power_on();
+    fork
+      switch_all_stores();
+    join_none
+
+    for (int c = fetch_time[0] < -LEAD ? fetch_time[0] : -LEAD; c < RUN_GROUPS + 6; c++) begin
+      rn_valid = '0;
+      fb_valid = 1'b0;
+      if (c >= 0 && c < RUN_GROUPS) put_group(workload_group(c));
+      if (fetch_at_cycle.exists(c)) put_fetch(fetch_at_cycle[c] % 16, program_address[instance_block[fetch_at_cycle[c]]]);
+
+      // verdicts at under one cycle in eight per lane in the window, faster before it
+      for (int lane = 0; lane < 2; lane++) begin
+        bit due = (c < WINDOW_FIRST - 64) ? 1'b1 : ((c + 9 - verdict_lane_due[lane]) % 9 == 0);
+        if (!ls_vd_valid[lane] && due && pending_verdicts.size() > 0) put_verdict(lane, pending_verdicts.pop_front());
+      end
+
+      window_open = c >= WINDOW_FIRST && c < WINDOW_FIRST + WINDOW_GROUPS;
+      count_pairs = window_open;
+      step();
+      if (verdict_edge == edge_count) ls_vd_valid = '0;
+      if (c >= 0 && c < RUN_GROUPS) begin
+        if (group_edge != edge_count) fail($sformatf("workload group %0d refused", c));
+        accepted_edge.push_back(int'(edge_count));
+        accepted_group.push_back(c);
+      end
+      if (fetch_at_cycle.exists(c) && fb_edge != edge_count) fail($sformatf("workload fetch block at %0d refused", c));
+      if (accepted_edge.size() > 0 && int'(edge_count) == accepted_edge[0] + 5) begin
+        void'(accepted_edge.pop_front());
+        observe_group(accepted_group.pop_front());
+      end
+    end
+    window_open = 1'b0;
+    rn_valid = '0;
+    fb_valid = 1'b0;
+    ls_vd_valid = '0;
+    while (!side_task_done) step();
+
+    period_ps = longint'(period_ns * 1000.0);
+    throughput = longint'(window_micro_ops) * 1000000 / (longint'(window_edges) * period_ps);
+    $display("FIGURE throughput_muops %0d", throughput);
+    $display("FIGURE paired_pct %0d", loads_seen > 0 ? 100 * loads_paired / loads_seen : 0);
+    if (window_edges != WINDOW_GROUPS) fail("measured window has the wrong length");
+    idle(8);
+    read_register(REG_GROUPS, RUN_GROUPS);
+  endtask
+
+  // random traffic with flushes, configuration changes and both resets
+  task automatic random_configuration();
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [11:0] readable [9] = '{REG_CTRL, REG_THRESH, REG_INFO, REG_GROUPS, REG_PAIRED, REG_SYNCS, REG_REPLAYS,
+                                  REG_VERDICTS, REG_DISPLACED};
+    while (traffic_on) begin
+      logic [63:0] bits = random64();
+      if (bits[0]) axi_write(REG_CTRL, {28'd0, bits[11:8] | 4'b0001}, 4'hF, resp);
+      else if (bits[1]) axi_write(REG_THRESH, {25'd0, bits[14:12], 1'b0, 3'(bits[18:16] % 5)}, 4'hF, resp);
+      else axi_read(readable[random_below(9)], data, resp);
+      repeat (random_below(40)) step();
+    end
+    side_task_done = 1'b1;
+  endtask
+
+  task automatic test_random();
+    power_on();
+    make_pool(400 + 16 * (seed % 8));
+    traffic_flush_percent = 1;
+    start_traffic(85, 70, 20);
+    fork
+      random_configuration();
+    join_none
+    repeat (1200) step();
+    rst_n = 1'b0;
+    repeat (6) step();
+    rst_n = 1'b1;
+    repeat (800) step();
+    axi_rst_n = 1'b0;
+    repeat (7) step();
+    axi_rst_n = 1'b1;
+    repeat (900) step();
+    traffic_on = 1'b0;
+    while (!side_task_done) step();
+    rn_valid = '0;
+    fb_valid = 1'b0;
+    ls_vd_valid = '0;
+    rn_flush = 1'b0;
+    idle(8);
+  endtask
+
+  initial begin
+    #0;
+    case (test_name)
+      "stack": test_stack();
+      "pairing": test_pairing();
+      "flush": test_flush();
+      "axi": test_axi();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "epoch_wrap": test_epoch_wrap();
+      "training": test_training();
+      "workload": test_workload();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    idle(8);
+    if (expected_value.size() != 0) begin
+      longint unsigned key;
+      void'(expected_value.first(key));
+      fail($sformatf("%0d own checks never reached, the first at cycle %0d for %s", expected_value.size(), key >> 6,
+                     field_name(int'(key[5:3]), int'(key[2:0]))));
+    end
+    if (fail_count == 0) begin
+      $display("test %s: %0d cycles, %0d groups, %0d own checks", test_name, edge_count, groups_accepted,
+               expectations_checked);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
