@@ -337,7 +337,7 @@ Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at 
      - store site, store address
      - with valid and equal tag: set ``mask[store_pos]``, else the entry becomes valid with the tag and only that bit
 
-A confirm or mispair that finds no way, or a confirm at confidence 7, leaves the row unchanged, but still writes it back at *r* + 2.
+A confirm or mispair that finds no way, or a confirm at confidence 7, leaves the row unchanged, but still holds its bank at *r* + 2 as a write would.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -414,7 +414,7 @@ Write address and write data are accepted independently. ``axi_awready`` is high
      - 0
      - fetch reads displaced by training (not by the clear)
 
-The counters are 32 bits and wrap. A counter may count an event up to four ``clk`` edges after it, so it is exact once traffic has stopped for eight cycles. ``GROUPS`` counts groups that a flush later kills, ``PAIRED`` and ``SYNCS`` count slots of overrides that are sent, and ``DISPLACED`` counts displaced table reads, so one fetch block can add 2. Reserved bits read as 0. A configuration written at a ``clk_axi`` edge applies to groups, fetch blocks and verdicts accepted at later ``clk`` edges.
+The counters are 32 bits and wrap. A counter may count an event up to four ``clk`` edges after it, so it is exact once traffic has stopped for eight cycles. ``GROUPS`` counts groups that a flush later kills, ``PAIRED`` and ``SYNCS`` count slots of overrides that are sent, and ``DISPLACED`` counts displaced table reads by training, fetch blocks that a flush discards included. Reserved bits read as 0. A configuration written at a ``clk_axi`` edge applies to groups, fetch blocks and verdicts accepted at later ``clk`` edges.
 
 Where requests meet
 -------------------
