@@ -1,0 +1,169 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_THREADS ?= 8
+BUILD_DIR ?= build
+
+include flow/config.mk
+
+RUN_DIR = $(BUILD_DIR)/$(DESIGN)
+LOG_DIR = $(RUN_DIR)/logs
+REPORT_DIR = $(RUN_DIR)/reports
+
+# kit views
+# flow/kit writes the reduced stack into build/kit, with the cell and macro
+# views linked in the platform's own layout.
+include flow/kit/kit.mk
+KIT_TARGET = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+TECH_LEF = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_LIST),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/lef/$(m).lef)
+RC_TCL = $(KIT_DIR)/setRC.tcl
+TRACKS_TCL = $(KIT_DIR)/openRoad/make_tracks.tcl
+LIB_DIR = $(KIT_DIR)/lib/NLDM
+KIT_VIEWS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(RC_TCL) $(TRACKS_TCL) flow/kit/setup_kit.py
+
+vt_libs = $(foreach vt,$(VT_LIST),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+LIBS_SS = $(strip $(call vt_libs,SS))
+DFF_LIB_SS = $(LIB_DIR)/asap7sc7p5t_SEQ_$(PRIMARY_VT)VT_SS_nldm_220123.lib
+MACRO_LIBS_SS = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+
+RTL_FILES := $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_INCLUDES := $(shell python3 -c 'import json,sys,glob; d=json.load(open(sys.argv[1])); print(" ".join(f for i in d.get("inc") or [] for f in sorted(glob.glob(i+"/*.svh"))))' $(DESIGN_JSON) 2>/dev/null)
+
+export NUM_THREADS
+export TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL TRACKS_TCL LIBS_SS DFF_LIB_SS MACRO_LIBS_SS
+export SDC_FILE = $(SDC_FUNC)
+export RESULTS_DIR = $(RUN_DIR)
+export QT_QPA_PLATFORM = offscreen
+export REPORTS_DIR = $(REPORT_DIR)
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+STAGE_TIMEOUT ?= 3600
+
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-cases check-flow-cases pins openroad clean-flow FORCE
+all: place
+
+# content stamps
+# a stage is redone when the hash of its inputs differs from the stamp beside
+# its checkpoint. dates are not used, because the checkout is laid anew while
+# build/ is kept.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))') ; sha256sum $(1) ; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# the settings that a stage's scripts read
+stage_settings = $(filter-out RESULTS_DIR REPORTS_DIR,$(sort $(patsubst env(%),%,$(shell grep -oh 'env([A-Z_0-9]*)' $(1)))))
+FLOW_COMMON = flow/load.tcl $(KIT_VIEWS)
+
+run_yosys = mkdir -p $(LOG_DIR) $(REPORT_DIR) && timeout $(STAGE_TIMEOUT) $(YOSYS) -c $(1) 2>&1 | tee $(LOG_DIR)/$(2).log > /dev/null
+run_openroad = mkdir -p $(LOG_DIR) $(REPORT_DIR) && timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log > /dev/null
+
+# synthesis
+SYNTH_INPUTS = $(FLOW_COMMON) flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES)
+
+$(RUN_DIR)/1_synth.sha256: $(KIT_TARGET) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no files in $(DESIGN_JSON)"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),$(call stage_settings,flow/synth.tcl))
+
+$(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.sha256
+	$(call run_yosys,flow/synth.tcl,1_synth)
+	@tail -n 4 $(REPORT_DIR)/1_synth_cells.txt
+
+$(REPORT_DIR)/1_synth_cells.txt: $(RUN_DIR)/1_synth.v
+
+synth: $(RUN_DIR)/1_synth.v
+
+# floorplan
+# each step reads the checkpoint before it and writes its own.
+2_1_floorplan_INPUTS = flow/floorplan.tcl $(SDC_FUNC) $(RUN_DIR)/1_synth.v
+2_2_macros_INPUTS = flow/macros.tcl $(RUN_DIR)/2_1_floorplan.odb
+2_3_pdn_INPUTS = flow/pdn.tcl $(RUN_DIR)/2_2_macros.odb
+2_4_pins_INPUTS = flow/pins.tcl $(wildcard flow/pins/*.txt) $(RUN_DIR)/2_3_pdn.odb
+3_1_global_place_INPUTS = flow/global_place.tcl $(RUN_DIR)/2_4_pins.odb $(REPORT_DIR)/1_synth_cells.txt
+3_place_INPUTS = flow/place.tcl $(RUN_DIR)/3_1_global_place.odb
+
+define openroad_stage
+$(RUN_DIR)/$(1).sha256: $(filter $(RUN_DIR)/%,$($(1)_INPUTS)) FORCE
+	$$(call stamp,$(FLOW_COMMON) $(SDC_FUNC) $($(1)_INPUTS),$$(call stage_settings,flow/load.tcl flow/$(2).tcl))
+
+$(RUN_DIR)/$(1).odb: $(RUN_DIR)/$(1).sha256
+	rm -f $$@
+	$$(call run_openroad,flow/$(2).tcl,$(1))
+	@test -f $$@
+endef
+
+$(eval $(call openroad_stage,2_1_floorplan,floorplan))
+$(eval $(call openroad_stage,2_2_macros,macros))
+$(eval $(call openroad_stage,2_3_pdn,pdn))
+$(eval $(call openroad_stage,2_4_pins,pins))
+$(eval $(call openroad_stage,3_1_global_place,global_place))
+$(eval $(call openroad_stage,3_place,place))
+
+floorplan: $(RUN_DIR)/2_4_pins.odb
+place: $(RUN_DIR)/3_place.odb
+
+# any script in the flow's environment, as in make openroad SCRIPT=look.tcl
+openroad:
+	$(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) $(SCRIPT)
+
+# pin order
+pins:
+	tclsh flow/pins/make_pin_order.tcl rtl/shrimp_mrn.sv flow/pins
+
+# floorplan targets
+# openroad takes no script arguments, so argv is set ahead of the script.
+check_floorplan = echo "set argv {-placed $(RUN_DIR)/3_place.odb -floorplan $(RUN_DIR)/2_4_pins.odb $(1)}; \
+  source flow/check_floorplan.tcl" | $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) /dev/stdin
+
+check-floorplan: $(RUN_DIR)/3_place.odb
+	$(call check_floorplan,-settings flow/config.mk -pins flow/pins) 2>&1 | tee $(REPORT_DIR)/check_floorplan.txt
+
+# each bad input must be refused, and for the fault it carries.
+FLOORPLAN_CASES = $(wildcard tests/cases/floorplan/*.mk) $(wildcard tests/cases/floorplan/*/)
+
+check-floorplan-cases: $(RUN_DIR)/3_place.odb
+	@for case in $(FLOORPLAN_CASES); do \
+	  report=$(REPORT_DIR)/check_floorplan_$$(basename $$case .mk).txt; \
+	  if [ -d $$case ]; then arguments="-settings flow/config.mk -pins $$case"; expect=$$(cat $$case/expect); \
+	  else arguments="-settings $$case -pins flow/pins"; expect=$$(sed -n 's/^# expect: //p' $$case); fi; \
+	  $(call check_floorplan,$$arguments) > $$report 2>&1 && { echo "$$case passed the floorplan check"; exit 1; }; \
+	  grep -q "^FAIL $$expect" $$report || { echo "$$case was not refused for $$expect"; exit 1; }; \
+	  echo "$$case refused: $$(grep "^FAIL $$expect" $$report | head -1)"; \
+	done
+
+# each bad input must stop the flow before placement, with the message it is
+# meant to cause. the cases start from the netlist already synthesized.
+FLOW_CASES = $(wildcard tests/cases/flow/*.mk)
+
+check-flow-cases: $(RUN_DIR)/1_synth.v
+	@for case in $(FLOW_CASES); do \
+	  name=$$(basename $$case .mk); case_dir=$(BUILD_DIR)/cases/$$name; \
+	  rm -rf $$case_dir; mkdir -p $$case_dir/$(DESIGN)/reports; \
+	  cp -p $(RUN_DIR)/1_synth.v $(RUN_DIR)/1_synth.sha256 $$case_dir/$(DESIGN)/; \
+	  cp -p $(REPORT_DIR)/1_synth_cells.txt $$case_dir/$(DESIGN)/reports/; \
+	  $(MAKE) -f Makefile -f $$case floorplan BUILD_DIR=$$case_dir > $$case_dir/make.log 2>&1 \
+	    && { echo "$$case passed the flow"; exit 1; }; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  grep -q "$$expect" $$case_dir/$(DESIGN)/logs/*.log \
+	    || { echo "$$case did not stop for: $$expect"; exit 1; }; \
+	  echo "$$case stopped: $$(grep -h "$$expect" $$case_dir/$(DESIGN)/logs/*.log | head -1)"; \
+	done
+
+ci-flow: check-floorplan check-floorplan-cases check-flow-cases
+
+clean-flow:
+	rm -rf $(RUN_DIR)
+
+include model/murphi/model.mk
+include ci.mk

@@ -1,0 +1,61 @@
+# design
+export DESIGN ?= shrimp_mrn
+export DESIGN_JSON ?= design.json
+SDC_FUNC ?= constraints/shrimp_mrn_func.sdc
+
+# cell flavours
+# the first flavour gives flops, clock gates and clock buffers.
+export VT_LIST = L R SL
+PRIMARY_VT = $(firstword $(VT_LIST))
+export SLVT_MAX_SHARE = 35
+export MACRO_NAMES = fakeram_256x64 fakeram7_256x32
+
+# synthesis
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+export ABC_DELAY_PS = 800
+export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT)
+export ABC_LOAD_FF = 3.898
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_$(PRIMARY_VT)
+export CLOCK_GATE_MIN_FLOPS = 8
+export TIE_HIGH_CELL = TIEHIx1_ASAP7_75t_$(PRIMARY_VT)
+export TIE_LOW_CELL = TIELOx1_ASAP7_75t_$(PRIMARY_VT)
+
+# floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 2.2
+export CORE_MARGIN_X = 4.752
+export CORE_MARGIN_Y = 2.16
+export PLACE_SITE = asap7sc7p5t
+export MAX_ROUTING_LAYER = M7
+
+# macros
+export MACRO_GAP = 32
+export MACRO_GAP_MIN = 30.5
+export MACRO_HALO_X = 0.216
+export MACRO_HALO_Y = 1.08
+export MIN_CHANNEL_ROW = 14
+export CHANNEL_MAX_DENSITY = 60
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# pins
+export PIN_LAYER = M5
+export PIN_TRACK_STEP = 4
+export PIN_LENGTH = 0.5
+export PIN_STRAP_CLEARANCE = 0.072
+export RENAMER_SHARE = 74
+
+# power grid
+export RAIL_WIDTH = 0.018
+export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_SPACING = 0.072
+export M5_STRAP_PITCH = 5.4
+export M5_STRAP_OFFSET = 2.7
+export UPPER_STRAP_WIDTH = 0.544
+export UPPER_STRAP_PITCH = 10.8
+export UPPER_STRAP_OFFSET = 2.7
+export V6_CUT_PITCH = 0.08 0.08
+
+# placement
+export PLACE_DENSITY = 0.50
+export CLOCK_WIRE_LAYER = M5

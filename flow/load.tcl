@@ -1,0 +1,68 @@
+set design $::env(DESIGN)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  check_stack
+}
+
+# the views must come from the reduced stack, which ends at M7.
+proc check_stack {} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getName] in {V7 M8 V8 M9 V9 Pad}} {
+      error "[$layer getName] is in the technology; read the reduced stack from build/kit"
+    }
+  }
+}
+
+proc read_timing_views {} {
+  foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS_SS)] {
+    read_liberty $lib
+  }
+}
+
+# any warning while the SDC is read is an error, so that a constraint that
+# matches nothing stops the flow instead of leaving paths unconstrained.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set problems [regexp -all -line {^\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages]
+  if {$problems > 0} {
+    error "$problems warnings while reading $::env(SDC_FILE)"
+  }
+}
+
+proc check_constraints {report} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set findings [string trim [utl::teeStringEnd]]
+  set fd [open $report w]
+  puts $fd $findings
+  close $fd
+  if {$findings ne ""} {
+    error "check_setup is not clean, see $report"
+  }
+}
+
+proc set_wire_parasitics {} {
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+
+proc write_checkpoint {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
