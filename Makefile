@@ -90,12 +90,12 @@ synth: $(RUN_DIR)/1_synth.v
 2_2_macros_INPUTS = flow/macros.tcl $(RUN_DIR)/2_1_floorplan.odb
 2_3_pdn_INPUTS = flow/pdn.tcl $(RUN_DIR)/2_2_macros.odb
 2_4_pins_INPUTS = flow/pins.tcl $(wildcard flow/pins/*.txt) $(RUN_DIR)/2_3_pdn.odb
-3_1_global_place_INPUTS = flow/global_place.tcl $(RUN_DIR)/2_4_pins.odb $(REPORT_DIR)/1_synth_cells.txt
-3_place_INPUTS = flow/place.tcl $(RUN_DIR)/3_1_global_place.odb
+3_1_global_place_INPUTS = flow/global_place.tcl $(SDC_FUNC) $(RUN_DIR)/2_4_pins.odb $(REPORT_DIR)/1_synth_cells.txt
+3_place_INPUTS = flow/place.tcl $(SDC_FUNC) $(RUN_DIR)/3_1_global_place.odb
 
 define openroad_stage
 $(RUN_DIR)/$(1).sha256: $(filter $(RUN_DIR)/%,$($(1)_INPUTS)) FORCE
-	$$(call stamp,$(FLOW_COMMON) $(SDC_FUNC) $($(1)_INPUTS),$$(call stage_settings,flow/load.tcl flow/$(2).tcl))
+	$$(call stamp,$(FLOW_COMMON) $($(1)_INPUTS),$$(call stage_settings,flow/load.tcl flow/$(2).tcl))
 
 $(RUN_DIR)/$(1).odb: $(RUN_DIR)/$(1).sha256
 	rm -f $$@

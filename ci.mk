@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= $(NUM_THREADS)
 ci: ci-signoff kit-qa kit-qa-fault store-file-test ci-flow ci-early
 	@echo "ci: every step passed"
 
-ci-signoff:
+ci-signoff: kit
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci
 

@@ -240,12 +240,18 @@ package mrn_tb_pkg;
     return a[8:0] ^ a[17:9];
   endfunction
 
-  // address with set s and a tag chosen by t
+  // fetch-block address in predictor set s, with every other bit mixed from s and t
   function automatic logic [41:0] block_address(int set, int t);
-    logic [41:0] a;
-    a = '0;
-    a[9:0] = set[9:0];
-    a[41:30] = t[11:0];
+    logic [63:0] mix = 64'(set + 1) * 64'h9E37_79B9_7F4A_7C15 ^ 64'(t + 1) * 64'hC2B2_AE3D_27D4_EB4F;
+    logic [41:0] a = mix[63:22];
+    a[9:0] = 10'(set) ^ a[19:10] ^ a[29:20];
+    return a;
+  endfunction
+
+  // address with store-site index s
+  function automatic logic [41:0] site_address(int index, int t);
+    logic [41:0] a = block_address(index, t);
+    a[8:0] = 9'(index) ^ a[17:9];
     return a;
   endfunction
 

@@ -20,7 +20,7 @@ module shrimp_mrn_tb;
   int fail_count = 0;
   bit compare_enable = 1'b0;
 
-  // bench random generator, kept apart from $urandom so that a run repeats exactly
+  // own generator, since gate-level runs reseed $urandom and a run must repeat its stimulus
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
   // clock, resets and phase
@@ -166,7 +166,6 @@ module shrimp_mrn_tb;
   logic [1:0] r_resp_seen = '0;
   logic [31:0] r_data_seen = '0;
   int unsigned groups_accepted = 0;
-  int unsigned micro_ops_accepted = 0;
 
   // measured window of the workload
   bit window_open = 1'b0;
@@ -179,7 +178,6 @@ module shrimp_mrn_tb;
     if (rn_ready && !rn_flush && |rn_valid) begin
       group_edge = edge_count;
       groups_accepted = groups_accepted + 1;
-      micro_ops_accepted = micro_ops_accepted + $countones(rn_valid);
     end
     if (rn_ready && fb_valid) fb_edge = edge_count;
     if (ls_vd_ready && |ls_vd_valid) verdict_edge = edge_count;
@@ -249,7 +247,7 @@ module shrimp_mrn_tb;
     compare_port("scan_out", 128'(model_scan_out), 128'(scan_out));
   endfunction
 
-  // own expected values, keyed by cycle, slot and field
+  // own expected values
   localparam int F_VALID = 0;
   localparam int F_SYNC = 1;
   localparam int F_DELTA = 2;
@@ -335,18 +333,18 @@ module shrimp_mrn_tb;
     check_expectations();
   end
 
-  // outside reset and the clear, ls_vd_ready is never low for more than 17 edges in a row
+  // ls_vd_ready low at most 17 edges outside reset and the clear
   bit clear_finished = 1'b0;
   int verdict_stall = 0;
 
   always @(negedge clk) begin
-    if (!rn_ready) clear_finished = 1'b0;
+    if (!compare_enable || !rn_ready) clear_finished = 1'b0;
     else if (ls_vd_ready) clear_finished = 1'b1;
     verdict_stall = (clear_finished && !ls_vd_ready) ? verdict_stall + 1 : 0;
     if (verdict_stall > 17) fail($sformatf("cycle %0d ls_vd_ready low for %0d edges", edge_count, verdict_stall));
   end
 
-  // overrides of a group accepted at edge e are seen after edge e + 5
+  // expectations by acceptance edge
   function automatic void expect_override(int unsigned accepted, int slot, logic sync, int delta,
                                           logic paired, logic [7:0] preg, int csn);
     int unsigned cycle = accepted + 5;
@@ -415,7 +413,7 @@ module shrimp_mrn_tb;
     return random_below(100) < percent;
   endfunction
 
-  // cycle stepping: inputs change a quarter period after the falling edge
+  // stepping between drive points
   task automatic step();
     @(negedge clk);
     #(quarter_ns);
@@ -497,7 +495,7 @@ module shrimp_mrn_tb;
     rn_flush_delta = 12'(delta);
   endtask
 
-  // present and hold until every valid input is taken
+  // send and wait for acceptance
   task automatic settle();
     int unsigned limit = edge_count + WAIT_LIMIT;
     do begin
@@ -529,7 +527,7 @@ module shrimp_mrn_tb;
     settle();
   endtask
 
-  // axi master: the bench keeps bready and rready high unless a test holds them
+  // axi master
   task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                            output logic [1:0] resp, input int order = 0, input int gap = 0);
     int unsigned start = edge_count;
@@ -604,6 +602,25 @@ module shrimp_mrn_tb;
     end
   endtask
 
+  // address and data together, without waiting for the response
+  task automatic offer_write(logic [11:0] address, logic [31:0] data);
+    int unsigned start = edge_count;
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    while (axi_awvalid || axi_wvalid) begin
+      step();
+      if (aw_edge == edge_count) axi_awvalid = 1'b0;
+      if (w_edge == edge_count) axi_wvalid = 1'b0;
+      if (edge_count > start + WAIT_LIMIT) begin
+        fail("write never taken");
+        break;
+      end
+    end
+  endtask
+
   task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] expected_resp = RESP_OKAY,
                                 input logic [3:0] strobe = 4'hF, input int order = 0, input int gap = 0);
     logic [1:0] resp;
@@ -636,22 +653,15 @@ module shrimp_mrn_tb;
     repeat (6) step();
     compare_enable = 1'b1;
     repeat (4) step();
-    release_resets();
+
+    // release
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    expect_at(edge_count + 1, MISC, F_RN_READY, 32'd0);
+    expect_at(edge_count + 2, MISC, F_RN_READY, 32'd1);
   endtask
 
-  // release both resets and check the core's first ready edge
-  task automatic release_resets(bit core = 1'b1, bit axi = 1'b1);
-    int unsigned released;
-    if (core) rst_n = 1'b1;
-    if (axi) axi_rst_n = 1'b1;
-    released = edge_count + 2;
-    if (core) begin
-      expect_at(released - 1, MISC, F_RN_READY, 32'd0);
-      expect_at(released, MISC, F_RN_READY, 32'd1);
-    end
-  endtask
-
-  // the clear after a core reset ends 256 edges after release
+  // end of the table clear
   task automatic wait_clear();
     int unsigned limit = edge_count + 600;
     while (!ls_vd_ready) begin
@@ -707,7 +717,7 @@ module shrimp_mrn_tb;
     expect_valid(e, 6'b111111);
     expect_stack(e, 6'b000000, 0, -8, -16, -24, -26, -22);
 
-    // explicit read of rsp and a large ret immediate
+    // rsp read and large ret
     send_group(group_of(op_ret(), op_pop(RBP), op_read_rsp(RAX), op_push(8'h13), op_adjust(-256), op_ret(16'd249)), e);
     expect_stack(e, 6'b100100, -6, 2, 0, 0, -8, 0);
 
@@ -718,11 +728,11 @@ module shrimp_mrn_tb;
     send_group(group_of(op_adjust(256), op_adjust(248), op_nop(), op_nop(), op_nop(), op_nop()), e);
     expect_stack(e, 6'b000000, 1536, 1792, 2040, 2040, 2040, 2040);
 
-    // overflow in slot 0, then ret 2032 must not wrap the delta
+    // overflow, then ret 2032
     send_group(group_of(op_pop(RBX), op_pop(RCX), op_pop(RDX), op_pop(RSI), op_pop(RDI), op_ret(16'd2032)), e);
     expect_stack(e, 6'b100001, 0, 8, 16, 24, 32, 0);
 
-    // the same at -2044 with a large sub rsp
+    // the same below zero
     send_group(group_of(op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256),
                         op_adjust(-256)), e);
     expect_stack(e, 6'b000000, 0, -256, -512, -768, -1024, -1280);
@@ -732,7 +742,7 @@ module shrimp_mrn_tb;
                         op_adjust(-2032)), e);
     expect_stack(e, 6'b100001, 0, -8, -16, -24, -32, 0);
 
-    // exact limits: 2047 holds, 2048 overflows, 256 is absorbed and 257 is not
+    // exact limits
     send_group(group_of(op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256),
                         op_adjust(255)), e);
     expect_stack(e, 6'b000000, 0, 256, 512, 768, 1024, 1280);
@@ -770,11 +780,11 @@ module shrimp_mrn_tb;
     send_group(group_of(op_push(8'h34), op_pop(RSI), op_rsp_write(), op_pop(RBP), op_ret(), op_push(8'h35)), e);
     expect_stack(e, 6'b000000, -32, -40, -32, 0, 8, 16);
 
-    // epilogue with lea rsp, [rbp - 16]
+    // epilogue with lea rsp
     send_group(group_of(op_adjust(-64), op_call(), op_rsp_write(), op_pop(RBX), op_pop(RBP), op_ret(16'd16)), e);
     expect_stack(e, 6'b000000, 8, -56, -64, 0, 8, 16);
 
-    // pop rsp, and an rsp write that also reads rsp
+    // pop rsp and xchg rsp
     begin
       group_t g;
       g = group_of(op_pop(RSP), op_push(8'h36), op_rsp_write(), op_call(), op_ret(), op_pop(RAX));
@@ -783,7 +793,7 @@ module shrimp_mrn_tb;
       expect_stack(e, 6'b000100, 40, 0, 0, 0, -8, 0);
     end
 
-    // large adjustments of both signs, and push rsp
+    // large adjustments and push rsp
     begin
       group_t g;
       g = group_of(op_ret(16'hFFFF), op_adjust(32767), op_adjust(-32768), op_push(8'h37), op_adjust(256),
@@ -793,7 +803,7 @@ module shrimp_mrn_tb;
       expect_stack(e, 6'b101111, 0, 0, 0, 0, -8, 0);
     end
 
-    // no candidate stores without all_stores or a store site
+    // no candidates by default
     for (int i = 0; i < 6; i++) begin
       expect_csn(e, i, 0);
       expect_pairing(e, i, 1'b0, 8'h00);
@@ -821,7 +831,7 @@ module shrimp_mrn_tb;
     return op_store(RDI, 32'h1000 + 32'(8 * index), 8'(8'h80 + index % 32));
   endfunction
 
-  // count of paired slots among the own checks
+  // paired slots among own checks
   int paired_expected = 0;
 
   function automatic void expect_paired_slot(int unsigned accepted, int slot, logic paired, logic [7:0] preg);
@@ -868,7 +878,7 @@ module shrimp_mrn_tb;
     send_learns(learns);
     idle(20);
 
-    // depth 32: a prediction is used only when distance plus later stores is under 32
+    // distance plus later stores against depth 32
     for (int i = 0; i < 10; i++) begin
       int later = 1 + i / 2;
       int distance = (i % 2 == 0) ? 31 - later : 32 - later;
@@ -884,7 +894,7 @@ module shrimp_mrn_tb;
       send_flush(0);
       send_fetch(1, overwrite_address[i]);
 
-      // target store, then exactly distance candidate stores
+      // target store and fillers
       g = group_of(op_store(RBX, disp, target_preg));
       while (placed < distance) begin
         if (slot == 6) begin
@@ -899,7 +909,7 @@ module shrimp_mrn_tb;
       send_group(g, e);
       csn += 1 + distance;
 
-      // load in slot 0, later stores ending with one to the same address
+      // load, then a store to its address
       g = group_of(at(op_load(RBX, disp, RAX), 0), op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), 1);
       for (int j = 1; j < later; j++) g.slot[j] = filler_store(40 + j);
       g.slot[later] = op_store(RBX, disp, overwrite_preg);
@@ -914,7 +924,7 @@ module shrimp_mrn_tb;
       csn += later;
     end
 
-    // groups that span two fetch blocks
+    // groups spanning two fetch blocks
     send_fetch(2, first_block);
     send_fetch(3, second_block);
     idle(3);
@@ -942,7 +952,7 @@ module shrimp_mrn_tb;
     expect_paired_slot(e, 2, 1'b1, 8'h26);
     csn += 2;
 
-    // stack keys: push and pop pair on the stack offset, an rsp write starts a new epoch
+    // stack offset keys
     send_fetch(4, stack_block);
     send_fetch(5, epoch_block);
     send_fetch(6, call_block);
@@ -966,7 +976,7 @@ module shrimp_mrn_tb;
     expect_csn(e, 2, csn + 1);
     csn += 1;
 
-    // indexed and absolute accesses are not pairable
+    // unpairable accesses
     send_fetch(7, indexed_block);
     idle(3);
     begin
@@ -994,7 +1004,7 @@ module shrimp_mrn_tb;
     expect_paired_slot(e, 2, 1'b0, 8'h00);
     csn += 1;
 
-    // candidates from the store-site table alone
+    // store-site candidates
     write_register(REG_CTRL, CTRL_RESET);
     send_fetch(9, site_block);
     idle(3);
@@ -1038,7 +1048,7 @@ module shrimp_mrn_tb;
     send_learns(learns);
     idle(20);
 
-    // five groups in flight, then the flush at step 0
+    // flush at step 0
     for (int t = -5; t <= 5; t++) begin
       if (t < 0) put_group(group_of(op_store(RBX, 32'(8 * (t + 5)), 8'(8'h60 + t + 5)), op_adjust(-16)));
       if (t == -3) put_fetch(11, kept_block);
@@ -1064,14 +1074,14 @@ module shrimp_mrn_tb;
       cycle();
       if (!inputs_idle()) fail($sformatf("flush sequence step %0d not accepted", t));
 
-      // the group five edges before the flush is sent, the four after it and the ignored one are not
+      // killed and surviving overrides
       if (t == -5) begin
         first_group = group_edge;
         expect_valid(first_group, 6'b000011);
         expect_csn(first_group, 0, csn);
       end
 
-      // replays of verdicts on both sides of the flush
+      // replays around the flush
       if (t == -1) begin
         expect_replay(verdict_edge, 0, 8'h77);
         expect_no_replay(verdict_edge, 1);
@@ -1083,7 +1093,7 @@ module shrimp_mrn_tb;
         expect_replay(flush_at, 1, 8'h78);
         expect_no_replay(flush_at, 0);
 
-        // three killed groups had counted their stores by the flush edge
+        // killed groups at n - 5 to n - 3 counted their stores by edge n
         csn += 3;
       end
       if (t == 1) begin
@@ -1108,7 +1118,7 @@ module shrimp_mrn_tb;
     end
     idle(8);
 
-    // training queued before the flush is still applied
+    // training kept across the flush
     send_fetch(12, queued_block);
     idle(3);
     send_group(group_of(at(op_store(RCX, 32, 8'h64), 0), at(op_load(RCX, 32, RAX), 1), op_empty(), op_empty(),
@@ -1118,7 +1128,7 @@ module shrimp_mrn_tb;
     csn += 1;
     idle(6);
 
-    // two flushes in a row, the second delta wins
+    // back-to-back flushes
     send_flush(100);
     put_flush(-200);
     cycle();
@@ -1128,7 +1138,7 @@ module shrimp_mrn_tb;
     csn += 1;
     idle(6);
 
-    // flush while a full group of stores is waiting behind it
+    // flush amid full groups
     for (int t = 0; t < 4; t++) begin
       put_group(group_of(op_store(RDX, 0, 8'h01), op_store(RDX, 8, 8'h02), op_push(8'h03), op_call(), op_pop(RAX),
                          op_ret()));
@@ -1201,7 +1211,7 @@ module shrimp_mrn_tb;
       read_register(counters[i], 32'd0);
     end
 
-    // address before data and data before address
+    // channel order
     write_register(REG_THRESH, 32'h0000_0021, RESP_OKAY, 4'hF, 1, 3);
     read_register(REG_THRESH, 32'h0000_0021);
     write_register(REG_THRESH, 32'h0000_0065, RESP_OKAY, 4'hF, 2, 5);
@@ -1223,6 +1233,25 @@ module shrimp_mrn_tb;
     join
     read_register(REG_THRESH, 32'h0000_0047);
 
+    // a write offered while a response waits
+    axi_bready = 1'b0;
+    offer_write(REG_THRESH, 32'h0000_0052);
+    axi_wait(2);
+    check("bvalid held", 32'd1, 32'(axi_bvalid));
+    begin
+      int unsigned offered = edge_count;
+      axi_wdata = 32'h0000_0025;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      axi_wait(6);
+      check("address refused while bvalid waits", 32'd1, 32'(aw_edge < offered));
+      check("data refused while bvalid waits", 32'd1, 32'(w_edge < offered));
+      axi_bready = 1'b1;
+      offer_write(REG_THRESH, 32'h0000_0025);
+      axi_wait(4);
+    end
+    read_register(REG_THRESH, 32'h0000_0025);
+
     // read data held by rready
     axi_rready = 1'b0;
     fork
@@ -1236,14 +1265,14 @@ module shrimp_mrn_tb;
       end
     join
 
-    // read and write of one register at one edge: the read returns the old value
+    // read and write at one edge
     fork
       write_register(REG_THRESH, 32'h0000_0013);
-      read_register(REG_THRESH, 32'h0000_0047);
+      read_register(REG_THRESH, 32'h0000_0025);
     join
     read_register(REG_THRESH, 32'h0000_0013);
 
-    // back-to-back reads and writes on both channels
+    // back-to-back transfers
     fork
       begin
         for (int i = 0; i < 4; i++) write_register(REG_THRESH, 32'(8'h10 + i));
@@ -1288,7 +1317,6 @@ module shrimp_mrn_tb;
   logic [41:0] address_pool [POOL_SIZE];
   int excluded_block = -1;
   bit traffic_on = 1'b0;
-  bit traffic_verdicts = 1'b1;
   int traffic_flush_percent = 0;
 
   function automatic void make_pool(int first_set);
@@ -1387,7 +1415,7 @@ module shrimp_mrn_tb;
       if (chance(fetch_percent)) put_fetch(random_block(), address_pool[random_below(POOL_SIZE)]);
       for (int lane = 0; lane < 2; lane++) begin
         put_verdict(lane, '0);
-        if (traffic_verdicts && chance(verdict_percent)) put_verdict(lane, random_verdict());
+        if (chance(verdict_percent)) put_verdict(lane, random_verdict());
       end
       step();
     end
@@ -1410,13 +1438,13 @@ module shrimp_mrn_tb;
     step();
   endtask
 
-  // outputs of a group accepted at edge e, read after edge e + 5
+  // wait for a group's overrides
   task automatic wait_override(int unsigned accepted);
     while (edge_count < accepted + 5) @(negedge clk);
     if (edge_count != accepted + 5) fail("override already gone");
   endtask
 
-  // checks that hold in every cycle while a flag is set
+  // per-cycle reset checks
   bit core_in_reset_check = 1'b0;
   bit axi_in_reset_check = 1'b0;
 
@@ -1457,7 +1485,7 @@ module shrimp_mrn_tb;
     send_learns(learns);
     idle(20);
 
-    // a live prediction-buffer entry that the reset must drop
+    // live prediction-buffer entry
     send_fetch(5, stale_block);
     idle(3);
     send_group(probe_group(5), e);
@@ -1468,7 +1496,7 @@ module shrimp_mrn_tb;
     start_traffic();
     repeat (40) step();
 
-    // reset asserted with an axi read and write in flight
+    // reset with axi in flight
     fork
       axi_read(REG_GROUPS, data, resp);
       axi_write(REG_THRESH, 32'h0000_0035, 4'hF, resp);
@@ -1484,7 +1512,7 @@ module shrimp_mrn_tb;
       end
     join
 
-    // axi answers during the core reset, counters with slverr
+    // axi during the core reset
     read_register(REG_GROUPS, 32'd0, RESP_SLVERR);
     read_register(REG_VERDICTS, 32'd0, RESP_SLVERR);
     read_register(REG_DISPLACED, 32'd0, RESP_SLVERR);
@@ -1495,7 +1523,7 @@ module shrimp_mrn_tb;
     repeat (4) step();
     stop_traffic();
 
-    // group, fetch block and verdict wait for the first accepting edge
+    // transfers waiting at release
     put_group(probe_group(5));
     put_fetch(6, stale_block);
     put_verdict(0, verdict(VD_MISPAIR, 8'h5A, stale_block, 2));
@@ -1521,7 +1549,7 @@ module shrimp_mrn_tb;
     for (int i = 0; i < 6; i++) expect_csn(release_edge + 1, i, i < 2 ? i : 2);
     expect_pairing(release_edge + 1, 2, 1'b0, 8'h00);
 
-    // groups keep flowing through the clear
+    // groups during the clear
     for (int i = 0; i < 40; i++) begin
       put_group(group_of(op_push(8'(i)), op_pop(RAX), op_store(RSI, 32'(i * 8), 8'(i)), op_load(RSI, 0, RDX),
                          op_call(), op_ret()));
@@ -1537,7 +1565,27 @@ module shrimp_mrn_tb;
     read_register(REG_THRESH, 32'h0000_0036);
     read_register(REG_CTRL, CTRL_ALL_STORES);
 
-    // a reset pulse shorter than a cycle
+    // tables cleared
+    send_fetch(5, stale_block);
+    idle(3);
+    send_group(probe_group(5), e);
+    expect_pairing(e, 2, 1'b0, 8'h00);
+    idle(8);
+
+    // release on either phase of clk_axi
+    for (int phase = 0; phase < 2; phase++) begin
+      while (axi_phase != phase) step();
+      rst_n = 1'b0;
+      step();
+      rst_n = 1'b1;
+      groups_before = groups_accepted;
+      idle(4);
+      for (int i = 0; i < 5 + phase; i++) send_group(probe_group(5), e);
+      idle(8);
+      read_register(REG_GROUPS, groups_accepted - groups_before);
+    end
+
+    // short reset pulse
     start_traffic();
     repeat (30) step();
     fork
@@ -1573,7 +1621,7 @@ module shrimp_mrn_tb;
     send_learns(learns);
     idle(20);
 
-    // confidence 3 pairs at threshold 3, store at position 7 is a candidate only through all_stores
+    // probe under written settings
     probe = group_of(at(op_store(RBX, 8, 8'h71), 0), at(op_load(RBX, 8, RAX), 1), at(op_store(RDI, 8, 8'h72), 7),
                      at(op_nop(), 8), op_empty(), op_empty(), 1);
     send_fetch(1, probe_block);
@@ -1590,7 +1638,7 @@ module shrimp_mrn_tb;
     start_traffic();
     repeat (30) step();
 
-    // reset asserted with a write and a read in flight
+    // reset with axi in flight
     fork
       axi_write(REG_CTRL, 32'h0000_0003, 4'hF, resp);
       axi_read(REG_THRESH, data, resp);
@@ -1609,7 +1657,7 @@ module shrimp_mrn_tb;
     repeat (10) step();
     stop_traffic();
 
-    // defaults apply to the core while the axi domain is in reset
+    // probe under default settings
     send_fetch(1, probe_block);
     idle(3);
     send_group(probe, e);
@@ -1619,7 +1667,7 @@ module shrimp_mrn_tb;
     check("store at position 7 is no candidate by default", 32'(ov_csn[17:12]), 32'(ov_csn[23:18]));
     idle(4);
 
-    // transfers waiting at release are accepted at the first clk_axi edge after it
+    // transfers waiting at release
     axi_araddr = REG_THRESH;
     axi_arvalid = 1'b1;
     axi_awaddr = REG_CTRL;
@@ -1666,7 +1714,7 @@ module shrimp_mrn_tb;
     idle(8);
     read_register(REG_GROUPS, groups_accepted);
 
-    // threshold written again: the probe pairs once more
+    // written settings again
     write_register(REG_THRESH, 32'h0000_0033);
     send_fetch(1, probe_block);
     idle(3);
@@ -1675,28 +1723,90 @@ module shrimp_mrn_tb;
     idle(8);
   endtask
 
-  task automatic write_base(logic [3:0] base, int count);
+  // register writes
+  task automatic write_registers(int count, int only = -1);
     int unsigned e;
+    int next = 0;
     while (count > 0) begin
       group_t g;
       g = group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop());
       for (int i = 0; i < 6 && count > 0; i++) begin
-        g.slot[i] = op_write(base);
+        g.slot[i] = op_write(only >= 0 ? 4'(only) : 4'(next));
+        next = (next + 1) % 16;
         count--;
       end
       send_group(g, e);
     end
   endtask
 
-  // 4,096 writes of one base register with stores in flight at the wrap
+  function automatic micro_op_t quiet_load(logic [3:0] base, logic [31:0] disp);
+    micro_op_t op;
+    op = op_load(base, disp, RAX);
+    op.dest_valid = 1'b0;
+    return op;
+  endfunction
+
+  // runs of stores and loads
+  function automatic logic [41:0] run_block(int first_set, int index);
+    return block_address(first_set + index / 3, 2);
+  endfunction
+
+  task automatic learn_run(int first_set, int count);
+    verdict_t learns [$];
+    for (int i = 0; i < count; i++) learns.push_back(learn_distance(run_block(first_set, i), i % 6, count - 1 - i));
+    send_learns(learns);
+  endtask
+
+  task automatic fetch_run(int first_set, int count, int first_id);
+    for (int b = 0; b < (count + 2) / 3; b++) send_fetch(first_id + b, run_block(first_set, 3 * b));
+  endtask
+
+  task automatic store_run(logic [3:0] base [], logic [31:0] disp, logic [7:0] first_preg);
+    int unsigned e;
+    for (int g = 0; g < base.size(); g += 6) begin
+      group_t stores;
+      stores = group_of(op_empty());
+      for (int i = 0; i < 6 && g + i < base.size(); i++)
+        stores.slot[i] = op_store(base[g + i], disp + 32'(8 * (g + i)), 8'(first_preg + g + i));
+      send_group(stores, e);
+    end
+  endtask
+
+  // load i names store i
+  task automatic load_run(logic [3:0] base [], logic [31:0] disp, logic [7:0] first_preg, int first_id, bit paired,
+                          int csn);
+    int unsigned e;
+    for (int g = 0; g < base.size(); g += 6) begin
+      group_t loads;
+      loads = group_of(op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), first_id + g / 3,
+                       first_id + g / 3 + 1);
+      for (int i = 0; i < 6 && g + i < base.size(); i++)
+        loads.slot[i] = at(quiet_load(base[g + i], disp + 32'(8 * (g + i))), i, i >= 3);
+      send_group(loads, e);
+      for (int i = 0; i < 6 && g + i < base.size(); i++) begin
+        expect_pairing(e, i, paired, 8'(first_preg + g + i));
+        expect_csn(e, i, csn);
+      end
+    end
+  endtask
+
+  // epoch wraps and epoch bits
   task automatic test_epoch_wrap();
     int unsigned e;
     logic [41:0] block [6];
+    logic [3:0] same_base [];
+    logic [3:0] every_base [];
     verdict_t learns [$];
 
     power_on();
     wait_clear();
     configure(CTRL_ALL_STORES);
+    same_base = new[32];
+    foreach (same_base[i]) same_base[i] = RBX;
+    every_base = new[16];
+    foreach (every_base[i]) every_base[i] = 4'(i);
+    learn_run(200, 32);
+    learn_run(240, 16);
     for (int i = 1; i <= 5; i++) block[i] = block_address(100 + i, 1);
     learns.push_back(learn_distance(block[1], 1, 1));
     learns.push_back(learn_distance(block[2], 3, 0));
@@ -1710,50 +1820,78 @@ module shrimp_mrn_tb;
     send_learns(learns);
     idle(20);
 
-    // a store at epoch 0, then rbx to epoch 4095
+    // wrap with every entry held
+    fetch_run(200, 32, 1);
+    idle(3);
+    store_run(same_base, 32'h100, 8'h80);
+    load_run(same_base, 32'h100, 8'h80, 1, 1'b1, 32);
+    write_registers(4096, RBX);
+    load_run(same_base, 32'h100, 8'h80, 1, 1'b0, 32);
+
+    // store at epoch 0
     send_group(group_of(op_store(RBX, 32'h70, 8'h70)), e);
-    expect_csn(e, 0, 0);
-    write_base(RBX, 4095);
-    for (int i = 1; i <= 4; i++) send_fetch(i, block[i]);
+    expect_csn(e, 0, 32);
+    write_registers(4095, RBX);
+    for (int i = 1; i <= 5; i++) send_fetch(i, block[i]);
     idle(3);
 
-    // stores at epoch 4095 two and one groups before the wrap, and in the wrapping group
+    // stores in flight at the wrap
     send_group(group_of(op_store(RBX, 32'h10, 8'h10)), e);
-    expect_csn(e, 0, 1);
-    send_group(group_of(at(op_store(RBX, 32'h20, 8'h20), 0), at(op_load(RBX, 32'h10, RAX), 1), op_empty(),
-                        op_empty(), op_empty(), op_empty(), 1), e);
-    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h10, 3);
+    expect_csn(e, 0, 33);
+    send_group(group_of(at(op_store(RBX, 32'h20, 8'h20), 0), at(quiet_load(RBX, 32'h10), 1), op_empty(), op_empty(),
+                        op_empty(), op_empty(), 1), e);
+    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h10, 35);
     send_group(group_of(at(op_store(RBX, 32'h30, 8'h30), 0), at(op_write(RBX), 1), at(op_store(RBX, 32'h40, 8'h40), 2),
-                        at(op_load(RBX, 32'h40, RAX), 3), at(op_load(RBX, 32'h70, RCX), 4), at(op_nop(), 5), 2), e);
-    expect_override(e, 3, 1'b0, 0, 1'b0, 8'h00, 5);
-    expect_override(e, 4, 1'b0, 0, 1'b0, 8'h00, 5);
-    expect_csn(e, 2, 4);
+                        at(quiet_load(RBX, 32'h40), 3), at(quiet_load(RBX, 32'h70), 4), at(op_nop(), 5), 2), e);
+    expect_override(e, 3, 1'b0, 0, 1'b0, 8'h00, 37);
+    expect_override(e, 4, 1'b0, 0, 1'b0, 8'h00, 37);
+    expect_csn(e, 2, 36);
 
-    // stores after the wrap pair as usual
-    send_group(group_of(at(op_store(RBX, 32'h50, 8'h50), 0), at(op_load(RBX, 32'h50, RAX), 1), op_empty(), op_empty(),
+    // stores after the wrap
+    send_group(group_of(at(op_store(RBX, 32'h50, 8'h50), 0), at(quiet_load(RBX, 32'h50), 1), op_empty(), op_empty(),
                         op_empty(), op_empty(), 3), e);
-    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h50, 6);
-    send_group(group_of(at(op_load(RBX, 32'h50, RCX), 0), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), 4),
+    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h50, 38);
+    send_group(group_of(at(quiet_load(RBX, 32'h50), 0), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), 4),
                e);
-    expect_override(e, 0, 1'b0, 0, 1'b1, 8'h50, 6);
+    expect_override(e, 0, 1'b0, 0, 1'b1, 8'h50, 38);
 
-    // round to epoch 4095 again: the stores written before the wrap stay invalid
-    write_base(RBX, 4095);
+    // back at epoch 4095
+    write_registers(4095, RBX);
     send_fetch(5, block[5]);
     idle(3);
-    send_group(group_of(at(op_load(RBX, 32'h10, RAX), 0), at(op_load(RBX, 32'h20, RCX), 1),
-                        at(op_load(RBX, 32'h30, RDX), 2), at(op_store(RBX, 32'h60, 8'h66), 3),
-                        at(op_load(RBX, 32'h60, RSI), 4), at(op_nop(), 5), 5), e);
-    for (int i = 0; i < 3; i++) expect_override(e, i, 1'b0, 0, 1'b0, 8'h00, 6);
-    expect_override(e, 4, 1'b0, 0, 1'b1, 8'h66, 7);
+    send_group(group_of(at(quiet_load(RBX, 32'h10), 0), at(quiet_load(RBX, 32'h20), 1), at(quiet_load(RBX, 32'h30), 2),
+                        at(op_store(RBX, 32'h60, 8'h66), 3), at(quiet_load(RBX, 32'h60), 4), at(op_nop(), 5), 5), e);
+    for (int i = 0; i < 3; i++) expect_override(e, i, 1'b0, 0, 1'b0, 8'h00, 38);
+    expect_override(e, 4, 1'b0, 0, 1'b1, 8'h66, 39);
+
+    // the same predictions without a wrap
+    send_group(group_of(at(op_store(RBX, 32'hA0, 8'hA0), 0), at(op_nop(), 1), at(op_store(RBX, 32'hA8, 8'hA8), 2),
+                        at(quiet_load(RBX, 32'hA8), 3), op_empty(), op_empty(), 2), e);
+    expect_pairing(e, 3, 1'b1, 8'hA8);
+    send_group(group_of(op_store(RBX, 32'hB0, 8'hB0), op_store(RBX, 32'hB8, 8'hB8), op_store(RBX, 32'hC0, 8'hC0),
+                        op_store(RBX, 32'hC8, 8'hC8), op_store(RBX, 32'hD0, 8'hD0)), e);
+    send_group(group_of(at(quiet_load(RBX, 32'hB0), 0), at(quiet_load(RBX, 32'hB8), 1), at(quiet_load(RBX, 32'hC0), 2),
+                        op_empty(), op_empty(), op_empty(), 5), e);
+    for (int i = 0; i < 3; i++) expect_pairing(e, i, 1'b1, 8'(8'hB0 + 8 * i));
+
+    // epochs differing in bit k
+    write_registers(1, RSP);
+    fetch_run(240, 16, 8);
+    idle(3);
+    for (int k = 0; k < 10; k++) begin
+      int csn = 6'(46 + 16 * (k + 1));
+      store_run(every_base, 32'h200, 8'(16 * k));
+      load_run(every_base, 32'h200, 8'(16 * k), 8, 1'b1, csn);
+      write_registers(16 << k);
+      load_run(every_base, 32'h200, 8'(16 * k), 8, 1'b0, csn);
+    end
     idle(8);
     read_register(REG_GROUPS, groups_accepted);
-    read_register(REG_PAIRED, 32'd4);
   endtask
 
   int probe_count = 0;
 
-  // a store and a load predicted at distance 0 in one group
+  // store and predicted load
   task automatic probe(logic [41:0] address, bit paired);
     int unsigned e;
     int id = 1 + probe_count % 14;
@@ -1781,7 +1919,7 @@ module shrimp_mrn_tb;
     return verdict(VD_MISPAIR, rob, address, 1);
   endfunction
 
-  // training, thresholds, replacement and bank arbitration
+  // training and bank arbitration
   task automatic test_training();
     int unsigned v;
     int unsigned e;
@@ -1793,19 +1931,19 @@ module shrimp_mrn_tb;
     logic [41:0] stream = block_address(170, 1);
     logic [41:0] waiting = block_address(172, 1);
     logic [41:0] other_bank = block_address(171, 1);
-    logic [41:0] site = block_address(160, 1);
-    logic [41:0] site_other_tag = block_address(160, 2);
+    logic [41:0] site = site_address(160, 1);
+    logic [41:0] site_other_tag = site_address(160, 2);
     logic [31:0] paired_before;
     logic [1:0] resp;
 
-    // fetch reads during the clear are displaced but not counted
+    // fetches during the clear
     power_on();
     for (int i = 0; i < 24; i++) send_fetch(i % 16, block_address(i, 7));
     wait_clear();
     configure(CTRL_ALL_STORES);
     read_register(REG_DISPLACED, 32'd0);
 
-    // confidence rises to 7 and falls to 0
+    // confidence limits
     train(learn_distance(counted, 1, 0));
     queued++;
     probe(counted, 1'b1);
@@ -1845,7 +1983,7 @@ module shrimp_mrn_tb;
     probe(counted, 1'b0);
     write_register(REG_THRESH, THRESH_RESET);
 
-    // replacement: the lowest way of least confidence goes
+    // way replacement
     for (int t = 1; t <= 4; t++) train(learn_distance(block_address(120, t), 1, 0));
     train(learn_distance(block_address(120, 5), 1, 0));
     queued += 5;
@@ -1859,14 +1997,14 @@ module shrimp_mrn_tb;
     probe(block_address(120, 4), 1'b1);
     probe(block_address(120, 6), 1'b1);
 
-    // a learn on a live way replaces its distance
+    // relearned distance
     train(learn_distance(block_address(120, 4), 1, 5));
     probe(block_address(120, 4), 1'b0);
     train(learn_distance(block_address(120, 4), 1, 0));
     probe(block_address(120, 4), 1'b1);
     queued += 2;
 
-    // two verdicts on one entry in one cycle apply lane 0 first
+    // lane order on one entry
     write_register(REG_THRESH, 32'h0000_0041);
     train(learn_distance(ordered, 1, 0));
     train(mispair(ordered), mispair(ordered));
@@ -1879,13 +2017,13 @@ module shrimp_mrn_tb;
     queued += 8;
     write_register(REG_THRESH, THRESH_RESET);
 
-    // two learns in one set in one cycle take two ways
+    // two learns in one set
     train(learn_distance(block_address(140, 1), 1, 0), learn_distance(block_address(140, 2), 1, 0));
     queued += 2;
     probe(block_address(140, 1), 1'b1);
     probe(block_address(140, 2), 1'b1);
 
-    // training off: verdicts dropped, replay still raised
+    // training off
     write_register(REG_CTRL, 32'h0000_0003);
     train(learn_distance(block_address(150, 1), 1, 0));
     send_verdicts(mispair(counted, 8'hA2), verdict(VD_IGNORED, 8'hA3, counted, 1), v);
@@ -1929,7 +2067,7 @@ module shrimp_mrn_tb;
     end
     write_register(REG_CTRL, CTRL_ALL_STORES);
 
-    // a training operation waits for fetch reads of its bank at most eight edges
+    // wait limit against fetch reads
     train(learn_distance(stream, 1, 0), learn_distance(waiting, 1, 0));
     train(learn_distance(other_bank, 1, 0));
     idle(8);
@@ -1968,7 +2106,7 @@ module shrimp_mrn_tb;
   int program_length [PROGRAM_BLOCKS];
   micro_op_t program_op [PROGRAM_BLOCKS][16];
 
-  // dynamic stream: one entry per micro-op, one group per cycle
+  // dynamic stream
   micro_op_t dynamic_op [];
   int dynamic_instance [];
   int dynamic_link [];
@@ -2033,7 +2171,7 @@ module shrimp_mrn_tb;
     endcase
   endfunction
 
-  // program, stream, fetch schedule and the true source store of every load
+  // program, stream and source stores
   function automatic void build_workload();
     int current = 0;
     int position = 0;
@@ -2099,7 +2237,7 @@ module shrimp_mrn_tb;
       end
     end
 
-    // each block is fetched five cycles ahead of its first group, earlier where two would meet
+    // fetch five cycles ahead, earlier where two blocks meet
     fetch_time = new[instance_block.size()];
     for (int j = instance_block.size() - 1; j >= 0; j--) begin
       fetch_time[j] = instance_first_group[j] - 5;
@@ -2120,7 +2258,7 @@ module shrimp_mrn_tb;
     return group;
   endfunction
 
-  // load-store unit: verdicts from the overrides and the true source stores
+  // load-store unit
   verdict_t pending_verdicts [$];
   int loads_seen = 0;
   int loads_paired = 0;
@@ -2154,7 +2292,7 @@ module shrimp_mrn_tb;
     end
   endfunction
 
-  // overrides of group g; a store's candidacy shows in the csn of the next micro-op
+  // a store's candidacy shows in the next csn
   function automatic void observe_group(int g);
     for (int s = 0; s < 6; s++) begin
       int i = 6 * g + s;
@@ -2201,7 +2339,7 @@ module shrimp_mrn_tb;
       if (c >= 0 && c < RUN_GROUPS) put_group(workload_group(c));
       if (fetch_at_cycle.exists(c)) put_fetch(fetch_at_cycle[c] % 16, program_address[instance_block[fetch_at_cycle[c]]]);
 
-      // verdicts at under one cycle in eight per lane in the window, faster before it
+      // verdict rate
       for (int lane = 0; lane < 2; lane++) begin
         bit due = (c < WINDOW_FIRST - 64) ? 1'b1 : ((c + 9 - verdict_lane_due[lane]) % 9 == 0);
         if (!ls_vd_valid[lane] && due && pending_verdicts.size() > 0) put_verdict(lane, pending_verdicts.pop_front());
@@ -2237,7 +2375,7 @@ module shrimp_mrn_tb;
     read_register(REG_GROUPS, RUN_GROUPS);
   endtask
 
-  // random traffic with flushes, configuration changes and both resets
+  // random traffic and resets
   task automatic random_configuration();
     logic [1:0] resp;
     logic [31:0] data;
