@@ -38,6 +38,11 @@ proc read_constraints {} {
   }
 }
 
+# inputs that may have no input delay: the two resets are asynchronous and
+# bounded by set_max_delay, and scan_in drives nothing until the chains are
+# stitched and is budgeted only in scan_shift
+set ::inputs_without_delay {rst_n axi_rst_n scan_in*}
+
 proc check_constraints {report} {
   utl::teeStringBegin
   check_setup -verbose
@@ -45,7 +50,32 @@ proc check_constraints {report} {
   set fd [open $report w]
   puts $fd $findings
   close $fd
-  if {$findings ne ""} {
+
+  set kept {}
+  set listing 0
+  foreach line [split $findings "\n"] {
+    if {[regexp {^Warning: There are [0-9]+ input ports missing set_input_delay\.$} $line]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> port]} {
+      set expected 0
+      foreach pattern $::inputs_without_delay {
+        if {[string match $pattern $port]} {
+          set expected 1
+        }
+      }
+      if {!$expected} {
+        lappend kept "input without delay: $port"
+      }
+      continue
+    }
+    set listing 0
+    if {[string trim $line] ne ""} {
+      lappend kept $line
+    }
+  }
+  if {[llength $kept] > 0} {
     error "check_setup is not clean, see $report"
   }
 }
