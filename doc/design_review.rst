@@ -16,7 +16,7 @@ The plan was reviewed before design work in three independent passes, each given
      - A load pairs with a younger store of its own group. With a depth of 32, a load in slot 0 predicted at distance 31 reads the entry that a store in slot 2 of the same group overwrote, so the load is renamed to data that depends on itself.
      - serious
      - A prediction is used only when its distance plus the candidate stores in later slots of the group is less than the depth.
-     - testbench run ``test=pairing``: 32 candidate stores per iteration, at distance 31 with 0 to 5 later stores
+     - testbench run ``test=pairing``: a full store file of candidate stores per iteration, at distances of the depth less 1 to 5, with 1 to 5 later stores
    * - 2
      - A second overflow in one group gets no sync. With a carried delta of +2040, five pops and then ``ret 2032``, slot 0 overflows and restarts, slot 5 overflows again and its delta wraps to -2016.
      - serious

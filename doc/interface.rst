@@ -247,7 +247,7 @@ Candidate stores and sequence numbers
 
 A candidate store is a valid slot of kind store, push or call that is pairable and either has its store-site bit set (see the prediction buffer) or is accepted while ``CTRL.all_stores`` is 1. The block keeps a free-running 6-bit candidate sequence number *C*, 0 after reset. The candidate stores of a group take the numbers *C*, *C* + 1 and so on in slot order, modulo 64. ``ov_csn`` of any valid slot is *C* plus the number of candidate stores in earlier slots of its group, so a candidate store reports its own number and a load reports the number that the next candidate store will take.
 
-The store file holds the last *D* = 32 candidate stores (the depth is a design parameter, 24 to 40). Each entry holds a valid bit, base, base epoch, address offset and ``data_preg``. Its write pointer *W* counts modulo the depth and is 0 after reset. A group writes its candidate stores at *W*, *W* + 1 and so on, and both *W* and *C* advance by the number of candidate stores.
+The store file holds the last *D* = 24 candidate stores. The depth is a design parameter (``STORE_DEPTH``), accepted from 24 to 40 and set to 24, and ``INFO`` reports it. Each entry holds a valid bit, base, base epoch, address offset and ``data_preg``. Its write pointer *W* counts modulo the depth and is 0 after reset. A group writes its candidate stores at *W*, *W* + 1 and so on, and both *W* and *C* advance by the number of candidate stores.
 
 Load pairing
 ~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 module mrn_ref #(
-  parameter int STORE_DEPTH = 32
+  parameter int STORE_DEPTH = mrn_pkg::STORE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -4,7 +4,7 @@ package mrn_pkg;
   localparam int REGISTERS = 16;
 
   // store-file depth, legal from 24 to 40
-  localparam int STORE_DEPTH = 32;
+  localparam int STORE_DEPTH = 24;
 
   // micro-op kinds
   localparam logic [3:0] KIND_LOAD = 4'd1;

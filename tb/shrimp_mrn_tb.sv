@@ -2,6 +2,9 @@ module shrimp_mrn_tb;
 
   import mrn_tb_pkg::*;
 
+  localparam int DEPTH = mrn_pkg::STORE_DEPTH;
+  localparam logic [31:0] INFO_VALUE = {16'h4D52, 8'(DEPTH), 8'h01};
+
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int WAIT_LIMIT = 400;
 
@@ -266,7 +269,7 @@ module shrimp_mrn_tb;
   int expectations_checked = 0;
 
   function automatic longint unsigned expectation_key(int unsigned cycle, int slot, int field);
-    return (longint'(cycle) << 6) | longint'(slot << 3) | longint'(field);
+    return (longint'(cycle) << 6) | (longint'(slot) << 3) | longint'(field);
   endfunction
 
   function automatic logic [31:0] delta_bits(int delta);
@@ -860,7 +863,7 @@ module shrimp_mrn_tb;
     // predictions for every case below
     for (int i = 0; i < 10; i++) begin
       int later = 1 + i / 2;
-      int distance = (i % 2 == 0) ? 31 - later : 32 - later;
+      int distance = (i % 2 == 0) ? DEPTH - 1 - later : DEPTH - later;
       overwrite_address[i] = block_address(16 + i, 1);
       learns.push_back(learn_distance(overwrite_address[i], 0, distance));
     end
@@ -878,10 +881,10 @@ module shrimp_mrn_tb;
     send_learns(learns);
     idle(20);
 
-    // distance plus later stores against depth 32
+    // distance plus later stores against the depth
     for (int i = 0; i < 10; i++) begin
       int later = 1 + i / 2;
-      int distance = (i % 2 == 0) ? 31 - later : 32 - later;
+      int distance = (i % 2 == 0) ? DEPTH - 1 - later : DEPTH - later;
       logic [31:0] disp = 32'h100 + 32'(8 * i);
       logic [7:0] target_preg = 8'(8'h40 + i);
       logic [7:0] overwrite_preg = 8'(8'hC0 + i);
@@ -908,6 +911,7 @@ module shrimp_mrn_tb;
       end
       send_group(g, e);
       csn += 1 + distance;
+      idle(2);
 
       // load, then a store to its address
       g = group_of(at(op_load(RBX, disp, RAX), 0), op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), 1);
@@ -915,8 +919,8 @@ module shrimp_mrn_tb;
       g.slot[later] = op_store(RBX, disp, overwrite_preg);
       send_group(g, e);
       load_csn = csn;
-      expect_override(e, 0, 1'b0, 0, distance + later < 32, distance + later < 32 ? target_preg : 8'h00, load_csn);
-      if (distance + later < 32) paired_expected++;
+      expect_override(e, 0, 1'b0, 0, distance + later < DEPTH, distance + later < DEPTH ? target_preg : 8'h00, load_csn);
+      if (distance + later < DEPTH) paired_expected++;
       for (int j = 1; j < 6; j++) begin
         expect_csn(e, j, j <= later ? load_csn + j - 1 : load_csn + later);
         expect_pairing(e, j, 1'b0, 8'h00);
@@ -1050,7 +1054,7 @@ module shrimp_mrn_tb;
 
     // flush at step 0
     for (int t = -5; t <= 5; t++) begin
-      if (t < 0) put_group(group_of(op_store(RBX, 32'(8 * (t + 5)), 8'(8'h60 + t + 5)), op_adjust(-16)));
+      if (t < 0) put_group(group_of(op_store(RBX, 32'(8 * (t + 5)), 8'('h60 + t + 5)), op_adjust(-16)));
       if (t == -3) put_fetch(11, kept_block);
       if (t == -1) begin
         put_fetch(9, dropped_block);
@@ -1058,7 +1062,7 @@ module shrimp_mrn_tb;
         put_verdict(1, learn_distance(queued_block, 1, 0));
       end
       if (t == 0) begin
-        put_flush(12'h123);
+        put_flush('h123);
         put_group(group_of(op_store(RBX, 32'h200, 8'h6F), op_push(8'h6E)));
         put_fetch(10, kept_block);
         put_verdict(0, '0);
@@ -1097,13 +1101,13 @@ module shrimp_mrn_tb;
         csn += 3;
       end
       if (t == 1) begin
-        expect_override(group_edge, 0, 1'b0, 12'h123, 1'b0, 8'h00, csn);
-        expect_override(group_edge, 1, 1'b0, 12'h123, 1'b0, 8'h00, csn);
+        expect_override(group_edge, 0, 1'b0, 'h123, 1'b0, 8'h00, csn);
+        expect_override(group_edge, 1, 1'b0, 'h123, 1'b0, 8'h00, csn);
         csn += 1;
       end
       if (t == 3) begin
-        expect_override(group_edge, 0, 1'b0, 12'h123 - 8, 1'b0, 8'h00, csn);
-        expect_override(group_edge, 1, 1'b0, 12'h123 - 8, 1'b1, 8'h61, csn + 1);
+        expect_override(group_edge, 0, 1'b0, 'h123 - 8, 1'b0, 8'h00, csn);
+        expect_override(group_edge, 1, 1'b0, 'h123 - 8, 1'b1, 8'h61, csn + 1);
         csn += 1;
       end
       if (t == 4) begin
@@ -1170,7 +1174,7 @@ module shrimp_mrn_tb;
     // reset values
     read_register(REG_CTRL, CTRL_RESET);
     read_register(REG_THRESH, THRESH_RESET);
-    read_register(REG_INFO, 32'h4D52_2001);
+    read_register(REG_INFO, INFO_VALUE);
     foreach (counters[i]) read_register(counters[i], 32'd0);
 
     // unmapped and unaligned addresses
@@ -1205,7 +1209,7 @@ module shrimp_mrn_tb;
 
     // read-only registers keep their values
     write_register(REG_INFO, 32'h0000_0000);
-    read_register(REG_INFO, 32'h4D52_2001);
+    read_register(REG_INFO, INFO_VALUE);
     foreach (counters[i]) begin
       write_register(counters[i], 32'h0000_1234);
       read_register(counters[i], 32'd0);
@@ -1255,11 +1259,11 @@ module shrimp_mrn_tb;
     // read data held by rready
     axi_rready = 1'b0;
     fork
-      read_register(REG_INFO, 32'h4D52_2001);
+      read_register(REG_INFO, INFO_VALUE);
       begin
         axi_wait(5);
         check("rvalid while rready is low", 32'd1, 32'(axi_rvalid));
-        check("rdata while rready is low", 32'h4D52_2001, axi_rdata);
+        check("rdata while rready is low", INFO_VALUE, axi_rdata);
         axi_wait(2);
         axi_rready = 1'b1;
       end
@@ -1278,7 +1282,7 @@ module shrimp_mrn_tb;
         for (int i = 0; i < 4; i++) write_register(REG_THRESH, 32'(8'h10 + i));
       end
       begin
-        for (int i = 0; i < 4; i++) read_register(REG_INFO, 32'h4D52_2001);
+        for (int i = 0; i < 4; i++) read_register(REG_INFO, INFO_VALUE);
       end
     join
     read_register(REG_THRESH, 32'h0000_0013);
@@ -1387,8 +1391,8 @@ module shrimp_mrn_tb;
       logic [63:0] mask = random64();
       for (int i = 0; i < 6; i++) g.slot[i].valid = mask[i];
     end
-    g.fb_id = random_block();
-    g.fb_id_next = random_block();
+    g.fb_id = 4'(random_block());
+    g.fb_id_next = 4'(random_block());
     return g;
   endfunction
 
@@ -1519,7 +1523,7 @@ module shrimp_mrn_tb;
     read_register(REG_CTRL, CTRL_ALL_STORES);
     read_register(REG_THRESH, 32'h0000_0035);
     write_register(REG_THRESH, 32'h0000_0036);
-    read_register(REG_INFO, 32'h4D52_2001);
+    read_register(REG_INFO, INFO_VALUE);
     repeat (4) step();
     stop_traffic();
 
@@ -1574,7 +1578,7 @@ module shrimp_mrn_tb;
 
     // release on either phase of clk_axi
     for (int phase = 0; phase < 2; phase++) begin
-      while (axi_phase != phase) step();
+      while (int'(axi_phase) != phase) step();
       rst_n = 1'b0;
       step();
       rst_n = 1'b1;
@@ -1767,7 +1771,7 @@ module shrimp_mrn_tb;
       group_t stores;
       stores = group_of(op_empty());
       for (int i = 0; i < 6 && g + i < base.size(); i++)
-        stores.slot[i] = op_store(base[g + i], disp + 32'(8 * (g + i)), 8'(first_preg + g + i));
+        stores.slot[i] = op_store(base[g + i], disp + 32'(8 * (g + i)), 8'(int'(first_preg) + g + i));
       send_group(stores, e);
     end
   endtask
@@ -1784,7 +1788,7 @@ module shrimp_mrn_tb;
         loads.slot[i] = at(quiet_load(base[g + i], disp + 32'(8 * (g + i))), i, i >= 3);
       send_group(loads, e);
       for (int i = 0; i < 6 && g + i < base.size(); i++) begin
-        expect_pairing(e, i, paired, 8'(first_preg + g + i));
+        expect_pairing(e, i, paired, 8'(int'(first_preg) + g + i));
         expect_csn(e, i, csn);
       end
     end
@@ -1801,11 +1805,11 @@ module shrimp_mrn_tb;
     power_on();
     wait_clear();
     configure(CTRL_ALL_STORES);
-    same_base = new[32];
+    same_base = new[DEPTH];
     foreach (same_base[i]) same_base[i] = RBX;
     every_base = new[16];
     foreach (every_base[i]) every_base[i] = 4'(i);
-    learn_run(200, 32);
+    learn_run(200, DEPTH);
     learn_run(240, 16);
     for (int i = 1; i <= 5; i++) block[i] = block_address(100 + i, 1);
     learns.push_back(learn_distance(block[1], 1, 1));
@@ -1821,48 +1825,48 @@ module shrimp_mrn_tb;
     idle(20);
 
     // wrap with every entry held
-    fetch_run(200, 32, 1);
+    fetch_run(200, DEPTH, 1);
     idle(3);
     store_run(same_base, 32'h100, 8'h80);
-    load_run(same_base, 32'h100, 8'h80, 1, 1'b1, 32);
-    write_registers(4096, RBX);
-    load_run(same_base, 32'h100, 8'h80, 1, 1'b0, 32);
+    load_run(same_base, 32'h100, 8'h80, 1, 1'b1, DEPTH);
+    write_registers(4096, int'(RBX));
+    load_run(same_base, 32'h100, 8'h80, 1, 1'b0, DEPTH);
 
     // store at epoch 0
     send_group(group_of(op_store(RBX, 32'h70, 8'h70)), e);
-    expect_csn(e, 0, 32);
-    write_registers(4095, RBX);
+    expect_csn(e, 0, DEPTH);
+    write_registers(4095, int'(RBX));
     for (int i = 1; i <= 5; i++) send_fetch(i, block[i]);
     idle(3);
 
     // stores in flight at the wrap
     send_group(group_of(op_store(RBX, 32'h10, 8'h10)), e);
-    expect_csn(e, 0, 33);
+    expect_csn(e, 0, DEPTH + 1);
     send_group(group_of(at(op_store(RBX, 32'h20, 8'h20), 0), at(quiet_load(RBX, 32'h10), 1), op_empty(), op_empty(),
                         op_empty(), op_empty(), 1), e);
-    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h10, 35);
+    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h10, DEPTH + 3);
     send_group(group_of(at(op_store(RBX, 32'h30, 8'h30), 0), at(op_write(RBX), 1), at(op_store(RBX, 32'h40, 8'h40), 2),
                         at(quiet_load(RBX, 32'h40), 3), at(quiet_load(RBX, 32'h70), 4), at(op_nop(), 5), 2), e);
-    expect_override(e, 3, 1'b0, 0, 1'b0, 8'h00, 37);
-    expect_override(e, 4, 1'b0, 0, 1'b0, 8'h00, 37);
-    expect_csn(e, 2, 36);
+    expect_override(e, 3, 1'b0, 0, 1'b0, 8'h00, DEPTH + 5);
+    expect_override(e, 4, 1'b0, 0, 1'b0, 8'h00, DEPTH + 5);
+    expect_csn(e, 2, DEPTH + 4);
 
     // stores after the wrap
     send_group(group_of(at(op_store(RBX, 32'h50, 8'h50), 0), at(quiet_load(RBX, 32'h50), 1), op_empty(), op_empty(),
                         op_empty(), op_empty(), 3), e);
-    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h50, 38);
+    expect_override(e, 1, 1'b0, 0, 1'b1, 8'h50, DEPTH + 6);
     send_group(group_of(at(quiet_load(RBX, 32'h50), 0), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), 4),
                e);
-    expect_override(e, 0, 1'b0, 0, 1'b1, 8'h50, 38);
+    expect_override(e, 0, 1'b0, 0, 1'b1, 8'h50, DEPTH + 6);
 
     // back at epoch 4095
-    write_registers(4095, RBX);
+    write_registers(4095, int'(RBX));
     send_fetch(5, block[5]);
     idle(3);
     send_group(group_of(at(quiet_load(RBX, 32'h10), 0), at(quiet_load(RBX, 32'h20), 1), at(quiet_load(RBX, 32'h30), 2),
                         at(op_store(RBX, 32'h60, 8'h66), 3), at(quiet_load(RBX, 32'h60), 4), at(op_nop(), 5), 5), e);
-    for (int i = 0; i < 3; i++) expect_override(e, i, 1'b0, 0, 1'b0, 8'h00, 38);
-    expect_override(e, 4, 1'b0, 0, 1'b1, 8'h66, 39);
+    for (int i = 0; i < 3; i++) expect_override(e, i, 1'b0, 0, 1'b0, 8'h00, DEPTH + 6);
+    expect_override(e, 4, 1'b0, 0, 1'b1, 8'h66, DEPTH + 7);
 
     // the same predictions without a wrap
     send_group(group_of(at(op_store(RBX, 32'hA0, 8'hA0), 0), at(op_nop(), 1), at(op_store(RBX, 32'hA8, 8'hA8), 2),
@@ -1875,11 +1879,11 @@ module shrimp_mrn_tb;
     for (int i = 0; i < 3; i++) expect_pairing(e, i, 1'b1, 8'(8'hB0 + 8 * i));
 
     // epochs differing in bit k
-    write_registers(1, RSP);
+    write_registers(1, int'(RSP));
     fetch_run(240, 16, 8);
     idle(3);
     for (int k = 0; k < 10; k++) begin
-      int csn = 6'(46 + 16 * (k + 1));
+      int csn = (DEPTH + 14 + 16 * (k + 1)) % 64;
       store_run(every_base, 32'h200, 8'(16 * k));
       load_run(every_base, 32'h200, 8'(16 * k), 8, 1'b1, csn);
       write_registers(16 << k);
@@ -2048,7 +2052,7 @@ module shrimp_mrn_tb;
       idle(3);
       send_group(g, e);
       wait_override(e);
-      csn = ov_csn[5:0];
+      csn = int'(ov_csn[5:0]);
       check("csn after site position 2", 32'(6'(csn + 1)), 32'(ov_csn[23:18]));
       check("csn after site position 5", 32'(6'(csn + 1)), 32'(ov_csn[35:30]));
       check("csn before site position 2", csn_bits(csn), 32'(ov_csn[17:12]));
@@ -2326,6 +2330,7 @@ module shrimp_mrn_tb;
     longint period_ps;
     longint throughput;
     int verdict_lane_due [2] = '{0, 4};
+    int spanning = 0;
 
     build_workload();
     power_on();
@@ -2370,6 +2375,9 @@ module shrimp_mrn_tb;
     throughput = longint'(window_micro_ops) * 1000000 / (longint'(window_edges) * period_ps);
     $display("FIGURE throughput_muops %0d", throughput);
     $display("FIGURE paired_pct %0d", loads_seen > 0 ? 100 * loads_paired / loads_seen : 0);
+    for (int g = 0; g < RUN_GROUPS; g++)
+      if (dynamic_instance[6 * g + 5] != dynamic_instance[6 * g]) spanning++;
+    $display("%0d of %0d groups span two fetch blocks", spanning, RUN_GROUPS);
     if (window_edges != WINDOW_GROUPS) fail("measured window has the wrong length");
     idle(8);
     read_register(REG_GROUPS, RUN_GROUPS);
