@@ -18,7 +18,6 @@ set targets {
 }
 set aspect_tolerance 0.01
 set utilization_tolerance 1.0
-set min_row_beside_macro 14.0
 set pin_pitch 0.192
 
 set passed 0
@@ -75,8 +74,7 @@ foreach name {MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_ROW} {
 }
 set halo_x [dict get $settings MACRO_HALO_X]
 set halo_y [dict get $settings MACRO_HALO_Y]
-result settings.MIN_CHANNEL_ROW [expr {[dict get $settings MIN_CHANNEL_ROW] >= $min_row_beside_macro}] \
-  "[dict get $settings MIN_CHANNEL_ROW] um, at least $min_row_beside_macro"
+set min_row_beside_macro [dict get $settings MIN_CHANNEL_ROW]
 
 # starting utilization, from the floorplan before placement
 foreach name {-placed -floorplan} {
@@ -225,9 +223,18 @@ foreach inst [$block getInsts] {
 }
 result keepout.cells [expr {$intruders == 0}] "$intruders cells within the halo ($halo_x um beside, $halo_y um above) of a macro"
 
-set short_rows 0
 set halo_rows 0
+set short_rows 0
+set untapped_rows 0
 set macro_top [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box yMax}]]
+set tap_ends {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict set tap_ends [$box yMin],[$box xMin] 1
+    dict set tap_ends [$box yMin],[$box xMax] 1
+  }
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach macro_box $macro_boxes {
@@ -236,12 +243,18 @@ foreach row [$block getRows] {
       incr halo_rows
     }
   }
-  if {[$box yMin] < $macro_top + $halo_y_dbu && [microns [$box dx]] < $min_row_beside_macro} {
-    incr short_rows
+  if {[$box yMin] < $macro_top + $halo_y_dbu} {
+    if {[microns [$box dx]] < $min_row_beside_macro} {
+      incr short_rows
+    }
+    if {![dict exists $tap_ends [$box yMin],[$box xMin]] || ![dict exists $tap_ends [$box yMin],[$box xMax]]} {
+      incr untapped_rows
+    }
   }
 }
 result keepout.rows [expr {$halo_rows == 0}] "$halo_rows rows within the halo of a macro"
 result keepout.short_rows [expr {$short_rows == 0}] "$short_rows rows under $min_row_beside_macro um beside the macros"
+result keepout.row_taps [expr {$untapped_rows == 0}] "$untapped_rows rows beside the macros without a tap at each end"
 
 set hard 0
 foreach blockage [$block getBlockages] {

@@ -33,7 +33,9 @@ export MACRO_GAP = 32
 export MACRO_GAP_MIN = 30.5
 export MACRO_HALO_X = 0.216
 export MACRO_HALO_Y = 1.08
-export MIN_CHANNEL_ROW = 14
+# rows in the channels may be narrower than the 14 um that other kits need,
+# because the ASAP7 tap cell also serves as endcap and every row gets one at each end
+export MIN_CHANNEL_ROW = 12
 export CHANNEL_MAX_DENSITY = 60
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25

@@ -63,14 +63,16 @@ puts $fd "set_load $::env(ABC_LOAD_FF)"
 close $fd
 
 # ABC sees neither the flops' own delay nor wires, so its target lies well
-# under the clock period. at the period itself the stack-delta loop came out
-# short before any wire was added.
+# under the clock period. at the period itself the netlist missed timing
+# before any wire was added.
 set delay $::env(ABC_DELAY_PS)
 set abc_script [list "&get -n" &st &dch "&nf -D $delay"]
 for {set pass 0} {$pass < 2} {incr pass} {
   lappend abc_script &st &syn2 "&if -g -K 6" &synch2 "&nf -D $delay"
 }
-lappend abc_script &put "buffer -c" topo "stime -c" "upsize -D $delay -c" "dnsize -D $delay -c" "stime -p"
+# no buffering in ABC: the placer's timing repair rebuffers every net, and with
+# ABC's buffers in place it took three times as long
+lappend abc_script &put topo "stime -c" "upsize -D $delay -c" "dnsize -D $delay -c" "stime -p"
 set abc_script +[join $abc_script ";"]
 set lib_args {}
 foreach lib $::env(LIBS_SS) {
