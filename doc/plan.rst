@@ -143,7 +143,7 @@ Floorplan
 
 The core is sized from the cell and macro area at 46% utilization and drawn 2.2 times as wide as tall. With the estimate of 6,800 um2 of cells and 6,320 um2 of macros, the core is 28,520 um2, about 250 x 114 um. The first synthesis fixes the figure, and the flow derives the core from the synthesized area on every run.
 
-The ten macros stand in one row flush with the south core edge. Each predictor way is a facing pair: bank 0 mirrored (MY) on the west and bank 1 unrotated (R0) on the east, with their pins on a shared channel of about 10 um that holds the way's address, data and read-data registers and its tag compare. From west to east the row holds way 0, way 1, a gap of about 32 um, way 2, way 3 and the store-site pair. The macros take 150.5 um of the row, the gap 32 um and five channels about 50 um, and the remaining slack widens the channels. No standard-cell row narrower than 14 um is left beside a macro, because such rows get no tap cells.
+The ten macros stand in one row flush with the south core edge. Each predictor way is a facing pair: bank 0 mirrored (MY) on the west and bank 1 unrotated (R0) on the east, with their pins on a shared channel of about 10 um that holds the way's address, data and read-data registers and its tag compare. From west to east the row holds way 0, way 1, a gap of about 32 um, way 2, way 3 and the store-site pair. The macros take 150.5 um of the row and the gap 32 um, and the rest is shared by the five channels. At a store-file depth of 24 the core is about 248 um wide, so each channel is about 13 um and holds rows of 12.6 um between the macro halos. The ASAP7 tap cell also serves as the end cap, so every channel row gets a tap at each end, and no cell lies more than about 12.4 um from a tap against the 30 um that sign-off allows. The floorplan check in CI tests those taps.
 
 The gap in the macro row carries the 144 south pins (AXI, clock, resets and scan), the AXI clock gate and the CSR logic. The north edge carries the wide interfaces. The renamer's pins take the west 74% of the edge in slot order, with each slot's group inputs beside its override outputs, followed by ``fb_`` and the flush. The load-store pins take the east 26%: verdict lane 0, lane 1, replay and ready. The group pipeline is placed under the renamer pins, the store file and the two loops in the middle band, the prediction buffer between the store file and the macro row, and the training logic in the east under the load-store pins.
 
@@ -186,4 +186,4 @@ Every input and output is registered at the pins, so each port budget leaves mos
 Size
 ----
 
-The planned size was 50,000 cells with about 8,800 flops. The store-file depth moves the size most, since each entry adds a 57-bit register, its write select and a leg of six 57-bit read multiplexers, about 670 cells in all. The depth was planned at 32, and 24 to 40 are accepted. The first synthesis gave 56,603 cells at 32, 54,097 at 28 and 51,247 at 24, so the depth is set to 24, the value nearest the plan. At that bound the block is still above the plan, and the synthesised size of the final RTL at depth 24 is recorded in the run table as the planned size.
+The planned size was 50,000 cells with about 8,800 flops. The store-file depth moves the size most, since each entry adds a 57-bit register, its write select and a leg of six 57-bit read multiplexers, about 670 cells in all. The depth was planned at 32, and 24 to 40 are accepted. The first synthesis gave 56,603 cells at 32, 54,097 at 28 and 51,247 at 24, so the depth was set to 24, the value nearest the plan. The synthesis settings changed after that choice (ABC no longer buffers, and the placer's repair adds the buffers), and the same RTL at depth 24 now synthesises to 47,014 cells and 8,001 flops. With those settings a depth of 28 may come nearer 50,000, and the depth is to be decided again on that count.
