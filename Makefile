@@ -15,6 +15,7 @@ REPORT_DIR = $(RUN_DIR)/reports
 # kit views
 # flow/kit writes the reduced stack into build/kit, with the cell and macro
 # views linked in the platform's own layout.
+KIT_DIR ?= $(BUILD_DIR)/kit
 include flow/kit/kit.mk
 KIT_TARGET = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 TECH_LEF = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
@@ -166,4 +167,5 @@ clean-flow:
 	rm -rf $(RUN_DIR)
 
 include model/murphi/model.mk
+include tests/checks.mk
 include ci.mk

@@ -69,3 +69,40 @@ The plan was reviewed before design work in three independent passes, each given
      - four-state simulation after reset, and the gate-level runs of sign-off
 
 The budget pass found the two loops, the store-file read, the SRAM read path, the port budgets and hold at the SRAM pins within the period at SS by estimate. It could not check the static drop because the plan gave no strap size. The plan now gives a starting strap size, and the figure comes from the first routed run.
+
+A second review read the plan against the requirements again, after the RTL was written, and reported the five cases below without running anything. Each case was then written as a directed test and run on the design as it stood, and each failed there. The fixes are in the interface document and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - A store-file entry outlives its data register. After ``mov [rbp-8], rax`` with data in P7, a later write of rax retires and P7 is given to rcx. ``mov rdx, [rbp-8]`` still matches the entry and receives P7, rcx's value, and an address check in the load-store unit confirms the pair.
+     - serious
+     - The renamer reports released registers on six lanes (``rn_free_valid``, ``rn_free_preg``). Entries holding a released register are invalidated, and a load in flight does not pair with a register released up to the edge of its override.
+     - testbench run ``test=release``: releases at every edge from the store's write to the load's override, and reuse of the register by a later store
+   * - 13
+     - Pairing ignores the access size. ``movzx ecx, byte [rbp-8]`` after ``mov [rbp-8], rax`` receives the whole 64-bit register, and ``mov ecx, [rbp-8]`` after ``mov [rbp-8], eax`` keeps the upper half that it must clear.
+     - serious
+     - Only 8-byte accesses are pairable, so narrow stores are never candidates and narrow loads never pair.
+     - testbench run ``test=release``: stores and loads of every size on one key
+   * - 14
+     - The RSP delta of a slot with a sync serves two meanings. With a carried delta of -2048 and a push in slot 0, the renamer needs -2048 for the sync and 0 for the push, and one field gave 0, so RSP was left 2,048 bytes wrong.
+     - serious
+     - ``ov_rsp_delta`` is the delta before the slot and its sync. The sync adds it to RSP, and the slot is then renamed with a delta of 0.
+     - testbench run ``test=stack``: overflow, RSP read and large ``ret`` in each slot, with the renamer's RSP tracked from the overrides
+   * - 15
+     - The load-store unit cannot tell a candidate store. ``store_cand`` must come back with each learn, but no output marks a candidate, so a unit that ties it low never teaches a distance and one that ties it high never marks a store site.
+     - serious
+     - Each override carries ``ov_cand``, which the load-store unit keeps with the store's ``csn`` and returns as ``store_cand``.
+     - testbench runs ``test=pairing`` and ``test=workload``, whose load-store model takes ``store_cand`` from ``ov_cand``
+   * - 16
+     - A reset assertion reaches synchronous-reset flops at any time. ``axi_rst_n`` falling just before a ``clk_axi`` edge can reset some enable and threshold bits and not others while the core runs on, and ``rst_n`` alone can change the counter-read error in the middle of an AXI read.
+     - serious
+     - Each reset passes through two plain flops in its own domain for assertion as well as release, and the ready outputs and the counter-read error come from the synchronized resets.
+     - testbench runs ``test=reset_core`` and ``test=reset_axi``: the assertion edge, the outputs and the first accesses checked against the interface document; sign-off crossing check

@@ -89,6 +89,10 @@ Per-slot fields are packed vectors with slot 0 in the low bits. Field ``x`` of s
      - in
      - 1, 12
      - flush, and the RSP delta of the restored state
+   * - ``rn_free_valid``, ``rn_free_preg``
+     - in
+     - 6, 6 x 8
+     - physical registers released by the renamer, six lanes
    * - ``rn_ready``
      - out
      - 1
@@ -104,7 +108,7 @@ Per-slot fields are packed vectors with slot 0 in the low bits. Field ``x`` of s
    * - ``ov_rsp_delta``
      - out
      - 6 x 12
-     - RSP delta in effect at the slot, two's complement
+     - RSP delta before the slot and its sync, two's complement
    * - ``ov_paired``, ``ov_preg``
      - out
      - 6, 6 x 8
@@ -113,6 +117,10 @@ Per-slot fields are packed vectors with slot 0 in the low bits. Field ``x`` of s
      - out
      - 6 x 6
      - candidate sequence number of the slot
+   * - ``ov_cand``
+     - out
+     - 6
+     - the slot is a candidate store
    * - ``fb_valid``, ``fb_id``, ``fb_addr``
      - in
      - 1, 4, 42
@@ -140,7 +148,7 @@ Per-slot fields are packed vectors with slot 0 in the low bits. Field ``x`` of s
    * - ``ls_vd_store_cand``
      - in
      - 2
-     - the store was a candidate store
+     - the store's ``ov_cand``
    * - ``ls_vd_ready``
      - out
      - 1
@@ -209,29 +217,29 @@ Micro-op kinds
      - none
      - 0
 
-Kinds 3 to 7 are the stack kinds. The renamer gives push, pop, call and ret ``base_valid`` = 1 and ``base`` = 4 (RSP). A slot with ``dest_valid`` and ``dest`` = 4 is a non-stack RSP write, whatever its kind, and its own stack adjustment is then taken as 0. An access is pairable when ``base_valid`` is 1 and ``indexed`` is 0. Fields that a kind does not use are ignored. A slot with ``rn_valid`` low has no effect on any state, and its override has ``ov_valid`` low.
+Kinds 3 to 7 are the stack kinds. The renamer gives push, pop, call and ret ``base_valid`` = 1 and ``base`` = 4 (RSP). A slot with ``dest_valid`` and ``dest`` = 4 is a non-stack RSP write, whatever its kind, and its own stack adjustment is then taken as 0. An access is pairable when ``base_valid`` is 1, ``indexed`` is 0 and ``size`` is 3 (eight bytes), because an override replaces the whole 64-bit register. The renamer gives call and ret ``size`` = 3. Fields that a kind does not use are ignored. A slot with ``rn_valid`` low has no effect on any state, and its override has ``ov_valid`` low.
 
 Rename group and overrides
 --------------------------
 
-A group is accepted at edge *n* when ``rn_ready`` and any ``rn_valid`` bit are high and ``rn_flush`` is low. Its overrides appear on ``ov_`` just after edge *n* + 5 and hold for one cycle. ``ov_valid[i]`` equals the slot's ``rn_valid[i]``. Every field of a slot with ``ov_valid`` low is 0, and in a cycle with no override every ``ov_`` output is 0. A valid slot always carries its ``ov_sync``, ``ov_rsp_delta`` and ``ov_csn``, and ``ov_paired`` and ``ov_preg`` are 0 unless it pairs. ``CTRL.pair_enable``, ``CTRL.all_stores`` and ``THRESH.pair`` are taken at the edge at which the group is accepted. A group sent together with ``rn_flush`` is ignored. The block accepts a group in every cycle.
+A group is accepted at edge *n* when ``rn_ready`` and any ``rn_valid`` bit are high and ``rn_flush`` is low. Its overrides appear on ``ov_`` just after edge *n* + 5 and hold for one cycle. ``ov_valid[i]`` equals the slot's ``rn_valid[i]``. Every field of a slot with ``ov_valid`` low is 0, and in a cycle with no override every ``ov_`` output is 0. A valid slot always carries its ``ov_sync``, ``ov_rsp_delta``, ``ov_csn`` and ``ov_cand``, and ``ov_paired`` and ``ov_preg`` are 0 unless it pairs. ``CTRL.pair_enable``, ``CTRL.all_stores`` and ``THRESH.pair`` are taken at the edge at which the group is accepted. A group sent together with ``rn_flush`` is ignored. The block accepts a group in every cycle.
 
 Stack engine
 ~~~~~~~~~~~~
 
 The block keeps a 12-bit signed RSP delta *D*, the difference between the true RSP and the RSP that the renamer last wrote, and a 32-bit stack offset *S*, the sum of every stack adjustment since RSP was last written by a non-stack micro-op. Both are 0 after reset. The slots of a group are taken in order 0 to 5, skipping slots with ``rn_valid`` low. For a slot with stack adjustment *a*:
 
-1. The slot gets a sync (``ov_sync`` = 1) when any of the following holds, and *D* is then taken as 0 before the slot:
+1. ``ov_rsp_delta`` is *D* before the slot.
+2. The slot gets a sync (``ov_sync`` = 1) when any of the following holds, and *D* is then taken as 0 for the rest of the slot:
 
    - ``reads_rsp`` is 1;
    - \|*a*\| > 256 (a large adjustment);
    - *D* + *a* lies outside -2048 to 2047 (an overflow).
 
-2. ``ov_rsp_delta`` is *D* before the slot, after the sync.
 3. *D* after the slot is 0 for a non-stack RSP write or a large adjustment, and otherwise *D* + *a*.
 4. *S* after the slot is 0 for a non-stack RSP write, and otherwise *S* + *a*, modulo 2\ :sup:`32`.
 
-The sync micro-op sets RSP to its true value, so a micro-op with a large adjustment updates RSP itself. After one sync in a group the rest of the group moves *D* by at most 1,536 bytes, so at most one overflow sync can occur in a group. A non-stack RSP write resets *D* without a sync.
+For a slot with ``ov_sync`` = 1 the renamer first inserts a sync micro-op that adds ``ov_rsp_delta`` to RSP, and then renames the slot itself with a delta of 0. For a slot without a sync the RSP that the slot sees is the renamer's RSP plus ``ov_rsp_delta``. For example, with *D* = -2048 and a push of 8 bytes in slot 0, slot 0 carries ``ov_sync`` = 1 and ``ov_rsp_delta`` = -2048, the push stores at RSP - 2048 - 8, and *D* is -8 after it. A micro-op with a large adjustment updates RSP itself. After one sync in a group the rest of the group moves *D* by at most 1,536 bytes, so at most one overflow sync can occur in a group. A non-stack RSP write resets *D* without a sync.
 
 Epochs and keys
 ~~~~~~~~~~~~~~~
@@ -245,7 +253,7 @@ When a group's writes take the epoch of a register from 4,095 to 0, every store-
 Candidate stores and sequence numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A candidate store is a valid slot of kind store, push or call that is pairable and either has its store-site bit set (see the prediction buffer) or is accepted while ``CTRL.all_stores`` is 1. The block keeps a free-running 6-bit candidate sequence number *C*, 0 after reset. The candidate stores of a group take the numbers *C*, *C* + 1 and so on in slot order, modulo 64. ``ov_csn`` of any valid slot is *C* plus the number of candidate stores in earlier slots of its group, so a candidate store reports its own number and a load reports the number that the next candidate store will take.
+A candidate store is a valid slot of kind store, push or call that is pairable and either has its store-site bit set (see the prediction buffer) or is accepted while ``CTRL.all_stores`` is 1. Its ``ov_cand`` is 1, and the load-store unit returns that bit as ``ls_vd_store_cand`` in the store's verdicts. The block keeps a free-running 6-bit candidate sequence number *C*, 0 after reset. The candidate stores of a group take the numbers *C*, *C* + 1 and so on in slot order, modulo 64. ``ov_csn`` of any valid slot is *C* plus the number of candidate stores in earlier slots of its group, so a candidate store reports its own number and a load reports the number that the next candidate store will take.
 
 The store file holds the last *D* = 24 candidate stores. The depth is a design parameter (``STORE_DEPTH``), accepted from 24 to 40 and set to 24, and ``INFO`` reports it. Each entry holds a valid bit, base, base epoch, address offset and ``data_preg``. Its write pointer *W* counts modulo the depth and is 0 after reset. A group writes its candidate stores at *W*, *W* + 1 and so on, and both *W* and *C* advance by the number of candidate stores.
 
@@ -257,9 +265,17 @@ A valid slot of kind load, pop or ret that is pairable gets ``ov_paired`` = 1 wh
 1. ``CTRL.pair_enable`` is 1 when the group is accepted;
 2. the slot has a prediction with distance *d* (see the prediction buffer);
 3. *d* plus the number of candidate stores in later slots of the group is less than the store-file depth;
-4. the store-file entry at *W* + *k* - 1 - *d* modulo the depth, with *k* the number of candidate stores in earlier slots of the group and *W* the pointer before the group, is valid and has the load's key.
+4. the store-file entry at *W* + *k* - 1 - *d* modulo the depth, with *k* the number of candidate stores in earlier slots of the group and *W* the pointer before the group, is valid and has the load's key;
+5. the entry's ``data_preg`` was not released at edges *g* + 3 to *g* + 5, where *g* is the edge at which the group was accepted (see Released registers).
 
 ``ov_preg`` is then that entry's ``data_preg``, else 0. The entry is read after the group's own candidate stores are written and before any later group writes, so a load may pair with an earlier store of its own group. Rule 3 keeps a load from reading an entry that a later store of its own group has overwritten.
+
+Released registers
+~~~~~~~~~~~~~~~~~~
+
+The renamer reports every physical register that it returns to its free list on ``rn_free_valid`` and ``rn_free_preg``, one register a lane. A lane is taken at edge *n* when its valid and ``rn_ready`` are high, whatever the other ``rn_`` inputs carry, flush included. Every store-file entry whose ``data_preg`` equals a register released at edge *n* becomes invalid at edge *n* + 1. A load whose entry holds a register released at edges *g* + 3 to *g* + 5 does not pair, so no override names a register that was released at or before the edge just after which the override is sent.
+
+A register that a group accepted at edge *g* names as the data register of a store must not be released before edge *g* + 3. A renamer meets this without effort, because it releases a register only when a later writer of the same architectural register retires, long after the store's override. Under that rule a release never meets a candidate store that has not yet been written to the store file, and the block does not compare releases with stores in flight.
 
 Flush
 ~~~~~
@@ -312,7 +328,7 @@ Verdicts, training and replay
 
 Verdicts are accepted on both lanes at edge *v* when ``ls_vd_ready`` is high. Lane 0 is queued before lane 1. Kind 3 is dropped without effect.
 
-A verdict need not be held while ``ls_vd_ready`` is low, and the load-store unit withdraws the verdict of a load that a flush has killed before the next edge. The block keeps no record of register allocation, so a pair whose store's data register has been freed and reused is caught only by the load-store unit, which checks every paired load by its data and answers mispair.
+A verdict need not be held while ``ls_vd_ready`` is low, and the load-store unit withdraws the verdict of a load that a flush has killed before the next edge. A learn carries the store's ``ov_cand`` as ``store_cand``, so that a candidate store teaches a distance and any other store marks its store site.
 
 A mispair raises ``ls_rp_valid`` of its lane with ``ls_rp_rob`` = its ``rob`` just after edge *v* + 1, for one cycle. Replay does not depend on the queue or on ``CTRL.train_enable``. A mispair accepted in the flush cycle still raises its replay, and the core ignores a replay for a load that it has flushed. The core must not give that ROB index to a new micro-op before the replay has left, which holds when ROB entries are allocated from the overrides, since the first group after a flush sends its overrides six edges after the flush.
 
@@ -347,11 +363,13 @@ Each bank of each table is single-ported. A bank is one bank bit of one table, s
 Reset and clear
 ---------------
 
-Each reset is asserted asynchronously and released through two flip-flops in its own domain. The last flip-flop of a domain releases at the second rising edge of its clock after the reset input rises.
+Each reset input is synchronized in its own domain by two flip-flops without an asynchronous clear, for assertion and release alike, and every other flip-flop of that domain sees only the synchronized reset. The synchronized reset is asserted just after the second rising edge of the domain's clock after the input falls, and released just after the second rising edge after it rises. A reset input must stay low for at least three rising edges of its domain's clock, and until then after power-up the outputs of that domain are unknown.
 
-``rn_ready`` and ``ls_vd_ready`` go low as soon as ``rst_n`` falls. Every other output of the core domain is a register with a synchronous reset, so an override or replay already registered stays until the next edge, and all outputs are 0 from the first edge at which the synchronizer holds the reset. Let edge *k* be the edge at which the core reset synchronizer releases, the second rising edge of ``clk`` after ``rst_n`` rises. ``rn_ready`` is high just after edge *k*, so the first transfer can be accepted at edge *k* + 1. The block then writes row *j* of every macro invalid at edge *k* + 1 + *j*, for *j* = 0 to 255. A fetch read at any of those edges is displaced. ``ls_vd_ready`` is high just after edge *k* + 256 when the queue allows, so the first verdict can be accepted at edge *k* + 257. A core reset returns *D*, *S*, the epochs, *W*, *C*, the store file, the prediction buffer, the training queue, the counters and the pipelines to their reset values, and leaves the AXI registers unchanged. While the core is in reset an AXI read of a counter returns ``SLVERR`` with data 0, and other registers answer as usual.
+Let edge *p* be the second rising edge of ``clk`` after ``rst_n`` falls. ``rn_ready`` and ``ls_vd_ready`` go low just after edge *p*, so a transfer can still be accepted at edge *p*, and a group or fetch block accepted there is discarded with everything else in flight. Every state of the core domain takes its reset value at edge *p* + 1, and every other output of the core domain is 0 from then on. Let edge *k* be the second rising edge of ``clk`` after ``rst_n`` rises. ``rn_ready`` is high just after edge *k*, so the first transfer can be accepted at edge *k* + 1. The block then writes row *j* of every macro invalid at edge *k* + 1 + *j*, for *j* = 0 to 255. A fetch read at any of those edges is displaced. ``ls_vd_ready`` is high just after edge *k* + 256 when the queue allows, so the first verdict can be accepted at edge *k* + 257. A core reset returns *D*, *S*, the epochs, *W*, *C*, the store file, the prediction buffer, the training queue, the counters and the pipelines to their reset values, and leaves the AXI registers unchanged. While the core synchronizer holds the reset, an AXI read of a counter returns ``SLVERR`` with data 0, and other registers answer as usual.
 
-An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. ``axi_awready``, ``axi_wready`` and ``axi_arready`` go low as soon as ``axi_rst_n`` falls, so no AXI transfer is accepted while the AXI domain is in reset. ``axi_bvalid`` and ``axi_rvalid`` are also held low from that moment, as the protocol requires. The responses, ``CTRL`` and ``THRESH`` return to their reset values at the first ``clk_axi`` edge at which the AXI synchronizer holds the reset.
+An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. Let edge *b* be the second rising edge of ``clk_axi`` after ``axi_rst_n`` falls. ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` go low just after edge *b*, so no AXI transfer is accepted while the AXI domain is in reset, and a response still pending is dropped. The responses, ``CTRL`` and ``THRESH`` take their reset values at edge *b* + 1, so groups, fetch blocks and verdicts accepted at ``clk`` edges after *b* + 1 see the defaults. The ready signals rise again just after the second ``clk_axi`` edge after ``axi_rst_n`` rises.
+
+In test mode both synchronized resets are held inactive, so that scan controls every other flip-flop.
 
 AXI4-Lite registers
 -------------------
@@ -436,3 +454,7 @@ Where requests meet
      - takes effect for transfers accepted after the write's edge
    * - an AXI read and write at one ``clk_axi`` edge
      - independent; a read of the written register returns the old value
+   * - a released register and a load paired with it in flight
+     - the load does not pair when the release is taken up to the edge at which its override is sent
+   * - a released register and a candidate store of the same register in flight
+     - excluded: the renamer releases a store's data register no earlier than three edges after the store's group

@@ -78,7 +78,7 @@ The block has one group pipeline and one fetch pipeline that meet at the predict
      - six store-file reads, selected entries registered
    * - 5
      - 
-     - key compare, overrides registered at the pins
+     - key compare, check against released registers, overrides registered at the pins
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ Clocks and resets
 
 ``clk`` enters on the south edge and drives one clock tree. ``axi_clk_en`` is registered on ``clk`` and enables the AXI clock gate, so ``clk_axi`` rises on every second edge of ``clk``. ``clk_axi`` is a generated clock on the gate's output (edges 1, 2 and 5 of ``clk``), and paths between the two domains are timed as synchronous paths with no exception. The phase register has no reset, so a core reset never stops ``clk_axi``.
 
-Each reset is asserted asynchronously and released by a two-flop synchronizer in its own domain. All other flops take the synchronized reset synchronously, and only control state is reset. In test mode the synchronized resets are held inactive and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. The reset synchronizer flops are not scanned.
+Each reset input passes through two plain flops in its own domain, for assertion as well as release, because an assertion that reached the synchronous-reset flops directly could arrive inside their setup window and reset some enable and threshold bits but not others while the other domain runs on. All other flops take the synchronized reset synchronously, and only control state is reset. The ready outputs and the counter-read error are derived from the synchronized resets. In test mode the synchronized resets are held inactive and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. The reset synchronizer flops are not scanned.
 
 Floorplan
 ---------
@@ -147,7 +147,7 @@ The ten macros stand in one row flush with the south core edge. Each predictor w
 
 The gap in the macro row carries the 144 south pins (AXI, clock, resets and scan), the AXI clock gate and the CSR logic. The north edge carries the wide interfaces. The renamer's pins take the west 74% of the edge in slot order, with each slot's group inputs beside its override outputs, followed by ``fb_`` and the flush. The load-store pins take the east 26%: verdict lane 0, lane 1, replay and ready. The group pipeline is placed under the renamer pins, the store file and the two loops in the middle band, the prediction buffer between the store file and the macro row, and the training logic in the east under the load-store pins.
 
-Pins stand on every fourth M5 track, a pitch of 0.192 um. The 1,100 north pins that the requirements name take 211 um of the 250 um edge, and the M5 straps that cross the edge take about 23 um more.
+Pins stand on every fourth M5 track, a pitch of 0.192 um. The block has 1,034 north pins, the 974 of the first plan and the six released-register lanes (54) and candidate marks (6) that the second review added. The 1,100 north pins that the requirements name take 211 um of the 250 um edge, and the M5 straps that cross the edge take about 23 um more.
 
 Power grid
 ----------
@@ -181,7 +181,7 @@ Budgets
    * - power at TT
      - about 40 mW of logic and 36 mW of macros (estimate)
 
-Every input and output is registered at the pins, so each port budget leaves most of a cycle for one register and its wire. The inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+Every input and output is registered at the pins, so each port budget leaves most of a cycle for one register and its wire. The one exception is the released-register input, which is also compared with the six selected store-file entries in the cycle that registers the overrides, so that no override names a register released at its own edge. That path has the 0.71 ns of any ``rn_`` input. The inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 
 Size
 ----
