@@ -46,6 +46,8 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=release",
+      "+test=protocol",
       "+test=random"
     ]
   },
