@@ -72,14 +72,15 @@ set_output_delay {*}$outside_axi -max 1000 $axi_outputs
 set_output_delay {*}$outside_axi -min 0 $axi_outputs
 
 # resets
-# rst_n asserts asynchronously and has no clock. the bound of one clk period brings the assertion to
-# both flops of its synchronizer within a cycle
+# rst_n has no clock and enters only the D pin of its two-flop synchronizer. the input delay of 0
+# gives that path a start, so that the first flop counts as constrained, and the max delay below
+# replaces its setup requirement with one clk period from the pin
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-# the release meets clk at any time and the synchronizer absorbs it, so removal is not checked
+# the synchronizer absorbs an edge at any time, so hold is not checked
 set_false_path -hold -from [get_ports rst_n]
 
-# axi_rst_n asserts asynchronously and has no clock. it is bounded to one clk_axi period, the period
-# of the domain that it clears
+# axi_rst_n likewise, bounded to one clk_axi period, the period of the domain that it resets
+set_input_delay 0 -clock clk_axi [get_ports axi_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports axi_rst_n]
-# the release meets clk_axi at any time and the synchronizer absorbs it, so removal is not checked
 set_false_path -hold -from [get_ports axi_rst_n]

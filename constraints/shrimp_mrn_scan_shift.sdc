@@ -42,13 +42,10 @@ set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # resets
-# rst_n asserts asynchronously and has no clock. the path from the pin to the synchronizer is the
-# same as in functional mode, and so is its bound
+# each reset enters only the D pin of its synchronizer, whose output test mode holds inactive.
+# the paths are bounded as in functional mode, with an input delay of 0 as their start
+set_input_delay 0 -clock clk [get_ports {rst_n axi_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-# the release meets clk at any time and the synchronizer absorbs it, so removal is not checked
-set_false_path -hold -from [get_ports rst_n]
-
-# axi_rst_n asserts asynchronously and has no clock, bounded as in functional mode
 set_max_delay 2500 -ignore_clock_latency -from [get_ports axi_rst_n]
-# the release meets the clock at any time and the synchronizer absorbs it, so removal is not checked
-set_false_path -hold -from [get_ports axi_rst_n]
+# the synchronizers absorb an edge at any time, so hold is not checked
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

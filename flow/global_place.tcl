@@ -17,6 +17,11 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
     continue
   }
+  # the reset synchronizers stay plain flops: a scan link would give each
+  # first stage a second load and a second source, which a synchronizer must not have
+  if {[string match *_reset_sync.* [$inst getName]]} {
+    continue
+  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
     error "no scan flop for [[$inst getMaster] getName]"
@@ -36,13 +41,13 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# only the reset synchronizers, with their asynchronous reset, stay unscanned.
+# only the reset synchronizers stay unscanned.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [regexp {^(SDFH|ICG)} [$master getName]]} {
     continue
   }
-  if {![string match DFFASRHQN* [$master getName]] || ![string match *_reset_sync.* [$inst getName]]} {
+  if {![string match DFFHQN* [$master getName]] || ![string match *_reset_sync.* [$inst getName]]} {
     error "[$inst getName] ([$master getName]) is left out of scan"
   }
 }

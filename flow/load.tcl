@@ -38,10 +38,9 @@ proc read_constraints {} {
   }
 }
 
-# inputs that may have no input delay: the two resets are asynchronous and
-# bounded by set_max_delay, and scan_in drives nothing until the chains are
-# stitched and is budgeted only in scan_shift
-set ::inputs_without_delay {rst_n axi_rst_n scan_in*}
+# inputs that may have no input delay: scan_in is budgeted only in scan_shift,
+# and in func it reaches only scan inputs that scan_en = 0 deselects
+set ::inputs_without_delay {scan_in*}
 
 proc check_constraints {report} {
   utl::teeStringBegin
