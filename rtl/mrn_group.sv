@@ -25,6 +25,10 @@ module mrn_group #(
   input  logic         rn_flush,
   input  logic [11:0]  rn_flush_delta,
 
+  // released registers
+  input  logic [5:0]   rn_free_valid,
+  input  logic [47:0]  rn_free_preg,
+
   // configuration
   input  logic         cfg_pair_enable,
   input  logic         cfg_all_stores,
@@ -44,6 +48,7 @@ module mrn_group #(
   output logic [5:0]   ov_paired,
   output logic [47:0]  ov_preg,
   output logic [35:0]  ov_csn,
+  output logic [5:0]   ov_cand,
 
   // counter events
   output logic         event_group,
@@ -72,6 +77,7 @@ module mrn_group #(
   logic [5:0][3:0]         s3_base;
   logic [5:0][7:0]         s3_data_preg;
   logic [5:0][5:0]         s3_store_rank;
+  logic [5:0]              s3_candidate;
   logic [5:0]              s3_load;
   logic [5:0][2:0]         s3_earlier_candidates;
   logic [2:0]              s3_candidate_total;
@@ -138,6 +144,7 @@ module mrn_group #(
     .s3_base               (s3_base),
     .s3_data_preg          (s3_data_preg),
     .s3_store_rank         (s3_store_rank),
+    .s3_candidate          (s3_candidate),
     .s3_load               (s3_load),
     .s3_earlier_candidates (s3_earlier_candidates),
     .s3_candidate_total    (s3_candidate_total),
@@ -181,6 +188,9 @@ module mrn_group #(
     .clk                   (clk),
     .core_rst              (core_rst),
     .flush_q               (flush_q),
+    .rn_ready              (rn_ready),
+    .rn_free_valid         (rn_free_valid),
+    .rn_free_preg          (rn_free_preg),
     .s3_group              (s3_group),
     .s3_store_rank         (s3_store_rank),
     .s3_load               (s3_load),
@@ -202,6 +212,7 @@ module mrn_group #(
     .core_rst     (core_rst),
     .flush_q      (flush_q),
     .s3_valid     (s3_valid),
+    .s3_candidate (s3_candidate),
     .s3_sync      (s3_sync),
     .s3_delta     (s3_delta),
     .s3_csn       (s3_csn),
@@ -213,6 +224,7 @@ module mrn_group #(
     .ov_paired    (ov_paired),
     .ov_preg      (ov_preg),
     .ov_csn       (ov_csn),
+    .ov_cand      (ov_cand),
     .event_paired (event_paired),
     .event_sync   (event_sync)
   );

@@ -65,6 +65,7 @@ module mrn_group_in
   output logic [5:0][3:0]           s3_base,
   output logic [5:0][7:0]           s3_data_preg,
   output logic [5:0][5:0]           s3_store_rank,
+  output logic [5:0]                s3_candidate,
   output logic [5:0]                s3_load,
   output logic [5:0][2:0]           s3_earlier_candidates,
   output logic [2:0]                s3_candidate_total,
@@ -386,7 +387,8 @@ module mrn_group_in
         end
       end
 
-      pairable[i] = in_base_valid[i] && !in_indexed[i];
+      // an override replaces the whole register, so only 8-byte accesses pair
+      pairable[i] = in_base_valid[i] && !in_indexed[i] && in_size[i] == 2'd3;
       store_kind[i] = in_kind[i] == KIND_STORE || in_kind[i] == KIND_PUSH || in_kind[i] == KIND_CALL;
       load_kind[i] = in_kind[i] == KIND_LOAD || in_kind[i] == KIND_POP || in_kind[i] == KIND_RET;
       candidate[i] = in_valid[i] && store_kind[i] && pairable[i] && (site_bit[i] || all_stores_q);
@@ -498,6 +500,13 @@ module mrn_group_in
       s3_group <= s2_group && !flush_q;
       s3_valid <= flush_q ? 6'b0 : s2_valid;
       s3_store_rank <= s2_group && !flush_q ? store_rank : '0;
+    end
+  end
+
+  // candidate marks for the overrides
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      s3_candidate[i] = |s3_store_rank[i];
     end
   end
 

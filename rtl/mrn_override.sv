@@ -7,6 +7,7 @@ module mrn_override
 
   // stage 3
   input  logic [5:0]       s3_valid,
+  input  logic [5:0]       s3_candidate,
   input  logic [5:0]       s3_sync,
   input  logic [5:0][11:0] s3_delta,
   input  logic [5:0][5:0]  s3_csn,
@@ -22,6 +23,7 @@ module mrn_override
   output logic [5:0]       ov_paired,
   output logic [47:0]      ov_preg,
   output logic [35:0]      ov_csn,
+  output logic [5:0]       ov_cand,
 
   // counter events
   output logic [2:0]       event_paired,
@@ -29,10 +31,12 @@ module mrn_override
 );
 
   logic [5:0]       s4_valid;
+  logic [5:0]       s4_candidate;
   logic [5:0]       s4_sync;
   logic [5:0][11:0] s4_delta;
   logic [5:0][5:0]  s4_csn;
   logic [5:0]       s5_valid;
+  logic [5:0]       s5_candidate;
   logic [5:0]       s5_sync;
   logic [5:0][11:0] s5_delta;
   logic [5:0][5:0]  s5_csn;
@@ -49,11 +53,13 @@ module mrn_override
 
   always_ff @(posedge clk) begin
     if (|s3_valid) begin
+      s4_candidate <= s3_candidate;
       s4_sync <= s3_sync;
       s4_delta <= s3_delta;
       s4_csn <= s3_csn;
     end
     if (|s4_valid) begin
+      s5_candidate <= s4_candidate;
       s5_sync <= s4_sync;
       s5_delta <= s4_delta;
       s5_csn <= s4_csn;
@@ -62,26 +68,22 @@ module mrn_override
 
   // every field of a slot without an override is driven to 0
   logic [5:0]       sent;
+  logic [5:0]       sent_candidate;
   logic [5:0]       sent_sync;
   logic [5:0]       sent_paired;
   logic [5:0][11:0] sent_delta;
   logic [5:0][7:0]  sent_preg;
   logic [5:0][5:0]  sent_csn;
-  logic [2:0]       paired_count;
-  logic [2:0]       sync_count;
 
   always_comb begin
     sent = flush_q ? 6'b0 : s5_valid;
-    paired_count = '0;
-    sync_count = '0;
     for (int i = 0; i < SLOTS; i++) begin
+      sent_candidate[i] = sent[i] && s5_candidate[i];
       sent_sync[i] = sent[i] && s5_sync[i];
       sent_paired[i] = sent[i] && s5_paired[i];
       sent_delta[i] = sent[i] ? s5_delta[i] : 12'd0;
       sent_preg[i] = sent[i] ? s5_preg[i] : 8'd0;
       sent_csn[i] = sent[i] ? s5_csn[i] : 6'd0;
-      paired_count = paired_count + 3'(sent_paired[i]);
-      sync_count = sync_count + 3'(sent_sync[i]);
     end
   end
 
@@ -94,8 +96,7 @@ module mrn_override
       ov_paired <= '0;
       ov_preg <= '0;
       ov_csn <= '0;
-      event_paired <= '0;
-      event_sync <= '0;
+      ov_cand <= '0;
     end else begin
       ov_valid <= sent;
       ov_sync <= sent_sync;
@@ -103,6 +104,29 @@ module mrn_override
       ov_paired <= sent_paired;
       ov_preg <= sent_preg;
       ov_csn <= sent_csn;
+      ov_cand <= sent_candidate;
+    end
+  end
+
+  // counted from the output registers, which keeps the adders off the path
+  // from the released-register pins
+  logic [2:0] paired_count;
+  logic [2:0] sync_count;
+
+  always_comb begin
+    paired_count = '0;
+    sync_count = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      paired_count = paired_count + 3'(ov_paired[i]);
+      sync_count = sync_count + 3'(ov_sync[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      event_paired <= '0;
+      event_sync <= '0;
+    end else begin
       event_paired <= paired_count;
       event_sync <= sync_count;
     end

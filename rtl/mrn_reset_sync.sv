@@ -8,14 +8,11 @@ module mrn_reset_sync (
   logic first_stage;
   logic release_stage;
 
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      first_stage <= 1'b0;
-      release_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      release_stage <= first_stage;
-    end
+  // plain flops for assertion as well as release, so that every flop of the
+  // domain enters and leaves reset at the same edge
+  always_ff @(posedge clk) begin
+    first_stage <= reset_in_n;
+    release_stage <= first_stage;
   end
 
   // held inactive in test mode so that scan controls every other flop

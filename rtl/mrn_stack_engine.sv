@@ -128,7 +128,7 @@ module mrn_stack_engine
     if (s2_group) begin
       for (int i = 0; i < SLOTS; i++) begin
         s3_sync[i] <= s2_static_sync[i] || first_overflow[i];
-        s3_delta[i] <= s2_static_sync[i] || first_overflow[i] ? 12'd0 : point_delta[i];
+        s3_delta[i] <= point_delta[i];
       end
       s3_key_low <= key_low;
       s3_key_high <= key_high;

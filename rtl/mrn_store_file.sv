@@ -7,6 +7,11 @@ module mrn_store_file
   input  logic             core_rst,
   input  logic             flush_q,
 
+  // released registers
+  input  logic             rn_ready,
+  input  logic [5:0]       rn_free_valid,
+  input  logic [47:0]      rn_free_preg,
+
   // stage 3
   input  logic             s3_group,
   input  logic [5:0][5:0]  s3_store_rank,
@@ -68,7 +73,35 @@ module mrn_store_file
     end
   end
 
-  // entry writes and epoch wrap invalidation
+  // released registers, taken whenever rn_ready is high
+  logic [5:0]      free_valid_q;
+  logic [5:0][7:0] free_preg_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      free_valid_q <= '0;
+    end else begin
+      free_valid_q <= rn_ready ? rn_free_valid : 6'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_preg_q <= rn_free_preg;
+  end
+
+  // entries that hold a register released at the last edge
+  logic [STORE_DEPTH-1:0] entry_released;
+
+  always_comb begin
+    for (int e = 0; e < STORE_DEPTH; e++) begin
+      entry_released[e] = 1'b0;
+      for (int lane = 0; lane < SLOTS; lane++) begin
+        entry_released[e] = entry_released[e] || (free_valid_q[lane] && entry_preg[e] == free_preg_q[lane]);
+      end
+    end
+  end
+
+  // entry writes, epoch wrap and release invalidation
   logic [STORE_DEPTH-1:0]       entry_write;
   logic [STORE_DEPTH-1:0]       written_valid;
   logic [STORE_DEPTH-1:0][47:0] written_key;
@@ -98,7 +131,7 @@ module mrn_store_file
     end
 
     for (int e = 0; e < STORE_DEPTH; e++) begin
-      kept_valid[e] = entry_valid[e] && !s3_wrap[4'(entry_key[e] >> 44)];
+      kept_valid[e] = entry_valid[e] && !s3_wrap[4'(entry_key[e] >> 44)] && !entry_released[e];
     end
   end
 
@@ -166,11 +199,13 @@ module mrn_store_file
   logic [5:0][7:0]        read_preg;
   logic [STORE_DEPTH-1:0] select;
 
+  // an entry released at the last edge is still valid until the next one, so the
+  // read drops it here
   always_comb begin
     select = '0;
     for (int i = 0; i < SLOTS; i++) begin
       select = s4_read_select[i];
-      read_valid[i] = |(select & entry_valid);
+      read_valid[i] = |(select & entry_valid & ~entry_released);
       read_key[i] = '0;
       read_preg[i] = '0;
       for (int e = 0; e < STORE_DEPTH; e++) begin
@@ -193,9 +228,24 @@ module mrn_store_file
     s5_key <= s4_key;
   end
 
+  // releases of the last edge and of the coming one
+  // the coming edge is compared straight from the pins, so that no override
+  // names a register released at the edge that sends it
+  logic [5:0] s5_released;
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      s5_paired[i] = s5_read_valid[i] && s5_read_key[i] == s5_key[i];
+      s5_released[i] = 1'b0;
+      for (int lane = 0; lane < SLOTS; lane++) begin
+        s5_released[i] = s5_released[i] || (free_valid_q[lane] && s5_read_preg[i] == free_preg_q[lane]);
+        s5_released[i] = s5_released[i] || (rn_ready && rn_free_valid[lane] && s5_read_preg[i] == rn_free_preg[8 * lane +: 8]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      s5_paired[i] = s5_read_valid[i] && s5_read_key[i] == s5_key[i] && !s5_released[i];
       s5_preg[i] = s5_paired[i] ? s5_read_preg[i] : 8'd0;
     end
   end

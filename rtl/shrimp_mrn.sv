@@ -24,6 +24,8 @@ module shrimp_mrn (
   input  logic [3:0]   rn_fb_id,
   input  logic [3:0]   rn_fb_id_next,
   input  logic [5:0]   rn_fb_sel,
+  input  logic [5:0]   rn_free_valid,
+  input  logic [47:0]  rn_free_preg,
   output logic         rn_ready,
 
   // overrides
@@ -33,6 +35,7 @@ module shrimp_mrn (
   output logic [5:0]   ov_paired,
   output logic [47:0]  ov_preg,
   output logic [35:0]  ov_csn,
+  output logic [5:0]   ov_cand,
 
   // fetch block
   input  logic         fb_valid,
@@ -147,7 +150,6 @@ module shrimp_mrn (
     .axi_rst    (axi_rst)
   );
 
-  // low from the assertion of rst_n, since core_rst is set asynchronously
   assign rn_ready = !core_rst;
 
   mrn_group u_group (
@@ -170,6 +172,8 @@ module shrimp_mrn (
     .rn_fb_id        (rn_fb_id),
     .rn_fb_id_next   (rn_fb_id_next),
     .rn_fb_sel       (rn_fb_sel),
+    .rn_free_valid   (rn_free_valid),
+    .rn_free_preg    (rn_free_preg),
     .rn_flush        (rn_flush),
     .rn_flush_delta  (rn_flush_delta),
     .cfg_pair_enable (cfg_pair_enable),
@@ -186,6 +190,7 @@ module shrimp_mrn (
     .ov_paired       (ov_paired),
     .ov_preg         (ov_preg),
     .ov_csn          (ov_csn),
+    .ov_cand         (ov_cand),
     .event_group     (event_group),
     .event_paired    (event_paired),
     .event_sync      (event_sync)

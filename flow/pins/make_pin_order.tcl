@@ -61,16 +61,18 @@ proc write_order {file pins} {
 }
 
 # renamer, west of the north edge
+# each released-register lane stands beside the slot of the same number
 set group_in {}
 foreach name [matching rn_*] {
-  if {![regexp {^rn_(fb_|flush|ready)} $name]} {
+  if {![regexp {^rn_(fb_|flush|ready|free_)} $name]} {
     lappend group_in $name
   }
 }
+set released [matching rn_free_*]
 set overrides [matching ov_*]
 set renamer {}
 for {set slot 0} {$slot < 6} {incr slot} {
-  lappend renamer {*}[lane $group_in 6 $slot] {*}[lane $overrides 6 $slot]
+  lappend renamer {*}[lane $group_in 6 $slot] {*}[lane $released 6 $slot] {*}[lane $overrides 6 $slot]
 }
 foreach name [concat [matching rn_fb_*] [matching fb_*] [matching rn_flush*] rn_ready] {
   lappend renamer {*}[bits $name]
