@@ -328,7 +328,7 @@ Verdicts, training and replay
 
 Verdicts are accepted on both lanes at edge *v* when ``ls_vd_ready`` is high. Lane 0 is queued before lane 1. Kind 3 is dropped without effect.
 
-A verdict need not be held while ``ls_vd_ready`` is low, and the load-store unit withdraws the verdict of a load that a flush has killed before the next edge. A learn carries the store's ``ov_cand`` as ``store_cand``, so that a candidate store teaches a distance and any other store marks its store site.
+A verdict need not be held while ``ls_vd_ready`` is low, and the load-store unit withdraws the verdict of a load that a flush has killed before the next edge. A learn carries the store's ``ov_cand`` as ``store_cand``, so that a candidate store teaches a distance and any other store marks its store site. The load-store unit checks every paired load by store identity and answers mispair when the youngest older store to the load's address is not the one that the pairing names. It need not compare data, because no override names a released register.
 
 A mispair raises ``ls_rp_valid`` of its lane with ``ls_rp_rob`` = its ``rob`` just after edge *v* + 1, for one cycle. Replay does not depend on the queue or on ``CTRL.train_enable``. A mispair accepted in the flush cycle still raises its replay, and the core ignores a replay for a load that it has flushed. The core must not give that ROB index to a new micro-op before the replay has left, which holds when ROB entries are allocated from the overrides, since the first group after a flush sends its overrides six edges after the flush.
 

@@ -41,6 +41,9 @@ type
     verdict: verdict_kind;
     phase: load_phase;
     lane: lane_id;
+    -- a paired load in the group: its entry, and its verdict if the pairing is cancelled
+    entry: entry_id;
+    unpaired: verdict_kind;
   end;
 
   store_entry: record
@@ -48,7 +51,9 @@ type
     key: key_id;
     newer: age_value;
     killed: boolean;
-    freed: boolean;
+    -- the data register was released while the entry stayed valid, which only a faulty
+    -- block allows
+    released: boolean;
   end;
 
   -- rob counts from the ROB head, so a killed position is the index that the next allocation reuses
@@ -135,6 +140,8 @@ begin
   undefine op.verdict;
   undefine op.phase;
   undefine op.lane;
+  undefine op.entry;
+  undefine op.unpaired;
 end;
 
 procedure clear_entry(var entry: store_entry);
@@ -143,7 +150,7 @@ begin
   undefine entry.key;
   undefine entry.newer;
   undefine entry.killed;
-  undefine entry.freed;
+  undefine entry.released;
 end;
 
 procedure clear_lane(l: lane_id);
@@ -259,8 +266,8 @@ var
   index: entry_id;
   d: 0..3;
   paired: boolean;
-  freed: boolean;
   source: store_source;
+  unpaired: verdict_kind;
 begin
   base := write_pointer;
 
@@ -273,7 +280,7 @@ begin
       entries[write_pointer].key := keys[s];
       entries[write_pointer].newer := 0;
       entries[write_pointer].killed := false;
-      entries[write_pointer].freed := false;
+      entries[write_pointer].released := false;
       write_pointer := (write_pointer + 1) % depth;
     endif;
     if choice[s] >= 6 then
@@ -302,8 +309,7 @@ begin
           if entries[index].valid then
             if entries[index].key = keys[s] then
               paired := true;
-              freed := entries[index].freed;
-              cover freed "load paired with a freed data register";
+              assert !entries[index].released "load paired with a released data register";
               cover d < earlier "load paired with a store of its own group";
               cover base + earlier < d + 1 "pair across the store-file wrap";
               assert entries[index].newer >= later "load paired with a younger store";
@@ -318,19 +324,23 @@ begin
 
       source := load_source(s, keys[s], later);
       group[s].kind := load;
+      if source.kind = candidate_store then
+        unpaired := learn_candidate;
+      elsif source.kind = plain_store then
+        unpaired := learn_plain;
+      else
+        unpaired := none;
+      endif;
       if paired then
-        if source.kind = candidate_store & source.age = d & !freed then
+        if source.kind = candidate_store & source.age = d then
           group[s].verdict := confirm;
         else
           group[s].verdict := mispair;
         endif;
-        assert group[s].verdict = mispair | !freed "confirmed load reads a freed data register";
-      elsif source.kind = candidate_store then
-        group[s].verdict := learn_candidate;
-      elsif source.kind = plain_store then
-        group[s].verdict := learn_plain;
+        group[s].entry := index;
+        group[s].unpaired := unpaired;
       else
-        group[s].verdict := none;
+        group[s].verdict := unpaired;
       endif;
     endif;
     if choice[s] = 7 then
@@ -420,7 +430,13 @@ begin
           assert !(replays[l].dead & replays[l].rob = p) "ROB index reused while a replay names its flushed load";
         endif;
       end;
+      if group[s].kind = load & !isundefined(group[s].entry) then
+        assert entries[group[s].entry].valid & !entries[group[s].entry].released
+          "override names a released data register";
+      endif;
       rob[p] := group[s];
+      undefine rob[p].entry;
+      undefine rob[p].unpaired;
       if rob[p].kind = load then
         if rob[p].verdict = none then
           complete_load(rob[p]);
@@ -544,13 +560,25 @@ begin
   end;
 end;
 
--- a younger write of the store's source register retires and frees its data register
+-- a younger write of the store's source register retires, and the renamer releases the
+-- store's data register on rn_free. the entry becomes invalid, and a load of the group in
+-- flight that paired with it loses the pairing before its override is sent.
 ruleset e: entry_id do
-  rule "free data register"
-    entries[e].valid & !entries[e].freed & !store_in_flight(entries[e].newer)
+  rule "release data register"
+    entries[e].valid & !entries[e].released & !store_in_flight(entries[e].newer)
   ==>
   begin
-    entries[e].freed := true;
+    for s: slot_id do
+      if group[s].kind = load & !isundefined(group[s].entry) then
+        if group[s].entry = e then
+          cover true "release cancels a pairing in flight";
+          group[s].verdict := group[s].unpaired;
+          undefine group[s].entry;
+          undefine group[s].unpaired;
+        endif;
+      endif;
+    end;
+    clear_entry(entries[e]);
   end;
 endruleset;
 
