@@ -24,6 +24,8 @@ module mrn_ref #(
   input  logic [3:0]   rn_fb_id,
   input  logic [3:0]   rn_fb_id_next,
   input  logic [5:0]   rn_fb_sel,
+  input  logic [5:0]   rn_free_valid,
+  input  logic [47:0]  rn_free_preg,
   output logic         rn_ready,
 
   output logic [5:0]   ov_valid,
@@ -32,6 +34,7 @@ module mrn_ref #(
   output logic [5:0]   ov_paired,
   output logic [47:0]  ov_preg,
   output logic [35:0]  ov_csn,
+  output logic [5:0]   ov_cand,
 
   input  logic         fb_valid,
   input  logic [3:0]   fb_id,
@@ -73,7 +76,9 @@ module mrn_ref #(
 
   // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]  scan_out
@@ -143,6 +148,7 @@ module mrn_ref #(
     logic [5:0]  paired;
     logic [47:0] preg;
     logic [35:0] csn;
+    logic [5:0]  cand;
   } override_t;
 
   // verilator lint_off UNUSEDSIGNAL
@@ -220,20 +226,15 @@ module mrn_ref #(
 
   assign clk_axi = clk & axi_gate;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      core_sync <= 2'b00;
-    else
-      core_sync <= {core_sync[0], 1'b1};
+  // plain flops for assertion and release alike
+  always_ff @(posedge clk)
+    core_sync <= {core_sync[0], rst_n};
 
-  always_ff @(posedge clk_axi or negedge axi_rst_n)
-    if (!axi_rst_n)
-      axi_sync <= 2'b00;
-    else
-      axi_sync <= {axi_sync[0], 1'b1};
+  always_ff @(posedge clk_axi)
+    axi_sync <= {axi_sync[0], axi_rst_n};
 
-  assign core_run = core_sync[1];
-  assign axi_run = axi_sync[1];
+  assign core_run = core_sync[1] || test_mode;
+  assign axi_run = axi_sync[1] || test_mode;
 
   // control registers
 
@@ -245,14 +246,23 @@ module mrn_ref #(
 
   // acceptance
 
-  logic group_accept;
-  logic flush_accept;
-  logic fetch_accept;
+  logic       group_accept;
+  logic       flush_accept;
+  logic       fetch_accept;
+  logic [5:0] free_taken;
 
   assign rn_ready = core_run;
   assign group_accept = core_run && rn_valid != 6'b0 && !rn_flush;
   assign flush_accept = core_run && rn_flush;
   assign fetch_accept = core_run && fb_valid;
+  assign free_taken = core_run ? rn_free_valid : 6'b0;
+
+  function automatic logic released(input logic [5:0] taken, input logic [47:0] pregs, input logic [7:0] preg);
+    for (int lane = 0; lane < SLOTS; lane++)
+      if (taken[lane] && pregs[8*lane +: 8] == preg)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // tables, one word per predictor way at {set, way}
 
@@ -402,15 +412,16 @@ module mrn_ref #(
       rsp_write = slot_dest_valid[i] && dest == RSP;
       adjustment = rsp_write ? 0 : stack_adjustment(kind, slot_size[2*i +: 2], slot_imm[16*i +: 16]);
       oversized = adjustment > 256 || adjustment < -256;
-      pairable = slot_base_valid[i] && !slot_indexed[i];
+      pairable = slot_base_valid[i] && !slot_indexed[i] && slot_size[2*i +: 2] == 2'd3;
       offset_after = rsp_write ? 32'b0 : offset + adjustment;
 
       if (slot_valid[i]) begin
+        // the field carries the delta before the sync, which the sync micro-op adds to rsp
+        stack_delta[12*i +: 12] = delta[11:0];
         if (slot_reads_rsp[i] || oversized || delta + adjustment > 2047 || delta + adjustment < -2048) begin
           stack_sync[i] = 1'b1;
           delta = 0;
         end
-        stack_delta[12*i +: 12] = delta[11:0];
 
         stack_epoch[12*i +: 12] = epoch_next[12*base +: 12];
         if (!(slot_base_valid[i] && base == RSP))
@@ -454,7 +465,16 @@ module mrn_ref #(
   logic [8*STORE_DEPTH-1:0]  store_preg_next;
   int                        store_pointer_next;
   logic [5:0]                sequence_number_next;
+  logic [STORE_DEPTH-1:0]    store_kept;
   override_t                 pair_override;
+
+  // releases taken at the previous edge
+  logic [5:0]  free_valid_q;
+  logic [47:0] free_preg_q;
+
+  always_comb
+    for (int e = 0; e < STORE_DEPTH; e++)
+      store_kept[e] = store_valid[e] && !released(free_valid_q, free_preg_q, store_preg[8*e +: 8]);
 
   always_comb begin
     logic [5:0]  slot_valid;
@@ -462,6 +482,7 @@ module mrn_ref #(
     logic [5:0]  slot_base_valid;
     logic [23:0] slot_base;
     logic [5:0]  slot_indexed;
+    logic [11:0] slot_size;
     logic [47:0] slot_data_preg;
     int          total;
     int          earlier;
@@ -479,8 +500,9 @@ module mrn_ref #(
     slot_base_valid = stage3_group.base_valid;
     slot_base = stage3_group.base;
     slot_indexed = stage3_group.indexed;
+    slot_size = stage3_group.size;
     slot_data_preg = stage3_group.data_preg;
-    store_valid_next = store_valid;
+    store_valid_next = store_kept;
     store_base_next = store_base;
     store_epoch_next = store_epoch;
     store_offset_next = store_offset;
@@ -519,30 +541,45 @@ module mrn_ref #(
       distance = int'(stage3_distance[6*i +: 6]);
       later = total - earlier - int'(stage3_candidate[i]);
       entry = wrap_index(store_pointer + earlier - 1 - distance);
-      if (slot_valid[i] && slot_base_valid[i] && !slot_indexed[i]
+      if (slot_valid[i] && slot_base_valid[i] && !slot_indexed[i] && slot_size[2*i +: 2] == 2'd3
           && (kind == KIND_LOAD || kind == KIND_POP || kind == KIND_RET)
           && stage3_group.pair_enable && stage3_predicted[i]
           && distance + later < STORE_DEPTH
           && store_valid_next[entry]
           && store_base_next[4*entry +: 4] == base
           && store_epoch_next[12*entry +: 12] == stage3_epoch[12*i +: 12]
-          && store_offset_next[32*entry +: 32] == stage3_offset[32*i +: 32]) begin
+          && store_offset_next[32*entry +: 32] == stage3_offset[32*i +: 32]
+          && !released(free_taken, rn_free_preg, store_preg_next[8*entry +: 8])) begin
         paired[i] = 1'b1;
         preg[8*i +: 8] = store_preg_next[8*entry +: 8];
       end
       earlier += int'(stage3_candidate[i]);
     end
 
-    pair_override = {slot_valid, stage3_sync, stage3_delta, paired, preg, csn};
+    pair_override = {slot_valid, stage3_sync, stage3_delta, paired, preg, csn, stage3_candidate};
     store_pointer_next = wrap_index(store_pointer + total);
     sequence_number_next = sequence_number + 6'(total);
   end
 
   // group pipeline registers
 
+  // a pair whose register is released before its override leaves is dropped
+  function automatic override_t drop_released(input override_t override, input logic [5:0] taken,
+                                              input logic [47:0] pregs);
+    override_t kept;
+    kept = override;
+    for (int i = 0; i < SLOTS; i++)
+      if (override.paired[i] && released(taken, pregs, override.preg[8*i +: 8])) begin
+        kept.paired[i] = 1'b0;
+        kept.preg[8*i +: 8] = '0;
+      end
+    return kept;
+  endfunction
+
   override_t override_next;
 
-  assign override_next = (stage5_live && !flush_pending) ? stage5_override : '0;
+  assign override_next = (stage5_live && !flush_pending) ? drop_released(stage5_override, free_taken, rn_free_preg)
+                                                         : '0;
 
   always_ff @(posedge clk) begin
     if (!core_run) begin
@@ -579,7 +616,9 @@ module mrn_ref #(
       store_preg <= '0;
       store_pointer <= 0;
       sequence_number <= '0;
-      {ov_valid, ov_sync, ov_rsp_delta, ov_paired, ov_preg, ov_csn} <= '0;
+      free_valid_q <= '0;
+      free_preg_q <= '0;
+      {ov_valid, ov_sync, ov_rsp_delta, ov_paired, ov_preg, ov_csn, ov_cand} <= '0;
     end else begin
       // a flush accepted at the previous edge kills the groups in stages 2 to 5
       flush_pending <= flush_accept;
@@ -624,9 +663,13 @@ module mrn_ref #(
       // store file write and load read
       stage4_live <= stage3_live && !flush_pending;
       stage4_override <= pair_override;
+      free_valid_q <= free_taken;
+      free_preg_q <= rn_free_preg;
       if (flush_pending) begin
         store_valid <= '0;
-      end else if (stage3_live) begin
+      end else if (!stage3_live) begin
+        store_valid <= store_kept;
+      end else begin
         store_valid <= store_valid_next;
         store_base <= store_base_next;
         store_epoch <= store_epoch_next;
@@ -638,8 +681,8 @@ module mrn_ref #(
 
       // delay and send
       stage5_live <= stage4_live && !flush_pending;
-      stage5_override <= stage4_override;
-      {ov_valid, ov_sync, ov_rsp_delta, ov_paired, ov_preg, ov_csn} <= override_next;
+      stage5_override <= drop_released(stage4_override, free_taken, rn_free_preg);
+      {ov_valid, ov_sync, ov_rsp_delta, ov_paired, ov_preg, ov_csn, ov_cand} <= override_next;
     end
   end
 

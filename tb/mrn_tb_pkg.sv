@@ -231,15 +231,6 @@ package mrn_tb_pkg;
     return v;
   endfunction
 
-  // table indexes, for picking addresses that share or avoid a set or bank
-  function automatic logic [9:0] predictor_set(logic [41:0] a);
-    return a[9:0] ^ a[19:10] ^ a[29:20];
-  endfunction
-
-  function automatic logic [8:0] site_index(logic [41:0] a);
-    return a[8:0] ^ a[17:9];
-  endfunction
-
   // fetch-block address in predictor set s, with every other bit mixed from s and t
   function automatic logic [41:0] block_address(int set, int t);
     logic [63:0] mix = 64'(set + 1) * 64'h9E37_79B9_7F4A_7C15 ^ 64'(t + 1) * 64'hC2B2_AE3D_27D4_EB4F;

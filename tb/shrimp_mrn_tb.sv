@@ -51,6 +51,8 @@ module shrimp_mrn_tb;
   logic [3:0]   rn_fb_id = '0;
   logic [3:0]   rn_fb_id_next = '0;
   logic [5:0]   rn_fb_sel = '0;
+  logic [5:0]   rn_free_valid = '0;
+  logic [47:0]  rn_free_preg = '0;
 
   // fetch block
   logic         fb_valid = 1'b0;
@@ -93,6 +95,7 @@ module shrimp_mrn_tb;
   logic [5:0]   ov_paired;
   logic [47:0]  ov_preg;
   logic [35:0]  ov_csn;
+  logic [5:0]   ov_cand;
   logic         ls_vd_ready;
   logic [1:0]   ls_rp_valid;
   logic [15:0]  ls_rp_rob;
@@ -114,6 +117,7 @@ module shrimp_mrn_tb;
   logic [5:0]   model_ov_paired;
   logic [47:0]  model_ov_preg;
   logic [35:0]  model_ov_csn;
+  logic [5:0]   model_ov_cand;
   logic         model_ls_vd_ready;
   logic [1:0]   model_ls_rp_valid;
   logic [15:0]  model_ls_rp_rob;
@@ -137,6 +141,7 @@ module shrimp_mrn_tb;
     .ov_paired(model_ov_paired),
     .ov_preg(model_ov_preg),
     .ov_csn(model_ov_csn),
+    .ov_cand(model_ov_cand),
     .ls_vd_ready(model_ls_vd_ready),
     .ls_rp_valid(model_ls_rp_valid),
     .ls_rp_rob(model_ls_rp_rob),
@@ -170,6 +175,92 @@ module shrimp_mrn_tb;
   logic [31:0] r_data_seen = '0;
   int unsigned groups_accepted = 0;
 
+  // released registers
+  typedef struct {
+    logic [7:0]  preg;
+    int unsigned due;
+  } release_t;
+
+  release_t release_queue [$];
+  logic [5:0] free_taken = '0;
+  int unsigned released_at [256];
+  int releases_taken = 0;
+
+  // renamer: architectural map, free list and the value each register holds
+  logic [7:0] rename_map [16];
+  logic [7:0] free_list [$];
+  bit release_pending [256];
+  int preg_value [256];
+  int values_made = 0;
+
+  function automatic void reset_renamer();
+    for (int r = 0; r < 16; r++) begin
+      rename_map[r] = 8'(r);
+      preg_value[r] = r;
+    end
+    free_list.delete();
+    // registers F0 to FF are left to directed stores beside the traffic
+    for (int p = 16; p < 256; p++) begin
+      if (p < 'hF0) free_list.push_back(8'(p));
+      preg_value[p] = -1;
+    end
+    foreach (release_pending[p]) release_pending[p] = 1'b0;
+    values_made = 16;
+  endfunction
+
+  // queued in order of the edge from which the lane may be taken
+  function automatic void schedule_release(logic [7:0] preg, int unsigned due);
+    release_t entry;
+    int place = release_queue.size();
+    entry.preg = preg;
+    entry.due = due;
+    while (place > 0 && release_queue[place - 1].due > due) place--;
+    release_queue.insert(place, entry);
+  endfunction
+
+  // data registers of the last candidate stores, to count releases that meet the store file
+  logic [7:0] candidate_preg [$];
+  int release_hits = 0;
+
+  function automatic void note_candidate(logic [7:0] preg);
+    candidate_preg.push_back(preg);
+    if (candidate_preg.size() > DEPTH) void'(candidate_preg.pop_front());
+  endfunction
+
+  function automatic void take_release(logic [7:0] preg);
+    released_at[preg] = edge_count;
+    releases_taken++;
+    foreach (candidate_preg[i])
+      if (candidate_preg[i] == preg) begin
+        release_hits++;
+        break;
+      end
+    preg_value[preg] = -1;
+    if (release_pending[preg]) begin
+      release_pending[preg] = 1'b0;
+      free_list.push_back(preg);
+    end
+  endfunction
+
+  // lanes are refilled between edges, after the edge that took them
+  always @(negedge clk) begin
+    #(quarter_ns / 2.0);
+    for (int lane = 0; lane < 6; lane++)
+      if (free_taken[lane]) rn_free_valid[lane] = 1'b0;
+    free_taken = '0;
+    for (int lane = 0; lane < 6; lane++)
+      if (!rn_free_valid[lane] && release_queue.size() > 0 && release_queue[0].due <= edge_count + 1) begin
+        rn_free_valid[lane] = 1'b1;
+        rn_free_preg[8*lane +: 8] = release_queue.pop_front().preg;
+      end
+  end
+
+  // model counts over the last edges, since a counter may count an event up to four edges late
+  logic [31:0] count_history [8][6];
+  bit counter_read = 1'b0;
+  logic [31:0] counter_low = '0;
+  logic [31:0] counter_high = '0;
+
   // measured window of the workload
   bit window_open = 1'b0;
   int unsigned window_edges = 0;
@@ -183,12 +274,27 @@ module shrimp_mrn_tb;
       groups_accepted = groups_accepted + 1;
     end
     if (rn_ready && fb_valid) fb_edge = edge_count;
+    free_taken = rn_ready ? rn_free_valid : 6'b0;
+    for (int lane = 0; lane < 6; lane++)
+      if (free_taken[lane]) take_release(rn_free_preg[8*lane +: 8]);
     if (ls_vd_ready && |ls_vd_valid) verdict_edge = edge_count;
     if (window_open) begin
       window_edges = window_edges + 1;
       if (!rn_ready) fail($sformatf("rn_ready low in the measured window at cycle %0d", edge_count));
       if (!ls_vd_ready) fail($sformatf("ls_vd_ready low in the measured window at cycle %0d", edge_count));
       if (!rn_flush && |rn_valid) window_micro_ops = window_micro_ops + $countones(rn_valid);
+    end
+
+    // counts of the model before this edge, and a read of one that the model registers here
+    count_history[edge_count % 8] = '{reference.count_groups, reference.count_paired, reference.count_syncs,
+                                      reference.count_replays, reference.count_verdicts, reference.count_displaced};
+    if (axi_phase && reference.read_address_held) begin
+      int counter = (int'(reference.read_address) - 'h10) / 4;
+      counter_read = reference.read_address[1:0] == 2'b00 && counter >= 0 && counter < 6;
+      if (counter_read) begin
+        counter_low = count_history[(edge_count - 4) % 8][counter];
+        counter_high = count_history[edge_count % 8][counter];
+      end
     end
 
     // axi_clk_en is registered, so a clk_axi edge follows the edge that sampled it high
@@ -236,6 +342,7 @@ module shrimp_mrn_tb;
     compare_port("ov_paired", 128'(model_ov_paired), 128'(ov_paired));
     compare_port("ov_preg", 128'(model_ov_preg), 128'(ov_preg));
     compare_port("ov_csn", 128'(model_ov_csn), 128'(ov_csn));
+    compare_port("ov_cand", 128'(model_ov_cand), 128'(ov_cand));
     compare_port("ls_vd_ready", 128'(model_ls_vd_ready), 128'(ls_vd_ready));
     compare_port("ls_rp_valid", 128'(model_ls_rp_valid), 128'(ls_rp_valid));
     compare_port("ls_rp_rob", 128'(model_ls_rp_rob), 128'(ls_rp_rob));
@@ -245,7 +352,12 @@ module shrimp_mrn_tb;
     compare_port("axi_bresp", 128'(model_axi_bresp), 128'(axi_bresp));
     compare_port("axi_arready", 128'(model_axi_arready), 128'(axi_arready));
     compare_port("axi_rvalid", 128'(model_axi_rvalid), 128'(axi_rvalid));
-    compare_port("axi_rdata", 128'(model_axi_rdata), 128'(axi_rdata));
+    if (model_axi_rvalid && model_axi_rresp == RESP_OKAY && counter_read) begin
+      if (axi_rdata - counter_low > counter_high - counter_low)
+        fail($sformatf("cycle %0d port axi_rdata of a counter expected 0x%0h to 0x%0h actual 0x%0h", edge_count,
+                       counter_low, counter_high, axi_rdata));
+    end
+    else compare_port("axi_rdata", 128'(model_axi_rdata), 128'(axi_rdata));
     compare_port("axi_rresp", 128'(model_axi_rresp), 128'(axi_rresp));
     compare_port("scan_out", 128'(model_scan_out), 128'(scan_out));
   endfunction
@@ -257,6 +369,7 @@ module shrimp_mrn_tb;
   localparam int F_PAIRED = 3;
   localparam int F_PREG = 4;
   localparam int F_CSN = 5;
+  localparam int F_CAND = 6;
   localparam int MISC = 6;
   localparam int F_RN_READY = 0;
   localparam int F_VD_READY = 1;
@@ -287,9 +400,9 @@ module shrimp_mrn_tb;
   endfunction
 
   function automatic string field_name(int slot, int field);
-    string names [6] = '{"ov_valid", "ov_sync", "ov_rsp_delta", "ov_paired", "ov_preg", "ov_csn"};
-    string misc [6] = '{"rn_ready", "ls_vd_ready", "ls_rp_valid[0]", "ls_rp_rob[0]", "ls_rp_valid[1]",
-                        "ls_rp_rob[1]"};
+    string names [7] = '{"ov_valid", "ov_sync", "ov_rsp_delta", "ov_paired", "ov_preg", "ov_csn", "ov_cand"};
+    string misc [7] = '{"rn_ready", "ls_vd_ready", "ls_rp_valid[0]", "ls_rp_rob[0]", "ls_rp_valid[1]",
+                        "ls_rp_rob[1]", "-"};
     if (slot == MISC) return misc[field];
     return $sformatf("%s slot %0d", names[field], slot);
   endfunction
@@ -311,14 +424,15 @@ module shrimp_mrn_tb;
       F_DELTA: return 32'(ov_rsp_delta[12*slot +: 12]);
       F_PAIRED: return 32'(ov_paired[slot]);
       F_PREG: return 32'(ov_preg[8*slot +: 8]);
-      default: return 32'(ov_csn[6*slot +: 6]);
+      F_CSN: return 32'(ov_csn[6*slot +: 6]);
+      default: return 32'(ov_cand[slot]);
     endcase
   endfunction
 
   function automatic void check_expectations();
     longint unsigned key;
     for (int slot = 0; slot <= MISC; slot++) begin
-      for (int field = 0; field < 6; field++) begin
+      for (int field = 0; field <= F_CAND; field++) begin
         key = expectation_key(edge_count, slot, field);
         if (expected_value.exists(key)) begin
           expectations_checked++;
@@ -385,9 +499,13 @@ module shrimp_mrn_tb;
     for (int i = 0; i < 6; i++) expect_at(cycle, i, F_VALID, 32'd0);
   endfunction
 
+  function automatic void expect_cand(int unsigned accepted, int slot, logic cand);
+    expect_at(accepted + 5, slot, F_CAND, 32'(cand));
+  endfunction
+
   function automatic void expect_quiet(int unsigned cycle);
     for (int i = 0; i < 6; i++)
-      for (int field = F_VALID; field <= F_CSN; field++) expect_at(cycle, i, field, 32'd0);
+      for (int field = F_VALID; field <= F_CAND; field++) expect_at(cycle, i, field, 32'd0);
     for (int field = F_RP_VALID0; field <= F_RP_ROB1; field++) expect_at(cycle, MISC, field, 32'd0);
   endfunction
 
@@ -547,10 +665,13 @@ module shrimp_mrn_tb;
       step();
       if (axi_awvalid && aw_edge == edge_count) begin
         axi_awvalid = 1'b0;
+        axi_awaddr = ~address;
         address_done = 1'b1;
       end
       if (axi_wvalid && w_edge == edge_count) begin
         axi_wvalid = 1'b0;
+        axi_wdata = ~data;
+        axi_wstrb = ~strobe;
         data_done = 1'b1;
       end
       if (address_done && !data_done && !axi_wvalid || data_done && !address_done && !axi_awvalid) begin
@@ -587,6 +708,7 @@ module shrimp_mrn_tb;
       step();
       if (axi_arvalid && ar_edge == edge_count) begin
         axi_arvalid = 1'b0;
+        axi_araddr = ~address;
         address_done = 1'b1;
       end
       if (address_done && r_edge == edge_count && r_edge > ar_edge) begin
@@ -624,6 +746,20 @@ module shrimp_mrn_tb;
     end
   endtask
 
+  task automatic offer_read(logic [11:0] address);
+    int unsigned start = edge_count;
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    while (axi_arvalid) begin
+      step();
+      if (ar_edge == edge_count) axi_arvalid = 1'b0;
+      if (edge_count > start + WAIT_LIMIT) begin
+        fail("read never taken");
+        break;
+      end
+    end
+  endtask
+
   task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] expected_resp = RESP_OKAY,
                                 input logic [3:0] strobe = 4'hF, input int order = 0, input int gap = 0);
     logic [1:0] resp;
@@ -650,6 +786,7 @@ module shrimp_mrn_tb;
 
   // resets
   task automatic power_on();
+    reset_renamer();
     step();
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -712,52 +849,53 @@ module shrimp_mrn_tb;
   task automatic test_stack();
     int unsigned e;
     power_on();
+    rsp_tracking = 1'b1;
     idle(4);
 
     // push, call and partial sizes
-    send_group(group_of(op_push(8'h10), op_push(8'h11), op_call(), op_push(8'h12, 2'd1), op_pop(RBX, 2'd2),
+    send_stack_group(group_of(op_push(8'h10), op_push(8'h11), op_call(), op_push(8'h12, 2'd1), op_pop(RBX, 2'd2),
                         op_adjust(16)), e);
     expect_valid(e, 6'b111111);
     expect_stack(e, 6'b000000, 0, -8, -16, -24, -26, -22);
 
     // rsp read and large ret
-    send_group(group_of(op_ret(), op_pop(RBP), op_read_rsp(RAX), op_push(8'h13), op_adjust(-256), op_ret(16'd249)), e);
-    expect_stack(e, 6'b100100, -6, 2, 0, 0, -8, 0);
+    send_stack_group(group_of(op_ret(), op_pop(RBP), op_read_rsp(RAX), op_push(8'h13), op_adjust(-256), op_ret(16'd249)), e);
+    expect_stack(e, 6'b100100, -6, 2, 10, 0, -8, -264);
 
     // carried delta up to +2040
-    send_group(group_of(op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256),
+    send_stack_group(group_of(op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256),
                         op_adjust(256)), e);
     expect_stack(e, 6'b000000, 0, 256, 512, 768, 1024, 1280);
-    send_group(group_of(op_adjust(256), op_adjust(248), op_nop(), op_nop(), op_nop(), op_nop()), e);
+    send_stack_group(group_of(op_adjust(256), op_adjust(248), op_nop(), op_nop(), op_nop(), op_nop()), e);
     expect_stack(e, 6'b000000, 1536, 1792, 2040, 2040, 2040, 2040);
 
     // overflow, then ret 2032
-    send_group(group_of(op_pop(RBX), op_pop(RCX), op_pop(RDX), op_pop(RSI), op_pop(RDI), op_ret(16'd2032)), e);
-    expect_stack(e, 6'b100001, 0, 8, 16, 24, 32, 0);
+    send_stack_group(group_of(op_pop(RBX), op_pop(RCX), op_pop(RDX), op_pop(RSI), op_pop(RDI), op_ret(16'd2032)), e);
+    expect_stack(e, 6'b100001, 2040, 8, 16, 24, 32, 40);
 
     // the same below zero
-    send_group(group_of(op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256),
+    send_stack_group(group_of(op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256),
                         op_adjust(-256)), e);
     expect_stack(e, 6'b000000, 0, -256, -512, -768, -1024, -1280);
-    send_group(group_of(op_adjust(-256), op_adjust(-252), op_nop(), op_nop(), op_nop(), op_nop()), e);
+    send_stack_group(group_of(op_adjust(-256), op_adjust(-252), op_nop(), op_nop(), op_nop(), op_nop()), e);
     expect_stack(e, 6'b000000, -1536, -1792, -2044, -2044, -2044, -2044);
-    send_group(group_of(op_push(8'h20), op_push(8'h21), op_push(8'h22), op_push(8'h23), op_push(8'h24),
+    send_stack_group(group_of(op_push(8'h20), op_push(8'h21), op_push(8'h22), op_push(8'h23), op_push(8'h24),
                         op_adjust(-2032)), e);
-    expect_stack(e, 6'b100001, 0, -8, -16, -24, -32, 0);
+    expect_stack(e, 6'b100001, -2044, -8, -16, -24, -32, -40);
 
     // exact limits
-    send_group(group_of(op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256),
+    send_stack_group(group_of(op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256), op_adjust(256),
                         op_adjust(255)), e);
     expect_stack(e, 6'b000000, 0, 256, 512, 768, 1024, 1280);
-    send_group(group_of(op_adjust(256), op_adjust(256), op_pop(RAX, 2'd0), op_push(8'h25, 2'd0), op_adjust(-256),
+    send_stack_group(group_of(op_adjust(256), op_adjust(256), op_pop(RAX, 2'd0), op_push(8'h25, 2'd0), op_adjust(-256),
                         op_ret(16'd248)), e);
-    expect_stack(e, 6'b000100, 1535, 1791, 0, 1, 0, -256);
-    send_group(group_of(op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256),
+    expect_stack(e, 6'b000100, 1535, 1791, 2047, 1, 0, -256);
+    send_stack_group(group_of(op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256), op_adjust(-256),
                         op_adjust(-256)), e);
     expect_stack(e, 6'b000000, 0, -256, -512, -768, -1024, -1280);
-    send_group(group_of(op_adjust(-256), op_adjust(-256), op_pop(RAX, 2'd0), op_push(8'h26, 2'd0),
+    send_stack_group(group_of(op_adjust(-256), op_adjust(-256), op_pop(RAX, 2'd0), op_push(8'h26, 2'd0),
                         op_push(8'h27, 2'd0), op_adjust(-257)), e);
-    expect_stack(e, 6'b110000, -1536, -1792, -2048, -2047, 0, 0);
+    expect_stack(e, 6'b110000, -1536, -1792, -2048, -2047, -2048, -1);
 
     // empty slots take no part
     begin
@@ -765,7 +903,7 @@ module shrimp_mrn_tb;
       g = group_of(op_push(8'h30), op_pop(RAX), op_push(8'h31), op_call(), op_read_rsp(RAX), op_pop(RCX));
       g.slot[1].valid = 1'b0;
       g.slot[4].valid = 1'b0;
-      send_group(g, e);
+      send_stack_group(g, e);
       expect_valid(e, 6'b101101);
       expect_at(e + 5, 0, F_DELTA, delta_bits(0));
       expect_at(e + 5, 2, F_DELTA, delta_bits(-8));
@@ -775,16 +913,16 @@ module shrimp_mrn_tb;
     end
 
     // frame-pointer prologue
-    send_group(group_of(op_call(), op_push(8'h32), op_read_rsp(RBP), op_adjust(-32), op_store(RBP, -8, 8'h33),
+    send_stack_group(group_of(op_call(), op_push(8'h32), op_read_rsp(RBP), op_adjust(-32), op_store(RBP, -8, 8'h33),
                         op_load(RSP, 8, RAX)), e);
-    expect_stack(e, 6'b000100, -16, -24, 0, 0, -32, -32);
+    expect_stack(e, 6'b000100, -16, -24, -32, 0, -32, -32);
 
     // epilogue with mov rsp, rbp
-    send_group(group_of(op_push(8'h34), op_pop(RSI), op_rsp_write(), op_pop(RBP), op_ret(), op_push(8'h35)), e);
+    send_stack_group(group_of(op_push(8'h34), op_pop(RSI), op_rsp_write(), op_pop(RBP), op_ret(), op_push(8'h35)), e);
     expect_stack(e, 6'b000000, -32, -40, -32, 0, 8, 16);
 
     // epilogue with lea rsp
-    send_group(group_of(op_adjust(-64), op_call(), op_rsp_write(), op_pop(RBX), op_pop(RBP), op_ret(16'd16)), e);
+    send_stack_group(group_of(op_adjust(-64), op_call(), op_rsp_write(), op_pop(RBX), op_pop(RBP), op_ret(16'd16)), e);
     expect_stack(e, 6'b000000, 8, -56, -64, 0, 8, 16);
 
     // pop rsp and xchg rsp
@@ -792,8 +930,8 @@ module shrimp_mrn_tb;
       group_t g;
       g = group_of(op_pop(RSP), op_push(8'h36), op_rsp_write(), op_call(), op_ret(), op_pop(RAX));
       g.slot[2].reads_rsp = 1'b1;
-      send_group(g, e);
-      expect_stack(e, 6'b000100, 40, 0, 0, 0, -8, 0);
+      send_stack_group(g, e);
+      expect_stack(e, 6'b000100, 40, 0, -8, 0, -8, 0);
     end
 
     // large adjustments and push rsp
@@ -802,8 +940,8 @@ module shrimp_mrn_tb;
       g = group_of(op_ret(16'hFFFF), op_adjust(32767), op_adjust(-32768), op_push(8'h37), op_adjust(256),
                    op_adjust(-257));
       g.slot[3].reads_rsp = 1'b1;
-      send_group(g, e);
-      expect_stack(e, 6'b101111, 0, 0, 0, 0, -8, 0);
+      send_stack_group(g, e);
+      expect_stack(e, 6'b101111, 8, 0, 0, 0, -8, 248);
     end
 
     // no candidates by default
@@ -815,7 +953,93 @@ module shrimp_mrn_tb;
     read_register(REG_GROUPS, 32'd18);
     read_register(REG_SYNCS, 32'd16);
     read_register(REG_PAIRED, 32'd0);
+
+    // overflow, rsp read and large ret in every slot, after a carried delta
+    for (int s = 0; s < 6; s++) begin
+      int sign = (s % 2 == 0) ? -1 : 1;
+      group_t g;
+      send_stack_group(group_of(op_rsp_write(), op_adjust(256 * sign), op_adjust(256 * sign), op_adjust(256 * sign),
+                                op_adjust(256 * sign), op_adjust(256 * sign)), e);
+      send_stack_group(group_of(op_adjust(256 * sign), op_adjust(256 * sign), op_adjust(252 * sign), op_nop(),
+                                op_nop(), op_nop()), e);
+      g = group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop());
+      g.slot[s] = sign < 0 ? op_push(8'(8'h40 + s)) : op_pop(RBX);
+      send_stack_group(g, e);
+      expect_sync_at(e, s, 2044 * sign);
+
+      g = group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop());
+      for (int k = 0; k < s; k++) g.slot[k] = op_push(8'(8'h48 + k));
+      g.slot[s] = op_read_rsp(RAX);
+      send_stack_group(g, e);
+      expect_sync_at(e, s, 8 * sign - 8 * s);
+
+      g = group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop());
+      for (int k = 0; k < s; k++) g.slot[k] = op_pop(RCX);
+      g.slot[s] = op_ret(16'd300);
+      send_stack_group(g, e);
+      expect_sync_at(e, s, 8 * s);
+    end
+    idle(8);
+    read_register(REG_GROUPS, groups_accepted);
+    read_register(REG_SYNCS, 32'(16 + 18));
+    if (rsp_checks != rsp_slots) fail($sformatf("rsp checked in %0d of %0d slots", rsp_checks, rsp_slots));
   endtask
+
+  // every slot sees the true rsp, from the renamer's rsp and the overrides
+  bit rsp_tracking = 1'b0;
+  group_t tracked_group [$];
+  int unsigned tracked_edge [$];
+  logic [31:0] renamer_rsp = 32'h7FFF_F000;
+  logic [31:0] true_rsp = 32'h7FFF_F000;
+  int rsp_checks = 0;
+  int rsp_slots = 0;
+
+  task automatic send_stack_group(group_t g, output int unsigned accepted);
+    send_group(g, accepted);
+    for (int i = 0; i < 6; i++) rsp_slots += int'(g.slot[i].valid);
+    tracked_group.push_back(g);
+    tracked_edge.push_back(accepted);
+  endtask
+
+  function automatic void track_rsp(group_t g);
+    for (int i = 0; i < 6; i++) begin
+      micro_op_t op = g.slot[i];
+      logic [31:0] delta = {{20{ov_rsp_delta[12*i + 11]}}, ov_rsp_delta[12*i +: 12]};
+      logic [31:0] seen;
+      int a;
+      if (!op.valid) continue;
+      a = adjustment(op);
+
+      // the sync micro-op goes first
+      if (ov_sync[i]) renamer_rsp = renamer_rsp + delta;
+      seen = ov_sync[i] ? renamer_rsp : renamer_rsp + delta;
+      rsp_checks++;
+      if (seen !== true_rsp)
+        fail($sformatf("cycle %0d slot %0d sees rsp 0x%0h, true rsp 0x%0h", edge_count, i, seen, true_rsp));
+
+      // a write of rsp, and a large adjustment, give the renamer the new value
+      if (op.dest_valid && op.dest == RSP) begin
+        true_rsp = true_rsp + 32'h0001_0000;
+        renamer_rsp = true_rsp;
+      end
+      else if (a > 256 || a < -256) begin
+        true_rsp = true_rsp + 32'(a);
+        renamer_rsp = seen + 32'(a);
+      end
+      else true_rsp = true_rsp + 32'(a);
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (rsp_tracking && tracked_edge.size() > 0 && tracked_edge[0] + 5 == edge_count) begin
+      void'(tracked_edge.pop_front());
+      track_rsp(tracked_group.pop_front());
+    end
+
+  function automatic void expect_sync_at(int unsigned accepted, int slot, int delta);
+    for (int i = 0; i < 6; i++) expect_at(accepted + 5, i, F_SYNC, 32'(i == slot));
+    expect_at(accepted + 5, slot, F_DELTA, delta_bits(delta));
+  endfunction
 
   // learn verdicts, two a cycle
   task automatic send_learns(verdict_t learns [$]);
@@ -855,6 +1079,23 @@ module shrimp_mrn_tb;
     logic [41:0] call_block = block_address(52, 1);
     logic [41:0] indexed_block = block_address(53, 1);
     logic [41:0] site_block = block_address(60, 1);
+    int rule3_slot [$];
+    int rule3_later [$];
+    int rule3_distance [$];
+    logic [41:0] low_block = block_address(62, 1);
+    logic [41:0] high_block = block_address(63, 1);
+    logic [31:0] last_store_disp = '0;
+    logic [7:0] last_store_preg = '0;
+
+    // loads in every slot, with each count of later stores, just inside and just outside rule 3
+    for (int slot = 0; slot < 6; slot++)
+      for (int later = 0; later <= (slot == 0 ? 0 : 5 - slot); later++) begin
+        for (int outside = 0; outside < 2; outside++) begin
+          rule3_slot.push_back(slot);
+          rule3_later.push_back(later);
+          rule3_distance.push_back(DEPTH - 1 - later + outside);
+        end
+      end
 
     power_on();
     wait_clear();
@@ -878,6 +1119,8 @@ module shrimp_mrn_tb;
     learns.push_back(learn_distance(indexed_block, 5, 0));
     learns.push_back(learn_site(site_block, 2));
     learns.push_back(learn_distance(site_block, 4, 0));
+    foreach (rule3_slot[k])
+      learns.push_back(learn_distance(block_address(700 + k, 1), rule3_slot[k], rule3_distance[k]));
     send_learns(learns);
     idle(20);
 
@@ -925,6 +1168,45 @@ module shrimp_mrn_tb;
         expect_csn(e, j, j <= later ? load_csn + j - 1 : load_csn + later);
         expect_pairing(e, j, 1'b0, 8'h00);
       end
+      csn += later;
+    end
+
+    // the same with the load in every slot, where the last later store overwrites the target unless rule 3 holds
+    foreach (rule3_slot[k]) begin
+      int slot = rule3_slot[k];
+      int later = rule3_later[k];
+      int distance = rule3_distance[k];
+      logic [31:0] disp = 32'h180 + 32'(8 * k);
+      logic [7:0] target_preg = 8'(8'h20 + k);
+      int placed = 0;
+      int position = 1;
+      group_t g;
+
+      idle(5);
+      send_flush(0);
+      send_fetch(1, block_address(700 + k, 1));
+      g = group_of(op_store(RBX, disp, target_preg));
+      while (placed < distance) begin
+        if (position == 6) begin
+          send_group(g, e);
+          g = group_of(op_empty());
+          position = 0;
+        end
+        g.slot[position] = filler_store(placed);
+        placed++;
+        position++;
+      end
+      send_group(g, e);
+      csn += 1 + distance;
+      idle(2);
+
+      g = group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), 1);
+      g.slot[slot] = at(op_load(RBX, disp, RAX), slot);
+      for (int j = 1; j <= later; j++)
+        g.slot[slot + j] = j == later ? op_store(RBX, disp, 8'hCF) : filler_store(48 + j);
+      send_group(g, e);
+      expect_override(e, slot, 1'b0, 0, distance + later < DEPTH, distance + later < DEPTH ? target_preg : 8'h00, csn);
+      if (distance + later < DEPTH) paired_expected++;
       csn += later;
     end
 
@@ -1023,6 +1305,44 @@ module shrimp_mrn_tb;
     send_group(group_of(at(op_store(RDX, 8, 8'h53), 0), at(op_nop(), 1), at(op_store(RDX, 16, 8'h54), 2),
                         at(op_nop(), 3), op_empty(), op_empty(), 15), e);
     expect_csn(e, 3, csn);
+
+    // every displacement bit of every slot, set and clear on both sides of a pair
+    write_register(REG_CTRL, CTRL_ALL_STORES);
+    learns.delete();
+    for (int i = 0; i < 6; i++) learns.push_back(learn_distance(i < 3 ? low_block : high_block, i, 0));
+    send_learns(learns);
+    idle(24);
+    send_fetch(10, low_block);
+    send_fetch(11, high_block);
+    idle(3);
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        bit odd_loads = pattern < 2;
+        bit bit_set = pattern % 2 == 0;
+        group_t g = group_of(op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), 10, 11);
+        logic [31:0] disp [6];
+        logic [7:0] target [6];
+        for (int i = 0; i < 6; i++) begin
+          logic [31:0] base = 32'h0123_4560 + 32'(64 * (4 * bit_index + pattern)) + 32'(8 * (i / 2));
+          disp[i] = bit_set ? base | (32'd1 << bit_index) : base & ~(32'd1 << bit_index);
+        end
+        for (int i = 0; i < 6; i++) begin
+          bit load = (i % 2 == 1) == odd_loads;
+          logic [31:0] key = disp[load ? (i == 0 ? 1 : i - 1) : i];
+          if (load && i == 0) key = last_store_disp;
+          g.slot[i] = load ? at(op_load(RBP, key, RAX), i, i >= 3) :
+                             at(op_store(RBP, key, 8'(8'hA0 + i)), i, i >= 3);
+          target[i] = i == 0 ? last_store_preg : 8'(8'hA0 + i - 1);
+        end
+        for (int i = 0; i < 6; i++)
+          if ((i % 2 == 1) != odd_loads) begin
+            last_store_disp = disp[i];
+            last_store_preg = 8'(8'hA0 + i);
+          end
+        send_group(g, e);
+        for (int i = 0; i < 6; i++)
+          if ((i % 2 == 1) == odd_loads) expect_paired_slot(e, i, 1'b1, target[i]);
+      end
 
     idle(8);
     read_register(REG_PAIRED, 32'(paired_expected));
@@ -1141,6 +1461,60 @@ module shrimp_mrn_tb;
     expect_override(e, 1, 1'b0, -200, 1'b0, 8'h00, csn);
     csn += 1;
     idle(6);
+
+    // buffer entries invalid after a flush, for every slot, way and select
+    begin
+      logic [41:0] low_block = block_address(74, 1);
+      logic [41:0] high_block = block_address(75, 1);
+      logic [31:0] disp = 32'h300;
+      logic [7:0] preg = 8'hD0;
+      logic [31:0] last_disp = '0;
+      logic [7:0] last_preg = '0;
+      learns.delete();
+      for (int i = 0; i < 8; i++) learns.push_back(learn_distance(i < 4 ? low_block : high_block, i, 0));
+      send_learns(learns);
+
+      // the last learn writes its bank 22 edges after the first is queued, so the fetch reads wait for it
+      idle(32);
+      send_fetch(13, low_block);
+      send_fetch(14, high_block);
+      idle(3);
+
+      // loads in odd slots, then in even slots, each naming the store just before it; the position of a load
+      // picks the way, low block positions 0 to 3 and high block positions 4 to 7 holding ways 0 to 3
+      for (int flushed = 0; flushed < 2; flushed++) begin
+        if (flushed) begin
+          idle(6);
+          send_flush(0);
+          idle(2);
+        end
+        for (int way = 0; way < 4; way++)
+        for (int swapped = 0; swapped < 2; swapped++) begin
+          for (int odd = 1; odd >= 0; odd--) begin
+            group_t g;
+            logic [7:0] target [6];
+            g = group_of(op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), swapped ? 14 : 13,
+                         swapped ? 13 : 14);
+            for (int i = 0; i < 6; i++) begin
+              if (i % 2 == odd) begin
+                g.slot[i] = at(op_load(RDX, last_disp, RAX), i < 3 ? way : 4 + way, (i >= 3) != swapped);
+                target[i] = last_preg;
+              end
+              else begin
+                g.slot[i] = at(op_store(RDX, disp, preg), i, (i >= 3) != swapped);
+                last_disp = disp;
+                last_preg = preg;
+                disp += 8;
+                preg++;
+              end
+            end
+            send_group(g, e);
+            for (int i = odd; i < 6; i += 2) expect_pairing(e, i, !flushed, target[i]);
+          end
+        end
+      end
+      idle(6);
+    end
 
     // flush amid full groups
     for (int t = 0; t < 4; t++) begin
@@ -1269,6 +1643,18 @@ module shrimp_mrn_tb;
       end
     join
 
+    // error response held by rready
+    axi_rready = 1'b0;
+    fork
+      read_response(12'h00C, RESP_SLVERR);
+      begin
+        axi_wait(5);
+        check("rresp while rready is low", 32'(RESP_SLVERR), 32'(axi_rresp));
+        axi_wait(2);
+        axi_rready = 1'b1;
+      end
+    join
+
     // read and write at one edge
     fork
       write_register(REG_THRESH, 32'h0000_0013);
@@ -1290,12 +1676,9 @@ module shrimp_mrn_tb;
     // counters
     configure(CTRL_RESET);
     wait_clear();
-    begin
-      group_t g;
-      send_group(group_of(op_push(8'h01), op_read_rsp(RBP), op_nop()), e);
-      send_group(group_of(op_ret(16'd600), op_nop()), e);
-      send_group(group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop()), e);
-    end
+    send_group(group_of(op_push(8'h01), op_read_rsp(RBP), op_nop()), e);
+    send_group(group_of(op_ret(16'd600), op_nop()), e);
+    send_group(group_of(op_nop(), op_nop(), op_nop(), op_nop(), op_nop(), op_nop()), e);
     send_verdicts(verdict(VD_MISPAIR, 8'h11, block_address(5, 2), 1), verdict(VD_MISPAIR, 8'h12, block_address(6, 2), 1),
                   v);
     expect_replay(v, 0, 8'h11);
@@ -1396,24 +1779,114 @@ module shrimp_mrn_tb;
     return g;
   endfunction
 
+  // stores seen on the overrides, for the load-store unit's verdicts
+  typedef struct packed {
+    logic [5:0] csn;
+    logic       cand;
+  } store_seen_t;
+
+  store_seen_t stores_seen [$];
+
+  function automatic void see_stores(group_t g);
+    for (int i = 0; i < 6; i++)
+      if (ov_valid[i] && is_store(g.slot[i])) begin
+        if (ov_cand[i]) note_candidate(g.slot[i].data_preg);
+        stores_seen.push_back({ov_csn[6*i +: 6], ov_cand[i]});
+        if (stores_seen.size() > 32) void'(stores_seen.pop_front());
+      end
+  endfunction
+
   function automatic verdict_t random_verdict();
     logic [63:0] bits = random64();
     verdict_t v;
+    store_seen_t store;
     v = verdict(bits[1:0], bits[15:8], address_pool[random_below(POOL_SIZE)], random_below(16));
-    v.load_csn = bits[21:16];
-    v.store_csn = v.load_csn - 6'(1 + random_below(6));
+    store = stores_seen.size() > 0 ? stores_seen[random_below(stores_seen.size())] : '0;
+    v.store_csn = store.csn;
+    v.store_cand = store.cand;
+    v.load_csn = v.store_csn + 6'(1 + random_below(6));
     v.store_addr = address_pool[random_below(POOL_SIZE)];
     v.store_pos = bits[27:24];
-    v.store_cand = bits[28];
     return v;
   endfunction
 
+  // renamer writes within reach of a flush
+  typedef struct packed {
+    int unsigned accepted;
+    logic [3:0]  dest;
+    logic [7:0]  previous;
+    logic [7:0]  allocated;
+  } write_t;
+
+  localparam int RETIRE_EDGES = 10;
+  write_t recent_writes [$];
+
+  // store data from the map, and a free register for every write; false when the free list runs short
+  function automatic bit rename_group(ref group_t g);
+    logic [7:0] map [16] = rename_map;
+    int allocated = 0;
+    for (int i = 0; i < 6; i++) begin
+      if (!g.slot[i].valid) continue;
+      if (is_store(g.slot[i])) g.slot[i].data_preg = map[random_below(16)];
+      if (g.slot[i].dest_valid) begin
+        if (allocated >= free_list.size()) return 1'b0;
+        map[g.slot[i].dest] = free_list[allocated];
+        allocated++;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // a write retires long after its group, and its previous register is then released
+  function automatic void commit_group(group_t g, int unsigned accepted);
+    for (int i = 0; i < 6; i++) begin
+      write_t w;
+      if (!g.slot[i].valid || !g.slot[i].dest_valid) continue;
+      w.accepted = accepted;
+      w.dest = g.slot[i].dest;
+      w.previous = rename_map[w.dest];
+      w.allocated = free_list.pop_front();
+      rename_map[w.dest] = w.allocated;
+      preg_value[w.allocated] = values_made++;
+      release_pending[w.previous] = 1'b1;
+      schedule_release(w.previous, accepted + RETIRE_EDGES);
+      recent_writes.push_back(w);
+    end
+    while (recent_writes.size() > 0 && recent_writes[0].accepted + 8 < accepted) void'(recent_writes.pop_front());
+  endfunction
+
+  // writes of killed groups are undone, and their registers released two edges after the flush
+  function automatic void undo_killed(int unsigned flushed);
+    for (int k = recent_writes.size() - 1; k >= 0; k--) begin
+      write_t w = recent_writes[k];
+      if (w.accepted + 4 < flushed || w.accepted >= flushed) continue;
+      rename_map[w.dest] = w.previous;
+      for (int q = 0; q < release_queue.size(); q++)
+        if (release_queue[q].preg == w.previous && release_queue[q].due == w.accepted + RETIRE_EDGES) begin
+          release_queue.delete(q);
+          break;
+        end
+      release_pending[w.previous] = 1'b0;
+      release_pending[w.allocated] = 1'b1;
+      schedule_release(w.allocated, flushed + 2);
+      recent_writes.delete(k);
+    end
+  endfunction
+
   task automatic run_traffic(int group_percent = 90, int fetch_percent = 60, int verdict_percent = 12);
+    group_t sent [$];
+    int unsigned sent_edge [$];
     while (traffic_on) begin
       logic [63:0] bits = random64();
+      group_t g;
+      bit offered = 1'b0;
       rn_valid = '0;
       rn_flush = 1'b0;
-      if (chance(group_percent)) put_group(random_group());
+      if (chance(group_percent)) begin
+        g = random_group();
+        offered = rename_group(g);
+        if (offered) put_group(g);
+      end
       if (traffic_flush_percent > 0 && chance(traffic_flush_percent)) put_flush(int'(bits[11:0]));
       fb_valid = 1'b0;
       if (chance(fetch_percent)) put_fetch(random_block(), address_pool[random_below(POOL_SIZE)]);
@@ -1422,6 +1895,19 @@ module shrimp_mrn_tb;
         if (chance(verdict_percent)) put_verdict(lane, random_verdict());
       end
       step();
+
+      // renamer and load-store unit follow what was taken
+      if (offered && group_edge == edge_count) begin
+        commit_group(g, edge_count);
+        sent.push_back(g);
+        sent_edge.push_back(edge_count);
+      end
+      if (rn_flush && flush_edge == edge_count) undo_killed(edge_count);
+      while (sent_edge.size() > 0 && sent_edge[0] + 5 <= edge_count) begin
+        if (sent_edge[0] + 5 == edge_count) see_stores(sent[0]);
+        void'(sent_edge.pop_front());
+        void'(sent.pop_front());
+      end
     end
     rn_valid = '0;
     rn_flush = 1'b0;
@@ -1468,7 +1954,7 @@ module shrimp_mrn_tb;
   end
 
   function automatic group_t probe_group(int block);
-    return group_of(at(op_push(8'h50), 0), at(op_store(RBX, 8, 8'h51), 1), at(op_load(RBX, 8, RAX), 2),
+    return group_of(at(op_push(8'hF0), 0), at(op_store(RBX, 8, 8'hF1), 1), at(op_load(RBX, 8, RAX), 2),
                     at(op_adjust(-16), 3), at(op_nop(), 4), at(op_pop(RCX), 5), block);
   endfunction
 
@@ -1477,6 +1963,8 @@ module shrimp_mrn_tb;
     int unsigned e;
     int unsigned release_edge;
     int unsigned groups_before;
+    int unsigned first_group;
+    int unsigned fall;
     logic [41:0] stale_block = block_address(90, 1);
     logic [31:0] data;
     logic [1:0] resp;
@@ -1493,25 +1981,40 @@ module shrimp_mrn_tb;
     send_fetch(5, stale_block);
     idle(3);
     send_group(probe_group(5), e);
-    expect_pairing(e, 2, 1'b1, 8'h51);
+    expect_pairing(e, 2, 1'b1, 8'hF1);
 
     make_pool(200);
     excluded_block = 5;
     start_traffic();
     repeat (40) step();
 
-    // reset with axi in flight
+    // assertion with groups, fetch blocks and axi in flight
     fork
       axi_read(REG_GROUPS, data, resp);
       axi_write(REG_THRESH, 32'h0000_0035, 4'hF, resp);
       begin
-        step();
-        step();
-        rst_n = 1'b0;
-        #(quarter_ns / 2.0);
-        check("rn_ready as rst_n falls", 32'd0, 32'(rn_ready));
-        check("ls_vd_ready as rst_n falls", 32'd0, 32'(ls_vd_ready));
-        expect_quiet(edge_count + 1);
+        stop_traffic();
+        for (int i = 0; i < 7; i++) begin
+          put_group(probe_group(5));
+          put_fetch(7, stale_block);
+          cycle();
+          if (i == 0) first_group = group_edge;
+          if (i == 3) begin
+            // p is the second edge after the fall, and the group from p - 5 leaves just after it
+            rst_n = 1'b0;
+            fall = edge_count;
+            expect_at(fall + 1, MISC, F_RN_READY, 32'd1);
+            expect_at(fall + 2, MISC, F_RN_READY, 32'd0);
+            expect_at(fall + 2, MISC, F_VD_READY, 32'd0);
+            expect_valid(fall + 2 - 5, 6'b111111);
+            expect_quiet(fall + 3);
+          end
+        end
+        check("first group before the assertion", fall - 3, first_group);
+        check("group accepted at edge p", fall + 2, group_edge);
+        check("fetch block accepted at edge p", fall + 2, fb_edge);
+        rn_valid = '0;
+        fb_valid = 1'b0;
         core_in_reset_check = 1'b1;
       end
     join
@@ -1525,7 +2028,6 @@ module shrimp_mrn_tb;
     write_register(REG_THRESH, 32'h0000_0036);
     read_register(REG_INFO, INFO_VALUE);
     repeat (4) step();
-    stop_traffic();
 
     // transfers waiting at release
     put_group(probe_group(5));
@@ -1550,13 +2052,16 @@ module shrimp_mrn_tb;
     check("edge of the first fetch block after reset", release_edge + 1, fb_edge);
     expect_stack(release_edge + 1, 6'b000000, 0, -8, -8, -8, -24, -24);
     expect_valid(release_edge + 1, 6'b111111);
-    for (int i = 0; i < 6; i++) expect_csn(release_edge + 1, i, i < 2 ? i : 2);
+    for (int i = 0; i < 6; i++) begin
+      expect_csn(release_edge + 1, i, i < 2 ? i : 2);
+      expect_cand(release_edge + 1, i, i < 2);
+    end
     expect_pairing(release_edge + 1, 2, 1'b0, 8'h00);
 
     // groups during the clear
     for (int i = 0; i < 40; i++) begin
-      put_group(group_of(op_push(8'(i)), op_pop(RAX), op_store(RSI, 32'(i * 8), 8'(i)), op_load(RSI, 0, RDX),
-                         op_call(), op_ret()));
+      put_group(group_of(op_push(8'(8'hF0 + i % 16)), op_pop(RAX), op_store(RSI, 32'(i * 8), 8'(8'hF0 + i % 16)),
+                         op_load(RSI, 0, RDX), op_call(8'hFF), op_ret()));
       cycle();
       if (|rn_valid) fail("group refused during the clear");
     end
@@ -1576,20 +2081,25 @@ module shrimp_mrn_tb;
     expect_pairing(e, 2, 1'b0, 8'h00);
     idle(8);
 
-    // release on either phase of clk_axi
+    // release on either phase of clk_axi, after the shortest reset
     for (int phase = 0; phase < 2; phase++) begin
       while (int'(axi_phase) != phase) step();
       rst_n = 1'b0;
-      step();
+      repeat (3) step();
       rst_n = 1'b1;
       groups_before = groups_accepted;
       idle(4);
       for (int i = 0; i < 5 + phase; i++) send_group(probe_group(5), e);
       idle(8);
       read_register(REG_GROUPS, groups_accepted - groups_before);
+      read_register(REG_PAIRED, 32'd0);
+      read_register(REG_SYNCS, 32'd0);
+      read_register(REG_REPLAYS, 32'd0);
+      read_register(REG_VERDICTS, 32'd0);
+      read_register(REG_DISPLACED, 32'd0);
     end
 
-    // short reset pulse
+    // shortest reset in traffic, with a counter read in flight
     start_traffic();
     repeat (30) step();
     fork
@@ -1597,7 +2107,7 @@ module shrimp_mrn_tb;
       begin
         step();
         rst_n = 1'b0;
-        #(quarter_ns);
+        repeat (3) step();
         rst_n = 1'b1;
       end
     join
@@ -1612,8 +2122,6 @@ module shrimp_mrn_tb;
     int unsigned axi_edges [3];
     int found;
     logic [41:0] probe_block = block_address(95, 1);
-    logic [31:0] data;
-    logic [1:0] resp;
     verdict_t learns [$];
     group_t probe;
 
@@ -1626,38 +2134,66 @@ module shrimp_mrn_tb;
     idle(20);
 
     // probe under written settings
-    probe = group_of(at(op_store(RBX, 8, 8'h71), 0), at(op_load(RBX, 8, RAX), 1), at(op_store(RDI, 8, 8'h72), 7),
+    probe = group_of(at(op_store(RBX, 8, 8'hF1), 0), at(op_load(RBX, 8, RAX), 1), at(op_store(RDI, 8, 8'hF2), 7),
                      at(op_nop(), 8), op_empty(), op_empty(), 1);
     send_fetch(1, probe_block);
     idle(3);
     send_group(probe, e);
-    expect_pairing(e, 1, 1'b1, 8'h71);
+    expect_pairing(e, 1, 1'b1, 8'hF1);
     expect_csn(e, 0, 0);
     expect_csn(e, 1, 1);
     expect_csn(e, 2, 1);
     expect_csn(e, 3, 2);
+    expect_cand(e, 0, 1'b1);
+    expect_cand(e, 2, 1'b1);
 
     make_pool(300);
     excluded_block = 1;
     start_traffic();
     repeat (30) step();
 
-    // reset with axi in flight
-    fork
-      axi_write(REG_CTRL, 32'h0000_0003, 4'hF, resp);
-      axi_read(REG_THRESH, data, resp);
-      begin
-        step();
-        axi_rst_n = 1'b0;
-        #(quarter_ns / 2.0);
-        check("axi_awready as axi_rst_n falls", 32'd0, 32'(axi_awready));
-        check("axi_wready as axi_rst_n falls", 32'd0, 32'(axi_wready));
-        check("axi_arready as axi_rst_n falls", 32'd0, 32'(axi_arready));
-        check("axi_bvalid as axi_rst_n falls", 32'd0, 32'(axi_bvalid));
-        check("axi_rvalid as axi_rst_n falls", 32'd0, 32'(axi_rvalid));
-        axi_in_reset_check = 1'b1;
+    // both responses waiting at the assertion
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    offer_write(REG_CTRL, 32'h0000_0003);
+    offer_read(REG_THRESH);
+    axi_wait(2);
+    check("bvalid before axi reset", 32'd1, 32'(axi_bvalid));
+    check("rvalid before axi reset", 32'd1, 32'(axi_rvalid));
+    stop_traffic();
+
+    // a probe at every clk edge, each taking CTRL and THRESH at its own edge
+    begin
+      int unsigned first_axi;
+      int unsigned axi_b;
+      int unsigned axi_b_next;
+      axi_rst_n = 1'b0;
+      first_axi = edge_count + (axi_phase ? 1 : 2);
+      axi_b = first_axi + 2;
+      axi_b_next = first_axi + 4;
+      for (int i = 0; i < 10; i++) begin
+        put_group(probe);
+        cycle();
+        if (group_edge != edge_count) fail("probe refused in axi reset");
+        expect_cand(edge_count, 2, edge_count <= axi_b_next);
+        expect_pairing(edge_count, 1, edge_count <= axi_b_next, 8'hF1);
+        if (edge_count == axi_b - 1) begin
+          check("axi_bvalid before edge b", 32'd1, 32'(axi_bvalid));
+          check("axi_rvalid before edge b", 32'd1, 32'(axi_rvalid));
+        end
+        if (edge_count == axi_b) begin
+          check("axi_awready after edge b", 32'd0, 32'(axi_awready));
+          check("axi_wready after edge b", 32'd0, 32'(axi_wready));
+          check("axi_arready after edge b", 32'd0, 32'(axi_arready));
+          check("axi_bvalid after edge b", 32'd0, 32'(axi_bvalid));
+          check("axi_rvalid after edge b", 32'd0, 32'(axi_rvalid));
+          axi_in_reset_check = 1'b1;
+        end
       end
-    join
+    end
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    start_traffic();
     repeat (10) step();
     stop_traffic();
 
@@ -1669,9 +2205,10 @@ module shrimp_mrn_tb;
     check("paired at default threshold", 32'd0, 32'(ov_paired[1]));
     check("site store is a candidate", 32'(6'(ov_csn[5:0] + 6'd1)), 32'(ov_csn[11:6]));
     check("store at position 7 is no candidate by default", 32'(ov_csn[17:12]), 32'(ov_csn[23:18]));
+    check("ov_cand by default", 32'b0001, 32'(ov_cand[3:0]));
     idle(4);
 
-    // transfers waiting at release
+    // transfers waiting at release, and no response left from before
     axi_araddr = REG_THRESH;
     axi_arvalid = 1'b1;
     axi_awaddr = REG_CTRL;
@@ -1690,6 +2227,10 @@ module shrimp_mrn_tb;
           axi_edges[found] = edge_count;
           found++;
           last = axi_edge_count;
+          if (found == 2) begin
+            check("axi_bvalid as the axi reset ends", 32'd0, 32'(axi_bvalid));
+            check("axi_rvalid as the axi reset ends", 32'd0, 32'(axi_rvalid));
+          end
         end
         if (ar_edge == edge_count) axi_arvalid = 1'b0;
         if (aw_edge == edge_count) axi_awvalid = 1'b0;
@@ -1723,7 +2264,482 @@ module shrimp_mrn_tb;
     send_fetch(1, probe_block);
     idle(3);
     send_group(probe, e);
-    expect_pairing(e, 1, 1'b1, 8'h71);
+    expect_pairing(e, 1, 1'b1, 8'hF1);
+    idle(8);
+  endtask
+
+  // released registers and access sizes
+  function automatic micro_op_t sized(micro_op_t op, int size);
+    micro_op_t resized = op;
+    resized.size = 2'(size);
+    return resized;
+  endfunction
+
+  // a release at the given edge, on the given lane, with other registers on the lanes below it
+  function automatic void release_on_lane(logic [7:0] preg, int unsigned due, int lane);
+    for (int d = 0; d < lane; d++) schedule_release(8'(8'hE8 + d), due);
+    schedule_release(preg, due);
+  endfunction
+
+  task automatic test_release();
+    int unsigned e;
+    int unsigned s;
+    int unsigned g;
+    int unsigned due [$];
+    logic [7:0] released [$];
+    logic [41:0] block = block_address(180, 1);
+    logic [41:0] site_block = block_address(181, 1);
+    verdict_t learns [$];
+
+    power_on();
+    wait_clear();
+    configure(CTRL_ALL_STORES);
+    learns.push_back(learn_distance(block, 1, 0));
+    learns.push_back(learn_distance(block, 4, 3));
+    learns.push_back(learn_site(site_block, 6));
+    send_learns(learns);
+    idle(20);
+    send_fetch(1, block);
+    send_fetch(2, site_block);
+    idle(3);
+
+    // store and load in consecutive groups, released from the store's write to after the override
+    for (int offset = 2; offset <= 6; offset++) begin
+      logic [7:0] preg = 8'(8'h20 + offset);
+      logic [31:0] disp = 32'h100 + 32'(8 * offset);
+      send_group(group_of(at(op_store(RBX, disp, preg), 0), op_empty(), op_empty(), op_empty(), op_empty(),
+                          op_empty(), 1), s);
+      send_group(group_of(at(op_nop(), 0), at(op_load(RBX, disp, RAX), 1), op_empty(), op_empty(), op_empty(),
+                          op_empty(), 1), g);
+      release_on_lane(preg, g + offset, offset - 2);
+      expect_cand(s, 0, 1'b1);
+      expect_pairing(g, 1, offset == 6, preg);
+      released.push_back(preg);
+      due.push_back(g + offset);
+      idle(8);
+    end
+
+    // store and load in one group, released from the store's write on
+    for (int offset = 3; offset <= 6; offset++) begin
+      logic [7:0] preg = 8'(8'h30 + offset);
+      logic [31:0] disp = 32'h200 + 32'(8 * offset);
+      send_group(group_of(at(op_store(RBX, disp, preg), 0), at(op_load(RBX, disp, RAX), 1), op_empty(), op_empty(),
+                          op_empty(), op_empty(), 1), g);
+      release_on_lane(preg, g + offset, offset - 1);
+      expect_pairing(g, 1, offset == 6, preg);
+      released.push_back(preg);
+      due.push_back(g + offset);
+      idle(8);
+    end
+
+    // release taken together with a flush, at the edge of the override
+    begin
+      logic [7:0] preg = 8'h3F;
+      send_group(group_of(at(op_store(RBX, 32'h2F8, preg), 0), op_empty(), op_empty(), op_empty(), op_empty(),
+                          op_empty(), 1), s);
+      send_group(group_of(at(op_nop(), 0), at(op_load(RBX, 32'h2F8, RAX), 1), op_empty(), op_empty(), op_empty(),
+                          op_empty(), 1), g);
+      release_on_lane(preg, g + 5, 5);
+      expect_pairing(g, 1, 1'b0, preg);
+      idle(4);
+      send_flush(0);
+      check("flush at the override edge", g + 5, flush_edge);
+      released.push_back(preg);
+      due.push_back(g + 5);
+      idle(8);
+      send_fetch(1, block);
+      send_fetch(2, site_block);
+      idle(3);
+    end
+
+    // an older entry released long before its load, beside one that is kept
+    for (int kept = 0; kept < 2; kept++) begin
+      logic [7:0] preg = kept ? 8'h41 : 8'h40;
+      send_group(group_of(at(op_store(RSI, 32'h80, preg), 0), at(op_store(RSI, 32'h88, 8'h42), 2),
+                          at(op_store(RSI, 32'h90, 8'h43), 3), at(op_store(RSI, 32'h98, 8'h44), 5), op_empty(),
+                          op_empty(), 1), s);
+      if (!kept) begin
+        schedule_release(preg, s + 5);
+        released.push_back(preg);
+        due.push_back(s + 5);
+      end
+      idle(12);
+      send_group(group_of(at(op_load(RSI, 32'h80, RAX), 4), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(),
+                          1), g);
+      expect_pairing(g, 0, kept, preg);
+      idle(6);
+    end
+
+    // every released register named again by a later store, which pairs
+    foreach (released[i]) begin
+      logic [31:0] disp = 32'h600 + 32'(8 * i);
+      check($sformatf("release edge of register 0x%0h", released[i]), due[i], released_at[released[i]]);
+      send_group(group_of(at(op_store(RDX, disp, released[i]), 0), op_empty(), op_empty(), op_empty(), op_empty(),
+                          op_empty(), 1), s);
+      send_group(group_of(at(op_nop(), 0), at(op_load(RDX, disp, RCX), 1), op_empty(), op_empty(), op_empty(),
+                          op_empty(), 1), g);
+      expect_pairing(g, 1, 1'b1, released[i]);
+    end
+    idle(8);
+
+    // the release compare of every entry on every lane, with every register bit at 0 and at 1
+    begin
+      int blocks = 2 * ((DEPTH + 5) / 6);
+      logic [7:0] value [DEPTH];
+      for (int j = 0; j < DEPTH; j++) value[j] = 8'(37 * j + 11);
+      learns.delete();
+      for (int d = 0; d < DEPTH; d++)
+        learns.push_back(learn_distance(block_address(190 + 2 * (d / 6) + (d % 6 >= 3), 1), d % 3, d));
+      send_learns(learns);
+      idle(40);
+      for (int b = 0; b < blocks; b++) send_fetch(3 + b, block_address(190 + b, 1));
+      idle(3);
+      for (int round = 0; round < 13; round++) begin
+        bit inverted = round > 6;
+        int rotation = (round + 5) % 6;
+        for (int first = 0; first < DEPTH; first += 6) begin
+          group_t g = group_of(op_empty());
+          for (int j = first; j < first + 6 && j < DEPTH; j++)
+            g.slot[j - first] = op_store(RSI, 32'h3000 + 32'(8 * j), inverted ? ~value[j] : value[j]);
+          send_group(g, s);
+        end
+
+        // six releases an edge, the register of store j on lane (j + rotation) mod 6, and then six registers
+        // that no entry holds, so that no lane keeps the last value of the sweep
+        if (round > 0) begin
+          for (int q = 0; q < DEPTH; q++) begin
+            int j = 6 * (q / 6) + (q % 6 + 6 - rotation) % 6;
+            if (j < DEPTH) schedule_release(inverted ? ~value[j] : value[j], s + 3);
+          end
+          for (int lane = 0; lane < 6; lane++) schedule_release(8'(8'hE0 + lane), s + 3);
+        end
+        idle(10);
+        for (int first = 0; first < DEPTH; first += 6) begin
+          group_t g = group_of(op_empty(), op_empty(), op_empty(), op_empty(), op_empty(), op_empty(),
+                               3 + 2 * (first / 6), 4 + 2 * (first / 6));
+          for (int d = first; d < first + 6 && d < DEPTH; d++)
+            g.slot[d - first] = at(op_load(RSI, 32'h3000 + 32'(8 * (DEPTH - 1 - d)), RAX), d % 3, d % 6 >= 3);
+          send_group(g, e);
+          for (int d = first; d < first + 6 && d < DEPTH; d++)
+            expect_pairing(e, d - first, round == 0, inverted ? ~value[DEPTH - 1 - d] : value[DEPTH - 1 - d]);
+        end
+        idle(4);
+      end
+    end
+
+    // every store size before every load size on one key: only eight bytes pair
+    send_group(group_of(at(op_store(RDI, 32'h700, 8'h50), 0), op_empty(), op_empty(), op_empty(), op_empty(),
+                        op_empty(), 1), e);
+    for (int store_size = 0; store_size < 4; store_size++)
+      for (int load_size = 0; load_size < 4; load_size++) begin
+        logic [7:0] preg = 8'(8'h51 + 4 * store_size + load_size);
+        send_group(group_of(at(sized(op_store(RDI, 32'h700, preg), store_size), 0),
+                            at(sized(op_load(RDI, 32'h700, RAX), load_size), 1), op_empty(), op_empty(), op_empty(),
+                            op_empty(), 1), g);
+        expect_cand(g, 0, store_size == 3);
+        expect_cand(g, 1, 1'b0);
+        expect_pairing(g, 1, load_size == 3, store_size == 3 ? preg : 8'h50);
+
+        // the eight-byte store that a load falls back to past a narrow store
+        if (store_size == 3) begin
+          send_group(group_of(at(op_store(RDI, 32'h700, 8'h50), 0), op_empty(), op_empty(), op_empty(), op_empty(),
+                              op_empty(), 1), e);
+        end
+      end
+
+    // the same with push and pop on one stack slot
+    for (int store_size = 0; store_size < 4; store_size++)
+      for (int load_size = 0; load_size < 4; load_size++) begin
+        logic [7:0] preg = 8'(8'h70 + 4 * store_size + load_size);
+        send_group(group_of(at(op_rsp_write(), 5), at(op_push(preg, 2'(store_size)), 0),
+                            at(op_pop(RCX, 2'(load_size)), 1),
+                            op_empty(), op_empty(), op_empty(), 1), g);
+        expect_cand(g, 1, store_size == 3);
+        expect_pairing(g, 2, store_size == 3 && load_size == 3, preg);
+      end
+
+    // a narrow store at a store-site position is no candidate
+    write_register(REG_CTRL, CTRL_RESET);
+    for (int store_size = 0; store_size < 4; store_size++) begin
+      send_group(group_of(at(sized(op_store(RBX, 32'h800, 8'h60), store_size), 6), at(op_nop(), 7), op_empty(),
+                          op_empty(), op_empty(), op_empty(), 2), g);
+      expect_cand(g, 0, store_size == 3);
+    end
+    idle(8);
+    read_register(REG_GROUPS, groups_accepted);
+  endtask
+
+  // counterexamples of the protocol models
+  task automatic core_reset(output int unsigned release_edge);
+    rst_n = 1'b0;
+    repeat (4) step();
+    rst_n = 1'b1;
+    release_edge = edge_count + 2;
+  endtask
+
+  task automatic wait_edge(int unsigned target);
+    while (edge_count < target) step();
+  endtask
+
+  // store and predicted load on one buffer entry
+  task automatic probe_entry(int id, int position, bit paired);
+    int unsigned e;
+    logic [31:0] disp = 32'h4000 + 32'(8 * probe_count);
+    logic [7:0] preg = 8'(8'h90 + probe_count % 64);
+    probe_count++;
+    send_group(group_of(at(op_store(R12, disp, preg), 0), at(op_load(R12, disp, RAX), position), op_empty(),
+                        op_empty(), op_empty(), op_empty(), id), e);
+    expect_pairing(e, 1, paired, preg);
+  endtask
+
+  task automatic test_protocol();
+    int unsigned k;
+    int unsigned v;
+    int unsigned e;
+    int csn;
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    power_on();
+    k = edge_count + 2;
+    configure(CTRL_ALL_STORES);
+
+    // no_rule3: a load paired with a younger store of its own group
+    begin
+      logic [41:0] block = block_address(200, 1);
+      verdict_t learn = learn_distance(block, 0, DEPTH - 1);
+      wait_edge(k + 256);
+      put_verdict(0, learn);
+      cycle();
+      check("edge of the learn", k + 257, verdict_edge);
+      idle(2);
+      send_fetch(3, block);
+      for (int round = 0; round < 2; round++) begin
+        int placed = 0;
+        wait_edge(k + 269 + 40 * round);
+        while (placed < DEPTH) begin
+          group_t g = group_of(op_empty());
+          for (int i = 0; i < 6 && placed < DEPTH; i++) begin
+            g.slot[i] = placed == 0 ? op_store(RBX, 8, 8'd40) : op_store(RDI, 32'(8 * placed), 8'(100 + placed));
+            placed++;
+          end
+          send_group(g, e);
+        end
+        idle(2);
+        if (round == 0) begin
+          send_group(group_of(at(op_load(RBX, 8, RAX), 0), at(op_store(RBX, 8, 8'd41), 1), op_empty(), op_empty(),
+                              op_empty(), op_empty(), 3), e);
+          expect_pairing(e, 0, 1'b0, 8'd0);
+          expect_csn(e, 0, DEPTH);
+          expect_csn(e, 1, DEPTH);
+        end
+        else begin
+          send_group(group_of(at(op_load(RBX, 8, RAX), 0), at(op_nop(), 1), op_empty(), op_empty(), op_empty(),
+                              op_empty(), 3), e);
+          expect_pairing(e, 0, 1'b1, 8'd40);
+          expect_csn(e, 0, 2 * DEPTH + 1);
+        end
+      end
+      idle(8);
+    end
+
+    // identity_verdict: a store-file entry outlives its data register, which is now released and named again
+    core_reset(k);
+    begin
+      logic [41:0] block = block_address(202, 1);
+      int unsigned first;
+      wait_edge(k + 256);
+      put_verdict(0, learn_distance(block, 1, 1));
+      cycle();
+      check("edge of the learn", k + 257, verdict_edge);
+      idle(3);
+      send_fetch(4, block);
+      idle(3);
+      for (int released = 1; released >= 0; released--) begin
+        logic [7:0] preg = released ? 8'd17 : 8'd18;
+        send_group(group_of(op_store(RBX, 8, preg)), first);
+        if (released) schedule_release(preg, first + 5);
+        idle(6);
+        send_group(group_of(op_store(RCX, 0, preg)), e);
+        send_group(group_of(at(op_nop(), 0), at(op_load(RBX, 8, RDX), 1), op_empty(), op_empty(), op_empty(),
+                            op_empty(), 4), e);
+        expect_pairing(e, 1, !released, preg);
+        expect_csn(e, 1, released ? 2 : 4);
+        if (released) begin
+          idle(8);
+          check("release of the data register", first + 5, released_at[preg]);
+        end
+      end
+      idle(8);
+    end
+
+    // held_verdict: a verdict withdrawn at a flush leaves no replay and is not counted
+    begin
+      logic [41:0] stream = block_address(204, 1);
+      logic [31:0] verdicts_before;
+      logic [31:0] replays_before;
+      int queued = 0;
+      int unsigned flushed = 0;
+      axi_read(REG_VERDICTS, verdicts_before, resp);
+      axi_read(REG_REPLAYS, replays_before, resp);
+      for (int i = 0; i < 60 && flushed == 0; i++) begin
+        put_fetch(i % 16, stream);
+        if (ls_vd_ready) begin
+          put_verdict(0, confirm(stream));
+          put_verdict(1, confirm(stream));
+        end
+        else if (i > 4) begin
+          put_verdict(0, mispair(stream, 8'hC3));
+          put_verdict(1, '0);
+          put_flush(0);
+        end
+        cycle();
+        if (verdict_edge == edge_count) queued += 2;
+        if (flush_edge == edge_count && rn_flush == 1'b0) begin
+          flushed = edge_count;
+          ls_vd_valid = '0;
+        end
+        if (|ls_vd_valid && verdict_edge == edge_count) ls_vd_valid = '0;
+      end
+      fb_valid = 1'b0;
+      ls_vd_valid = '0;
+      if (flushed == 0) fail("ls_vd_ready never fell under the verdict stream");
+      for (int i = 1; i <= 3; i++) expect_at(flushed + i, MISC, F_RP_VALID0, 32'd0);
+      idle(30);
+      read_register(REG_VERDICTS, verdicts_before + 32'(queued));
+      read_register(REG_REPLAYS, replays_before);
+    end
+
+    // early_reuse: a mispair accepted with a flush replays once, and the next group leaves six edges on
+    begin
+      send_verdicts('0, mispair(block_address(206, 1), 8'hC4), v);
+      expect_replay(v, 1, 8'hC4);
+      idle(8);
+      put_verdict(1, mispair(block_address(206, 1), 8'hC5));
+      put_flush(0);
+      cycle();
+      v = verdict_edge;
+      check("mispair taken with the flush", flush_edge, v);
+      expect_replay(v, 1, 8'hC5);
+      expect_no_replay(v, 0);
+      expect_at(v + 2, MISC, F_RP_VALID1, 32'd0);
+      for (int i = 1; i <= 5; i++) expect_no_override(v + i);
+      send_group(group_of(op_push(8'hF4), op_nop()), e);
+      check("group after the flush", v + 1, e);
+      expect_valid(e, 6'b000011);
+      idle(10);
+    end
+
+    // no_wait_limit: a confirm waits eight edges against a fetch read at every edge, then displaces two
+    begin
+      logic [41:0] entry = block_address(208, 1);
+      logic [31:0] displaced_before;
+      int unsigned accepted [15];
+      write_register(REG_THRESH, 32'h0000_0034);
+      train(learn_distance(entry, 1, 0));
+      axi_read(REG_DISPLACED, displaced_before, resp);
+      for (int i = 0; i < 15; i++) begin
+        put_fetch(i, entry);
+        if (i == 1) put_verdict(0, confirm(entry));
+        cycle();
+        if (!inputs_idle()) fail("fetch stream refused");
+        accepted[i] = fb_edge;
+        if (i == 1) v = verdict_edge;
+      end
+      idle(4);
+      for (int i = 0; i < 15; i++) probe_entry(i, 1, accepted[i] >= v + 11);
+      idle(8);
+      read_register(REG_DISPLACED, displaced_before + 2);
+      write_register(REG_THRESH, THRESH_RESET);
+    end
+
+    // two verdicts on one entry, lane 0 first, with fetch reads that pin each write
+    begin
+      logic [41:0] entry = block_address(210, 1);
+      logic [31:0] displaced_before;
+      int offsets [4] = '{2, 4, 5, 7};
+      train(learn_distance(entry, 1, 0));
+      axi_read(REG_DISPLACED, displaced_before, resp);
+      put_verdict(0, confirm(entry));
+      put_verdict(1, mispair(entry, 8'hC6));
+      cycle();
+      v = verdict_edge;
+      expect_replay(v, 1, 8'hC6);
+      expect_no_replay(v, 0);
+      for (int i = 0; i < 4; i++) begin
+        wait_edge(v + offsets[i] - 1);
+        send_fetch(8 + i, entry);
+        check("fetch against the training", v + offsets[i], fb_edge);
+      end
+      idle(4);
+      write_register(REG_THRESH, 32'h0000_0040);
+      probe_entry(8, 1, 1'b0);
+      probe_entry(10, 1, 1'b0);
+      write_register(REG_THRESH, 32'h0000_0045);
+      probe_entry(9, 1, 1'b1);
+      probe_entry(11, 1, 1'b0);
+      write_register(REG_THRESH, 32'h0000_0043);
+      probe_entry(11, 1, 1'b1);
+      write_register(REG_THRESH, THRESH_RESET);
+      idle(8);
+      read_register(REG_DISPLACED, displaced_before + 2);
+    end
+
+    // verdict stall: ls_vd_ready low for at most 17 edges under verdicts and fetch reads on one bank
+    begin
+      logic [41:0] stream = block_address(212, 1);
+      int longest = 0;
+      for (int i = 0; i < 300; i++) begin
+        put_fetch(i % 16, stream);
+        ls_vd_valid = '0;
+        if (ls_vd_ready) begin
+          put_verdict(0, confirm(stream));
+          put_verdict(1, confirm(stream));
+        end
+        cycle();
+        if (verdict_stall > longest) longest = verdict_stall;
+      end
+      fb_valid = 1'b0;
+      ls_vd_valid = '0;
+      idle(30);
+      $display("longest run of ls_vd_ready low under the verdict stream: %0d edges", longest);
+      if (longest < 8) fail($sformatf("verdict stream held ls_vd_ready low for only %0d edges", longest));
+    end
+
+    // reset in traffic: nothing predicts from a row that the clear has not reached yet
+    begin
+      logic [41:0] entry = block_address(510, 1);
+      int unsigned first_fetch = 0;
+      int unsigned first_verdict = 0;
+      int unsigned fetched [16];
+      train(learn_distance(entry, 1, 0));
+      send_fetch(12, entry);
+      idle(3);
+      probe_entry(12, 1, 1'b1);
+      for (int i = 0; ; i++) begin
+        put_fetch(i % 16, entry);
+        put_verdict(0, confirm(entry));
+        put_verdict(1, confirm(entry));
+        if (i == 20) core_reset(k);
+        else step();
+        if (i > 20 && fb_edge == edge_count) begin
+          if (first_fetch == 0) first_fetch = edge_count;
+          fetched[i % 16] = edge_count;
+        end
+        if (i > 20 && verdict_edge == edge_count) begin
+          first_verdict = edge_count;
+          break;
+        end
+        if (i > 400) break;
+      end
+      fb_valid = 1'b0;
+      ls_vd_valid = '0;
+      check("first fetch block after the reset", k + 1, first_fetch);
+      check("first verdict after the reset", k + 257, first_verdict);
+      idle(8);
+      read_register(REG_DISPLACED, 32'd0);
+      for (int i = 0; i < 16; i++) probe_entry(i, 1, 1'b0);
+    end
     idle(8);
   endtask
 
@@ -1886,7 +2902,7 @@ module shrimp_mrn_tb;
       int csn = (DEPTH + 14 + 16 * (k + 1)) % 64;
       store_run(every_base, 32'h200, 8'(16 * k));
       load_run(every_base, 32'h200, 8'(16 * k), 8, 1'b1, csn);
-      write_registers(16 << k);
+      for (int r = 0; r < 16; r++) write_registers(1 << k, r);
       load_run(every_base, 32'h200, 8'(16 * k), 8, 1'b0, csn);
     end
     idle(8);
@@ -1907,6 +2923,24 @@ module shrimp_mrn_tb;
     send_group(group_of(at(op_store(R12, disp, preg), 0), at(op_load(R12, disp, RAX), 1), op_empty(), op_empty(),
                         op_empty(), op_empty(), id), e);
     expect_pairing(e, 1, paired, preg);
+  endtask
+
+  // fetch blocks on ids 0 to n - 1 back to back, then one probe group for each
+  task automatic probe_batch(logic [41:0] address [$], bit paired);
+    int unsigned e;
+    for (int i = 0; i < address.size(); i++) begin
+      put_fetch(i, address[i]);
+      cycle();
+    end
+    idle(3);
+    for (int i = 0; i < address.size(); i++) begin
+      logic [31:0] disp = 32'h4000 + 32'(8 * probe_count);
+      logic [7:0] preg = 8'(8'h90 + probe_count % 64);
+      probe_count++;
+      send_group(group_of(at(op_store(R12, disp, preg), 0), at(op_load(R12, disp, RAX), 1), op_empty(), op_empty(),
+                          op_empty(), op_empty(), i), e);
+      expect_pairing(e, 1, paired, preg);
+    end
   endtask
 
   task automatic train(verdict_t v0, verdict_t v1 = '0);
@@ -2069,14 +3103,113 @@ module shrimp_mrn_tb;
       check("csn before the new tag's position", 32'(ov_csn[5:0]), 32'(ov_csn[17:12]));
       check("csn after the new tag's position", 32'(6'(ov_csn[5:0] + 1)), 32'(ov_csn[35:30]));
     end
+
+    // site lookups on both banks after each kind of training operation
+    begin
+      logic [41:0] site_bank [2];
+      group_t g;
+      site_bank[0] = site_address(300, 3);
+      site_bank[1] = site_address(301, 3);
+      train(learn_site(site_bank[0], 1), learn_site(site_bank[1], 1));
+      g = group_of(at(op_store(RDX, 0, 8'h07), 0), at(op_store(RDX, 8, 8'h08), 1), at(op_nop(), 2), op_empty(),
+                   op_empty(), op_empty(), 15);
+      for (int last = 0; last < 4; last++) begin
+        case (last)
+          0: train(confirm(counted));
+          1: train(confirm(fresh));
+          2: train(learn_site(site_address(312, 4), 7));
+          default: train(learn_site(site_address(313, 4), 7));
+        endcase
+        for (int bank = 0; bank < 2; bank++) begin
+          send_fetch(15, site_bank[bank]);
+          idle(3);
+          send_group(g, e);
+          wait_override(e);
+          check($sformatf("csn of the store off the site, bank %0d", bank), 32'(ov_csn[5:0]), 32'(ov_csn[11:6]));
+          check($sformatf("csn after the site store, bank %0d", bank), 32'(6'(ov_csn[11:6] + 1)), 32'(ov_csn[17:12]));
+        end
+      end
+    end
     write_register(REG_CTRL, CTRL_ALL_STORES);
+
+    // every row address bit of every predictor macro and half
+    begin
+      verdict_t learns [$];
+      logic [41:0] batch [$];
+      int sets [$];
+      sets.push_back(0);
+      for (int j = 1; j < 10; j++) sets.push_back(1 << j);
+      for (int bank = 0; bank < 2; bank++) begin
+        foreach (sets[i])
+          for (int way = 0; way < 4; way++) learns.push_back(learn_distance(block_address(sets[i] | bank, 40 + way), 1, 0));
+        send_learns(learns);
+        learns.delete();
+        idle(40);
+        foreach (sets[i]) begin
+          for (int way = 0; way < 4; way++) batch.push_back(block_address(sets[i] | bank, 40 + way));
+          if (batch.size() >= 12 || i == sets.size() - 1) begin
+            probe_batch(batch, 1'b1);
+            batch.delete();
+          end
+        end
+      end
+    end
+
+    // every row address bit of both store-site macros
+    write_register(REG_CTRL, CTRL_RESET);
+    begin
+      int unsigned e;
+      int csn;
+      int rows [$];
+      verdict_t learns [$];
+      rows.push_back(0);
+      for (int j = 1; j < 9; j++) rows.push_back(1 << j);
+      for (int bank = 0; bank < 2; bank++)
+        foreach (rows[i]) learns.push_back(learn_site(site_address(rows[i] | bank, 9), 1));
+      send_learns(learns);
+      idle(40);
+      send_group(group_of(op_nop()), e);
+      wait_override(e);
+      csn = int'(ov_csn[5:0]);
+      for (int bank = 0; bank < 2; bank++) begin
+        foreach (rows[i]) begin
+          put_fetch(i, site_address(rows[i] | bank, 9));
+          cycle();
+        end
+        idle(3);
+        foreach (rows[i]) begin
+          send_group(group_of(at(op_store(RDX, 0, 8'h09), 0), at(op_store(RDX, 8, 8'h0A), 1), at(op_nop(), 2),
+                              op_empty(), op_empty(), op_empty(), i), e);
+          expect_csn(e, 1, csn);
+          expect_csn(e, 2, csn + 1);
+          csn++;
+        end
+      end
+    end
+    write_register(REG_CTRL, CTRL_ALL_STORES);
+
+    // every confidence through a mispair and a confirm, each result read at its own threshold
+    for (int kind = 0; kind < 2; kind++)
+      for (int confidence = 0; confidence < 8; confidence++) begin
+        logic [41:0] entry = block_address(600 + 8 * kind + confidence, 3);
+        int result = kind == 0 ? (confidence < 2 ? 0 : confidence - 2) : (confidence == 7 ? 7 : confidence + 1);
+        write_register(REG_THRESH, {25'd0, 3'(confidence), 1'b0, 3'd0});
+        train(learn_distance(entry, 1, 0));
+        train(kind == 0 ? mispair(entry) : confirm(entry));
+        write_register(REG_THRESH, {25'd0, 3'd4, 1'b0, 3'(result)});
+        probe(entry, 1'b1);
+        if (result < 7) begin
+          write_register(REG_THRESH, {25'd0, 3'd4, 1'b0, 3'(result + 1)});
+          probe(entry, 1'b0);
+        end
+      end
+    write_register(REG_THRESH, THRESH_RESET);
 
     // wait limit against fetch reads
     train(learn_distance(stream, 1, 0), learn_distance(waiting, 1, 0));
     train(learn_distance(other_bank, 1, 0));
     idle(8);
     begin
-      logic [31:0] data;
       axi_read(REG_PAIRED, paired_before, resp);
       for (int i = 0; i < 14; i++) begin
         put_fetch(i, stream);
@@ -2095,6 +3228,33 @@ module shrimp_mrn_tb;
       read_register(REG_PAIRED, paired_before + 12);
       read_register(REG_DISPLACED, 32'd2);
     end
+
+    // the same on each store-site bank: the forced read and the write each displace one fetch read
+    write_register(REG_CTRL, CTRL_RESET);
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [41:0] site_stream = site_address(330 + bank, 5);
+      logic [41:0] site_learned = site_address(332 + bank, 5);
+      logic [31:0] displaced_before;
+      int unsigned accepted [15];
+      train(learn_site(site_stream, 3));
+      axi_read(REG_DISPLACED, displaced_before, resp);
+      for (int i = 0; i < 15; i++) begin
+        put_fetch(i, site_stream);
+        if (i == 1) put_verdict(0, learn_site(site_learned, 5));
+        cycle();
+        if (!inputs_idle()) fail("site stream fetch refused");
+        accepted[i] = fb_edge;
+        if (i == 1) v = verdict_edge;
+      end
+      idle(4);
+      for (int i = 0; i < 15; i++) begin
+        send_group(group_of(at(op_store(RDX, 32'h900, 8'h0B), 3), at(op_nop(), 4), op_empty(), op_empty(),
+                            op_empty(), op_empty(), i), e);
+        expect_cand(e, 0, accepted[i] != v + 8 && accepted[i] != v + 10);
+      end
+      idle(8);
+      read_register(REG_DISPLACED, displaced_before + 2);
+    end
   endtask
 
   // sustained workload
@@ -2109,6 +3269,10 @@ module shrimp_mrn_tb;
   logic [41:0] program_address [PROGRAM_BLOCKS];
   int program_length [PROGRAM_BLOCKS];
   micro_op_t program_op [PROGRAM_BLOCKS][16];
+  logic [3:0] program_source [PROGRAM_BLOCKS][16];
+
+  // a write retires this many groups after its own, and frees the register it replaced
+  localparam int RETIRE_GROUPS = 12;
 
   // dynamic stream
   micro_op_t dynamic_op [];
@@ -2118,6 +3282,9 @@ module shrimp_mrn_tb;
   bit dynamic_paired [];
   logic [7:0] dynamic_preg [];
   bit dynamic_candidate [];
+  int dynamic_value [];
+  int dynamic_previous [];
+  int dynamic_allocated [];
   int instance_block [$];
   int instance_first_group [$];
   int fetch_time [];
@@ -2160,7 +3327,7 @@ module shrimp_mrn_tb;
   endfunction
 
   function automatic bit pairable(micro_op_t op);
-    return op.valid && op.base_valid && !op.indexed && (is_store(op) || is_load(op));
+    return op.valid && op.base_valid && !op.indexed && op.size == 2'd3 && (is_store(op) || is_load(op));
   endfunction
 
   function automatic int adjustment(micro_op_t op);
@@ -2183,11 +3350,27 @@ module shrimp_mrn_tb;
     int stack_version = 0;
     logic [31:0] stack_offset = '0;
     int last_store [logic [67:0]];
+    logic [7:0] map [16];
+    int value [256];
+    int made = 16;
+    logic [7:0] free [$];
+    int free_from [$];
 
     for (int b = 0; b < PROGRAM_BLOCKS; b++) begin
       program_address[b] = block_address((37 * b + 11) % 1024, 1 + b);
       program_length[b] = 6 + random_below(11);
-      for (int p = 0; p < 16; p++) program_op[b][p] = workload_op();
+      for (int p = 0; p < 16; p++) begin
+        program_op[b][p] = workload_op();
+        program_source[b][p] = 4'(random_below(16));
+      end
+    end
+    for (int r = 0; r < 16; r++) begin
+      map[r] = 8'(r);
+      value[r] = r;
+    end
+    for (int p = 16; p < 256; p++) begin
+      free.push_back(8'(p));
+      free_from.push_back(0);
     end
 
     dynamic_op = new[DYNAMIC_OPS];
@@ -2197,6 +3380,9 @@ module shrimp_mrn_tb;
     dynamic_paired = new[DYNAMIC_OPS];
     dynamic_preg = new[DYNAMIC_OPS];
     dynamic_candidate = new[DYNAMIC_OPS];
+    dynamic_value = new[DYNAMIC_OPS];
+    dynamic_previous = new[DYNAMIC_OPS];
+    dynamic_allocated = new[DYNAMIC_OPS];
     instance_block.push_back(0);
     instance_first_group.push_back(0);
     foreach (register_version[r]) register_version[r] = 0;
@@ -2216,7 +3402,29 @@ module shrimp_mrn_tb;
         block = instance_block[current];
         op = program_op[block][position];
         op.pos = 4'(position);
-        if (is_store(op)) op.data_preg = 8'(i % 251);
+
+        // renaming, with a register freed RETIRE_GROUPS groups later and reusable after that
+        dynamic_previous[i] = -1;
+        dynamic_allocated[i] = -1;
+        dynamic_value[i] = -1;
+        if (is_store(op)) begin
+          op.data_preg = map[program_source[block][position]];
+          dynamic_value[i] = value[op.data_preg];
+        end
+        if (op.dest_valid) begin
+          if (free.size() == 0 || free_from[0] > g) begin
+            $display("BENCH FAIL workload renamer ran out of registers at group %0d", g);
+            $finish;
+          end
+          dynamic_previous[i] = map[op.dest];
+          free.push_back(map[op.dest]);
+          free_from.push_back(g + RETIRE_GROUPS + 1);
+          map[op.dest] = free.pop_front();
+          void'(free_from.pop_front());
+          dynamic_allocated[i] = map[op.dest];
+          value[map[op.dest]] = made++;
+          dynamic_value[i] = value[map[op.dest]];
+        end
         position++;
         dynamic_op[i] = op;
         dynamic_instance[i] = current;
@@ -2283,7 +3491,10 @@ module shrimp_mrn_tb;
     v = verdict(VD_CONFIRM, 8'(i), program_address[instance_block[dynamic_instance[i]]], int'(op.pos));
     v.load_csn = 6'(dynamic_csn[i]);
     if (dynamic_paired[i]) begin
-      if (j < 0 || dynamic_preg[j] != dynamic_preg[i]) v.kind = VD_MISPAIR;
+      // checked by data, as the load-store unit does
+      if (preg_value[dynamic_preg[i]] < 0)
+        fail($sformatf("cycle %0d load %0d paired with released register %0d", edge_count, i, dynamic_preg[i]));
+      if (j < 0 || preg_value[dynamic_preg[i]] != dynamic_value[j]) v.kind = VD_MISPAIR;
       queue_verdict(v);
     end
     else if (j >= 0) begin
@@ -2296,15 +3507,14 @@ module shrimp_mrn_tb;
     end
   endfunction
 
-  // a store's candidacy shows in the next csn
   function automatic void observe_group(int g);
     for (int s = 0; s < 6; s++) begin
       int i = 6 * g + s;
       dynamic_csn[i] = int'(ov_csn[6*s +: 6]);
       dynamic_paired[i] = ov_paired[s];
+      dynamic_candidate[i] = ov_cand[s];
+      if (ov_cand[s]) note_candidate(dynamic_op[i].data_preg);
       if (ov_paired[s]) dynamic_preg[i] = ov_preg[8*s +: 8];
-      if (i > 0 && is_store(dynamic_op[i - 1]))
-        dynamic_candidate[i - 1] = pairable(dynamic_op[i - 1]) && 6'(dynamic_csn[i]) == 6'(dynamic_csn[i - 1] + 1);
     end
     for (int s = 0; s < 6; s++) begin
       int i = 6 * g + s;
@@ -2326,7 +3536,6 @@ module shrimp_mrn_tb;
   task automatic test_workload();
     int accepted_edge [$];
     int accepted_group [$];
-    int unsigned window_start_time_edge = 0;
     longint period_ps;
     longint throughput;
     int verdict_lane_due [2] = '{0, 4};
@@ -2358,6 +3567,11 @@ module shrimp_mrn_tb;
         if (group_edge != edge_count) fail($sformatf("workload group %0d refused", c));
         accepted_edge.push_back(int'(edge_count));
         accepted_group.push_back(c);
+        for (int i = 6 * c; i < 6 * c + 6; i++)
+          if (dynamic_allocated[i] >= 0) begin
+            preg_value[dynamic_allocated[i]] = dynamic_value[i];
+            schedule_release(8'(dynamic_previous[i]), edge_count + RETIRE_GROUPS);
+          end
       end
       if (fetch_at_cycle.exists(c) && fb_edge != edge_count) fail($sformatf("workload fetch block at %0d refused", c));
       if (accepted_edge.size() > 0 && int'(edge_count) == accepted_edge[0] + 5) begin
@@ -2378,6 +3592,8 @@ module shrimp_mrn_tb;
     for (int g = 0; g < RUN_GROUPS; g++)
       if (dynamic_instance[6 * g + 5] != dynamic_instance[6 * g]) spanning++;
     $display("%0d of %0d groups span two fetch blocks", spanning, RUN_GROUPS);
+    $display("%0d registers released, %0d of them held by one of the last %0d candidate stores", releases_taken,
+             release_hits, DEPTH);
     if (window_edges != WINDOW_GROUPS) fail("measured window has the wrong length");
     idle(8);
     read_register(REG_GROUPS, RUN_GROUPS);
@@ -2397,6 +3613,11 @@ module shrimp_mrn_tb;
       repeat (random_below(40)) step();
     end
     side_task_done = 1'b1;
+  endtask
+
+  task automatic report_releases();
+    $display("%0d registers released, %0d of them held by one of the last %0d candidate stores", releases_taken,
+             release_hits, DEPTH);
   endtask
 
   task automatic test_random();
@@ -2423,6 +3644,7 @@ module shrimp_mrn_tb;
     ls_vd_valid = '0;
     rn_flush = 1'b0;
     idle(8);
+    report_releases();
   endtask
 
   initial begin
@@ -2438,6 +3660,8 @@ module shrimp_mrn_tb;
       "training": test_training();
       "workload": test_workload();
       "random": test_random();
+      "release": test_release();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     idle(8);

@@ -13,6 +13,9 @@ module store_file_tb #(
   logic clk = 1'b0;
   logic core_rst = 1'b1;
   logic flush_q = 1'b0;
+  logic rn_ready = 1'b1;
+  logic [5:0] rn_free_valid = '0;
+  logic [47:0] rn_free_preg = '0;
   logic s3_group = 1'b0;
   logic [5:0][5:0] s3_store_rank = '0;
   logic [5:0] s3_load = '0;
@@ -57,6 +60,12 @@ module store_file_tb #(
   int pointer_wrap_pairs = 0;
   int pairs = 0;
   int near_misses = 0;
+  int released_pairs = 0;
+  int released_reads = 0;
+  bit entry_released [STORE_DEPTH];
+
+  // edge of the last release of each register
+  int released_edge [256];
 
   // expected outputs two edges after a group
   logic [5:0] expected_paired [int];
@@ -97,10 +106,9 @@ module store_file_tb #(
     end
   end
 
-  always @(posedge clk) edge_count++;
-
-  // outputs for the group of two edges ago
-  always @(negedge clk) begin
+  // outputs for the group of two edges ago, sampled late in the cycle because a release at the coming edge
+  // drops a pair
+  always @(posedge clk) begin
     if (expected_paired.exists(edge_count)) begin
       if (s5_paired !== expected_paired[edge_count])
         fail($sformatf("s5_paired expected %b actual %b", expected_paired[edge_count], s5_paired));
@@ -111,11 +119,44 @@ module store_file_tb #(
     end
     else if (edge_count > 4 && (s5_paired !== '0 || s5_preg !== '0))
       fail($sformatf("s5_paired %b s5_preg %h with no load", s5_paired, s5_preg));
+    edge_count++;
   end
 
   task automatic step();
     @(negedge clk);
     #0.3;
+  endtask
+
+  // releases taken at the next edge: an entry holding one is invalid after that edge, and a pair read up to
+  // two edges earlier is dropped
+  task automatic release_registers();
+    rn_ready = random_below(100) >= 10;
+    rn_free_valid = '0;
+    for (int lane = 0; lane < SLOTS; lane++) begin
+      if (random_below(100) >= 12) continue;
+      rn_free_valid[lane] = 1'b1;
+      rn_free_preg[8*lane +: 8] = recent.size() > 0 && random_below(100) < 80 ?
+                                  recent[random_below(recent.size())].preg : 8'(random_below(256));
+    end
+    if (!rn_ready) return;
+    for (int lane = 0; lane < SLOTS; lane++) begin
+      logic [7:0] preg = rn_free_preg[8*lane +: 8];
+      if (!rn_free_valid[lane]) continue;
+      released_edge[preg] = edge_count + 1;
+      for (int due = edge_count; due <= edge_count + 2; due++)
+        if (expected_paired.exists(due))
+          for (int i = 0; i < SLOTS; i++)
+            if (expected_paired[due][i] && expected_preg[due][i] == preg) begin
+              expected_paired[due][i] = 1'b0;
+              expected_preg[due][i] = '0;
+              released_pairs++;
+            end
+      foreach (entry_valid[e])
+        if (entry_valid[e] && entry_preg[e] == preg) begin
+          entry_valid[e] = 1'b0;
+          entry_released[e] = 1'b1;
+        end
+    end
   endtask
 
   task automatic idle_inputs();
@@ -126,6 +167,7 @@ module store_file_tb #(
     s3_earlier_candidates = '0;
     s3_wrap = '0;
     flush_q = 1'b0;
+    rn_free_valid = '0;
   endtask
 
   task automatic clear_expected();
@@ -152,7 +194,10 @@ module store_file_tb #(
       role[i] = pick < 45 ? ROLE_STORE : pick < 80 ? ROLE_LOAD : ROLE_NONE;
       s3_earlier_candidates[i] = 3'(stores);
       {s3_base[i], s3_epoch[i], s3_offset[i]} = random_key();
-      s3_data_preg[i] = 8'(random_below(256));
+
+      // a store names no register released at the three edges before its write
+      do s3_data_preg[i] = 8'(random_below(256));
+      while (released_edge[s3_data_preg[i]] >= edge_count - 2);
       if (role[i] == ROLE_STORE) begin
         s3_store_rank[i] = 6'(1) << stores;
         stores++;
@@ -206,6 +251,7 @@ module store_file_tb #(
         entry_key[place] = {s3_base[i], s3_epoch[i], s3_offset[i]};
         entry_preg[place] = s3_data_preg[i];
         entry_csn[place] = s3_csn[i];
+        entry_released[place] = 1'b0;
         entry.key = entry_key[place];
         entry.preg = s3_data_preg[i];
         entry.csn = s3_csn[i];
@@ -215,7 +261,7 @@ module store_file_tb #(
     end
     while (recent.size() > STORE_DEPTH) void'(recent.pop_front());
     for (int q = recent.size() - 1; q >= 0; q--)
-      if (!entry_valid[recent[q].place] || entry_key[recent[q].place] != recent[q].key) recent.delete(q);
+      if (entry_csn[recent[q].place] != recent[q].csn || entry_key[recent[q].place] != recent[q].key) recent.delete(q);
 
     // expected reads
     for (int i = 0; i < SLOTS; i++) begin
@@ -229,12 +275,16 @@ module store_file_tb #(
         if (s3_csn[i] < entry_csn[place]) csn_wrap_pairs++;
         if (place > pointer_before) pointer_wrap_pairs++;
       end
-      else if (target[i] >= 0) near_misses++;
+      else if (target[i] >= 0) begin
+        near_misses++;
+        if (entry_released[place]) released_reads++;
+      end
     end
     write_pointer = wrap(pointer_before + stores);
     sequence_number = sequence_number + 6'(stores);
     expected_paired[edge_count + 2] = paired;
     expected_preg[edge_count + 2] = preg;
+    release_registers();
     step();
   endtask
 
@@ -252,12 +302,14 @@ module store_file_tb #(
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     foreach (entry_valid[e]) entry_valid[e] = 1'b0;
+    foreach (released_edge[p]) released_edge[p] = -100;
     step();
     reset_file();
 
     for (int g = 0; g < GROUPS; g++) begin
       if (random_below(100) < 15) begin
         idle_inputs();
+        release_registers();
         step();
       end
       else if (g % 400 == 399) begin
@@ -275,9 +327,13 @@ module store_file_tb #(
     if (csn_wrap_pairs < 20) fail($sformatf("only %0d pairs straddle the csn wrap", csn_wrap_pairs));
     if (pointer_wrap_pairs < 20) fail($sformatf("only %0d pairs straddle the pointer wrap", pointer_wrap_pairs));
     if (near_misses < 20) fail($sformatf("only %0d near misses", near_misses));
+    if (released_pairs < 20) fail($sformatf("only %0d pairs dropped by a release", released_pairs));
+    if (released_reads < 20) fail($sformatf("only %0d loads of released entries", released_reads));
     if (failures == 0) begin
-      $display("depth %0d: %0d pairs, %0d across the csn wrap, %0d across the pointer wrap, %0d near misses", STORE_DEPTH,
-               pairs, csn_wrap_pairs, pointer_wrap_pairs, near_misses);
+      $display("depth %0d: %0d pairs, %0d across the csn wrap, %0d across the pointer wrap, %0d near misses",
+               STORE_DEPTH, pairs, csn_wrap_pairs, pointer_wrap_pairs, near_misses);
+      $display("depth %0d: %0d pairs dropped by a release, %0d loads of released entries", STORE_DEPTH, released_pairs,
+               released_reads);
       $display("BENCH PASS");
     end
     $finish;
