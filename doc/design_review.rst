@@ -70,7 +70,7 @@ The plan was reviewed before design work in three independent passes, each given
 
 The budget pass found the two loops, the store-file read, the SRAM read path, the port budgets and hold at the SRAM pins within the period at SS by estimate. It could not check the static drop because the plan gave no strap size. The plan now gives a starting strap size, and the figure comes from the first routed run.
 
-A second review read the plan against the requirements again, after the RTL was written, and reported the five cases below without running anything. Each case was then written as a directed test and run on the design as it stood, and each failed there. The fixes are in the interface document and the RTL.
+A second review read the plan against the requirements again, after the RTL was written, and reported the five cases below without running anything. The design as it stood followed the plan's wording in all five, so every case held. Each was fixed in the interface document, the reference model and the RTL, and written as a directed test against the fixed specification. The stack test was also run on the earlier RTL and failed there.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ A second review read the plan against the requirements again, after the RTL was 
      - The load-store unit cannot tell a candidate store. ``store_cand`` must come back with each learn, but no output marks a candidate, so a unit that ties it low never teaches a distance and one that ties it high never marks a store site.
      - serious
      - Each override carries ``ov_cand``, which the load-store unit keeps with the store's ``csn`` and returns as ``store_cand``.
-     - testbench runs ``test=pairing`` and ``test=workload``, whose load-store model takes ``store_cand`` from ``ov_cand``
+     - testbench runs ``test=workload``, ``test=random`` and the two reset runs, whose load-store models take ``store_cand`` from ``ov_cand``; ``test=release`` checks ``ov_cand`` for every access size
    * - 16
      - A reset assertion reaches synchronous-reset flops at any time. ``axi_rst_n`` falling just before a ``clk_axi`` edge can reset some enable and threshold bits and not others while the core runs on, and ``rst_n`` alone can change the counter-read error in the middle of an AXI read.
      - serious
