@@ -136,6 +136,8 @@ Clocks and resets
 
 ``clk`` enters on the south edge and drives one clock tree. ``axi_clk_en`` is registered on ``clk`` and enables the AXI clock gate, so ``clk_axi`` rises on every second edge of ``clk``. ``clk_axi`` is a generated clock on the gate's output (edges 1, 2 and 5 of ``clk``), and paths between the two domains are timed as synchronous paths with no exception. The phase register has no reset, so a core reset never stops ``clk_axi``.
 
+The clock tree is held to a skew of at most 60 ps and an insertion delay of at most 450 ps at SS, for ``clk`` and ``clk_axi`` alike, measured at the register and macro clock pins. The specification sets neither. Sixty picoseconds is a twentieth of the period. The 5% OCV derate applies to the part of the clock path that two registers do not share, so a 450 ps tree that branches near its root costs up to about 45 ps of a 1,250 ps path. Port budgets count from the mean arrival, so the insertion delay does not enter them.
+
 Each reset input passes through two plain flops in its own domain, for assertion as well as release, because an assertion that reached the synchronous-reset flops directly could arrive inside their setup window and reset some enable and threshold bits but not others while the other domain runs on. All other flops take the synchronized reset synchronously, and only control state is reset. The ready outputs and the counter-read error are derived from the synchronized resets. In test mode the synchronized resets are held inactive and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. The reset synchronizer flops are not scanned.
 
 Floorplan
@@ -186,4 +188,4 @@ Every input and output is registered at the pins, so each port budget leaves mos
 Size
 ----
 
-The planned size was 50,000 cells with about 8,800 flops. The store-file depth moves the size most, since each entry adds a 57-bit register, its write select and a leg of six 57-bit read multiplexers, about 670 cells in all. The depth was planned at 32, and 24 to 40 are accepted. The first synthesis gave 56,603 cells at 32, 54,097 at 28 and 51,247 at 24, so the depth was set to 24, the value nearest the plan. The synthesis settings changed after that choice (ABC no longer buffers, and the placer's repair adds the buffers), and the same RTL at depth 24 now synthesises to 47,014 cells and 8,001 flops. With those settings a depth of 28 may come nearer 50,000, and the depth is to be decided again on that count.
+The planned size was 50,000 cells with about 8,800 flops. The store-file depth moves the size most, since each entry adds a 57-bit register, its write select and a leg of six 57-bit read multiplexers, about 670 cells in all. The depth was planned at 32, and 24 to 40 are accepted. The first synthesis gave 56,603 cells at 32, 54,097 at 28 and 51,247 at 24, so the depth was set to 24, the value nearest the plan. After the synthesis settings changed and the released-register logic was added, depth 24 synthesises to 49,418 cells and 8,073 flops and depth 28 to 52,370, so the depth stays at 24.

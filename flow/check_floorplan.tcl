@@ -1,4 +1,4 @@
-set options [dict create -placed "" -floorplan "" -settings flow/config.mk -pins flow/pins]
+set options [dict create -placed "" -final "" -floorplan "" -settings flow/config.mk -pins flow/pins]
 foreach {name value} $argv {
   if {![dict exists $options $name]} {
     puts "FAIL usage: unknown option $name"
@@ -15,6 +15,8 @@ set targets {
   PIN_LAYER M5
   PIN_TRACK_STEP 4
   RENAMER_SHARE 74
+  SLVT_MAX_SHARE 35
+  SCAN_CHAINS 16
 }
 set aspect_tolerance 0.01
 set utilization_tolerance 1.0
@@ -66,7 +68,7 @@ foreach {name target} $targets {
     result settings.$name [expr {[dict get $settings $name] eq $target}] "[dict get $settings $name], target $target"
   }
 }
-foreach name {MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_ROW} {
+foreach name {MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_ROW PLACE_DENSITY SLVT_MAX_SHARE} {
   if {![dict exists $settings $name]} {
     result settings.$name 0 "not set"
     finish
@@ -76,13 +78,17 @@ set halo_x [dict get $settings MACRO_HALO_X]
 set halo_y [dict get $settings MACRO_HALO_Y]
 set min_row_beside_macro [dict get $settings MIN_CHANNEL_ROW]
 
-# starting utilization, from the floorplan before placement
-foreach name {-placed -floorplan} {
-  if {![file exists [dict get $options $name]]} {
-    result database$name 0 "cannot read [dict get $options $name]"
+# a routed database is given as -final and replaces the placed one
+set routed [expr {[dict get $options -final] ne ""}]
+set database [dict get $options [expr {$routed ? "-final" : "-placed"}]]
+foreach file [list $database [dict get $options -floorplan]] {
+  if {![file exists $file]} {
+    result database 0 "cannot read $file"
     finish
   }
 }
+
+# starting utilization, from the floorplan before placement
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db [dict get $options -floorplan]
 set block [[$floorplan_db getChip] getBlock]
@@ -99,8 +105,8 @@ set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core d
 result utilization [expr {abs($utilization - [dict get $targets CORE_UTILIZATION]) <= $utilization_tolerance}] \
   [format "%.2f%% of the core at the start of placement, target %s%%" $utilization [dict get $targets CORE_UTILIZATION]]
 
-# the placed design from here on
-read_db [dict get $options -placed]
+# the placed or routed design from here on
+read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -112,7 +118,45 @@ foreach {name box} [list die $die core $core] {
   set ratio [expr {double([$box dx]) / [$box dy]}]
   result outline.$name [expr {abs($ratio / $target - 1) <= $aspect_tolerance}] \
     [format "%.3f x %.3f um, ratio %.3f, target %s" [microns [$box dx]] [microns [$box dy]] $ratio $target]
+  puts [format "FIGURE aspect_ratio_%s %.3f" $name $ratio]
 }
+
+# utilization and cell flavours
+# fill and decap cells do not count. the limit lets the standard cells, taps
+# included, fill the core outside the macros up to the placer's target
+# density, for which placement was sized.
+set macro_area 0.0
+set cell_area 0.0
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+      if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+      }
+    }
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization_limit [expr {100.0 * ($macro_area + [dict get $settings PLACE_DENSITY] * ($core_area - $macro_area)) / $core_area}]
+puts [format "FIGURE utilization_pct %.2f" $utilization]
+result utilization.cells [expr {$utilization <= $utilization_limit}] [format \
+  "cells, taps and macros take %.2f%% of the core, limit %.2f%% (macros and PLACE_DENSITY %s of the rest)" \
+  $utilization $utilization_limit [dict get $settings PLACE_DENSITY]]
+
+set slvt_share [expr {$cells > 0 ? 100.0 * $slvt_cells / $cells : 100.0}]
+set slvt_limit [dict get $settings SLVT_MAX_SHARE]
+puts [format "FIGURE slvt_share_pct %.2f" $slvt_share]
+result slvt.share [expr {$cells > 0 && $slvt_share <= $slvt_limit}] \
+  [format "%d of %d cells SLVT, %.2f%%, limit %s%%" $slvt_cells $cells $slvt_share $slvt_limit]
 
 # macros
 set macros {}
@@ -397,6 +441,43 @@ foreach net [$block getNets] {
 }
 result layers.grid [expr {$high_shapes == 0}] "$high_shapes supply shapes above [dict get $targets MAX_ROUTING_LAYER]"
 
+# signal wires and vias
+# after a via the decoder stands on the via's top layer, so a via counts there.
+set decoder [odb::dbWireDecoder]
+set shape_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+set routed_nets 0
+set high_wires 0
+set undecoded 0
+set highest 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode ni $shape_codes} {
+      continue
+    }
+    set layer [$decoder getLayer]
+    if {$layer eq "NULL"} {
+      incr undecoded
+      continue
+    }
+    set level [$layer getRoutingLevel]
+    set highest [expr {max($highest, $level)}]
+    if {$level > $top_level} {
+      incr high_wires
+    }
+  }
+}
+set highest_name [expr {$highest > 0 ? [[$tech findRoutingLayer $highest] getName] : "none"}]
+puts "FIGURE highest_signal_layer $highest_name"
+result layers.wires [expr {$high_wires == 0 && $undecoded == 0 && ($routed_nets > 0 || !$routed)}] \
+  "$routed_nets routed nets, highest layer $highest_name, $high_wires wire and via shapes above [dict get $targets MAX_ROUTING_LAYER], $undecoded shapes without a layer"
+
 # scan
 proc source_port {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -439,7 +520,7 @@ foreach inst [$block getInsts] {
       incr wrong_test
     }
   } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
-      !([string match DFFASRHQN* $master] && [string match *_reset_sync.* [$inst getName]])} {
+      ![string match *_reset_sync.* [$inst getName]]} {
     lappend plain "[$inst getName] ($master)"
   }
 }
@@ -447,5 +528,128 @@ result scan.flops [expr {[llength $plain] == 0 && $scan > 0}] \
   "$scan scan flops, [llength $plain] plain flops besides the reset synchronizers [lrange $plain 0 2]"
 result scan.enable [expr {$wrong_enable == 0}] "$wrong_enable scan flops with SE not on scan_en"
 result scan.clock_gates [expr {$wrong_test == 0 && $gates > 0}] "$gates clock gates, $wrong_test with SE not on test_mode"
+
+# chains
+# a chain is traced from scan_in through buffers and scan flops to the gate
+# that holds scan_out low outside test mode.
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set through [expr {[string match BUF* $master] || [string match HB* $master]}]
+      if {[string match AND2* $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && $other ne $iterm && [source_port $other] eq "test_mode"} {
+            set through 1
+          }
+        }
+      }
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {$through} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chain_count [dict get $targets SCAN_CHAINS]
+set stitched 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [chain_next [$bterm getNet]]] > 0} {
+    incr stitched
+  }
+}
+if {$stitched == 0 && !$routed} {
+  puts "scan.chains: no chain is stitched in this database, so the chains are not checked"
+  finish
+}
+
+set lengths {}
+set complete 0
+set problems {}
+set synchronizers 0
+set members {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend problems "scan_in\[$chain\] is missing or unconnected"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  while {1} {
+    set found [chain_next $net]
+    if {[llength $found] != 1} {
+      lappend problems "chain $chain reaches [llength $found] scan inputs or ports after $length flops"
+      break
+    }
+    lassign [lindex $found 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$chain\]"} {
+        lappend problems "chain $chain ends at $item"
+      } else {
+        incr complete
+      }
+      break
+    }
+    if {[dict exists $members $item]} {
+      lappend problems "chain $chain passes [$item getName] twice"
+      break
+    }
+    dict set members $item 1
+    incr length
+    if {[string match *_reset_sync.* [$item getName]]} {
+      incr synchronizers
+    }
+    set net [[$item findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend problems "chain $chain stops at [$item getName], whose QN is open"
+      break
+    }
+  }
+  lappend lengths $length
+}
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match *_reset_sync.* [$inst getName]] &&
+      ![dict exists $members $inst]} {
+    incr unchained
+  }
+}
+puts "FIGURE scan_chains $complete"
+puts "FIGURE scan_chain_shortest $shortest"
+puts "FIGURE scan_chain_longest $longest"
+result scan.chains [expr {[llength $problems] == 0 && $complete == $chain_count}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : "$chain_count chains from scan_in to scan_out"}]
+result scan.balance [expr {$longest - $shortest <= 1 && $shortest > 0}] "chains of $shortest to $longest flops"
+result scan.synchronizers [expr {$synchronizers == 0}] "$synchronizers reset synchronizer flops in the chains"
+result scan.coverage [expr {$unchained == 0}] "$unchained scan flops outside the chains"
 
 finish

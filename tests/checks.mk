@@ -1,0 +1,143 @@
+# own checks
+# a check fails make on a miss and also when it cannot run. each bad input
+# must be refused, and for the fault it carries.
+
+CHECK_DIR = $(RUN_DIR)/checks
+CELL_MODELS = $(CHECK_DIR)/cells.v
+MACRO_MODELS = $(wildcard rtl/sim/*.sv)
+RTL_TOP = $(filter %/$(DESIGN).sv,$(RTL_FILES))
+FINAL_NETLIST ?= $(RUN_DIR)/6_final.v
+FINAL_GDS ?= $(RUN_DIR)/6_final.gds
+
+.PHONY: checks checks-cases check-4state check-4state-netlist check-4state-final check-4state-cases \
+  check-scan check-scan-cases check-gds-layers check-gds-layers-cases \
+  check-clock-tree check-clock-tree-cases check-floorplan-final check-floorplan-chain-case
+
+checks: check-4state check-4state-netlist check-4state-final check-scan check-gds-layers check-clock-tree check-floorplan-final
+	@echo "checks: every own check passed"
+
+checks-cases: check-4state-cases check-scan-cases check-gds-layers-cases check-clock-tree-cases check-floorplan-cases \
+  check-floorplan-chain-case
+	@echo "checks-cases: every bad input was refused"
+
+$(CELL_MODELS): tests/cell_models.sh
+	bash tests/cell_models.sh $@ $(VT_LIST)
+
+# four-state simulation
+FOUR_STATE_NETLIST ?= $(RUN_DIR)/1_synth.v
+four_state = mkdir -p $(REPORT_DIR) && bash tests/four_state/run.sh $(CHECK_DIR)/four_state_$(1) $(DESIGN) $(2) \
+  $(MACRO_MODELS) $(CELL_MODELS) 2>&1 | tee $(REPORT_DIR)/check_4state_$(1).txt
+
+check-4state: $(CELL_MODELS)
+	$(call four_state,rtl,$(RTL_TOP) $(RTL_FILES))
+
+check-4state-netlist: $(CELL_MODELS)
+	$(call four_state,netlist,$(FOUR_STATE_NETLIST) $(FOUR_STATE_NETLIST))
+
+check-4state-final: $(CELL_MODELS)
+	$(call four_state,final,$(FINAL_NETLIST) $(FINAL_NETLIST))
+
+# each bad input stands in for one RTL file
+check-4state-cases: $(CELL_MODELS)
+	@mkdir -p $(REPORT_DIR)
+	@for case in $(wildcard tests/cases/four_state/*.sv); do \
+	  name=$$(basename $$case .sv); report=$(REPORT_DIR)/check_4state_$$name.txt; \
+	  replaced=$$(sed -n 's|^// replaces: ||p' $$case); expect=$$(sed -n 's|^// expect: ||p' $$case); \
+	  files=$$(echo " $(RTL_FILES) " | sed "s| $$replaced | $$case |"); \
+	  case "$$files" in *" $$case "*) ;; *) echo "$$case replaces $$replaced, which is not an RTL file"; exit 1;; esac; \
+	  bash tests/four_state/run.sh $(CHECK_DIR)/four_state_$$name $(DESIGN) $(RTL_TOP) $$files \
+	    $(MACRO_MODELS) $(CELL_MODELS) > $$report 2>&1 && { echo "$$case passed the four-state check"; exit 1; }; \
+	  grep -q "^FAIL $$expect" $$report || { echo "$$case was not refused for $$expect"; exit 1; }; \
+	  echo "$$case refused: $$(grep "^FAIL $$expect" $$report | head -1)"; \
+	done
+
+# scan shift
+# the chains are simulated on the netlist that the flow writes, against the
+# chain list of the scan stage.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAIN_LIST ?= $(RUN_DIR)/scan_chains.txt
+
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(REPORT_DIR)
+	bash tests/scan/run.sh $(CHECK_DIR)/scan $(DESIGN) $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(MACRO_MODELS) $(CELL_MODELS) \
+	  2>&1 | tee $(REPORT_DIR)/check_scan.txt
+
+# the generator ties one link of chain 3 low in a copy of the netlist
+check-scan-cases: $(CELL_MODELS)
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)/scan_cases
+	$(PYTHON_EXE) tests/cases/scan/break_link.py $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(CHECK_DIR)/scan_cases/broken_link.v
+	@bash tests/scan/run.sh $(CHECK_DIR)/scan_broken_link $(DESIGN) $(CHECK_DIR)/scan_cases/broken_link.v $(SCAN_CHAIN_LIST) \
+	  $(MACRO_MODELS) $(CELL_MODELS) > $(REPORT_DIR)/check_scan_broken_link.txt 2>&1 \
+	  && { echo "broken_link.v passed the scan check"; exit 1; }; \
+	  grep -q "^FAIL scan.chain_3:" $(REPORT_DIR)/check_scan_broken_link.txt || { echo "broken_link.v was not refused for chain 3"; exit 1; }; \
+	  echo "broken_link.v refused: $$(grep "^FAIL scan.chain_3:" $(REPORT_DIR)/check_scan_broken_link.txt)"
+
+# layers in the GDS
+check-gds-layers:
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON_EXE) tests/gds/check_layers.py $(FINAL_GDS) 2>&1 | tee $(REPORT_DIR)/check_gds_layers.txt
+
+# the generator writes one GDS with a shape on M8, which must fail, and one
+# that ends at M7, which must pass
+check-gds-layers-cases:
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)/gds_cases
+	$(PYTHON_EXE) tests/cases/gds/make_gds.py $(CHECK_DIR)/gds_cases
+	@$(PYTHON_EXE) tests/gds/check_layers.py $(CHECK_DIR)/gds_cases/m8_shape.gds > $(REPORT_DIR)/check_gds_m8_shape.txt 2>&1 \
+	  && { echo "m8_shape.gds passed the layer check"; exit 1; }; \
+	  grep -q "^FAIL gds.M8:" $(REPORT_DIR)/check_gds_m8_shape.txt || { echo "m8_shape.gds was not refused for M8"; exit 1; }; \
+	  echo "m8_shape.gds refused: $$(grep "^FAIL gds.M8:" $(REPORT_DIR)/check_gds_m8_shape.txt)"
+	@$(PYTHON_EXE) tests/gds/check_layers.py $(CHECK_DIR)/gds_cases/clean.gds > $(REPORT_DIR)/check_gds_clean.txt 2>&1 \
+	  || { echo "clean.gds failed the layer check"; cat $(REPORT_DIR)/check_gds_clean.txt; exit 1; }; \
+	  echo "clean.gds passed"
+
+# clock tree
+# limits in ps from the plan, with FF held to the SS figures
+CLOCK_TREE_DB ?= $(RUN_DIR)/4_cts.odb
+FINAL_DB ?= $(RUN_DIR)/6_final.odb
+FINAL_SPEF ?= $(RUN_DIR)/6_final.spef
+CLOCK_SKEW_LIMIT_SS ?= 60
+CLOCK_INSERTION_LIMIT_SS ?= 450
+CLOCK_SKEW_LIMIT_FF ?= $(CLOCK_SKEW_LIMIT_SS)
+CLOCK_INSERTION_LIMIT_FF ?= $(CLOCK_INSERTION_LIMIT_SS)
+
+# clock_tree NAME DATABASE CORNER OPTIONS
+clock_tree = mkdir -p $(REPORT_DIR) && echo "set argv {-db $(2) -corner $(3) -skew $(CLOCK_SKEW_LIMIT_$(3)) \
+  -insertion $(CLOCK_INSERTION_LIMIT_$(3)) $(4)}; source tests/clock/clock_tree.tcl" \
+  | timeout 1200 $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) /dev/stdin 2>&1 \
+  | grep -v '^\[WARNING STA-1212\]' | tee $(REPORT_DIR)/check_clock_$(1)_$(3).txt
+
+check-clock-tree:
+	$(call clock_tree,cts,$(CLOCK_TREE_DB),SS,)
+	$(call clock_tree,cts,$(CLOCK_TREE_DB),FF,)
+	$(call clock_tree,final,$(FINAL_DB),SS,-spef $(FINAL_SPEF))
+	$(call clock_tree,final,$(FINAL_DB),FF,-spef $(FINAL_SPEF))
+
+# the generator hangs one flop's clock pin behind a chain of buffers
+check-clock-tree-cases:
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)/clock_cases
+	echo "set argv {$(CLOCK_TREE_DB) $(CHECK_DIR)/clock_cases/long_branch.odb}; source tests/cases/clock/long_branch.tcl" \
+	  | $(OPENROAD) -no_splash -no_init -exit /dev/stdin > $(CHECK_DIR)/clock_cases/long_branch.log 2>&1
+	@$(call clock_tree,long_branch,$(CHECK_DIR)/clock_cases/long_branch.odb,SS,) > /dev/null \
+	  && { echo "long_branch.odb passed the clock tree check"; exit 1; }; \
+	  grep -q "^FAIL clock.clk.SS.skew:" $(REPORT_DIR)/check_clock_long_branch_SS.txt \
+	    || { echo "long_branch.odb was not refused for the skew of clk"; exit 1; }; \
+	  echo "long_branch.odb refused: $$(grep "^FAIL clock.clk.SS.skew:" $(REPORT_DIR)/check_clock_long_branch_SS.txt)"
+
+# floorplan targets on the routed database
+check-floorplan-final:
+	@mkdir -p $(REPORT_DIR)
+	$(call check_floorplan,-settings flow/config.mk -pins flow/pins -final $(FINAL_DB)) 2>&1 \
+	  | tee $(REPORT_DIR)/check_floorplan_final.txt
+
+# the generator opens one link of a chain in a copy of the placed database
+check-floorplan-chain-case: $(RUN_DIR)/3_place.odb
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)/floorplan_cases
+	echo "set argv {$(RUN_DIR)/3_place.odb $(CHECK_DIR)/floorplan_cases/broken_chain.odb}; source tests/cases/floorplan/broken_chain.tcl" \
+	  | $(OPENROAD) -no_splash -no_init -exit /dev/stdin > $(CHECK_DIR)/floorplan_cases/broken_chain.log 2>&1
+	@echo "set argv {-placed $(CHECK_DIR)/floorplan_cases/broken_chain.odb -floorplan $(RUN_DIR)/2_4_pins.odb \
+	  -settings flow/config.mk -pins flow/pins}; source flow/check_floorplan.tcl" \
+	  | $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) /dev/stdin > $(REPORT_DIR)/check_floorplan_broken_chain.txt 2>&1 \
+	  && { echo "broken_chain.odb passed the floorplan check"; exit 1; }; \
+	  grep -q "^FAIL scan.chains:" $(REPORT_DIR)/check_floorplan_broken_chain.txt \
+	    || { echo "broken_chain.odb was not refused for its chains"; exit 1; }; \
+	  echo "broken_chain.odb refused: $$(grep "^FAIL scan.chains:" $(REPORT_DIR)/check_floorplan_broken_chain.txt)"

@@ -1,0 +1,14 @@
+# expect: utilization.cells
+# settings whose placement density of 25% the placed cells exceed
+CORE_UTILIZATION = 46
+CORE_ASPECT_RATIO = 2.2
+MAX_ROUTING_LAYER = M7
+PIN_LAYER = M5
+PIN_TRACK_STEP = 4
+RENAMER_SHARE = 74
+MACRO_HALO_X = 0.216
+MACRO_HALO_Y = 1.08
+MIN_CHANNEL_ROW = 12
+PLACE_DENSITY = 0.25
+SLVT_MAX_SHARE = 35
+SCAN_CHAINS = 16
