@@ -12,7 +12,7 @@ mkdir -p "$work/src"
 tclsh "$here/harness.tcl" "$top_source" "$top" "$work/ports.svh" || exit 1
 
 # icarus 13 drops an unpacked array from an always_comb's sensitivity when it
-# is read through a size cast (queue_q[3'(j)]), and the stale result reads as
+# is read through a size cast (x[3'(j)]), and the stale result reads as
 # X. copies of the SystemVerilog sources index such reads, right of an equals
 # sign, directly. this can only add X, where the index would have wrapped.
 sources=()
