@@ -33,14 +33,19 @@ vt_libs = $(foreach vt,$(VT_LIST),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 LIBS_SS = $(strip $(call vt_libs,SS))
+LIBS_FF = $(strip $(call vt_libs,FF))
 DFF_LIB_SS = $(LIB_DIR)/asap7sc7p5t_SEQ_$(PRIMARY_VT)VT_SS_nldm_220123.lib
+# the macros have a typical view only, which serves both corners
 MACRO_LIBS_SS = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+MACRO_LIBS_FF = $(MACRO_LIBS_SS)
+CELL_GDS = $(foreach vt,$(VT_LIST),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 RTL_FILES := $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON) 2>/dev/null)
 RTL_INCLUDES := $(shell python3 -c 'import json,sys,glob; d=json.load(open(sys.argv[1])); print(" ".join(f for i in d.get("inc") or [] for f in sorted(glob.glob(i+"/*.svh"))))' $(DESIGN_JSON) 2>/dev/null)
 
 export NUM_THREADS
-export TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL TRACKS_TCL LIBS_SS DFF_LIB_SS MACRO_LIBS_SS
+export TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL TRACKS_TCL LIBS_SS DFF_LIB_SS MACRO_LIBS_SS LIBS_FF MACRO_LIBS_FF
+export RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
 export SDC_FILE = $(SDC_FUNC)
 export RESULTS_DIR = $(RUN_DIR)
 export QT_QPA_PLATFORM = offscreen
@@ -50,7 +55,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 STAGE_TIMEOUT ?= 3600
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-cases check-flow-cases pins openroad clean-flow FORCE
+.PHONY: all synth floorplan scan place cts grt route final gds ci-flow check-floorplan check-floorplan-cases check-flow-cases pins openroad clean-flow FORCE
 all: place
 
 # content stamps
@@ -92,11 +97,16 @@ synth: $(RUN_DIR)/1_synth.v
 2_3_pdn_INPUTS = flow/pdn.tcl $(RUN_DIR)/2_2_macros.odb
 2_4_pins_INPUTS = flow/pins.tcl $(wildcard flow/pins/*.txt) $(RUN_DIR)/2_3_pdn.odb
 3_1_global_place_INPUTS = flow/global_place.tcl $(SDC_FUNC) $(RUN_DIR)/2_4_pins.odb $(REPORT_DIR)/1_synth_cells.txt
-3_place_INPUTS = flow/place.tcl $(SDC_FUNC) $(RUN_DIR)/3_1_global_place.odb
+3_2_scan_INPUTS = flow/scan.tcl $(RUN_DIR)/3_1_global_place.odb
+3_place_INPUTS = flow/place.tcl $(SDC_FUNC) $(RUN_DIR)/3_2_scan.odb
+4_cts_INPUTS = flow/cts.tcl flow/corners.tcl $(SDC_FUNC) $(RUN_DIR)/3_place.odb
+5_1_grt_INPUTS = flow/global_route.tcl flow/corners.tcl $(SDC_FUNC) $(RUN_DIR)/4_cts.odb
+5_2_route_INPUTS = flow/route.tcl $(RUN_DIR)/5_1_grt.odb
+6_final_INPUTS = flow/final.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_2_route.odb
 
 define openroad_stage
 $(RUN_DIR)/$(1).sha256: $(filter $(RUN_DIR)/%,$($(1)_INPUTS)) FORCE
-	$$(call stamp,$(FLOW_COMMON) $($(1)_INPUTS),$$(call stage_settings,flow/load.tcl flow/$(2).tcl))
+	$$(call stamp,$(FLOW_COMMON) $($(1)_INPUTS),$$(call stage_settings,flow/load.tcl flow/corners.tcl flow/$(2).tcl))
 
 $(RUN_DIR)/$(1).odb: $(RUN_DIR)/$(1).sha256
 	rm -f $$@
@@ -109,10 +119,40 @@ $(eval $(call openroad_stage,2_2_macros,macros))
 $(eval $(call openroad_stage,2_3_pdn,pdn))
 $(eval $(call openroad_stage,2_4_pins,pins))
 $(eval $(call openroad_stage,3_1_global_place,global_place))
+$(eval $(call openroad_stage,3_2_scan,scan))
 $(eval $(call openroad_stage,3_place,place))
+$(eval $(call openroad_stage,4_cts,cts))
+$(eval $(call openroad_stage,5_1_grt,global_route))
+$(eval $(call openroad_stage,5_2_route,route))
+$(eval $(call openroad_stage,6_final,final))
 
 floorplan: $(RUN_DIR)/2_4_pins.odb
+scan: $(RUN_DIR)/3_2_scan.odb
 place: $(RUN_DIR)/3_place.odb
+cts: $(RUN_DIR)/4_cts.odb
+grt: $(RUN_DIR)/5_1_grt.odb
+route: $(RUN_DIR)/5_2_route.odb
+final: $(RUN_DIR)/6_final.odb
+gds: $(RUN_DIR)/6_final.gds
+
+# stream
+# KLayout reads the final DEF with the reduced stack's layer map and LEFs, and
+# replaces each cell by the kit's layout. the macros have no layout in the kit
+# and stay as empty cells.
+FLOW_HOME ?= /opt/orfs/flow
+space := $(subst ,, )
+GDS_INPUTS = $(RUN_DIR)/6_final.def $(CELL_GDS) $(KIT_DIR)/KLayout/asap7.lyt
+
+$(RUN_DIR)/6_final.gds.sha256: $(RUN_DIR)/6_final.odb FORCE
+	$(call stamp,$(GDS_INPUTS),)
+
+$(RUN_DIR)/6_final.gds: $(RUN_DIR)/6_final.gds.sha256
+	rm -f $@
+	GDS_ALLOW_EMPTY='$(subst $(space),|,$(MACRO_NAMES))' timeout $(STAGE_TIMEOUT) klayout -zz \
+	  -rd design_name=$(DESIGN) -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd layer_map= \
+	  -rd in_def=$(RUN_DIR)/6_final.def -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log > /dev/null
+	@test -f $@
 
 # any script in the flow's environment, as in make openroad SCRIPT=look.tcl
 openroad:

@@ -61,3 +61,29 @@ export V6_CUT_PITCH = 0.08 0.08
 # placement
 export PLACE_DENSITY = 0.50
 export CLOCK_WIRE_LAYER = M5
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_OUT_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT)
+
+# clock tree
+export CTS_BUFFERS = BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT)
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT)
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLOCK_ROUTING_LAYER = M4
+# the detailed router's misses after its first passes were nearly all on M2
+# and M3, which global routing had filled to 42% and 35% while M7 stayed
+# empty, so the lower layers get less of their capacity and the upper ones more
+export ROUTING_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# bumps
+# the chip's bump array as the floorplan assumes it, to be confirmed by chip integration
+export BUMP_PITCH = 50
+export BUMP_PAD = 16

@@ -2,14 +2,24 @@ source flow/load.tcl
 
 read_views
 read_timing_views
-read_db $results/3_1_global_place.odb
+read_db $results/3_2_scan.odb
 read_constraints
 set_wire_parasitics
 set_dont_use $::env(SYNTH_DONT_USE)
 
+# port buffers
+# the test controls are held by case analysis in this mode, and neither
+# buffer_ports nor repair_design would touch them then, although scan_en
+# alone reaches every scan flop. they are freed for the electrical repair and
+# held again for the reports.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+buffer_ports -inputs -outputs
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_controls
 
 # legal placement
 detailed_placement

@@ -1,0 +1,191 @@
+source flow/load.tcl
+source flow/corners.tcl
+
+read_views
+read_corner_views
+read_db $results/3_place.odb
+read_constraints
+set_wire_parasitics
+set_dont_use $::env(SYNTH_DONT_USE)
+set block [ord::get_db_block]
+
+# macro clock pins
+# the tree builder would give the macros a tree of their own, balanced apart
+# from the registers. their clock pins are taken off before the tree is built
+# and hung on the register tree after it.
+sta::worst_slack -max
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [sta::is_clock $pin]} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+    }
+  }
+}
+foreach entry $macro_clocks {
+  [lindex $entry 0] disconnect
+}
+if {[llength $macro_clocks] == 0} {
+  error "found no macro clock pins"
+}
+
+# clock tree
+# one tree from clk through the axi clock gate and the inserted gates, in
+# buffers of the first flavour, with wires estimated on CLOCK_WIRE_LAYER.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets
+
+# gate padding
+# the tree builder pads the clock input of the axi clock gate with a chain of
+# delay buffers, which clocks the registers behind that gate and its nested
+# gate some 200 ps after all others (about 250 ps of hold lost at both
+# corners on the crossings). a chain of delay buffers that feeds a clock gate
+# alone is taken out again.
+set unpadded 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match delaybuf_* [$driver getName]]} {
+      break
+    }
+    lappend chain [list $driver $net]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  foreach link $chain {
+    lassign $link buffer output
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr unpadded
+  }
+}
+
+# macros on the register tree
+# each macro gets a buffer of its own beside its clock pin, driven from the
+# net that feeds the nearest leaf buffer of its clock, so that it sits at the
+# depth of the registers. on a leaf net itself the macro pin's load slowed
+# that leaf by about 50 ps and left 80 ps of slew at the pin.
+proc tree_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet]]
+        }
+      }
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  set box [$iterm getBBox]
+  set best ""
+  foreach leaf [tree_leaves $root] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $driver]
+    }
+  }
+  if {$best eq ""} {
+    set parent $root
+  } else {
+    set parent [[[[lindex $best 1] getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+
+write_db $results/4_1_cts_tree.odb
+
+# timing after the tree
+read_built_constraints
+estimate_parasitics -placement
+
+utl::teeFileBegin $reports/4_cts_before_repair.txt
+report_clock_skew -setup -digits 1
+report_corner_slack
+utl::teeFileEnd
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+utl::teeFileBegin $reports/4_cts.txt
+report_design_area
+puts "delay buffers taken out   $unpadded"
+puts "macro clock buffers       $index"
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -clocks clk -digits 1
+report_corner_slack
+report_checks -path_delay max -scenes ss -group_path_count 3 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes ff -group_path_count 3 -endpoint_path_count 1 -format end
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1
+utl::teeFileEnd
+
+write_checkpoint 4_cts
