@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 NUM_THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
 
 include flow/config.mk
@@ -139,7 +140,6 @@ gds: $(RUN_DIR)/6_final.gds
 # KLayout reads the final DEF with the reduced stack's layer map and LEFs, and
 # replaces each cell by the kit's layout. the macros have no layout in the kit
 # and stay as empty cells.
-FLOW_HOME ?= /opt/orfs/flow
 space := $(subst ,, )
 GDS_INPUTS = $(RUN_DIR)/6_final.def $(CELL_GDS) $(KIT_DIR)/KLayout/asap7.lyt
 
