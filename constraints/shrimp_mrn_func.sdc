@@ -27,6 +27,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 # synchronizers work as in operation
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# scan_in reaches only SI pins, which scan_en = 0 deselects, so its value plays no part
+set_case_analysis 0 [get_ports scan_in*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -19,13 +19,13 @@ proc report_corner_slack {} {
 }
 
 # timing after the clock tree: budgets from the mean arrival, propagated
-# clocks, and scan_en free so that the scan links between flops are timed
-# and get hold repair. sign-off holds scan_en by mode.
+# clocks, and scan_en and scan_in free so that the scan links are timed
+# and get hold repair. sign-off holds them by mode.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_in*}]
 
   # scan_shift times scan_in and the axi inputs from the mean arrival of clk,
   # although the axi registers are clocked later, behind the axi gate. the

@@ -8,11 +8,11 @@ set_wire_parasitics
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # port buffers
-# the test controls are held by case analysis in this mode, and neither
+# the test controls and scan inputs are held by case analysis in this mode, and neither
 # buffer_ports nor repair_design would touch them then, although scan_en
 # alone reaches every scan flop. they are freed for the electrical repair and
 # held again for the reports.
-set test_controls [get_ports {scan_en test_mode}]
+set test_controls [get_ports {scan_en test_mode scan_in*}]
 unset_case_analysis $test_controls
 buffer_ports -inputs -outputs
 

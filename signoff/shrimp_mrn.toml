@@ -54,6 +54,21 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "core and AXI resets are asynchronous inputs, each released through its own two-flop synchronizer"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the AXI slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the writable fields of CTRL and THRESH lie in bits 6 to 0, so only the low byte of a write and its strobe are used"
+
+[[allow]]
+what = "unread_input"
+names = ["ls_vd_store_addr[24]", "ls_vd_store_addr[25]", "ls_vd_store_addr[26]", "ls_vd_store_addr[66]", "ls_vd_store_addr[67]", "ls_vd_store_addr[68]"]
+reason = "the store-site index and tag hash address bits 8 to 0, 23 to 9 and 41 to 27 of each lane's store address, which leaves bits 26 to 24 out"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
