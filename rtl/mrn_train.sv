@@ -168,7 +168,7 @@ module mrn_train (
 
   // training queue
   // the verdicts of the last edge are taken as the queue tail, so a verdict can read in the cycle after it is accepted
-  operation_t [7:0] queue_q;
+  operation_t queue_q [8];
   logic [3:0] count_q;
   logic [1:0] lane_count;
   operation_t first_operation;
