@@ -35,6 +35,7 @@ vt_libs = $(foreach vt,$(VT_LIST),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 LIBS_SS = $(strip $(call vt_libs,SS))
 LIBS_FF = $(strip $(call vt_libs,FF))
+LIBS_TT = $(strip $(call vt_libs,TT))
 DFF_LIB_SS = $(LIB_DIR)/asap7sc7p5t_SEQ_$(PRIMARY_VT)VT_SS_nldm_220123.lib
 # the macros have a typical view only, which serves both corners
 MACRO_LIBS_SS = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
@@ -45,7 +46,7 @@ RTL_FILES := $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1]))
 RTL_INCLUDES := $(shell python3 -c 'import json,sys,glob; d=json.load(open(sys.argv[1])); print(" ".join(f for i in d.get("inc") or [] for f in sorted(glob.glob(i+"/*.svh"))))' $(DESIGN_JSON) 2>/dev/null)
 
 export NUM_THREADS
-export TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL TRACKS_TCL LIBS_SS DFF_LIB_SS MACRO_LIBS_SS LIBS_FF MACRO_LIBS_FF
+export TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL TRACKS_TCL LIBS_SS DFF_LIB_SS MACRO_LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS_FF
 export RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
 export SDC_FILE = $(SDC_FUNC)
 export RESULTS_DIR = $(RUN_DIR)
@@ -153,6 +154,23 @@ $(RUN_DIR)/6_final.gds: $(RUN_DIR)/6_final.gds.sha256
 	  -rd in_def=$(RUN_DIR)/6_final.def -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log > /dev/null
 	@test -f $@
+
+# hand-off views
+# a Liberty timing model for each corner, each written in a session of its own,
+# and with the slow one the LEF abstract and the SDC as the model reads it.
+VIEW_CORNERS = SS TT FF
+VIEW_FILES = $(foreach c,$(VIEW_CORNERS),$(RUN_DIR)/$(DESIGN)_$(c).lib)
+
+$(RUN_DIR)/$(DESIGN)_%.lib: export VIEW_CORNER = $*
+$(RUN_DIR)/$(DESIGN)_%.lib: $(RUN_DIR)/6_final.odb flow/views.tcl $(SDC_FUNC)
+	$(call run_openroad,flow/views.tcl,7_views_$*)
+	@test -f $@
+
+$(RUN_DIR)/$(DESIGN).lef: $(RUN_DIR)/$(DESIGN)_SS.lib
+
+.PHONY: views handoff
+views: $(VIEW_FILES) $(RUN_DIR)/$(DESIGN).lef
+handoff: gds views
 
 # any script in the flow's environment, as in make openroad SCRIPT=look.tcl
 openroad:
