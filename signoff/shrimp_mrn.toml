@@ -10,10 +10,11 @@ gds = "build/shrimp_mrn/6_final.gds"
 # power on the workload run, fed at the bump array that the floorplan assumes
 # (a 50 um array of 16 um pads on M7 for each rail, VSS offset by 25 um both
 # ways, from the core's lower-left corner). the feed points are the M7 straps
-# under each pad, as flow/final.tcl lists them in 6_final_power_sources.toml.
+# that each pad overlaps, as flow/bumps.tcl writes them into
+# reports/6_final_power_sources.toml, from which these lines are copied.
 [power]
 workload = "test=workload"
-sources.VDD = [["M7", 56.052, 2.160], ["M7", 56.052, 6.160], ["M7", 56.052, 10.160], ["M7", 56.052, 44.160], ["M7", 56.052, 48.160], ["M7", 56.052, 52.160], ["M7", 56.052, 56.160], ["M7", 56.052, 60.160], ["M7", 56.052, 94.160], ["M7", 56.052, 98.160], ["M7", 56.052, 102.160], ["M7", 56.052, 106.160], ["M7", 56.052, 110.160], ["M7", 110.052, 2.160], ["M7", 110.052, 6.160], ["M7", 110.052, 10.160], ["M7", 99.252, 2.160], ["M7", 99.252, 6.160], ["M7", 99.252, 10.160], ["M7", 110.052, 44.160], ["M7", 110.052, 48.160], ["M7", 110.052, 52.160], ["M7", 110.052, 56.160], ["M7", 110.052, 60.160], ["M7", 99.252, 44.160], ["M7", 99.252, 48.160], ["M7", 99.252, 52.160], ["M7", 99.252, 56.160], ["M7", 99.252, 60.160], ["M7", 110.052, 94.160], ["M7", 110.052, 98.160], ["M7", 110.052, 102.160], ["M7", 110.052, 106.160], ["M7", 110.052, 110.160], ["M7", 99.252, 94.160], ["M7", 99.252, 98.160], ["M7", 99.252, 102.160], ["M7", 99.252, 106.160], ["M7", 99.252, 110.160], ["M7", 153.252, 2.160], ["M7", 153.252, 6.160], ["M7", 153.252, 10.160], ["M7", 153.252, 44.160], ["M7", 153.252, 48.160], ["M7", 153.252, 52.160], ["M7", 153.252, 56.160], ["M7", 153.252, 60.160], ["M7", 153.252, 94.160], ["M7", 153.252, 98.160], ["M7", 153.252, 102.160], ["M7", 153.252, 106.160], ["M7", 153.252, 110.160], ["M7", 207.252, 2.160], ["M7", 207.252, 6.160], ["M7", 207.252, 10.160], ["M7", 207.252, 44.160], ["M7", 207.252, 48.160], ["M7", 207.252, 52.160], ["M7", 207.252, 56.160], ["M7", 207.252, 60.160], ["M7", 207.252, 94.160], ["M7", 207.252, 98.160], ["M7", 207.252, 102.160], ["M7", 207.252, 106.160], ["M7", 207.252, 110.160], ["M7", 250.452, 2.160], ["M7", 250.452, 6.160], ["M7", 250.452, 10.160], ["M7", 250.452, 44.160], ["M7", 250.452, 48.160], ["M7", 250.452, 52.160], ["M7", 250.452, 56.160], ["M7", 250.452, 60.160], ["M7", 250.452, 94.160], ["M7", 250.452, 98.160], ["M7", 250.452, 102.160], ["M7", 250.452, 106.160], ["M7", 250.452, 110.160]]
+sources.VDD = [["M7", 12.852, 2.160], ["M7", 12.852, 6.160], ["M7", 12.852, 10.160], ["M7", 12.852, 44.160], ["M7", 12.852, 48.160], ["M7", 12.852, 52.160], ["M7", 12.852, 56.160], ["M7", 12.852, 60.160], ["M7", 12.852, 94.160], ["M7", 12.852, 98.160], ["M7", 12.852, 102.160], ["M7", 12.852, 106.160], ["M7", 12.852, 110.160], ["M7", 56.052, 2.160], ["M7", 56.052, 6.160], ["M7", 56.052, 10.160], ["M7", 56.052, 44.160], ["M7", 56.052, 48.160], ["M7", 56.052, 52.160], ["M7", 56.052, 56.160], ["M7", 56.052, 60.160], ["M7", 56.052, 94.160], ["M7", 56.052, 98.160], ["M7", 56.052, 102.160], ["M7", 56.052, 106.160], ["M7", 56.052, 110.160], ["M7", 110.052, 2.160], ["M7", 110.052, 6.160], ["M7", 110.052, 10.160], ["M7", 99.252, 2.160], ["M7", 99.252, 6.160], ["M7", 99.252, 10.160], ["M7", 110.052, 44.160], ["M7", 110.052, 48.160], ["M7", 110.052, 52.160], ["M7", 110.052, 56.160], ["M7", 110.052, 60.160], ["M7", 99.252, 44.160], ["M7", 99.252, 48.160], ["M7", 99.252, 52.160], ["M7", 99.252, 56.160], ["M7", 99.252, 60.160], ["M7", 110.052, 94.160], ["M7", 110.052, 98.160], ["M7", 110.052, 102.160], ["M7", 110.052, 106.160], ["M7", 110.052, 110.160], ["M7", 99.252, 94.160], ["M7", 99.252, 98.160], ["M7", 99.252, 102.160], ["M7", 99.252, 106.160], ["M7", 99.252, 110.160], ["M7", 153.252, 2.160], ["M7", 153.252, 6.160], ["M7", 153.252, 10.160], ["M7", 153.252, 44.160], ["M7", 153.252, 48.160], ["M7", 153.252, 52.160], ["M7", 153.252, 56.160], ["M7", 153.252, 60.160], ["M7", 153.252, 94.160], ["M7", 153.252, 98.160], ["M7", 153.252, 102.160], ["M7", 153.252, 106.160], ["M7", 153.252, 110.160], ["M7", 207.252, 2.160], ["M7", 207.252, 6.160], ["M7", 207.252, 10.160], ["M7", 207.252, 44.160], ["M7", 207.252, 48.160], ["M7", 207.252, 52.160], ["M7", 207.252, 56.160], ["M7", 207.252, 60.160], ["M7", 207.252, 94.160], ["M7", 207.252, 98.160], ["M7", 207.252, 102.160], ["M7", 207.252, 106.160], ["M7", 207.252, 110.160], ["M7", 250.452, 2.160], ["M7", 250.452, 6.160], ["M7", 250.452, 10.160], ["M7", 250.452, 44.160], ["M7", 250.452, 48.160], ["M7", 250.452, 52.160], ["M7", 250.452, 56.160], ["M7", 250.452, 60.160], ["M7", 250.452, 94.160], ["M7", 250.452, 98.160], ["M7", 250.452, 102.160], ["M7", 250.452, 106.160], ["M7", 250.452, 110.160]]
 sources.VSS = [["M7", 29.052, 19.160], ["M7", 29.052, 23.160], ["M7", 29.052, 27.160], ["M7", 29.052, 31.160], ["M7", 29.052, 35.160], ["M7", 29.052, 69.160], ["M7", 29.052, 73.160], ["M7", 29.052, 77.160], ["M7", 29.052, 81.160], ["M7", 29.052, 85.160], ["M7", 83.052, 19.160], ["M7", 83.052, 23.160], ["M7", 83.052, 27.160], ["M7", 83.052, 31.160], ["M7", 83.052, 35.160], ["M7", 72.252, 19.160], ["M7", 72.252, 23.160], ["M7", 72.252, 27.160], ["M7", 72.252, 31.160], ["M7", 72.252, 35.160], ["M7", 83.052, 69.160], ["M7", 83.052, 73.160], ["M7", 83.052, 77.160], ["M7", 83.052, 81.160], ["M7", 83.052, 85.160], ["M7", 72.252, 69.160], ["M7", 72.252, 73.160], ["M7", 72.252, 77.160], ["M7", 72.252, 81.160], ["M7", 72.252, 85.160], ["M7", 137.052, 19.160], ["M7", 137.052, 23.160], ["M7", 137.052, 27.160], ["M7", 137.052, 31.160], ["M7", 137.052, 35.160], ["M7", 126.252, 19.160], ["M7", 126.252, 23.160], ["M7", 126.252, 27.160], ["M7", 126.252, 31.160], ["M7", 126.252, 35.160], ["M7", 137.052, 69.160], ["M7", 137.052, 73.160], ["M7", 137.052, 77.160], ["M7", 137.052, 81.160], ["M7", 137.052, 85.160], ["M7", 126.252, 69.160], ["M7", 126.252, 73.160], ["M7", 126.252, 77.160], ["M7", 126.252, 81.160], ["M7", 126.252, 85.160], ["M7", 180.252, 19.160], ["M7", 180.252, 23.160], ["M7", 180.252, 27.160], ["M7", 180.252, 31.160], ["M7", 180.252, 35.160], ["M7", 180.252, 69.160], ["M7", 180.252, 73.160], ["M7", 180.252, 77.160], ["M7", 180.252, 81.160], ["M7", 180.252, 85.160], ["M7", 234.252, 19.160], ["M7", 234.252, 23.160], ["M7", 234.252, 27.160], ["M7", 234.252, 31.160], ["M7", 234.252, 35.160], ["M7", 223.452, 19.160], ["M7", 223.452, 23.160], ["M7", 223.452, 27.160], ["M7", 223.452, 31.160], ["M7", 223.452, 35.160], ["M7", 234.252, 69.160], ["M7", 234.252, 73.160], ["M7", 234.252, 77.160], ["M7", 234.252, 81.160], ["M7", 234.252, 85.160], ["M7", 223.452, 69.160], ["M7", 223.452, 73.160], ["M7", 223.452, 77.160], ["M7", 223.452, 81.160], ["M7", 223.452, 85.160]]
 
 [platform]
