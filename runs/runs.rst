@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules (no extraction). Stages after placement have not been run yet, so overflow and DRC counts are not available.
+One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off. ``signoff.csv`` holds the main figures of the first full sign-off, written by ``signoff run --record``.
+
+The RTL is frozen at commit ``135a0e1``, whose RTL and design description are those of ``318f77d``, the RTL of the first routed database. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +53,30 @@ One row per run that decided something. Slack is at the SS corner in mode ``func
      - 
      - 13,840 (design)
      - 47,014 synthesised
+   * - placement after the second review's changes, depth 24
+     - placement
+     - 9.3
+     - 0.0
+     - -10.0
+     - 
+     - 
+     - 14,228 (design)
+     - 49,418 synthesised
+   * - first pass, clock tree (RTL 318f77d)
+     - clock tree
+     - 3.1
+     - 
+     - -4.1 (FF)
+     - 
+     - 
+     - 15,451 (design)
+     - 
+   * - first pass, routed (RTL 318f77d)
+     - GDS
+     - 8.2
+     - 0.0
+     - 7.8 (func, FF); -113.9 (scan_shift, SS)
+     - 0
+     - 0 (router), 0 judged (sign-off)
+     - 9,067 (cells)
+     - 67,370 placed

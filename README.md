@@ -2,29 +2,36 @@
 
 Shrimp-MRN is the memory renaming and stack engine of the server core. It sits beside the register renamer and, for every slot of a six-slot rename group, returns a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds the store's data. It holds a running RSP delta, an epoch per architectural register, a 24-entry store file read six times a cycle, and a pairing predictor and store-site table in ten SRAM macros, trained by the load-store unit's verdicts. The block is written in SystemVerilog and implemented flat on ASAP7 with M8 and M9 removed, at 800 MHz.
 
-![placed layout](runs/img/place.png)
+![routed layout](runs/img/route.png)
 
 ## Status
 
-The RTL, the reference model, the testbench and the Murphi models are in place, and the flow runs from RTL to a placed database on the designed floorplan. Scan stitching, the clock tree, routing, GDS and the full sign-off run have not been made yet, so the block is **not signed off**. Every sign-off check that needs the routed block stands in `signoff/pending`.
+The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message. The block has been taken through scan stitching, the clock tree and routing to a filled GDS, and the full sign-off has run on that database in both modes at SS, TT and FF. It is **not signed off**: the items in `signoff/pending` are open, each with its figure.
 
-The figures below come from a CI run of `make ci` on a clean clone of commit `072eb17` (the flow at 8 threads, synthesis and placement at SS, 0.63 V, 100 C, in mode `func`). Placement timing uses ideal clocks and the kit's wire RC, and the macros' timing comes from their typical view with a 10% derate, so every timing figure is an estimate until the routed run.
+The figures below come from the first routed database (flow of `3bc8a79` before the fixes listed in its run record, RTL `318f77d`, 8 threads) and from the full sign-off run on it (configuration of `de7f07f`, `signoff run signoff/shrimp_mrn.toml --record`). The SRAM macros have a typical timing view only, so every timing figure through them is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, 1.25 ns | slack >= 0 | +13.0 ps worst slack after placement | `build/shrimp_mrn/reports/3_place.txt` |
-| throughput | 4,800 micro-ops/us | 4,800 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 47,014 synthesised, store-file depth 24 | `build/shrimp_mrn/reports/1_synth_cells.txt` |
-| outline | 2.2 : 1, 46% starting utilization | core 248.292 x 112.860 um (2.200), 45.95% | `build/shrimp_mrn/reports/2_1_floorplan.txt` |
-| SLVT share | at most 35% of cells | 1.7% synthesised | `build/shrimp_mrn/reports/1_synth_cells.txt` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` (not yet in CI) |
-| mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors | `signoff --only mutants` |
-| hold at FF | slack >= 0 | not run (no clock tree) | |
-| static IR drop | 3% per rail | not run (no routed grid) | |
-| metal above M7 | none | not run (no GDS) | |
-| sign-off | SIGNOFF PASS | not run | |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed, ir failed, rtl, slack, clocks and electrical open; ir now in `signoff/pending` | full sign-off run, `runs/2026-12-20-signoff.rst` |
+| setup at SS, `func`, 1.25 ns | slack >= 0 | +8.2 ps (+81.7 at TT, +114.2 at FF) | sign-off, extracted |
+| hold, `func` | slack >= 0 | +7.8 ps at FF, +30.6 at SS | sign-off, extracted |
+| hold, `scan_shift` | slack >= 0 | -113.9 ps at SS, -65.2 at FF, 51 endpoints | sign-off, extracted |
+| clock slew at TT | at most 60 ps | 94.5 ps, 141 of 8,073 pins over | sign-off |
+| clock skew, insertion at SS | 60 ps, 450 ps (plan) | 55.9 ps, 364.7 ps (`clk`); 20.1 ps, 406.7 ps (`clk_axi`); sign-off's figure over both clocks together is 94.4 ps | `make check-clock-tree` on the routed database |
+| throughput | 4,800 micro-ops/us | 4,800 | bench, run `test=workload` |
+| size | about 50,000 cells | 49,418 synthesised, 67,370 placed with scan, port and hold buffers and the tree | sign-off |
+| outline | 2.2 : 1, 46% starting utilization | core 251.316 x 114.210 um (2.200), 46.08% at floorplan, 54.0% routed | `reports/2_1_floorplan.txt`, sign-off |
+| SLVT share | at most 35% of cells | 1.67% | `make check-floorplan-final` |
+| static IR drop | 3% per rail | 4.14% VDD, 3.82% VSS, at the south macro row (8.0% VDD before the feed points were corrected) | `signoff run --only ir` on the routed database |
+| metal above M7 | none | none: 0 shapes on V7, M8, V8, M9, V9 | `make check-gds-layers`, sign-off routing |
+| DRC, LVS | clean | 0 judged markers, LVS clean | sign-off |
+| power at TT | | 77.4 mW on the workload run, 58.9 mW of it macros | sign-off |
+| coverage | 90% of lines and branches | 100% and 99.6% | sign-off, in CI |
+| mutants | 26 of 30, 14 of 20 in control | passed | sign-off, in CI |
+| scan | 16 chains, balanced | 16 chains of 504 or 505 flops, a pattern through each | `make check-scan` |
+| four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 
-Open work on the front end: the two surviving mutants (a stuck bit 26 of slot 1's displacement, and the floor of the confidence decrement at a confidence of 1) need tests that reach them, the counterexample stimuli of the Murphi models are not yet runs of the testbench, and the store-file depth is to be decided again on the cell count of the current synthesis settings.
+Open work: the static drop at the macro row, the scan-shift hold misses, clock and data slew, and the rtl check's unmatched queue registers (see `signoff/pending`); a second full run of `make signoff` with the flow's fixes for the first three; the LEF abstract and Liberty models are written by `make views` but were not yet checked against the block's own timing.
 
 ## Layout of the repository
 
@@ -33,11 +40,11 @@ Open work on the front end: the two surviving mutants (a stuck bit 26 of slot 1'
 | `rtl/` | the design, one module per file; `rtl/sim/` holds the simulation models of the two macros |
 | `model/` | the reference model (`mrn_ref.sv`) and the Murphi models of the pairing protocol (`murphi/`) |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the store-file unit test, the kit QA test and the bad inputs that the project's own checks must reject (`tests/cases/`) |
+| `tests/` | the store-file unit test, the kit QA test, the own checks (`checks.mk`) and the bad inputs that they must reject (`tests/cases/`) |
 | `constraints/` | one SDC for each mode, `func` and `scan_shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the reduced-stack kit set-up (`flow/kit/`) and the pin-order files |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `doc/` | the plan, the interface specification and the design review |
+| `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
@@ -50,14 +57,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/shrimp_mrn.toml --only lock,design,bench,mutants`, the kit QA, the flow through placement with its gates (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), `signoff run --early` on the placed database, and the floorplan check.
+It runs `signoff run signoff/shrimp_mrn.toml --only lock,design,bench,mutants,coverage`, the kit QA, the store-file unit test, the flow through placement with its gates (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan-chain check with its bad inputs, the four-state simulation with its bad input, the bad inputs of the GDS layer check, and `signoff run --early` on the placed database.
+
+The full sign-off is:
+
+    make signoff
+
+It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. From the stage times of the first pass it should take about three hours at 8 threads; it has not yet been run end to end.
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow stages; each stage is redone only when the content of its inputs changes |
-| `make check-floorplan` | holds the placed design and the flow settings to the floorplan targets |
+| `make synth`, `floorplan`, `scan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stages; each stage is redone only when the content of its inputs changes |
+| `make views`, `make handoff` | Liberty models at SS, TT and FF, LEF abstract and SDC; with the GDS |
+| `make checks` | the own checks on the routed results: four-state simulation of the RTL and both netlists, scan shift through every chain, GDS layers, clock skew and insertion delay, floorplan and routing layers |
+| `make checks-cases` | every bad input of the own checks, each of which must be refused for its own fault |
+| `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make store-file-test` | the store-file unit test at depths 24, 32 and 40 |
-| `make model-fault` | plants six faults in copies of the Murphi models and expects each to be caught |
-| `make kit-qa-fault` | runs the kit QA on three bad views and expects each to fail |
 | `make model` | both Murphi models (outside CI) |
-| `make kit-qa` | the QA test of the reduced-stack views |
+| `make model-fault` | plants seven faults in copies of the Murphi models and expects each to be caught |
+| `make kit-qa`, `make kit-qa-fault` | the QA test of the reduced-stack views, and its three bad views |
