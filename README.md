@@ -17,7 +17,7 @@ The figures below come from the first routed database (flow of `3bc8a79` before 
 | hold, `func` | slack >= 0 | +7.8 ps at FF, +30.6 at SS | sign-off, extracted |
 | hold, `scan_shift` | slack >= 0 | -113.9 ps at SS, -65.2 at FF, 51 endpoints | sign-off, extracted |
 | clock slew at TT | at most 60 ps | 94.5 ps, 141 of 8,073 pins over | sign-off |
-| clock skew, insertion at SS | 60 ps, 450 ps (plan) | 55.9 ps, 364.7 ps (`clk`); 20.1 ps, 406.7 ps (`clk_axi`); sign-off's figure over both clocks together is 94.4 ps | `make check-clock-tree` on the routed database |
+| clock skew, insertion at SS | 60 ps, 450 ps (plan) | 55.9 ps, 364.7 ps (`clk`); 20.1 ps, 406.7 ps (`clk_axi`); sign-off's own clock_skew figure is 94.4 ps | `make check-clock-tree` on the routed database |
 | throughput | 4,800 micro-ops/us | 4,800 | bench, run `test=workload` |
 | size | about 50,000 cells | 49,418 synthesised, 67,370 placed with scan, port and hold buffers and the tree | sign-off |
 | outline | 2.2 : 1, 46% starting utilization | core 251.316 x 114.210 um (2.200), 46.08% at floorplan, 54.0% routed | `reports/2_1_floorplan.txt`, sign-off |
@@ -31,7 +31,7 @@ The figures below come from the first routed database (flow of `3bc8a79` before 
 | scan | 16 chains, balanced | 16 chains of 504 or 505 flops, a pattern through each | `make check-scan` |
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 
-Open work: the static drop at the macro row, the scan-shift hold misses, clock and data slew, and the rtl check's unmatched queue registers (see `signoff/pending`); a second full run of `make signoff` with the flow's fixes for the first three; the LEF abstract and Liberty models are written by `make views` but were not yet checked against the block's own timing.
+Open work: the static drop at the macro row, the scan-shift hold misses, clock and data slew, and the rtl check's unmatched queue registers (see `signoff/pending`). The flow already holds fixes for the scan-shift hold and the data slew, not yet run to the end; a wider grid over the macro row, smaller clock leaf clusters and a synthesis of the queue that keeps its words are not yet made. `make signoff` has not yet run end to end from a clean checkout, and the Liberty models at TT and FF have not yet been written by a run.
 
 ## Layout of the repository
 
