@@ -101,21 +101,24 @@ synth: $(RUN_DIR)/1_synth.v
 3_1_global_place_INPUTS = flow/global_place.tcl $(SDC_FUNC) $(RUN_DIR)/2_4_pins.odb $(REPORT_DIR)/1_synth_cells.txt
 3_2_scan_INPUTS = flow/scan.tcl $(RUN_DIR)/3_1_global_place.odb
 3_place_INPUTS = flow/place.tcl $(SDC_FUNC) $(RUN_DIR)/3_2_scan.odb
-4_cts_INPUTS = flow/cts.tcl flow/corners.tcl $(SDC_FUNC) $(RUN_DIR)/3_place.odb
+4_cts_INPUTS = flow/cts.tcl flow/corners.tcl $(SDC_FUNC) $(RUN_DIR)/3_place.odb $(RUN_DIR)/scan_chains.txt
 5_1_grt_INPUTS = flow/global_route.tcl flow/corners.tcl $(SDC_FUNC) $(RUN_DIR)/4_cts.odb
 5_2_route_INPUTS = flow/route.tcl $(RUN_DIR)/5_1_grt.odb
-5_3_eco_INPUTS = flow/eco.tcl flow/extract.tcl flow/eco_apply.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_2_route.odb
-6_final_INPUTS = flow/final.tcl flow/bumps.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_3_eco.odb
+5_3_eco_INPUTS = flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_2_route.odb
+6_final_INPUTS = flow/final.tcl flow/corner_report.tcl flow/bumps.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_3_eco.odb
 
 define openroad_stage
 $(RUN_DIR)/$(1).sha256: $(filter $(RUN_DIR)/%,$($(1)_INPUTS)) FORCE
-	$$(call stamp,$(FLOW_COMMON) $($(1)_INPUTS),$$(call stage_settings,flow/load.tcl flow/corners.tcl flow/$(2).tcl))
+	$$(call stamp,$(FLOW_COMMON) $($(1)_INPUTS),$$(call stage_settings,flow/load.tcl flow/corners.tcl $(filter %.tcl,$($(1)_INPUTS))))
 
 $(RUN_DIR)/$(1).odb: $(RUN_DIR)/$(1).sha256
 	rm -f $$@
 	$$(call run_openroad,flow/$(2).tcl,$(1))
 	@test -f $$@
 endef
+
+# the scan stage also writes the chain list
+$(RUN_DIR)/scan_chains.txt: $(RUN_DIR)/3_2_scan.odb
 
 $(eval $(call openroad_stage,2_1_floorplan,floorplan))
 $(eval $(call openroad_stage,2_2_macros,macros))

@@ -241,6 +241,160 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan order by leaf
+# the chains were stitched by location before the tree was built, and two
+# thirds of their links then joined flops on different leaves, whose clocks
+# differ by up to 70 ps at FF. those links took about 5,500 of the hold
+# buffers. each chain keeps its flops, now taken leaf by leaf in the order in
+# which the chain first met each leaf, nearest flop first within a leaf.
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# a buffer or inverter that placement put on a scan link and that now drives
+# nothing is removed, with any before it that then drive nothing
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [net_loads $net] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set flops_by_name {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set flops_by_name [string map {\\ ""} [$inst getName]] $inst
+  }
+}
+set fd [open $results/scan_chains.txt]
+set chain_lines [split [string trim [read $fd]] "\n"]
+close $fd
+set chain_order {}
+foreach line $chain_lines {
+  if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> chain scan_in scan_out count]} {
+    dict set chain_order $chain [list $scan_in $scan_out {}]
+    continue
+  }
+  if {![dict exists $flops_by_name $line]} {
+    error "scan flop $line of chain $chain is not in the database"
+  }
+  set inst [dict get $flops_by_name $line]
+  set entry [dict get $chain_order $chain]
+  dict set chain_order $chain [list [lindex $entry 0] [lindex $entry 1] [concat [lindex $entry 2] [list $inst]]]
+}
+
+set links_before 0
+set links_after 0
+set same_before 0
+set same_after 0
+set length_before 0
+set length_after 0
+set scan_out_gates {}
+dict for {chain entry} $chain_order {
+  lassign $entry scan_in scan_out members
+  set groups [dict create]
+  foreach inst $members {
+    dict lappend groups [clock_leaf $inst] $inst
+  }
+  set order {}
+  lassign [[lindex $members 0] getLocation] x y
+  dict for {leaf flops} $groups {
+    while {[llength $flops] > 0} {
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach flop $flops {
+        lassign [$flop getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $flops $best]
+      set flops [lreplace $flops $best $best]
+      lappend order $flop
+      lassign [$flop getLocation] x y
+    }
+  }
+  foreach {list counter same length} {members links_before same_before length_before order links_after same_after length_after} {
+    set previous ""
+    foreach flop [set $list] {
+      if {$previous ne ""} {
+        incr $counter
+        if {[clock_leaf $flop] eq [clock_leaf $previous]} {
+          incr $same
+        }
+        lassign [$flop getLocation] x1 y1
+        lassign [$previous getLocation] x0 y0
+        set $length [expr {[set $length] + abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+      set previous $flop
+    }
+  }
+
+  # stitch in the new order
+  set previous [[$block findBTerm $scan_in] getNet]
+  set released {}
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    set old [$scan_input getNet]
+    if {$old ne $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+      lappend released $old
+    }
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set gate [$block findInst scan_out_gate_$chain]
+  set gate_input [$gate findITerm A]
+  if {[$gate_input getNet] ne $previous} {
+    set old [$gate_input getNet]
+    $gate_input disconnect
+    $gate_input connect $previous
+    lappend released $old
+  }
+  foreach net $released {
+    remove_unloaded $net
+  }
+  dict set chain_order $chain [list $scan_in $scan_out $order]
+}
+
+set fd [open $results/4_cts_scan_chains.txt w]
+dict for {chain entry} $chain_order {
+  lassign $entry scan_in scan_out members
+  puts $fd "chain $chain $scan_in $scan_out [llength $members]"
+  foreach flop $members {
+    puts $fd [string map {\\ ""} [$flop getName]]
+  }
+}
+close $fd
+puts [format "scan order: links on one leaf %d of %d before, %d of %d after; length %.0f um before, %.0f um after" \
+  $same_before $links_before $same_after $links_after [microns $length_before] [microns $length_after]]
+
 write_db $results/4_1_cts_tree.odb
 
 # timing after the tree
@@ -268,6 +422,7 @@ report_design_area
 puts "delay buffers taken out   $unpadded"
 puts "macro clock buffers       $index"
 puts "registers moved to leaves $lifted"
+puts "scan links on one leaf    $same_after of $links_after ($same_before before)"
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_clock_latency -clocks clk -digits 1

@@ -55,7 +55,7 @@ check-4state-cases: $(CELL_MODELS)
 # the chains are simulated on the netlist that the flow writes, against the
 # chain list of the scan stage.
 SCAN_NETLIST ?= $(FINAL_NETLIST)
-SCAN_CHAIN_LIST ?= $(RUN_DIR)/scan_chains.txt
+SCAN_CHAIN_LIST ?= $(RUN_DIR)/4_cts_scan_chains.txt
 
 check-scan: $(CELL_MODELS)
 	@mkdir -p $(REPORT_DIR)
