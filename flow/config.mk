@@ -85,7 +85,7 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # and M3, which global routing had filled to 42% and 35% while M7 stayed
 # empty, so the lower layers get less of their capacity and the upper ones more
 export ROUTING_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 

@@ -38,8 +38,24 @@ report_checks -path_delay min -scenes ff -group_path_count 3 -endpoint_path_coun
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1
 utl::teeFileEnd
 
+# the worst setup at SS and hold at FF, each corner in a session of its own
+foreach corner {SS FF} {
+  set ::env(REPORT_CORNER) $corner
+  exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/corner_report.tcl >@ stdout 2>@ stderr
+}
+
 source flow/bumps.tcl
 
 # picture
 set picture_options [list -display_option {Misc/Instances/names false}]
 save_image -width 800 {*}$picture_options $reports/6_final.png
+
+# placement density with the macros, routing layers hidden
+set picture_options [list -display_option {Misc/Instances/names false} -display_option {{Heat Maps/Placement Density} true}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    lappend picture_options -display_option [list Layers/[$layer getName] false]
+  }
+}
+gui::set_heatmap Placement rebuild
+save_image -width 800 {*}$picture_options $reports/6_final_placement.png

@@ -60,7 +60,9 @@ report_corner_slack
 utl::teeFileEnd
 
 # the first routed run, repaired without margins, broke the 320 ps slew limit
-# at 107 pins once extracted (up to 381 ps at SS)
+# at 107 pins once extracted (up to 381 ps at SS). on the routed database of
+# 29b54f0 the extracted slew of the pins over 200 ps was on average 1.08 and
+# at most 1.51 times the figure here.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -68,6 +70,11 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+
+# the setup repair sizes up loads after the slew repair. on the routed
+# database of 29b54f0 two placement buffers that it left at 280 ps here came
+# to 346 ps once extracted, so slew is repaired again before hold.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
