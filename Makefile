@@ -162,21 +162,59 @@ $(RUN_DIR)/6_final.gds: $(RUN_DIR)/6_final.gds.sha256
 	@test -f $@
 
 # hand-off views
-# a Liberty timing model for each corner, each written in a session of its own,
-# and with the slow one the LEF abstract and the SDC as the model reads it.
+# every view goes into one folder. flow/views.tcl writes the Liberty model of
+# one corner a session, since a session with several corners gives the fast
+# model the slow clock-to-output, and with the slow one the LEF abstract.
+# flow/views_sdc.tcl writes the SDC of each mode with its references resolved.
+HANDOFF_DIR = $(RUN_DIR)/handoff
 VIEW_CORNERS = SS TT FF
-VIEW_FILES = $(foreach c,$(VIEW_CORNERS),$(RUN_DIR)/$(DESIGN)_$(c).lib)
+VIEW_MODES = func scan_shift
+SDC_func = $(SDC_FUNC)
+SDC_scan_shift = constraints/$(DESIGN)_scan_shift.sdc
+VIEW_SDC = $(RUN_DIR)/views/$(DESIGN)_views.sdc
+VIEW_FILES = $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(c).lib) $(HANDOFF_DIR)/$(DESIGN).lef \
+  $(foreach m,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(m).sdc)
+HANDOFF_FILES = $(VIEW_FILES) $(foreach f,gds v spef,$(HANDOFF_DIR)/$(DESIGN).$(f))
+export HANDOFF_DIR
 
-$(RUN_DIR)/$(DESIGN)_%.lib: export VIEW_CORNER = $*
-$(RUN_DIR)/$(DESIGN)_%.lib: $(RUN_DIR)/6_final.odb flow/views.tcl $(SDC_FUNC)
-	$(call run_openroad,flow/views.tcl,7_views_$*)
+# the models read the functional SDC without its port commands. the input
+# driving cell would be counted into every arc, and write_timing_model sets
+# the port delays and loads aside on its own.
+VIEW_PORT_COMMANDS = set_driving_cell|set_load|set_input_delay|set_output_delay
+
+$(VIEW_SDC): $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	@grep -q '^set_driving_cell ' $< || { echo "$< has no set_driving_cell to take out"; exit 1; }
+	@! grep -E '^($(VIEW_PORT_COMMANDS)) .*\\$$' $< || { echo "$< continues a port command over lines"; exit 1; }
+	grep -v -E '^($(VIEW_PORT_COMMANDS)) ' $< > $@
+
+# the settings go on the command line, since a target's own variables would
+# reach the flow stages that make checks on the way and change their stamps
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(RUN_DIR)/6_final.odb flow/views.tcl $(VIEW_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	export VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC); $(call run_openroad,flow/views.tcl,7_views_$*)
 	@test -f $@
 
-$(RUN_DIR)/$(DESIGN).lef: $(RUN_DIR)/$(DESIGN)_SS.lib
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_SS.lib
+$(foreach m,$(VIEW_MODES),$(eval $(HANDOFF_DIR)/$(DESIGN)_$(m).sdc: $(SDC_$(m))))
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(RUN_DIR)/6_final.odb flow/views_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	export VIEW_MODE=$* SDC_FILE=$(SDC_$*); $(call run_openroad,flow/views_sdc.tcl,7_sdc_$*)
+	@test -f $@
+
+# the flow's own files, copied
+$(HANDOFF_DIR)/$(DESIGN).gds: $(RUN_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/$(DESIGN).%: $(RUN_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(RUN_DIR)/6_final.$* $@
 
 .PHONY: views handoff
-views: $(VIEW_FILES) $(RUN_DIR)/$(DESIGN).lef
-handoff: gds views
+views: $(VIEW_FILES)
+handoff: $(HANDOFF_FILES)
 
 # any script in the flow's environment, as in make openroad SCRIPT=look.tcl
 openroad:

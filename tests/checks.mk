@@ -13,11 +13,12 @@ FINAL_GDS ?= $(RUN_DIR)/6_final.gds
   check-scan check-scan-cases check-gds-layers check-gds-layers-cases \
   check-clock-tree check-clock-tree-cases check-floorplan-final check-floorplan-chain-case
 
-checks: check-4state check-4state-netlist check-4state-final check-scan check-gds-layers check-clock-tree check-floorplan-final
+checks: check-4state check-4state-netlist check-4state-final check-scan check-gds-layers check-clock-tree check-floorplan-final \
+  check-views
 	@echo "checks: every own check passed"
 
 checks-cases: check-4state-cases check-scan-cases check-gds-layers-cases check-clock-tree-cases check-floorplan-cases \
-  check-floorplan-chain-case
+  check-floorplan-chain-case check-views-cases
 	@echo "checks-cases: every bad input was refused"
 
 $(CELL_MODELS): tests/cell_models.sh
@@ -141,3 +142,56 @@ check-floorplan-chain-case: $(RUN_DIR)/3_place.odb
 	  grep -q "^FAIL scan.chains:" $(REPORT_DIR)/check_floorplan_broken_chain.txt \
 	    || { echo "broken_chain.odb was not refused for its chains"; exit 1; }; \
 	  echo "broken_chain.odb refused: $$(grep "^FAIL scan.chains:" $(REPORT_DIR)/check_floorplan_broken_chain.txt)"
+
+# hand-off views
+# the block's own report at each corner comes from the delivered netlist and
+# SPEF, for a sample of the ports of each interface of the RTL top
+VIEW_CHECK_DIR = $(CHECK_DIR)/views
+VIEW_SAMPLE = $(VIEW_CHECK_DIR)/sample.txt
+VIEW_TIMING = $(foreach c,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/timing_$(c).txt)
+PDK_ROOT ?= /opt/pdk
+
+check_views = $(PYTHON_EXE) tests/views/check_views.py check --rtl $(RTL_TOP) --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+  --spef $(HANDOFF_DIR)/$(DESIGN).spef --gds $(HANDOFF_DIR)/$(DESIGN).gds \
+  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  --layermap $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap --sample $(VIEW_SAMPLE) \
+  $(foreach c,$(VIEW_CORNERS),--timing $(c)=$(VIEW_CHECK_DIR)/timing_$(c).txt) $(1)
+
+$(VIEW_SAMPLE): tests/views/check_views.py $(RTL_TOP) $(DESIGN_JSON)
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) tests/views/check_views.py sample --rtl $(RTL_TOP) > $@
+
+$(VIEW_CHECK_DIR)/timing_%.txt: $(VIEW_SAMPLE) tests/views/port_timing.tcl $(VIEW_SDC) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
+	echo "set argv {-corner $* -netlist $(HANDOFF_DIR)/$(DESIGN).v -spef $(HANDOFF_DIR)/$(DESIGN).spef -sdc $(VIEW_SDC) \
+	  -ports $(VIEW_SAMPLE) -out $@.new}; source tests/views/port_timing.tcl" \
+	  | timeout 1800 $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) /dev/stdin > $(VIEW_CHECK_DIR)/timing_$*.log 2>&1
+	mv $@.new $@
+
+.PHONY: check-views check-views-cases
+
+check-views: $(HANDOFF_FILES) $(VIEW_TIMING)
+	@mkdir -p $(REPORT_DIR)
+	$(call check_views,--lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	  $(foreach c,$(VIEW_CORNERS),--liberty $(c)=$(HANDOFF_DIR)/$(DESIGN)_$(c).lib)) 2>&1 | tee $(REPORT_DIR)/check_views.txt
+
+# the generator writes a slow model with one port's direction flipped, one
+# with a pin renamed and a LEF with a shape on M8. the fast model handed in
+# as the slow one must fail on its timing.
+VIEW_CASE_DIR = $(CHECK_DIR)/view_cases
+VIEW_CASES = flipped_direction renamed_pin m8_shape wrong_corner
+flipped_direction_VIEWS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty SS=$(VIEW_CASE_DIR)/flipped_direction.lib
+flipped_direction_EXPECT = ports.liberty_SS: .*rn_ready is input
+renamed_pin_VIEWS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty SS=$(VIEW_CASE_DIR)/renamed_pin.lib
+renamed_pin_EXPECT = ports.liberty_SS: .*fb_valid missing
+m8_shape_VIEWS = --lef $(VIEW_CASE_DIR)/m8_shape.lef --liberty SS=$(HANDOFF_DIR)/$(DESIGN)_SS.lib
+m8_shape_EXPECT = lef.layers: shapes on M8
+wrong_corner_VIEWS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty SS=$(HANDOFF_DIR)/$(DESIGN)_FF.lib
+wrong_corner_EXPECT = timing.SS.
+
+check-views-cases: $(HANDOFF_FILES) $(VIEW_TIMING)
+	@mkdir -p $(REPORT_DIR) $(VIEW_CASE_DIR)
+	$(PYTHON_EXE) tests/cases/views/make_views.py $(HANDOFF_DIR) $(VIEW_CASE_DIR)
+	@$(foreach case,$(VIEW_CASES),report=$(REPORT_DIR)/check_views_$(case).txt; \
+	  $(call check_views,$($(case)_VIEWS)) > $$report 2>&1 && { echo "$(case) passed the views check"; exit 1; }; \
+	  grep -q "^FAIL $($(case)_EXPECT)" $$report || { echo "$(case) was not refused for $($(case)_EXPECT)"; exit 1; }; \
+	  echo "$(case) refused: $$(grep -m 1 "^FAIL $($(case)_EXPECT)" $$report)";)
