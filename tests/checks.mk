@@ -157,9 +157,12 @@ check_views = $(PYTHON_EXE) tests/views/check_views.py check --rtl $(RTL_TOP) --
   --layermap $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap --sample $(VIEW_SAMPLE) \
   $(foreach c,$(VIEW_CORNERS),--timing $(c)=$(VIEW_CHECK_DIR)/timing_$(c).txt) $(1)
 
+# the sample keeps its date while its ports stay the same, so that an edit of
+# the script does not renew the reports
 $(VIEW_SAMPLE): tests/views/check_views.py $(RTL_TOP) $(DESIGN_JSON)
 	@mkdir -p $(dir $@)
-	$(PYTHON_EXE) tests/views/check_views.py sample --rtl $(RTL_TOP) > $@
+	$(PYTHON_EXE) tests/views/check_views.py sample --rtl $(RTL_TOP) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEW_CHECK_DIR)/timing_%.txt: $(VIEW_SAMPLE) tests/views/port_timing.tcl $(VIEW_SDC) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
 	echo "set argv {-corner $* -netlist $(HANDOFF_DIR)/$(DESIGN).v -spef $(HANDOFF_DIR)/$(DESIGN).spef -sdc $(VIEW_SDC) \
@@ -175,14 +178,16 @@ check-views: $(HANDOFF_FILES) $(VIEW_TIMING)
 	  $(foreach c,$(VIEW_CORNERS),--liberty $(c)=$(HANDOFF_DIR)/$(DESIGN)_$(c).lib)) 2>&1 | tee $(REPORT_DIR)/check_views.txt
 
 # the generator writes a slow model with one port's direction flipped, one
-# with a pin renamed and a LEF with a shape on M8. the fast model handed in
-# as the slow one must fail on its timing.
+# with a pin renamed, one cut off halfway and a LEF with a shape on M8. the
+# fast model handed in as the slow one must fail on its timing.
 VIEW_CASE_DIR = $(CHECK_DIR)/view_cases
-VIEW_CASES = flipped_direction renamed_pin m8_shape wrong_corner
+VIEW_CASES = flipped_direction renamed_pin truncated m8_shape wrong_corner
 flipped_direction_VIEWS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty SS=$(VIEW_CASE_DIR)/flipped_direction.lib
 flipped_direction_EXPECT = ports.liberty_SS: .*rn_ready is input
 renamed_pin_VIEWS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty SS=$(VIEW_CASE_DIR)/renamed_pin.lib
 renamed_pin_EXPECT = ports.liberty_SS: .*fb_valid missing
+truncated_VIEWS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty SS=$(VIEW_CASE_DIR)/truncated.lib
+truncated_EXPECT = views: cannot check: .*truncated.lib
 m8_shape_VIEWS = --lef $(VIEW_CASE_DIR)/m8_shape.lef --liberty SS=$(HANDOFF_DIR)/$(DESIGN)_SS.lib
 m8_shape_EXPECT = lef.layers: shapes on M8
 wrong_corner_VIEWS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty SS=$(HANDOFF_DIR)/$(DESIGN)_FF.lib

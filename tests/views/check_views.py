@@ -1,8 +1,9 @@
 import argparse
 import json
-import os
 import re
 import sys
+
+import klayout.db as db
 
 failures = 0
 passes = 0
@@ -312,7 +313,7 @@ def table_at(index, values, load):
     # linear along the load axis, extended past its ends as a timer does
     axis = index[0] if index else []
     if len(axis) != len(values) or len(axis) < 2:
-        return values[0] if len(values) == 1 and not axis else None
+        raise Unreadable(f"a table of {len(values)} values on a load axis of {len(axis)}")
     right = 1
     while right < len(axis) - 1 and load > axis[right]:
         right += 1
@@ -381,7 +382,8 @@ def compare_ports(reference, ports, key, what):
         elif what != "lef" and ports[name] != reference[name]:
             differences.append(f"{name} is {describe(ports[name])} against {describe(reference[name])} in the RTL")
     if differences:
-        report(False, key, f"{len(differences)} differences: {'; '.join(differences[:6])}")
+        count = f"{len(differences)} difference{'s' if len(differences) > 1 else ''}"
+        report(False, key, f"{count}: {'; '.join(differences[:6])}")
     else:
         bits = sum(width(port) for port in ports.values())
         report(True, key, f"{len(ports)} ports, {bits} bits, as in the RTL")
@@ -455,11 +457,17 @@ def model_figure(pin, check, edge):
     return table_at(index, values, pin["capacitance"])
 
 
+# the clock has clock tree arcs only, and each reset is timed by a max delay
+# that leaves the clock latency out of its report
+def left_out(design):
+    skipped = {clock["port"] for clock in design.get("clocks", [])}
+    return skipped | {reset["port"] for reset in [design.get("reset")] + design.get("more_resets", []) if reset}
+
+
 def sample(arguments):
     design = json.loads(read_text(arguments.design))
     top = design["top"]
-    skipped = {clock["port"] for clock in design.get("clocks", [])}
-    skipped |= {reset["port"] for reset in [design.get("reset")] + design.get("more_resets", []) if reset}
+    skipped = left_out(design)
     groups = {}
     for name, (direction, msb, lsb) in rtl_ports(arguments.rtl, top).items():
         if name in skipped:
@@ -505,7 +513,6 @@ def check(arguments):
            if above else f"every shape at or below M7; obstructions on {' '.join(obstructed)}")
 
     # gds
-    import klayout.db as db
     layers = gds_layers(arguments.lyt, arguments.layermap)
     layout = db.Layout()
     try:
@@ -580,6 +587,7 @@ def check(arguments):
         if corner not in timing:
             raise Unreadable(f"no timing report of the block at {corner}")
         sections = read_timing(timing[corner], corner)
+        print(f"timing.{corner}: {' '.join(sorted(left_out(design)))} not in the sample, being the clock and the resets")
         compared = {}
         for name in sample_ports:
             prefix = name.split("_")[0]
@@ -601,7 +609,7 @@ def check(arguments):
                         model = model_figure(pins[name], check_name, edge)
                     except Unreadable as error:
                         raise Unreadable(f"{path}, pin {name}: {error}")
-                    counts = compared.setdefault(prefix, {"within": 0, "outside": 0, "neither": 0})
+                    counts = compared.setdefault(prefix, {"within": 0, "outside": 0, "neither": 0, "largest": 0.0})
                     if block is None and model is None:
                         counts["neither"] += 1
                         continue
@@ -612,13 +620,19 @@ def check(arguments):
                     difference = model - block
                     within = abs(difference) <= max(5.0, 0.01 * abs(block))
                     counts["within" if within else "outside"] += 1
+                    counts["largest"] = max(counts["largest"], abs(difference))
                     if not within or arguments.verbose:
                         report(within, key, f"model {model:.1f} ps, block {block:.1f} ps, {difference:+.1f}")
         for prefix, counts in sorted(compared.items()):
             figures = counts["within"] + counts["outside"]
-            note = f", and {counts['neither']} with neither an arc nor a path" if counts["neither"] else ""
-            report(counts["outside"] == 0, f"timing.{corner}.{prefix}_",
-                   f"{counts['within']} of {figures} setup, hold and clock-to-output figures within 1% or 5 ps of the block's report{note}")
+            neither = f"{counts['neither']} with neither an arc in the model nor a path in the report"
+            if figures:
+                message = (f"{counts['within']} of {figures} setup, hold and clock-to-output figures within 1% or 5 ps "
+                           f"of the block's report, largest difference {counts['largest']:.1f} ps")
+                message += f", and {neither}" if counts["neither"] else ""
+            else:
+                message = neither
+            report(counts["outside"] == 0, f"timing.{corner}.{prefix}_", message)
         if not any(counts["within"] + counts["outside"] for counts in compared.values()):
             report(False, f"timing.{corner}", "no figure compared")
 
