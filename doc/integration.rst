@@ -1,36 +1,423 @@
 Shrimp-MRN integration notes
 ============================
 
-Shrimp-MRN is delivered as one flat hard block, ``shrimp_mrn``, on ASAP7 with signals on M2 to M7 and no geometry above M7. These notes give what the core's floorplan, clock tree, power grid and neighbouring units must provide. The ports and their cycle-by-cycle behaviour are specified in the Shrimp-MRN interface document, and the floorplan and budgets in the Shrimp-MRN implementation plan.
+Shrimp-MRN is delivered as one flat hard block, ``shrimp_mrn``, on ASAP7 with signals on M2 to M7 and no geometry above M7. One instance sits beside the register renamer of each core. The ports and their behaviour cycle by cycle are specified in the Shrimp-MRN interface document, and the floorplan, clock structure and budgets in the Shrimp-MRN implementation plan. These notes give what the chip's floorplan, clock tree, power grid and neighbouring units must provide.
+
+Measured figures in these notes come from the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``), written "run 3" below. That run ended SIGNOFF PASS, and the project's own clock check failed on the skew of ``clk`` (see Not checked). The figures stand in tables so that a later run can replace them.
 
 Outline and pins
 ----------------
 
-The block is a rectangle 2.2 times as wide as tall. The renamer's pins take the west 74% of the north edge and the load-store unit's pins the east 26%, on every fourth M5 track (0.192 um), in the order of the files in ``flow/pins/``. The AXI, clock, reset and scan pins stand on the south edge in the gap of the macro row. The outline of a given build is in ``build/shrimp_mrn/reports/2_1_floorplan.txt``.
+The outline is fixed in ``flow/config.mk`` and does not move between builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 260.820 x 118.530 um
+   * - core
+     - 251.316 x 114.210 um, lower-left corner at (4.752, 2.160) in the die
+   * - pin layer
+     - M5, 0.5 um long at the die edge, on every fourth M5 track (0.192 um) and clear of the M5 straps
+   * - supply pins
+     - VDD and VSS straps on M7, 0.544 um wide, one pair every 5.4 um
+   * - blockage
+     - the LEF abstract obstructs M1 to M7 over the core's width and the die's full height, so no chip wire crosses the block
+
+Each pin section is filled evenly, in the order of its file, west to east. The files are generated from the ports of ``rtl/shrimp_mrn.sv`` by ``make pins`` (``flow/pins/make_pin_order.tcl``) and must be regenerated when a port changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span
+     - order file
+     - pins
+     - contents
+   * - north
+     - west 74% of the core's width
+     - ``flow/pins/north_renamer.txt``
+     - 783
+     - slot by slot, each slot's group inputs and released-register lane beside its overrides, then ``rn_fb_``, ``fb_``, flush and ``rn_ready``
+   * - north
+     - east 26%
+     - ``flow/pins/north_load_store.txt``
+     - 251
+     - verdict lane 0, lane 1, replay lanes 0 and 1, ``ls_vd_ready``
+   * - south
+     - central gap of the macro row (32.26 um)
+     - ``flow/pins/south.txt``
+     - 144
+     - AXI4-Lite, ``clk``, resets, ``axi_clk_en``, scan
+
+Macros
+------
+
+The ten SRAM macros stand in one row on the south core edge. The kit has no layout for them, so the block's GDS holds an empty cell of each macro's name at each instance. Chip integration must replace those cells with the memory layout that matches the kit's LEF of the same name (pins, obstructions and size) before chip DRC and LVS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - orientation
+     - lower-left (um)
+   * - ``u_predictor.g_way[0].g_bank[0].u_sram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - MY
+     - (4.752, 2.160)
+   * - ``u_predictor.g_way[0].g_bank[1].u_sram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - R0
+     - (35.188, 2.160)
+   * - ``u_predictor.g_way[1].g_bank[0].u_sram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - MY
+     - (51.908, 2.160)
+   * - ``u_predictor.g_way[1].g_bank[1].u_sram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - R0
+     - (82.344, 2.160)
+   * - ``u_predictor.g_way[2].g_bank[0].u_sram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - MY
+     - (131.320, 2.160)
+   * - ``u_predictor.g_way[2].g_bank[1].u_sram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - R0
+     - (161.756, 2.160)
+   * - ``u_predictor.g_way[3].g_bank[0].u_sram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - MY
+     - (178.476, 2.160)
+   * - ``u_predictor.g_way[3].g_bank[1].u_sram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - R0
+     - (208.912, 2.160)
+   * - ``u_store_site.g_bank[0].u_sram.u_macro``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - MY
+     - (225.632, 2.160)
+   * - ``u_store_site.g_bank[1].u_sram.u_macro``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - R0
+     - (247.708, 2.160)
+
+The positions are those of run 3 (``build/shrimp_mrn/reports/2_2_macros.txt``). They follow from the fixed outline and the macro settings, so they repeat in every build.
 
 Clocks
 ------
 
-``clk`` is the only clock input, 1.25 ns in functional mode and 10 ns in scan shift. The AXI clock is made inside the block by a clock gate from ``clk``, so the AXI4-Lite port must be timed against ``clk_axi`` as the block's SDC defines it (edges 1, 2 and 5 of ``clk``), and ``axi_clk_en`` must be high in the ``clk`` cycle before each ``clk_axi`` rising edge. Every port budget counts from the mean arrival of the block's clock tree at its registers, so the core's tree must allow for the block's insertion delay, a mean of 330 ps at SS and 196 ps at FF in the last ``make signoff`` run of the run records.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk``
+     - port ``clk``
+     - 1.25 ns in ``func``, 10 ns in ``scan_shift``
+     - both
+   * - ``clk_axi``
+     - generated on ``u_clock_reset.u_axi_gate.u_icg/GCLK`` from ``clk``, edges 1, 2 and 5
+     - 2.5 ns
+     - ``func``
+
+``clk`` is the only clock input. ``clk_axi`` is made inside the block by a clock gate, whose enable is ``axi_clk_en`` registered on ``clk``. ``clk_axi`` rises at a ``clk`` edge *e* when ``axi_clk_en`` was high at edge *e* - 1. The parent must drive ``axi_clk_en`` high and low in alternate cycles, in step with its own 400 MHz AXI clock, so that ``clk_axi`` rises with the AXI master's clock. ``axi_clk_en`` is timed against ``clk`` with an input delay of 1.0 ns, which leaves 0.21 ns inside the block. Its path to the phase register is the block's worst setup path, so the 1.0 ns must be met as given. In ``scan_shift`` the gate is held open by ``test_mode`` and the AXI registers are clocked by ``clk``.
+
+Every port budget counts from the mean arrival of the block's own tree at its registers. The chip's tree must therefore treat the ``clk`` pin as a sink with the block's mean insertion delay already inserted, and balance its other sinks against that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - source
+   * - mean arrival of ``clk`` at its registers
+     - 329.6 ps
+     - 243.3 ps
+     - 195.6 ps
+     - run 3, sign-off, mode ``func``
+   * - mean arrival of ``clk_axi`` at its registers
+     - 376.3 ps
+     - 273.8 ps
+     - 217.3 ps
+     - run 3, sign-off, mode ``func``
+   * - earliest and latest ``clk`` register
+     - 312.2 and 377.5 ps
+     - 
+     - 
+     - run 3, ``make check-clock-tree`` on the routed database
+   * - earliest and latest ``clk_axi`` register
+     - 377.0 and 395.2 ps
+     - 
+     - 
+     - run 3, ``make check-clock-tree`` on the routed database
+   * - skew at the port registers of ``clk``
+     - 21.4 ps
+     - 17.4 ps
+     - 15.2 ps
+     - run 3, sign-off (limit 62.5 ps)
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are asynchronous inputs, each synchronized inside the block by two flip-flops for assertion and release. Each must stay low for at least three rising edges of its domain's clock, and ``clk`` must run while either is low. A core reset alone keeps ``clk_axi`` running and the AXI registers unchanged. After a core reset the block clears its SRAM macros for 256 cycles, during which ``ls_vd_ready`` is low.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and asynchronous at the pin. Each passes through two plain flip-flops in its own domain, for assertion and release alike, and the rest of the domain sees only the synchronized reset. The SDC bounds each pin-to-synchronizer path by one period of its domain (1.25 ns and 2.5 ns) and checks no hold on it. The parent must keep a reset low for at least three rising edges of its domain's clock, and ``clk`` must run while either reset is low.
 
-Neighbouring units
-------------------
+.. list-table::
+   :header-rows: 1
 
-The renamer must report every physical register that it returns to its free list on ``rn_free_valid`` and ``rn_free_preg``, and must not release the data register of a store before the third ``clk`` edge after the store's group is accepted. The load-store unit must return the store's ``ov_cand`` as ``ls_vd_store_cand`` in each learn verdict, check every paired load by store identity, and withdraw the verdict of a load killed by a flush before the next edge. The core must not reuse a flushed ROB index before the replay of that index has left the block.
+   * - reset alone
+     - what the rest of the chip sees
+   * - ``rst_n``
+     - ``rn_ready`` and ``ls_vd_ready`` low from the second ``clk`` edge after the fall, every other core output 0 one edge later. ``clk_axi`` keeps running, the AXI registers keep their values and AXI traffic goes on, with reads of the counters answered ``SLVERR``. After release ``rn_ready`` is high from the second edge, and ``ls_vd_ready`` stays low for a further 256 cycles while the macros are cleared.
+   * - ``axi_rst_n``
+     - the AXI ready and valid outputs low from the second ``clk_axi`` edge after the fall, a pending response dropped, and ``CTRL`` and ``THRESH`` back to their defaults one edge later. Groups, fetch blocks and verdicts go on being accepted under the default settings.
 
-In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held low. ``scan_out`` is low whenever ``test_mode`` is low.
+No port accepts a transfer while the logic behind it is in reset. The edges are specified in the interface document, section Reset and clear. In test mode both synchronized resets are held inactive.
+
+Scan
+----
+
+The block has full scan in 16 chains of ``SDFHx1`` flops, stitched after placement, so their order changes with every build and is written into ``build/shrimp_mrn/scan_chains.txt``. Test patterns must be generated from that file of the delivered build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 15
+   * - scan flops
+     - 8,069, chains 0 to 4 of 505 flops and 5 to 15 of 504 (run 3)
+   * - not scanned
+     - the four reset synchronizer flops
+   * - ``scan_en``
+     - 1 selects the scan input of every scan flop
+   * - ``test_mode``
+     - 1 opens all 56 clock gates through their test enable and holds both synchronized resets inactive
+   * - shift
+     - 10 ns (100 MHz), every input and output budgeted 2.5 ns against ``clk``
+   * - functional mode
+     - ``scan_en``, ``test_mode`` and ``scan_in`` tied low. ``scan_out`` is forced low whenever ``test_mode`` is low
+
+In run 3, ``make check-scan`` shifted 1,074 random bits through every chain of the routed netlist and found every bit, and ``scan_out`` low within 16 cycles of ``test_mode`` falling.
+
+Port budgets
+------------
+
+The block's SDC gives each port a delay outside the block, counted from the mean clock arrival at the block's registers, with 40 ps of setup uncertainty. The inside column is what the block keeps for itself, and the parent must meet the outside figure. Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ns)
+     - inside (ns)
+   * - ``rn_`` inputs
+     - ``clk``
+     - 0.50
+     - 0.71
+   * - ``fb_`` inputs
+     - ``clk``
+     - 0.55
+     - 0.66
+   * - ``ls_vd_`` inputs
+     - ``clk``
+     - 0.68
+     - 0.53
+   * - ``ov_`` outputs, ``rn_ready``
+     - ``clk``
+     - 0.60
+     - 0.61
+   * - ``ls_rp_`` outputs, ``ls_vd_ready``
+     - ``clk``
+     - 0.68
+     - 0.53
+   * - ``axi_clk_en``
+     - ``clk``
+     - 1.00
+     - 0.21
+   * - AXI4-Lite inputs and outputs
+     - ``clk_axi``
+     - 1.00
+     - 1.46
+   * - every port in ``scan_shift``
+     - ``clk``
+     - 2.50
+     - 7.46
+
+Views and Liberty models
+------------------------
+
+``make handoff`` builds the block to GDS and writes its views into ``build/shrimp_mrn/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the routed block on the reduced stack, with empty cells for the ten macros
+   * - LEF abstract
+     - outline, signal pins on M5, supply pins on M7, obstructions on every occupied layer
+   * - Liberty, SS, TT and FF
+     - timing model of the block at each corner, written from the final database, its SPEF and the functional SDC with the tree built
+   * - netlist
+     - the final Verilog netlist, with scan and the clock tree
+   * - SPEF
+     - parasitics of the final database
+   * - SDC, ``func`` and ``scan_shift``
+     - the block's constraints for each mode, as the timer read them
+
+Every arc of the Liberty models is related to ``clk`` and includes the block's clock tree (``min_clock_tree_path`` and ``max_clock_tree_path`` at the ``clk`` pin), so the parent times the model with a propagated clock at the pin and no separate latency. Inputs carry setup and hold checks and outputs clock-to-output arcs. The models written so far come from the database of the second ``make signoff`` run of the run records, and run 3 wrote none. They have no arcs for the AXI4-Lite ports, ``axi_rst_n``, the scan ports or the six store-address bits that the block does not read, because those paths start or end on ``clk_axi`` or are constant in the functional SDC. The parent times them against the budgets above, which the hand-off SDC also carries. The SRAM macros have a typical timing view only, so every arc through them is an estimate at every corner.
 
 Power
 -----
 
-The block's grid ends in M7 straps, VDD and VSS pairs at a pitch of 5.4 um. The static drop was analysed with the chip's bumps taken as a 50 um square array for each rail, VSS offset from VDD by 25 um in both directions, each bump a 16 um pad on M7 with the array's origin at the core's lower-left corner, fed at the M7 straps under each pad. The requirements give no bump pitch, so chip integration must confirm this array or have the drop analysed again on the real one. The IR-drop limit of 3% per rail is the block's alone; the chip's own drop adds to it.
+The block's grid ends in M7 straps, and the static drop analysis fed it at the chip's bumps as the floorplan assumes them. The requirements give no bump pitch, so chip integration must confirm this array or have the drop analysed again on the real one.
 
-Views
------
+.. list-table::
+   :header-rows: 1
 
-``make gds`` writes the routed database, DEF, netlist, SPEF and GDS into ``build/shrimp_mrn/``. The SRAM macros of the kit have no layout, so they stand in the GDS as empty cells of the macros' names, to be replaced by the memory compiler's layout. Their timing comes from a typical view only, so every figure that rests on it is an estimate. ``make views`` writes the block's Liberty timing model at SS, TT and FF (``shrimp_mrn_SS.lib`` and so on), each in a session of its own from the final database, its SPEF and the functional SDC with propagated clocks, and with SS the LEF abstract (``shrimp_mrn.lef``, occupied layers bloated) and the SDC as read. The three models were first written from the database of the second ``make signoff`` run in the run records. Their arcs through the macros rest on the macros' typical view.
+   * - rail
+     - pitch
+     - pad
+     - first pad centre (die coordinates)
+     - pads over the block
+     - feed points
+   * - VDD
+     - 50 um
+     - 16 um on M7
+     - (4.752, 2.160), the core's lower-left corner
+     - 18 (6 x 3)
+     - 208
+   * - VSS
+     - 50 um
+     - 16 um on M7
+     - (29.752, 27.160), offset by 25 um both ways
+     - 10 (5 x 2)
+     - 150
+
+The pitch and pad are ``BUMP_PITCH`` and ``BUMP_PAD`` in ``flow/config.mk``. ``flow/bumps.tcl`` takes every M7 strap of the pad's rail that the pad overlaps, edge included, and sets feed points 4 um apart along the strap within the pad. It writes them into ``build/shrimp_mrn/reports/6_final_power_sources.toml``, and the ``[power]`` table of ``signoff/shrimp_mrn.toml`` holds a copy.
+
+The limit of 3% of 0.7 V (21 mV) per rail covers the block's grid and the chip's grid together, since their drops add. The chip's grid from the bump to the block's M7 straps must stay within what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - worst place
+     - left for the chip's grid
+     - source
+   * - VDD
+     - 1.89% (13.2 mV)
+     - ``u_store_site.g_bank[0].u_sram.u_macro``
+     - 1.11% (7.8 mV)
+     - run 3, sign-off
+   * - VSS
+     - 1.53% (10.7 mV)
+     - ``u_store_site.g_bank[1].u_sram.u_macro``
+     - 1.47% (10.3 mV)
+     - run 3, sign-off
+
+The power of the sustained workload run (``test=workload``, 4,800 micro-ops per microsecond) at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - one instance
+     - 128 instances
+     - source
+   * - total
+     - 77.4 mW
+     - 9.91 W
+     - run 3, sign-off
+   * - macros (estimate)
+     - 58.9 mW
+     - 7.54 W
+     - run 3, sign-off
+   * - clock tree
+     - 6.4 mW
+     - 0.82 W
+     - run 3, sign-off
+   * - registers
+     - 6.4 mW
+     - 0.81 W
+     - run 3, sign-off
+   * - other logic
+     - 5.8 mW
+     - 0.74 W
+     - run 3, sign-off
+
+The macro figure is the macros' Liberty power plus the 4 mW per 256x64 and 2 mW per 256x32 macro that the requirements give, so it is an estimate, and so is the drop that rests on it. The activity comes from a simulation without cell delays, so glitch power is not included.
+
+Reduced-stack kit
+-----------------
+
+The block is built on the installed ASAP7 platform with M8, M9 and their vias removed. ``flow/kit/setup_kit.py`` writes the reduced views from ``$FLOW_HOME/platforms/asap7`` and copies nothing into the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - technology LEF
+     - layers and vias V7, M8, V8, M9, V9 and Pad removed
+   * - routing tracks
+     - tracks of the removed layers dropped
+   * - ``setRC.tcl``
+     - RC of the removed layers and vias dropped
+   * - extraction rules
+     - layer count 7, every section above M7 dropped, M7 as the top layer
+   * - KLayout technology and layer properties
+     - GDS layers 75, 80, 85, 90 and 95 dropped from the layer map and the connections
+   * - cell and macro LEF, Liberty, GDS
+     - linked from the platform unchanged
+
+It is run as:
+
+::
+
+    make kit
+    make kit-qa kit-qa-fault
+
+``make kit`` writes the views into ``build/kit/`` (``KIT_DIR``), with ``FLOW_HOME`` defaulting to ``/opt/orfs/flow``. The script can also be run alone as ``python3 flow/kit/setup_kit.py OUTPUT_DIR`` with ``FLOW_HOME`` set. It builds beside the old copy and swaps at the end, so a failed run leaves no partial kit. ``make kit-qa`` checks the views, and ``make kit-qa-fault`` feeds it three views that still hold M8 and expects each to be refused.
+
+Neighbouring units
+------------------
+
+The renamer must report every physical register that it returns to its free list on ``rn_free_valid`` and ``rn_free_preg``, and must not release the data register of a store before the third ``clk`` edge after the store's group is accepted. The front end must send a fetch block at least three edges before the first group that reads its prediction and keep at most 16 fetch blocks between ``fb_`` and ``rn_``. The load-store unit must return the store's ``ov_cand`` as ``ls_vd_store_cand`` in each learn verdict, check every paired load by store identity, and withdraw the verdict of a load killed by a flush before the next edge. The core must not reuse a flushed ROB index before the replay of that index has left the block.
+
+Not checked
+-----------
+
+The following were not run or are open:
+
+- The skew of ``clk`` on the routed database is 65.3 ps at SS against the plan's 60 ps (run 3, ``make check-clock-tree``). It is listed in ``signoff/pending``, and its cause has not been analysed.
+- Margins are thin in run 3: hold slack 5.1 ps at FF, data slew 317.9 ps against 320 ps at SS, setup slack 19.8 ps at SS on ``axi_clk_en``.
+- The macros are black boxes. DRC and LVS took them as their LEF pins, their timing has a typical view only and their power is an estimate.
+- The kit has no antenna rules, so antennas were not checked.
+- The IR analysis is static, with ideal supplies at the assumed feed points. Dynamic drop and electromigration were not analysed.
+- Timing has no crosstalk analysis.
+- Only scan shift is constrained and simulated. Capture timing, test patterns and fault coverage were not produced.
+- The Liberty models were not compared with timing of the flat block in a parent, and they carry no AXI4-Lite or scan arcs.
