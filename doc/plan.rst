@@ -1,7 +1,7 @@
 Shrimp-MRN implementation plan
 ==============================
 
-Shrimp-MRN is the memory renaming and stack engine of the server core. One instance sits beside the register renamer of each core. Every cycle it takes a rename group of up to six micro-ops and returns, for each slot, a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds that store's data. The block is implemented flat as ``shrimp_mrn`` on ASAP7 with M8 and M9 removed, so signals route on M2 to M7 and the power grid tops out at M7. The ports and registers are specified in the Shrimp-MRN interface document, and this plan covers the structure, the clocks, the floorplan and the budgets.
+Shrimp-MRN is the memory renaming and stack engine of the server core. One instance sits beside the register renamer of each core. Every cycle it takes a rename group of up to six micro-ops and returns, for each slot, a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds that store's data. The block is implemented flat as ``shrimp_mrn`` on ASAP7 with M8 and M9 removed, so signals route on M2 to M7 and the power grid tops out at M7. The ports and registers are specified in the Shrimp-MRN interface document, and this plan covers the structure, the clocks, the floorplan and the budgets. Measured figures name their run. Run 3 is the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``).
 
 Targets
 -------
@@ -138,7 +138,64 @@ Clocks and resets
 
 The clock tree is held to a skew of at most 60 ps and an insertion delay of at most 450 ps at SS, for ``clk`` and ``clk_axi`` alike, measured at the register and macro clock pins. The specification sets neither. Sixty picoseconds is a twentieth of the period. The 5% OCV derate applies to the part of the clock path that two registers do not share, so a 450 ps tree that branches near its root costs up to about 45 ps of a 1,250 ps path. Port budgets count from the mean arrival, so the insertion delay does not enter them.
 
-The sign-off limit on clock slew is 60 ps at TT. Each of the 24 store-file entry gates drives 56 flops spread over about 75 x 35 um, and the tree builder splits such a net only down to 15 sinks a leaf, which left 110 to 125 um of wire on a leaf and up to 94 ps of slew in the first routed database. The tree is therefore built with a fanout limit of 12, which gives the store-file leaves about seven flops each. The builder can leave a register on a buffer that also drives other tree buffers, where it is clocked one level early, so any such register is moved to the nearest leaf below that buffer.
+Clock tree
+~~~~~~~~~~
+
+``flow/cts.tcl`` builds one tree from ``clk`` through the AXI clock gate and the clock gates that synthesis inserts (56 gates in all), with ``BUFx4``, ``BUFx8`` and ``BUFx12`` of the LVT flavour and a ``BUFx12`` root. Wires are estimated on M5 while the tree is built, and clock nets are routed on M4 to M7. The stage changes what the tree builder gives in five places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+     - reason
+   * - macro clock pins
+     - taken off before the tree is built
+     - the builder would give the ten macros a tree of their own, balanced apart from the registers
+   * - leaf size
+     - a fanout limit of 12 is held while the tree is built
+     - each of the 24 store-file entry gates drives 56 flops over about 75 x 35 um. The builder splits such a net only down to 15 sinks a leaf, which left 110 to 125 um of wire on a leaf and up to 94 ps of slew at TT in the first routed database. With the limit the store-file leaves hold about seven flops
+   * - gate padding
+     - a chain of delay buffers that feeds a clock gate alone is taken out
+     - the builder padded the clock input of the AXI clock gate, which clocked the registers behind it some 200 ps after all others and cost about 250 ps of hold on the crossings at both corners
+   * - macros on the register tree
+     - each macro gets a buffer of its own (``clkbuf_macro_*``, ``BUFx12``) beside its clock pin, driven from the net that feeds the nearest leaf buffer
+     - the macro is clocked at the depth of the registers. Hung on a leaf net itself, its pin load slowed that leaf by about 50 ps and left 80 ps of slew at the pin
+   * - registers on inner buffers
+     - a register that hangs on a buffer that also drives tree buffers is moved to the nearest leaf below that buffer
+     - such a register is clocked one level early. One alone took the skew of ``clk`` from 49 to 67 ps at SS
+
+Setup is then repaired without margin and hold with a margin of 15 ps, and the placement is legalized. The sign-off limit on clock slew is 60 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - delay buffers taken out, macro buffers, registers moved
+     - 17, 10, 1
+     - run 3, ``reports/4_cts.txt``
+   * - skew and insertion delay of ``clk`` at SS, tree database
+     - 48.8 ps, 388.3 ps
+     - run 3, ``make check-clock-tree``
+   * - skew and insertion delay of ``clk`` at FF, tree database
+     - 34.2 ps, 229.9 ps
+     - run 3, ``make check-clock-tree``
+   * - skew and insertion delay of ``clk`` at SS, routed database
+     - 65.3 ps (over the 60 ps limit), 377.5 ps
+     - run 3, ``make check-clock-tree``
+   * - skew and insertion delay of ``clk_axi`` at SS, routed database
+     - 18.1 ps, 395.2 ps
+     - run 3, ``make check-clock-tree``
+   * - clock slew at TT
+     - 38.5 ps, 0 of 8,073 pins over 60 ps
+     - run 3, sign-off
+
+The skew of ``clk`` on the routed database is over the plan's limit and stands in ``signoff/pending``. Its cause has not been analysed.
+
+Resets and scan
+~~~~~~~~~~~~~~~
 
 Each reset input passes through two plain flops in its own domain, for assertion as well as release, because an assertion that reached the synchronous-reset flops directly could arrive inside their setup window and reset some enable and threshold bits but not others while the other domain runs on. All other flops take the synchronized reset synchronously, and only control state is reset. The ready outputs and the counter-read error are derived from the synchronized resets. In test mode the synchronized resets are held inactive and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. The reset synchronizer flops are not scanned.
 
@@ -147,7 +204,7 @@ Floorplan
 
 The core is sized from the cell and macro area at 46% utilization and drawn 2.2 times as wide as tall. With the estimate of 6,800 um2 of cells and 6,320 um2 of macros, the core is 28,520 um2, about 250 x 114 um. The synthesized netlist at RTL freeze (6,905 um2 of cells) gave a core of 251.316 x 114.210 um at 46.1%, and that outline is now fixed in the flow settings, because the bump feed points in the sign-off configuration lie on straps that follow it. The floorplan stage still derives the size from the netlist and reports it beside the fixed one.
 
-The ten macros stand in one row flush with the south core edge. Each predictor way is a facing pair: bank 0 mirrored (MY) on the west and bank 1 unrotated (R0) on the east, with their pins on a shared channel of about 10 um that holds the way's address, data and read-data registers and its tag compare. From west to east the row holds way 0, way 1, a gap of about 32 um, way 2, way 3 and the store-site pair. The macros take 150.5 um of the row and the gap 32 um, and the rest is shared by the five channels. At a store-file depth of 24 the core is about 248 um wide, so each channel is about 13 um and holds rows of 12.6 um between the macro halos. The ASAP7 tap cell also serves as the end cap, so every channel row gets a tap at each end, and no cell lies more than about 12.4 um from a tap against the 30 um that sign-off allows. The floorplan check in CI tests those taps.
+The ten macros stand in one row flush with the south core edge. Each predictor way is a facing pair: bank 0 mirrored (MY) on the west and bank 1 unrotated (R0) on the east, with their pins on a shared channel that holds the way's address, data and read-data registers and its tag compare. From west to east the row holds way 0, way 1, a gap of about 32 um, way 2, way 3 and the store-site pair. The macros take 150.5 um of the row and the gap 32 um, and the rest is shared by the five channels. The fixed core is 251.316 um wide, so the gap is 32.256 um and each channel 13.716 um, which holds rows of at least 12 um between the macro halos. The ASAP7 tap cell also serves as the end cap, so every channel row gets a tap at each end, and no cell lies more than 12.4 um from a tap (run 3, sign-off) against the 30 um that sign-off allows. The floorplan check in CI tests those taps.
 
 The gap in the macro row carries the 144 south pins (AXI, clock, resets and scan), the AXI clock gate and the CSR logic. The north edge carries the wide interfaces. The renamer's pins take the west 74% of the edge in slot order, with each slot's group inputs beside its override outputs, followed by ``fb_`` and the flush. The load-store pins take the east 26%: verdict lane 0, lane 1, replay and ready. The group pipeline is placed under the renamer pins, the store file and the two loops in the middle band, the prediction buffer between the store file and the macro row, and the training logic in the east under the load-store pins.
 
@@ -156,7 +213,76 @@ Pins stand on every fourth M5 track, a pitch of 0.192 um. The block has 1,034 no
 Power grid
 ----------
 
-M1 and M2 carry the cell rails. M5 straps run vertically over the whole core and join the macros' M4 pins. M6 horizontal and M7 vertical straps are 0.544 um wide, with a VDD and VSS pair every 5.4 um, so that power takes a fifth of each layer. The first grid had a pair every 10.8 um, which left each bump pad over a single strap of its rail, and the static drop beside the south macro row reached 4.1%. At 5.4 um each pad meets two or three straps of its rail. An analyze_power_grid session on the first routed database, with its grid rebuilt at the new pitch and the sign-off run's instance powers, gave 1.9% (VDD) and 1.5% (VSS). The chip's bumps are taken as a 50 um square array for each rail, VSS offset from VDD by 25 um in both directions, each bump a 16 um pad on M7, with the array origin at the core's lower-left corner. The requirements give no bump pitch, so this is an assumption that chip integration must confirm.
+M1 and M2 carry the cell rails. M5 straps run vertically over the whole core and join the macros' M4 pins. M6 horizontal and M7 vertical straps are 0.544 um wide, with a VDD and VSS pair every 5.4 um, so that power takes a fifth of each layer. The first grid had a pair every 10.8 um, which left each bump pad over a single strap of its rail, and the static drop beside the south macro row reached 4.1%. At 5.4 um each pad meets two or three straps of its rail. The chip's bumps are taken as a 50 um square array for each rail (``BUMP_PITCH``), VSS offset from VDD by 25 um in both directions, each bump a 16 um pad on M7 (``BUMP_PAD``), with the array origin at the core's lower-left corner. ``flow/bumps.tcl`` feeds each pad to every M7 strap of its rail that the pad overlaps. The requirements give no bump pitch, so this is an assumption that chip integration must confirm. The block's drop and the chip's grid share the 3% limit, and the integration notes give the split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - static drop
+     - worst place
+     - source
+   * - VDD
+     - 1.89% (13.2 mV)
+     - store-site macro of bank 0
+     - run 3, sign-off
+   * - VSS
+     - 1.53% (10.7 mV)
+     - store-site macro of bank 1
+     - run 3, sign-off
+
+Eco stage
+---------
+
+A stage between detailed routing and the final stage repairs the routed database by threshold-voltage swaps alone, so that no cell moves and no wire changes. The flavours of an ASAP7 cell have the same pin, metal and outline shapes and differ only in their implant layers. An earlier form of the stage also buffered for slew, and the legalization that followed moved some 300 cells and left a scan-enable pin with no access point among the wires that stayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - action
+   * - extraction
+     - ``flow/extract.tcl``
+     - parasitics of the routed wires, in a session of their own because extraction reorders the routed wires and drops the router's patches. The eco session reads the SPEF at SS and FF
+   * - setup
+     - ``flow/eco.tcl``
+     - ``repair_timing`` with VT swaps only and a margin of 20 ps (``ECO_SETUP_MARGIN``), since the flow's figure at the override registers was about 10 ps better than sign-off's. A global route runs first only to set up the router, because without it the first swap ended in signal 11 in ``grt::GlobalRouter::addDirtyNet``
+   * - slew
+     - ``flow/eco.tcl``
+     - the driver of every pin whose slew at SS comes within 10% of the 320 ps limit (``ECO_SLEW_MARGIN``) is swapped to its SLVT flavour
+   * - list
+     - ``flow/eco.tcl``
+     - the swaps are written to ``5_3_eco_swaps.txt``. The stage fails if any cell was added, removed or moved
+   * - apply
+     - ``flow/eco_apply.tcl``
+     - the swaps are made on the routed database in a session of its own, because the resizer removes the wires of every net at a cell that it swaps. Each swap must keep the cell's shapes, and the stage fails if a net is left unrouted
+
+Hold is not repaired in this stage. With SS and FF in one session the flow reports hold misses of up to 74 ps at the AXI read-data registers, where sign-off at FF alone finds 42 ps of slack, so hold is repaired after the clock tree and at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the eco stage
+     - after it
+     - source
+   * - cells swapped
+     - 
+     - 14 (5 for setup, 9 for slew)
+     - run 3
+   * - setup WNS at SS, ``func``
+     - -0.3 ps (flow's extraction)
+     - +19.8 ps (sign-off)
+     - run 3
+   * - worst data slew at SS
+     - 345.7 ps, 17 pins over 320 ps (flow's extraction)
+     - 317.9 ps, 0 pins over (sign-off)
+     - run 3
+   * - SLVT cells after the stage
+     - 
+     - 295 of 67,665 (0.44%)
+     - run 3, ``make check-floorplan-final``
 
 Budgets
 -------
@@ -190,4 +316,20 @@ Every input and output is registered at the pins, so each port budget leaves mos
 Size
 ----
 
-The planned size was 50,000 cells with about 8,800 flops. The store-file depth moves the size most, since each entry adds a 57-bit register, its write select and a leg of six 57-bit read multiplexers, about 670 cells in all. The depth was planned at 32, and 24 to 40 are accepted. The first synthesis gave 56,603 cells at 32, 54,097 at 28 and 51,247 at 24, so the depth was set to 24, the value nearest the plan. After the synthesis settings changed and the released-register logic was added, depth 24 synthesises to 49,418 cells and 8,073 flops and depth 28 to 52,370, so the depth stays at 24.
+The planned size was 50,000 cells with about 8,800 flops. The store-file depth moves the size most, since each entry adds a 57-bit register, its write select and a leg of six 57-bit read multiplexers, about 670 cells in all. The depth was planned at 32, and 24 to 40 are accepted. The first synthesis gave 56,603 cells at 32, 54,097 at 28 and 51,247 at 24, so the depth was set to 24, the value nearest the plan. After the synthesis settings changed and the released-register logic was added, depth 24 synthesises to 49,418 cells and 8,073 flops and depth 28 to 52,370, so the depth stays at 24. Depth 24 is 1.2% under the planned size and depth 28 4.7% over it. The depth enters the RTL as ``STORE_DEPTH`` in ``rtl/mrn_pkg.sv`` and is reported in ``INFO``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - synthesised cells, flops
+     - 49,279, 8,073
+     - run 3, sign-off
+   * - placed cells, with scan, port and hold buffers and the clock tree
+     - 67,665
+     - run 3, sign-off
+   * - core utilization at the start of placement, routed
+     - 46.04%, 54.2%
+     - run 3, ``make check-floorplan-final``
