@@ -311,6 +311,8 @@ With *a* = ``fb_addr`` (or a verdict's load or store address):
      - 15
      - ``a[23:9] ^ a[41:27]``
 
+Bits 26 to 24 of *a* (address bits 32 to 30) enter neither store-site value, so fetch blocks and store addresses that differ only in those bits share a store-site entry and its tag.
+
 Tables
 ~~~~~~
 
@@ -437,24 +439,76 @@ The counters are 32 bits and wrap. A counter may count an event up to four ``clk
 Where requests meet
 -------------------
 
+The table gives the outcome wherever two requests can meet on one address, entry, register or port in the same cycle or in overlapping windows. Edges are ``clk`` edges unless the row names ``clk_axi``.
+
 .. list-table::
    :header-rows: 1
 
    * - case
      - outcome
-   * - two verdicts on one predictor entry, in one cycle or in a row
-     - applied in queue order, lane 0 first, the later one reading the earlier one's result
-   * - a training operation and a fetch read on one bank
-     - the fetch read wins, unless the operation has waited eight edges or the meeting is at its write
-   * - a flush with groups and fetch blocks in flight
-     - see Flush
-   * - a store and a load in one group
-     - the load sees the store when the store is a candidate in an earlier slot
-   * - a configuration change in mid-traffic
-     - takes effect for transfers accepted after the write's edge
-   * - an AXI read and write at one ``clk_axi`` edge
-     - independent; a read of the written register returns the old value
-   * - a released register and a load paired with it in flight
-     - the load does not pair when the release is taken up to the edge at which its override is sent
-   * - a released register and a candidate store of the same register in flight
-     - excluded: the renamer releases a store's data register no earlier than three edges after the store's group
+   * - a candidate store and a load of one key in one group
+     - the load sees the store when the store is in an earlier slot and rule 3 of load pairing holds. A store in a later slot is never seen
+   * - a candidate store in one group and a load of the same key in a later group
+     - the load sees the store, because a group writes the store file at *g* + 3 and the next group reads it at *g* + 4
+   * - two store-file entries with one key
+     - the load reads only the entry that its distance names, whether or not it is the younger one. The load-store unit's identity check answers mispair when that entry is not the youngest older store
+   * - several slots of one group writing one architectural register
+     - each adds 1 to the epoch. The base epoch of a slot counts the writes of earlier slots and not its own
+   * - an epoch wrap and stores with that base, written at the same edge or in the group itself
+     - all invalid, see Epochs and keys
+   * - a sync for more than one reason in one slot (RSP read, large adjustment, overflow)
+     - one sync, and *D* follows rule 3 of the stack engine
+   * - a release and a paired load in flight
+     - the load does not pair when the release is taken at any edge up to the one at which its override is sent
+   * - a release and a store-file entry written at the same edge or earlier
+     - the entry is invalid from the edge after the release
+   * - a release and a candidate store of that register not yet written
+     - excluded: the renamer releases a store's data register no earlier than edge *g* + 3 of the store's group. An entry written after the release stays valid
+   * - one register released on several lanes, or with no entry holding it
+     - the same as one release, and no effect beyond the store file
+   * - a release together with ``rn_flush``
+     - the release is taken. The flush invalidates every entry anyway
+   * - ``rn_flush`` together with a group
+     - the group is ignored
+   * - ``rn_flush`` together with a fetch block
+     - the fetch block is kept, and its prediction is written at *f* + 3
+   * - ``rn_flush`` and groups, fetch blocks and state updates in flight
+     - see Flush. The flush's clear wins over a store-file or prediction-buffer write at the same edge
+   * - ``rn_flush`` and verdicts, accepted at the same edge or in flight
+     - the verdicts are kept and a mispair still raises its replay
+   * - a fetch block and a group that reads its prediction-buffer entry
+     - a group accepted at edge *f* + 3 or later sees the entry. An earlier group reads whatever the entry held before
+   * - two fetch blocks on one ``fb_id``
+     - the later one's entry replaces the earlier one at its edge *f* + 3. A group sees the entry as written at or before its own acceptance edge
+   * - a fetch read and a training read of one bank
+     - the fetch read wins unless the operation has waited eight edges, and then the fetch read is displaced
+   * - a fetch read and a training write of one bank
+     - the write wins and the fetch read is displaced. A fetch read at *r* + 1 of the trained row reads it before the write
+   * - a training operation on a predictor bank and one on the store-site bank of the same number
+     - independent, since they are different macros
+   * - two training operations on one bank, including two verdicts on one entry in one cycle
+     - applied in queue order, lane 0 first. The later one reads after the earlier one writes, so it sees its result
+   * - two mispair verdicts in one cycle, on one ROB index or two
+     - each lane raises its own replay at *v* + 1
+   * - the clear after a core reset and fetch reads
+     - every fetch read during the clear is displaced
+   * - the clear after a core reset and verdicts
+     - none is accepted, since ``ls_vd_ready`` stays low until the clear ends
+   * - an AXI access and core-side access to one table
+     - cannot meet. The AXI slave reaches only ``CTRL``, ``THRESH``, ``INFO`` and the counters
+   * - an AXI write of ``CTRL`` or ``THRESH`` and a group, fetch block or verdict
+     - a write that takes effect at a ``clk_axi`` edge applies to transfers accepted at later ``clk`` edges. A transfer accepted at that same edge sees the old value
+   * - an AXI write and a read of the same register
+     - a read whose data is registered at the ``clk_axi`` edge at which the write takes effect returns the old value, and a later read the new one
+   * - the AXI write address and write data channels
+     - the order is free. The write takes effect at the edge after both are held
+   * - a write address or data offered while a write response waits, or a read address while a read response waits
+     - accepted from the ``clk_axi`` edge after the edge that takes the response
+   * - a counter event and an AXI read of that counter
+     - the read may miss events of the last four ``clk`` edges before the edge that registers the read data
+   * - a core reset and an AXI read of a counter
+     - ``SLVERR`` with data 0 while the core synchronizer holds the reset at the edge that registers the read data
+   * - a core reset and an AXI write
+     - the write takes effect as usual. A core reset changes no AXI register
+   * - an AXI reset and core traffic
+     - traffic continues. Transfers accepted at ``clk`` edges after *b* + 1 see the default settings, and the counters keep their counts
