@@ -1,7 +1,7 @@
 Shrimp-MRN design review
 ========================
 
-The plan was reviewed before design work in three independent passes, each given only the requirements and the plan. One pass worked ordinary operation through the plan, one worked limits, errors and mode changes, and one recomputed the budgets. Each finding below was shown with a failing case and fixed in the plan before the RTL was written. The last column names the test or run that covers the fix.
+The plan was reviewed before design work in three independent passes, each given only the requirements and the plan. One pass worked ordinary operation through the plan, one worked limits, errors and mode changes, and one recomputed the budgets. Each finding below was shown with a failing case and fixed in the plan before the RTL was written. The last column names the test or run that covers the fix. Run 3 is the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``). Every testbench run named below (``test=...``) passed in run 3 on the RTL and, in the gate-level check, on the synthesised and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -16,59 +16,59 @@ The plan was reviewed before design work in three independent passes, each given
      - A load pairs with a younger store of its own group. With a depth of 32, a load in slot 0 predicted at distance 31 reads the entry that a store in slot 2 of the same group overwrote, so the load is renamed to data that depends on itself.
      - serious
      - A prediction is used only when its distance plus the candidate stores in later slots of the group is less than the depth.
-     - testbench run ``test=pairing``: a full store file of candidate stores per iteration, at distances of the depth less 1 to 5, with 1 to 5 later stores
+     - ``test=pairing`` (distance plus later stores against the depth, with the load in every slot) and ``test=protocol`` (``no_rule3``)
    * - 2
      - A second overflow in one group gets no sync. With a carried delta of +2040, five pops and then ``ret 2032``, slot 0 overflows and restarts, slot 5 overflows again and its delta wraps to -2016.
      - serious
      - Adjustments over 256 bytes are not absorbed: the slot gets a sync, updates RSP itself, and the delta is 0 after it. After one restart the rest of a group moves the delta by at most 1,536 bytes.
-     - testbench run ``test=stack``: delta limits of both signs with large ``ret`` immediates
+     - ``test=stack`` (carried delta up to +2040, overflow then ``ret 2032``, the same below zero, exact limits)
    * - 3
      - A non-stack write of RSP does not reset the delta. After ``mov rsp, rbp`` the pop and ``ret`` of an epilogue get a delta of -8 and load the wrong words.
      - serious
      - The slots after a non-stack RSP write take their delta from that slot and ignore the carried delta, with no sync.
-     - testbench run ``test=stack``: frame-pointer prologue and epilogue, with ``mov rsp, rbp`` and ``lea rsp``
+     - ``test=stack`` (frame-pointer prologue, epilogues with ``mov rsp, rbp`` and ``lea rsp``)
    * - 4
      - One fetch block per group caps throughput. Straight-line blocks of 16 micro-ops give groups of 6, 6 and 4, which is 4.27 G micro-ops/s.
      - serious
      - A group names two fetch blocks with a select per slot, and the prediction buffer has two read ports.
-     - testbench run ``test=workload``, figure ``bench_throughput_muops``
+     - ``test=workload``, whose groups span two fetch blocks: ``bench_throughput_muops`` 4,800 in run 3 (goal 4,800). ``test=pairing`` also checks predictions through ``rn_fb_id_next``
    * - 5
      - The fetch port accepts transfers in reset. A fetch block sent in the cycle after ``rst_n`` rises is dropped, and its group reads a stale prediction-buffer entry.
      - serious
      - ``rn_ready`` also qualifies ``fb_`` transfers, and the prediction buffer's valid bits are reset.
-     - testbench run ``test=reset_core``: a fetch block and a group at the first accepting edge after release
+     - ``test=reset_core`` (a live prediction-buffer entry before the reset, then a fetch block and a group waiting at release and accepted at the first edge)
    * - 6
      - A core reset stops the AXI clock. The phase register takes the core reset, the clock gate closes, and an AXI read of a counter during the reset hangs instead of returning ``SLVERR``.
      - serious
      - The phase register has no reset.
-     - testbench run ``test=reset_core``: AXI reads and writes in flight through the core reset
+     - ``test=reset_core`` (AXI reads and writes through the core reset)
    * - 7
      - The candidate sequence number and the store-file index use different moduli when the depth is not 32. With a depth of 24, a pair that straddles the wrap learns distance 43 and never pairs.
      - minor
      - The sequence number is a free-running 6-bit count kept apart from the write pointer.
-     - unit test of ``mrn_store_file`` at depths 24, 32 and 40 across both wraps
+     - ``make store-file-test``, the unit test of ``mrn_store_file`` at depths 24, 32 and 40 across both wraps, in ``make ci``. It is not part of ``make signoff``
    * - 8
      - The north pins do not fit at every fifth M5 track. 1,100 pins need 264 um, and the renamer's 713 pins did not fit a 70% share once the M5 straps are counted.
      - serious
      - Pins on every fourth M5 track (0.192 um), and the edge split by pin count with 74% for the renamer.
-     - floorplan check in CI: pin sides, order and spacing
+     - ``make check-floorplan`` in CI and ``make check-floorplan-final`` in run 3: pin sides, order, track and spacing (``pins.*``)
    * - 9
      - The 144 south pins do not fit a 20 um gap in the macro row.
      - minor
      - The gap is about 32 um, and the slack of the row goes to the channels.
-     - floorplan check in CI
+     - ``make check-floorplan`` in CI and ``make check-floorplan-final`` in run 3: central gap 32.26 um, 144 pins on the south edge in order
    * - 10
      - An epoch wrap misses stores written in the same cycle. Stores with epoch 4095 land at the edge at which the next group wraps the epoch, and stay valid until the epoch comes round again.
      - minor
      - The invalidation is made when the wrapping group writes the store file and covers the entries already written and the group's own stores with that base.
-     - testbench run ``test=epoch_wrap``: 4,096 writes of one base register with stores in flight at the wrap
+     - ``test=epoch_wrap`` (stores in flight at the wrap, every entry held at the wrap)
    * - 11
      - The kit's macro models OR the write data into the row and drive X without chip enable, so the clear after reset leaves X in every row and the four-state check fails.
      - minor
      - The project keeps its own simulation model of each macro, in which a write replaces the row.
-     - four-state simulation after reset, and the gate-level runs of sign-off
+     - ``make check-4state`` on the RTL in CI, ``make check-4state-netlist`` and ``make check-4state-final`` in run 3, and the gate-level check of sign-off in run 3
 
-The budget pass found the two loops, the store-file read, the SRAM read path, the port budgets and hold at the SRAM pins within the period at SS by estimate. It could not check the static drop because the plan gave no strap size. The plan now gives a starting strap size, and the figure comes from the first routed run.
+The budget pass found the two loops, the store-file read, the SRAM read path, the port budgets and hold at the SRAM pins within the period at SS by estimate. It could not check the static drop because the plan gave no strap size. The plan then gave a starting strap size. The budgets are covered by sign-off in run 3, with extracted parasitics: setup +19.8 ps at SS, hold +5.1 ps at FF (at a predictor macro's address pin) and a static drop of 1.89% (VDD) and 1.53% (VSS). The arcs through the SRAM macros rest on their typical view, so the figures on those paths are estimates.
 
 A second review read the plan against the requirements again, after the RTL was written, and reported the five cases below without running anything. The design as it stood followed the plan's wording in all five, so every case held. Each was fixed in the interface document, the reference model and the RTL, and written as a directed test against the fixed specification. The stack test was also run on the earlier RTL and failed there.
 
@@ -85,24 +85,24 @@ A second review read the plan against the requirements again, after the RTL was 
      - A store-file entry outlives its data register. After ``mov [rbp-8], rax`` with data in P7, a later write of rax retires and P7 is given to rcx. ``mov rdx, [rbp-8]`` still matches the entry and receives P7, rcx's value, and an address check in the load-store unit confirms the pair.
      - serious
      - The renamer reports released registers on six lanes (``rn_free_valid``, ``rn_free_preg``). Entries holding a released register are invalidated, and a load in flight does not pair with a register released up to the edge of its override.
-     - testbench run ``test=release``: releases at every edge from the store's write to the load's override, and reuse of the register by a later store
+     - ``test=release`` (releases at every edge from the store's write to the load's override, reuse by a later store) and ``test=protocol`` (``identity_verdict``)
    * - 13
      - Pairing ignores the access size. ``movzx ecx, byte [rbp-8]`` after ``mov [rbp-8], rax`` receives the whole 64-bit register, and ``mov ecx, [rbp-8]`` after ``mov [rbp-8], eax`` keeps the upper half that it must clear.
      - serious
      - Only 8-byte accesses are pairable, so narrow stores are never candidates and narrow loads never pair.
-     - testbench run ``test=release``: stores and loads of every size on one key
+     - ``test=release`` (every store size before every load size on one key, push and pop, a narrow store at a store-site position)
    * - 14
      - The RSP delta of a slot with a sync serves two meanings. With a carried delta of -2048 and a push in slot 0, the renamer needs -2048 for the sync and 0 for the push, and one field gave 0, so RSP was left 2,048 bytes wrong.
      - serious
      - ``ov_rsp_delta`` is the delta before the slot and its sync. The sync adds it to RSP, and the slot is then renamed with a delta of 0.
-     - testbench run ``test=stack``: overflow, RSP read and large ``ret`` in each slot, with the renamer's RSP tracked from the overrides
+     - ``test=stack`` (overflow, RSP read and large ``ret`` in every slot after a carried delta, with the renamer's RSP tracked from the overrides)
    * - 15
      - The load-store unit cannot tell a candidate store. ``store_cand`` must come back with each learn, but no output marks a candidate, so a unit that ties it low never teaches a distance and one that ties it high never marks a store site.
      - serious
      - Each override carries ``ov_cand``, which the load-store unit keeps with the store's ``csn`` and returns as ``store_cand``.
-     - testbench runs ``test=workload``, ``test=random`` and the two reset runs, whose load-store models take ``store_cand`` from ``ov_cand``; ``test=release`` checks ``ov_cand`` for every access size
+     - ``test=workload``, ``test=random``, ``test=reset_core`` and ``test=reset_axi``, whose load-store models take ``store_cand`` from ``ov_cand``. ``test=release`` checks ``ov_cand`` for every access size
    * - 16
      - A reset assertion reaches synchronous-reset flops at any time. ``axi_rst_n`` falling just before a ``clk_axi`` edge can reset some enable and threshold bits and not others while the core runs on, and ``rst_n`` alone can change the counter-read error in the middle of an AXI read.
      - serious
      - Each reset passes through two plain flops in its own domain for assertion as well as release, and the ready outputs and the counter-read error come from the synchronized resets.
-     - testbench runs ``test=reset_core`` and ``test=reset_axi``: the assertion edge, the outputs and the first accesses checked against the interface document; sign-off crossing check
+     - ``test=reset_core`` and ``test=reset_axi`` (the assertion edge, the outputs and the first accesses), and the crossing check of sign-off in run 3 (two reset crossings, none unlisted)
