@@ -4,12 +4,28 @@ source flow/corners.tcl
 # parasitics of the routed wires
 exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 
+# clock trim on the routed tree, in a session with the slow corner alone
+exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/clock_trim.tcl >@ stdout 2>@ stderr
+
 read_views
 read_corner_views
 read_db $results/5_2_route.odb
 read_built_constraints
 set_dont_use $::env(SYNTH_DONT_USE)
 set block [ord::get_db_block]
+
+# clock trim swaps, ahead of the parasitics, which a later swap
+# would leave stale for the repair
+set clock_swaps {}
+set fd [open $results/5_3_eco_clock_swaps.txt]
+foreach line [split [string trim [read $fd]] "\n"] {
+  if {$line ne ""} {
+    lassign $line name master_name
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
+    lappend clock_swaps $line
+  }
+}
+close $fd
 
 # nets that the repair changes are estimated from placement until they are
 # routed. every other net keeps its extracted parasitics.
@@ -48,11 +64,16 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 
-# hold is not repaired here. with SS and FF loaded together, this session
-# reports hold misses of up to 74 ps at the axi read-data registers, where
-# sign-off at FF alone finds 42 ps of slack. hold was repaired at global route.
+# hold cells keep their flavour, so that setup is not bought with hold
+set hold_cells [get_cells -quiet hold*]
+set_dont_touch $hold_cells
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+unset_dont_touch $hold_cells
+
+# hold is repaired after the swaps, in a session with FF alone
+# (flow/eco_hold.tcl)
+
 # slew
 # the driver of every pin whose slew at SS comes within the margin of the
 # limit is swapped to the fastest flavour. on the routed database of 29b54f0
@@ -116,12 +137,16 @@ foreach inst [$block getInsts] {
   lappend swaps [list $name [lindex $after 0]]
 }
 set fd [open $results/5_3_eco_swaps.txt w]
-foreach swap $swaps {
+foreach swap [concat $clock_swaps $swaps] {
   puts $fd $swap
 }
 close $fd
 set fd [open $reports/5_3_eco.txt w]
+puts $fd [format "%-24s %10d" "clock cells swapped" [llength $clock_swaps]]
 puts $fd [format "%-24s %10d" "cells swapped" [llength $swaps]]
 close $fd
 
 exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_apply.tcl >@ stdout 2>@ stderr
+
+# hold, with buffers where a swap cannot serve
+exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_hold.tcl >@ stdout 2>@ stderr

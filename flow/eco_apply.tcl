@@ -54,4 +54,4 @@ if {![design_is_routed -verbose]} {
   error "the eco left nets unrouted"
 }
 puts "eco: $swapped cells swapped"
-write_checkpoint 5_3_eco
+write_checkpoint 5_3_eco_swapped

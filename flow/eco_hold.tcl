@@ -1,0 +1,171 @@
+source flow/load.tcl
+
+# hold at FF, in a session with that corner alone as sign-off times it. with
+# SS loaded as well, clk_axi took the slow corner's latency up to its gate
+# and the axi read-data registers showed 74 ps of hold miss where sign-off
+# found 42 ps of slack.
+read_views
+foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)] {
+  read_liberty $lib
+}
+read_db $results/5_3_eco_swapped.odb
+source flow/corners.tcl
+read_built_constraints
+set_dont_use $::env(SYNTH_DONT_USE)
+set_wire_parasitics
+estimate_parasitics -placement
+read_spef $results/5_3_eco_input.spef
+set block [ord::get_db_block]
+
+set margin $::env(ECO_HOLD_MARGIN)
+set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::teeFileBegin $reports/5_3_eco_hold_before.txt
+puts [format "%-24s %10.1f" "hold wns ff" $worst_before]
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+utl::teeFileEnd
+
+set inserted 0
+set rerouted 0
+if {$worst_before < $margin} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  global_route -start_incremental
+
+  # every placed cell is held while the new buffers are legalized, so that
+  # only they take new places and no other wire is touched
+  set held {}
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # the nets of each new buffer lose their wires and are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential] || ![regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]]} {
+      error "the hold repair added [$inst getName], which is not a buffer"
+    }
+    incr inserted
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  # the router rips up wires around the new cells, and a pin of a net that
+  # it did not expect to route then has no access point (DRT-1231, seen on
+  # scan-enable pins near the buffers). the signal nets of every cell
+  # within a few microns of a new buffer are routed again as well.
+  set reach [dbu $::env(ECO_REROUTE_REACH)]
+  set bucket [dbu 10]
+  set areas [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set box [$inst getBBox]
+      set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      lassign $area x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          dict lappend areas $bx,$by $area
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bucket}],[expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]
+    if {![dict exists $areas $key]} {
+      continue
+    }
+    set near 0
+    foreach area [dict get $areas $key] {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set rerouted [dict size $touched]
+  global_route -end_incremental
+
+  # the incremental router can stop on a pin that has no access point
+  # among the wires it keeps (DRT-1231), on a net that no buffer touched.
+  # that net loses its wires as well and the router starts again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_3_eco_route_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} "$log $message" -> pin_name]} {
+      error "eco routing failed: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco routing failed on $pin_name, which is not found"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco: $pin_name has no access point, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+
+  set markers 0
+  if {[file exists $reports/5_3_eco_route_drc.rpt]} {
+    set fd [open $reports/5_3_eco_route_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $fd]]
+    close $fd
+  }
+  if {$markers > 0} {
+    write_db $results/5_3_eco_violations.odb
+    error "eco routing left $markers violations, see $reports/5_3_eco_route_drc.rpt"
+  }
+}
+
+if {![design_is_routed -verbose]} {
+  error "the eco left nets unrouted"
+}
+set fd [open $reports/5_3_eco_hold.txt w]
+puts $fd [format "%-24s %10.1f" "hold wns ff before" $worst_before]
+puts $fd [format "%-24s %10d" "hold buffers" $inserted]
+puts $fd [format "%-24s %10d" "nets routed again" $rerouted]
+close $fd
+write_checkpoint 5_3_eco
