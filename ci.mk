@@ -38,6 +38,6 @@ signoff: gds
 	@mkdir -p $(BUILD_DIR)/signoff
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff/full.log; \
 	verdict=$$(tail -n 1 $(BUILD_DIR)/signoff/full.log); \
-	checks=passed; $(MAKE) checks || checks=failed; \
+	checks=passed; $(MAKE) -k checks || checks=failed; \
 	echo "make signoff: $$verdict; own checks $$checks"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ $$checks = passed ]

@@ -313,6 +313,8 @@ With *a* = ``fb_addr`` (or a verdict's load or store address):
 
 Bits 26 to 24 of *a* (address bits 32 to 30) enter neither store-site value, so fetch blocks and store addresses that differ only in those bits share a store-site entry and its tag.
 
+The store-site entry fills a 32-bit macro word with its valid bit, a 15-bit tag and the 16-bit mask, so the 33 bits of *a* from bit 9 up fold into two whole 15-bit fields, bits 23 to 9 and 41 to 27, and the three bits between them are left out. This is allowed because the store-site table is a hint. A false match can only make a store a candidate where none has paired before, and the load-store unit checks every pairing by store identity, so an alias costs prediction accuracy and never a wrong result. For the same reason the six store-address bits of the two verdict lanes that the hash leaves out are unread inputs of the block.
+
 Tables
 ~~~~~~
 
