@@ -96,3 +96,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_muops"
 min = 4800
+
+# outline fixed at RTL freeze: core 251.316 x 114.210 um (2.2:1) at 46% starting
+# utilization, with its ring to the die edge
+[[goal]]
+figure = "die_area_um2"
+max = 31000
