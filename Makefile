@@ -194,36 +194,42 @@ check_floorplan = echo "set argv {-placed $(RUN_DIR)/3_place.odb -floorplan $(RU
 check-floorplan: $(RUN_DIR)/3_place.odb
 	$(call check_floorplan,-settings flow/config.mk -pins flow/pins) 2>&1 | tee $(REPORT_DIR)/check_floorplan.txt
 
-# each bad input must be refused, and for the fault it carries.
+# each bad input must be refused, and for the fault it carries. a case is a
+# settings file or a folder of pin lists, and each runs as a target of its own.
 FLOORPLAN_CASES = $(wildcard tests/cases/floorplan/*.mk) $(wildcard tests/cases/floorplan/*/)
+FLOORPLAN_CASE_NAMES = $(foreach case,$(FLOORPLAN_CASES),$(basename $(notdir $(case:/=))))
 
-check-floorplan-cases: $(RUN_DIR)/3_place.odb
-	@for case in $(FLOORPLAN_CASES); do \
-	  report=$(REPORT_DIR)/check_floorplan_$$(basename $$case .mk).txt; \
-	  if [ -d $$case ]; then arguments="-settings flow/config.mk -pins $$case"; expect=$$(cat $$case/expect); \
-	  else arguments="-settings $$case -pins flow/pins"; expect=$$(sed -n 's/^# expect: //p' $$case); fi; \
-	  $(call check_floorplan,$$arguments) > $$report 2>&1 && { echo "$$case passed the floorplan check"; exit 1; }; \
-	  grep -q "^FAIL $$expect" $$report || { echo "$$case was not refused for $$expect"; exit 1; }; \
-	  echo "$$case refused: $$(grep "^FAIL $$expect" $$report | head -1)"; \
-	done
+check-floorplan-cases: $(addprefix check-floorplan-case/,$(FLOORPLAN_CASE_NAMES))
+
+check-floorplan-case/%: $(RUN_DIR)/3_place.odb
+	@case=$(firstword $(wildcard tests/cases/floorplan/$*.mk tests/cases/floorplan/$*/)); \
+	report=$(REPORT_DIR)/check_floorplan_$*.txt; \
+	if [ -d $$case ]; then arguments="-settings flow/config.mk -pins $$case"; expect=$$(cat $$case/expect); \
+	else arguments="-settings $$case -pins flow/pins"; expect=$$(sed -n 's/^# expect: //p' $$case); fi; \
+	$(call check_floorplan,$$arguments) > $$report 2>&1 && { echo "$$case passed the floorplan check"; exit 1; }; \
+	grep -q "^FAIL $$expect" $$report || { echo "$$case was not refused for $$expect"; exit 1; }; \
+	echo "$$case refused: $$(grep "^FAIL $$expect" $$report | head -1)"
 
 # each bad input must stop the flow before placement, with the message it is
-# meant to cause. the cases start from the netlist already synthesized.
+# meant to cause. the cases start from the netlist already synthesized and read
+# the kit in place: a kit of their own would change the synthesis stamp, and
+# each case would synthesize again.
 FLOW_CASES = $(wildcard tests/cases/flow/*.mk)
 
-check-flow-cases: $(RUN_DIR)/1_synth.v
-	@for case in $(FLOW_CASES); do \
-	  name=$$(basename $$case .mk); case_dir=$(BUILD_DIR)/cases/$$name; \
-	  rm -rf $$case_dir; mkdir -p $$case_dir/$(DESIGN)/reports; \
-	  cp -p $(RUN_DIR)/1_synth.v $(RUN_DIR)/1_synth.sha256 $$case_dir/$(DESIGN)/; \
-	  cp -p $(REPORT_DIR)/1_synth_cells.txt $$case_dir/$(DESIGN)/reports/; \
-	  $(MAKE) -f Makefile -f $$case floorplan BUILD_DIR=$$case_dir > $$case_dir/make.log 2>&1 \
-	    && { echo "$$case passed the flow"; exit 1; }; \
-	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  grep -q "$$expect" $$case_dir/$(DESIGN)/logs/*.log \
-	    || { echo "$$case did not stop for: $$expect"; exit 1; }; \
-	  echo "$$case stopped: $$(grep -h "$$expect" $$case_dir/$(DESIGN)/logs/*.log | head -1)"; \
-	done
+check-flow-cases: $(patsubst tests/cases/flow/%.mk,check-flow-case/%,$(FLOW_CASES))
+
+check-flow-case/%: tests/cases/flow/%.mk $(RUN_DIR)/1_synth.v
+	@case=$<; case_dir=$(BUILD_DIR)/cases/$*; \
+	rm -rf $$case_dir; mkdir -p $$case_dir/$(DESIGN)/reports; \
+	cp -p $(RUN_DIR)/1_synth.v $(RUN_DIR)/1_synth.sha256 $$case_dir/$(DESIGN)/; \
+	cp -p $(REPORT_DIR)/1_synth_cells.txt $$case_dir/$(DESIGN)/reports/; \
+	$(MAKE) -f Makefile -f $$case floorplan BUILD_DIR=$$case_dir KIT_DIR=$(KIT_DIR) -o $(KIT_TARGET) \
+	  > $$case_dir/make.log 2>&1 \
+	  && { echo "$$case passed the flow"; exit 1; }; \
+	expect=$$(sed -n 's/^# expect: //p' $$case); \
+	grep -q "$$expect" $$case_dir/$(DESIGN)/logs/*.log \
+	  || { echo "$$case did not stop for: $$expect"; exit 1; }; \
+	echo "$$case stopped: $$(grep -h "$$expect" $$case_dir/$(DESIGN)/logs/*.log | head -1)"
 
 ci-flow: check-floorplan check-floorplan-cases check-flow-cases
 
