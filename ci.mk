@@ -115,4 +115,4 @@ signoff: gds
 	verdict=$$(tail -n 1 $(BUILD_DIR)/signoff/full.log); \
 	checks=passed; $(MAKE) -k checks || checks=failed; \
 	echo "make signoff: $$verdict; own checks $$checks"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] && [ $$checks = passed ]
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1;; esac; [ $$checks = passed ]
