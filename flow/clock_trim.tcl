@@ -83,12 +83,10 @@ proc flavour {inst vt} {
 # the tree is balanced on estimated wires. routed, the upper levels of the
 # register tree come out up to 30 ps earlier and the store-file gate
 # subtrees about 15 ps earlier, so the spread grows by some 15 ps. a tree
-# cell on the path of the latest sink is swapped to the faster flavour, or
-# one on the path of the earliest sink to the slower flavour, where that
+# cell on the path of the earliest sink is swapped to the slower flavour, or
+# one on the path of the latest sink to the faster flavour, where that
 # narrows the spread, from the root down, until the spread is within the
-# target. swaps keep every shape, so no wire changes. the latest sinks come
-# first because the port budgets refer to the mean arrival, which slowing
-# the large early branches would raise.
+# target. swaps keep every shape, so no wire changes.
 lassign [spread] first_min first_max
 set swaps {}
 set tried {}
@@ -100,7 +98,7 @@ for {set round 0} {$round < 60} {incr round} {
     break
   }
   set accepted 0
-  foreach {pin vt} [list $late_pin SL $early_pin R] {
+  foreach {pin vt} [list $early_pin R $late_pin SL] {
     foreach inst [lreverse [tree_path $pin]] {
       set master [flavour $inst $vt]
       if {$master eq "NULL" || [dict exists $tried [$inst getName]]} {

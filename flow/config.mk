@@ -101,8 +101,6 @@ export ECO_CLOCK_SKEW = 50
 # sign-off read alike on the routed database of 29b54f0 (5.1 ps each)
 export ECO_HOLD_MARGIN = 5
 export ECO_REROUTE_REACH = 3
-# hold cells under this hold slack at FF keep their flavour in the setup repair
-export ECO_HOLD_KEEP = 25
 
 # bumps
 # the chip's bump array as the floorplan assumes it, to be confirmed by chip integration

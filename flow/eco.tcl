@@ -65,20 +65,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route
 
-# hold cells with less than ECO_HOLD_KEEP of hold slack keep their flavour,
-# so that setup is not bought with hold. the rest may be swapped: on the
-# routed database of 29b54f0 the setup repair took the four hold buffers
-# that stand between axi_clk_en and u_clock_reset.axi_phase_q to SLVT, and
-# with every hold cell held, that port path kept under 1 ps of setup slack.
-set hold_cells {}
-foreach cell [get_cells -quiet hold*] {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set slack [get_property $output slack_min]
-  if {![string is double -strict $slack] || $slack < $::env(ECO_HOLD_KEEP)} {
-    lappend hold_cells $cell
-  }
-}
-puts "eco: [llength $hold_cells] hold cells keep their flavour"
+# hold cells keep their flavour, so that setup is not bought with hold
+set hold_cells [get_cells -quiet hold*]
 set_dont_touch $hold_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 unset_dont_touch $hold_cells
