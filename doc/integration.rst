@@ -3,7 +3,7 @@ Shrimp-MRN integration notes
 
 Shrimp-MRN is delivered as one flat hard block, ``shrimp_mrn``, on ASAP7 with signals on M2 to M7 and no geometry above M7. One instance sits beside the register renamer of each core. The ports and their behaviour cycle by cycle are specified in the Shrimp-MRN interface document, and the floorplan, clock structure and budgets in the Shrimp-MRN implementation plan. These notes give what the chip's floorplan, clock tree, power grid and neighbouring units must provide.
 
-Measured figures in these notes come from the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``), written "run 3" below. That run ended SIGNOFF PASS, and the project's own clock check failed on the skew of ``clk`` (see Not checked). The figures stand in tables so that a later run can replace them.
+Measured figures in these notes come from the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``), written "run 3" below. That run ended SIGNOFF PASS, and the project's own clock check failed on the skew of ``clk``. The block was signed off later by the closure run of the run records (clean checkout at ``3b4d425``), whose eco stage trims the routed clock tree. Its main figures are in the README, and these tables still give run 3's until they are brought to that run.
 
 Outline and pins
 ----------------
@@ -413,8 +413,8 @@ Not checked
 
 The following were not run or are open:
 
-- The skew of ``clk`` on the routed database is 65.3 ps at SS against the plan's 60 ps (run 3, ``make check-clock-tree``). It is listed in ``signoff/pending``, and its cause has not been analysed.
-- Margins are thin in run 3: hold slack 5.1 ps at FF, data slew 317.9 ps against 320 ps at SS, setup slack 19.8 ps at SS on ``axi_clk_en``.
+- The skew of ``clk`` on the routed database was 65.3 ps at SS in run 3. The closure run's eco stage trims it (47.0 ps at SS, ``make check-clock-tree``), and the cause is recorded in the closure run's record.
+- Margins are thin in the closure run: setup slack 0.8 ps at SS on ``axi_clk_en`` and hold slack 5.3 ps at FF. Data slew is 278.1 ps against 320 ps at SS.
 - The macros are black boxes. DRC and LVS took them as their LEF pins, their timing has a typical view only and their power is an estimate.
 - The kit has no antenna rules, so antennas were not checked.
 - The IR analysis is static, with ideal supplies at the assumed feed points. Dynamic drop and electromigration were not analysed.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, and ``make signoff`` with the eco stage. ``signoff.csv`` holds the main figures of the last ``make signoff``, written by ``signoff run --record``.
+One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, and the closure run with the routed clock skew, scan order and eco hold. ``signoff.csv`` holds the main figures of the last ``make signoff``, written by ``signoff run --record``.
 
 The RTL is frozen at commit ``135a0e1``, whose RTL and design description are those of ``318f77d``, the RTL of the first routed database. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -116,3 +116,30 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - 0 (router), 0 judged (sign-off)
      - 9,122 (cells)
      - 67,665 placed
+   * - make signoff, clean checkout at ec425ad (stopped after sign-off's slack group; make's verdict test was wrong)
+     - sign-off
+     - +0.8
+     - 0.0
+     - +5.3 (FF, flow)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - make signoff, clean checkout at 3b4d425, the closure run (SIGNOFF PASS, every own check passed)
+     - sign-off
+     - +0.8
+     - 0.0
+     - +5.3 (FF)
+     - 0
+     - 0 (router), 0 judged (sign-off)
+     - 8,946 (cells)
+     - 65,028 placed
+   * - make signoff, clean checkout at 2ad3609 (eco margin change, stopped at the final stage)
+     - eco stage
+     - +9.0 (flow, SS and FF loaded together)
+     - 0.0
+     - +5.6 (FF, flow)
+     - 0
+     - 0 (router)
+     - 
+     - 
