@@ -1,7 +1,7 @@
 Shrimp-MRN implementation plan
 ==============================
 
-Shrimp-MRN is the memory renaming and stack engine of the server core. One instance sits beside the register renamer of each core. Every cycle it takes a rename group of up to six micro-ops and returns, for each slot, a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds that store's data. The block is implemented flat as ``shrimp_mrn`` on ASAP7 with M8 and M9 removed, so signals route on M2 to M7 and the power grid tops out at M7. The ports and registers are specified in the Shrimp-MRN interface document, and this plan covers the structure, the clocks, the floorplan and the budgets. Measured figures name their run. Run 3 is the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``).
+Shrimp-MRN is the memory renaming and stack engine of the server core. One instance sits beside the register renamer of each core. Every cycle it takes a rename group of up to six micro-ops and returns, for each slot, a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds that store's data. The block is implemented flat as ``shrimp_mrn`` on ASAP7 with M8 and M9 removed, so signals route on M2 to M7 and the power grid tops out at M7. The ports and registers are specified in the Shrimp-MRN interface document, and this plan covers the structure, the clocks, the floorplan and the budgets. Measured figures name their run. Run 3 is the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``), and the closure run is ``make signoff`` on a clean checkout of ``3b4d425``, which signed the block off.
 
 Targets
 -------
@@ -234,7 +234,7 @@ M1 and M2 carry the cell rails. M5 straps run vertically over the whole core and
 Eco stage
 ---------
 
-A stage between detailed routing and the final stage repairs the routed database by threshold-voltage swaps alone, so that no cell moves and no wire changes. The flavours of an ASAP7 cell have the same pin, metal and outline shapes and differ only in their implant layers. An earlier form of the stage also buffered for slew, and the legalization that followed moved some 300 cells and left a scan-enable pin with no access point among the wires that stayed.
+A stage between detailed routing and the final stage repairs the routed database. Its clock trim and setup and slew repairs use threshold-voltage swaps alone, so that no cell moves and no wire changes. The flavours of an ASAP7 cell have the same pin, metal and outline shapes and differ only in their implant layers. Hold is repaired with buffers, which are routed among the wires that stay.
 
 .. list-table::
    :header-rows: 1
@@ -244,21 +244,22 @@ A stage between detailed routing and the final stage repairs the routed database
      - action
    * - extraction
      - ``flow/extract.tcl``
-     - parasitics of the routed wires, in a session of their own because extraction reorders the routed wires and drops the router's patches. The eco session reads the SPEF at SS and FF
+     - parasitics of the routed wires, in a session of their own because extraction reorders the routed wires and drops the router's patches
+   * - clock trim
+     - ``flow/clock_trim.tcl``
+     - with SS alone, as the clock check reads it, a tree buffer on the path of the earliest sink is swapped to RVT, or one on the path of the latest sink to SLVT, from the root down while the skew of ``clk`` narrows, until it is within 50 ps (``ECO_CLOCK_SKEW``). The tree is balanced on one wire capacitance per micron, and the routed trunk nets carry less than the leaf nets in the store file
    * - setup
      - ``flow/eco.tcl``
-     - ``repair_timing`` with VT swaps only and a margin of 20 ps (``ECO_SETUP_MARGIN``), since the flow's figure at the override registers was about 10 ps better than sign-off's. A global route runs first only to set up the router, because without it the first swap ended in signal 11 in ``grt::GlobalRouter::addDirtyNet``
+     - ``repair_timing`` with VT swaps only and a margin of 40 ps (``ECO_SETUP_MARGIN``), with SS and FF loaded, and hold cells held. A global route runs first only to set up the router, because without it the first swap ended in signal 11 in ``grt::GlobalRouter::addDirtyNet``
    * - slew
      - ``flow/eco.tcl``
      - the driver of every pin whose slew at SS comes within 10% of the 320 ps limit (``ECO_SLEW_MARGIN``) is swapped to its SLVT flavour
-   * - list
-     - ``flow/eco.tcl``
-     - the swaps are written to ``5_3_eco_swaps.txt``. The stage fails if any cell was added, removed or moved
    * - apply
      - ``flow/eco_apply.tcl``
-     - the swaps are made on the routed database in a session of its own, because the resizer removes the wires of every net at a cell that it swaps. Each swap must keep the cell's shapes, and the stage fails if a net is left unrouted
-
-Hold is not repaired in this stage. With SS and FF in one session the flow reports hold misses of up to 74 ps at the AXI read-data registers, where sign-off at FF alone finds 42 ps of slack, so hold is repaired after the clock tree and at global route.
+     - the swaps are listed and made on the routed database in a session of its own, because the resizer removes the wires of every net at a cell that it swaps. Each swap must keep the cell's shapes
+   * - hold
+     - ``flow/eco_hold.tcl``
+     - with FF alone, as sign-off times hold, ``repair_timing -hold`` to 5 ps (``ECO_HOLD_MARGIN``) when the worst hold slack is under it. Every placed cell is held while the buffers are legalized, and the nets of the buffers and of every cell within 3 um are routed again. The stage fails if a net is left unrouted
 
 .. list-table::
    :header-rows: 1
@@ -267,22 +268,24 @@ Hold is not repaired in this stage. With SS and FF in one session the flow repor
      - before the eco stage
      - after it
      - source
-   * - cells swapped
+   * - skew of ``clk`` at SS, routed
+     - 60.9 ps
+     - 47.0 ps (two tree buffers to RVT)
+     - closure run, ``make check-clock-tree``
+   * - cells swapped for setup and slew
      - 
-     - 14 (5 for setup, 9 for slew)
-     - run 3
+     - 26
+     - closure run
+   * - hold at FF
+     - +5.3 ps (flow, FF alone)
+     - +5.3 ps (sign-off), no hold buffer
+     - closure run
    * - setup WNS at SS, ``func``
-     - -0.3 ps (flow's extraction)
-     - +19.8 ps (sign-off)
-     - run 3
-   * - worst data slew at SS
-     - 345.7 ps, 17 pins over 320 ps (flow's extraction)
-     - 317.9 ps, 0 pins over (sign-off)
-     - run 3
-   * - SLVT cells after the stage
      - 
-     - 295 of 67,665 (0.44%)
-     - run 3, ``make check-floorplan-final``
+     - +0.8 ps (sign-off)
+     - closure run
+
+On the routed databases tried so far, a hold repair that needed buffers stopped the incremental detailed router on ``DRT-1231`` at scan-enable pins that no buffer touched. The closure run needed none.
 
 Budgets
 -------
