@@ -186,7 +186,7 @@ A change for the setup margin was tried on the routed database of the ``ec425ad`
 CI
 --
 
-``make ci`` ran its steps one after another and took 1,459 s on a clean clone at ``NUM_THREADS=6``. A third of that was the four flow bad-input cases. Each built a kit of its own, and the synthesis stamp hashes the kit views by path, so every case synthesised the block again before its floorplan stage stopped. The flow cases now read the kit as built and start from the synthesised netlist, and ``make ci`` runs its parts under ``make -j``, each with its own log in ``build/ci`` (``c5e10a5``). With the machine equally loaded by other runs (load average 18 to 19), the run fell from 1,565 s to 807 s at 6 threads. The CI host's 15 cores get 14 threads by default (``ec425ad``), a setting that was not measured here.
+``make ci`` ran its steps one after another and took 1,459 s on a clean clone at ``NUM_THREADS=6``. A third of that was the four flow bad-input cases. Each built a kit of its own, and the synthesis stamp hashes the kit views by path, so every case synthesised the block again before its floorplan stage stopped. The flow cases now read the kit as built and start from the synthesised netlist, and ``make ci`` runs its parts under ``make -j``, each with its own log in ``build/ci`` (``c5e10a5``). With the machine equally loaded by other runs (load average 18 to 19), the run fell from 1,565 s to 807 s at 6 threads. The CI host's 15 cores get 14 threads by default (``ec425ad``). At that setting ``.ci/run`` took 600 s on a clean clone of ``a183903`` with an empty HOME, with no other run on the machine: synthesis 106 s, floorplan to placement 401 s and the early run 92 s on the critical path, and the sign-off groups 229 s beside them.
 
 .. list-table::
    :header-rows: 1

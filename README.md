@@ -35,7 +35,7 @@ The SRAM macros have a typical timing view only, so every timing figure through 
 | scan | 16 chains, balanced | 16 chains of 504 or 505 flops, a pattern through each | `make check-scan` |
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 | hand-off views | agree with the RTL top, the GDS and the block's timing | 39 items passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
-| CI time | about 20 minutes | 807 s at 6 threads under a load of 18 on 15 cores (1,565 s before the parts ran side by side) | `runs/2026-12-20-closure.rst` |
+| CI time | about 20 minutes | 600 s at 14 threads on a clean clone of `a183903` with an empty HOME; 807 s at 6 threads under a load of 18 on 15 cores, against 1,565 s before the parts ran side by side | `.ci/run`, `runs/2026-12-20-closure.rst` |
 
 Open work:
 
