@@ -1,7 +1,7 @@
 Shrimp-MRN design review
 ========================
 
-The plan was reviewed before design work in three independent passes, each given only the requirements and the plan. One pass worked ordinary operation through the plan, one worked limits, errors and mode changes, and one recomputed the budgets. Each finding below was shown with a failing case and fixed in the plan before the RTL was written. The last column names the test or run that covers the fix. Run 3 is the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``). Every testbench run named below (``test=...``) passed in run 3 on the RTL and, in the gate-level check, on the synthesised and final netlists.
+The plan was reviewed before design work in three independent passes, each given only the requirements and the plan. One pass worked ordinary operation through the plan, one worked limits, errors and mode changes, and one recomputed the budgets. Each finding below was shown with a failing case and fixed in the plan before the RTL was written. The last column names the test or run that covers the fix. The closure run is ``make signoff`` on a clean checkout of ``3b4d425``, the run of the run records that signed the block off. Every testbench run named below (``test=...``) passed in the closure run on the RTL and, in the gate-level check, on the synthesised and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was reviewed before design work in three independent passes, each given
      - One fetch block per group caps throughput. Straight-line blocks of 16 micro-ops give groups of 6, 6 and 4, which is 4.27 G micro-ops/s.
      - serious
      - A group names two fetch blocks with a select per slot, and the prediction buffer has two read ports.
-     - ``test=workload``, whose groups span two fetch blocks: ``bench_throughput_muops`` 4,800 in run 3 (goal 4,800). ``test=pairing`` also checks predictions through ``rn_fb_id_next``
+     - ``test=workload``, whose groups span two fetch blocks: ``bench_throughput_muops`` 4,800 in the closure run (goal 4,800). ``test=pairing`` also checks predictions through ``rn_fb_id_next``
    * - 5
      - The fetch port accepts transfers in reset. A fetch block sent in the cycle after ``rst_n`` rises is dropped, and its group reads a stale prediction-buffer entry.
      - serious
@@ -51,12 +51,12 @@ The plan was reviewed before design work in three independent passes, each given
      - The north pins do not fit at every fifth M5 track. 1,100 pins need 264 um, and the renamer's 713 pins did not fit a 70% share once the M5 straps are counted.
      - serious
      - Pins on every fourth M5 track (0.192 um), and the edge split by pin count with 74% for the renamer.
-     - ``make check-floorplan`` in CI and ``make check-floorplan-final`` in run 3: pin sides, order, track and spacing (``pins.*``)
+     - ``make check-floorplan`` in CI and ``make check-floorplan-final`` in the closure run: pin sides, order, track and spacing (``pins.*``)
    * - 9
      - The 144 south pins do not fit a 20 um gap in the macro row.
      - minor
      - The gap is about 32 um, and the slack of the row goes to the channels.
-     - ``make check-floorplan`` in CI and ``make check-floorplan-final`` in run 3: central gap 32.26 um, 144 pins on the south edge in order
+     - ``make check-floorplan`` in CI and ``make check-floorplan-final`` in the closure run: central gap 32.26 um, 144 pins on the south edge in order
    * - 10
      - An epoch wrap misses stores written in the same cycle. Stores with epoch 4095 land at the edge at which the next group wraps the epoch, and stay valid until the epoch comes round again.
      - minor
@@ -66,9 +66,9 @@ The plan was reviewed before design work in three independent passes, each given
      - The kit's macro models OR the write data into the row and drive X without chip enable, so the clear after reset leaves X in every row and the four-state check fails.
      - minor
      - The project keeps its own simulation model of each macro, in which a write replaces the row.
-     - ``make check-4state`` on the RTL in CI, ``make check-4state-netlist`` and ``make check-4state-final`` in run 3, and the gate-level check of sign-off in run 3
+     - ``make check-4state`` on the RTL in CI, ``make check-4state-netlist`` and ``make check-4state-final`` in the closure run, and the gate-level check of sign-off in the closure run
 
-The budget pass found the two loops, the store-file read, the SRAM read path, the port budgets and hold at the SRAM pins within the period at SS by estimate. It could not check the static drop because the plan gave no strap size. The plan then gave a starting strap size. The budgets are covered by sign-off in run 3, with extracted parasitics: setup +19.8 ps at SS, hold +5.1 ps at FF (at a predictor macro's address pin) and a static drop of 1.89% (VDD) and 1.53% (VSS). The arcs through the SRAM macros rest on their typical view, so the figures on those paths are estimates.
+The budget pass found the two loops, the store-file read, the SRAM read path, the port budgets and hold at the SRAM pins within the period at SS by estimate. It could not check the static drop because the plan gave no strap size. The plan then gave a starting strap size. The budgets are covered by sign-off in the closure run, with extracted parasitics: setup +0.8 ps at SS (``axi_clk_en`` to the AXI phase register), hold +5.3 ps at FF (at a predictor macro's write-data pin) and a static drop of 1.89% (VDD) and 1.53% (VSS). The arcs through the SRAM macros rest on their typical view, so the figures on those paths are estimates.
 
 A second review read the plan against the requirements again, after the RTL was written, and reported the five cases below without running anything. The design as it stood followed the plan's wording in all five, so every case held. Each was fixed in the interface document, the reference model and the RTL, and written as a directed test against the fixed specification. The stack test was also run on the earlier RTL and failed there.
 
@@ -105,4 +105,4 @@ A second review read the plan against the requirements again, after the RTL was 
      - A reset assertion reaches synchronous-reset flops at any time. ``axi_rst_n`` falling just before a ``clk_axi`` edge can reset some enable and threshold bits and not others while the core runs on, and ``rst_n`` alone can change the counter-read error in the middle of an AXI read.
      - serious
      - Each reset passes through two plain flops in its own domain for assertion as well as release, and the ready outputs and the counter-read error come from the synchronized resets.
-     - ``test=reset_core`` and ``test=reset_axi`` (the assertion edge, the outputs and the first accesses), and the crossing check of sign-off in run 3 (two reset crossings, none unlisted)
+     - ``test=reset_core`` and ``test=reset_axi`` (the assertion edge, the outputs and the first accesses), and the crossing check of sign-off in the closure run (two reset crossings, none unlisted)

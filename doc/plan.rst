@@ -1,7 +1,7 @@
 Shrimp-MRN implementation plan
 ==============================
 
-Shrimp-MRN is the memory renaming and stack engine of the server core. One instance sits beside the register renamer of each core. Every cycle it takes a rename group of up to six micro-ops and returns, for each slot, a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds that store's data. The block is implemented flat as ``shrimp_mrn`` on ASAP7 with M8 and M9 removed, so signals route on M2 to M7 and the power grid tops out at M7. The ports and registers are specified in the Shrimp-MRN interface document, and this plan covers the structure, the clocks, the floorplan and the budgets. Measured figures name their run. Run 3 is the third ``make signoff`` run of the run records (clean checkout at ``29b54f0`` up to routing, eco stage at ``50bd088``), and the closure run is ``make signoff`` on a clean checkout of ``3b4d425``, which signed the block off.
+Shrimp-MRN is the memory renaming and stack engine of the server core. One instance sits beside the register renamer of each core. Every cycle it takes a rename group of up to six micro-ops and returns, for each slot, a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds that store's data. The block is implemented flat as ``shrimp_mrn`` on ASAP7 with M8 and M9 removed, so signals route on M2 to M7 and the power grid tops out at M7. The ports and registers are specified in the Shrimp-MRN interface document, and this plan covers the structure, the clocks, the floorplan and the budgets. Measured figures come from the closure run of the run records, ``make signoff`` on a clean checkout of ``3b4d425``, which signed the block off.
 
 Targets
 -------
@@ -48,7 +48,7 @@ Modes and corners
      - ``clk`` 10 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Setup is timed at SS and hold at SS, TT and FF. The SRAM macros have a typical view only, so they carry a 10% derate on top of the 5% OCV of the standard cells, and every figure that rests on their timing is an estimate.
+Sign-off times setup and hold at SS, TT and FF in both modes. Setup is closed at SS and hold at FF, the corners that bound them. The SRAM macros have a typical view only, so they carry a 10% derate on top of the 5% OCV of the standard cells, and every figure that rests on their timing is an estimate.
 
 Structure
 ---------
@@ -175,36 +175,39 @@ Setup is then repaired without margin and hold with a margin of 15 ps, and the p
      - source
    * - delay buffers taken out, macro buffers, registers moved
      - 17, 10, 1
-     - run 3, ``reports/4_cts.txt``
+     - closure run, ``reports/4_cts.txt`` and the ``clkbuf_macro_*`` cells of the final netlist
    * - skew and insertion delay of ``clk`` at SS, tree database
      - 48.8 ps, 388.3 ps
-     - run 3, ``make check-clock-tree``
+     - closure run, ``make check-clock-tree``
    * - skew and insertion delay of ``clk`` at FF, tree database
-     - 34.2 ps, 229.9 ps
-     - run 3, ``make check-clock-tree``
-   * - skew and insertion delay of ``clk`` at SS, routed database
-     - 65.3 ps (over the 60 ps limit), 377.5 ps
-     - run 3, ``make check-clock-tree``
+     - 33.8 ps, 229.7 ps
+     - closure run, ``make check-clock-tree``
+   * - skew and insertion delay of ``clk`` at SS, routed database after the eco stage
+     - 47.0 ps, 375.4 ps
+     - closure run, ``make check-clock-tree``
+   * - skew and insertion delay of ``clk`` at FF, routed database after the eco stage
+     - 33.7 ps, 221.6 ps
+     - closure run, ``make check-clock-tree``
    * - skew and insertion delay of ``clk_axi`` at SS, routed database
-     - 18.1 ps, 395.2 ps
-     - run 3, ``make check-clock-tree``
+     - 17.9 ps, 392.6 ps
+     - closure run, ``make check-clock-tree``
    * - clock slew at TT
-     - 38.5 ps, 0 of 8,073 pins over 60 ps
-     - run 3, sign-off
+     - 41.3 ps, 0 of 8,073 pins over 60 ps
+     - closure run, sign-off
 
-The skew of ``clk`` on the routed database is over the plan's limit and stands in ``signoff/pending``. Its cause has not been analysed.
+Routed, the skew of ``clk`` at SS came to 60.9 ps before the eco stage. The tree is balanced on one wire capacitance per micron, and the routed trunk nets of the register tree carry less than the leaf nets in the store file, so the register tree arrives early once routed. The eco stage's clock trim corrects this (see Eco stage).
 
 Resets and scan
 ~~~~~~~~~~~~~~~
 
-Each reset input passes through two plain flops in its own domain, for assertion as well as release, because an assertion that reached the synchronous-reset flops directly could arrive inside their setup window and reset some enable and threshold bits but not others while the other domain runs on. All other flops take the synchronized reset synchronously, and only control state is reset. The ready outputs and the counter-read error are derived from the synchronized resets. In test mode the synchronized resets are held inactive and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. The reset synchronizer flops are not scanned.
+Each reset input passes through two plain flops in its own domain, for assertion as well as release, because an assertion that reached the synchronous-reset flops directly could arrive inside their setup window and reset some enable and threshold bits but not others while the other domain runs on. All other flops take the synchronized reset synchronously, and only control state is reset. The ready outputs and the counter-read error are derived from the synchronized resets. In test mode the synchronized resets are held inactive and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. Once the tree is built, the tree stage stitches each chain again with the same flops taken leaf by leaf, because a link between flops on different leaves needs hold buffers for the skew between them. In the closure run 6,299 of the 8,053 links joined flops on one leaf. The reset synchronizer flops are not scanned.
 
 Floorplan
 ---------
 
 The core is sized from the cell and macro area at 46% utilization and drawn 2.2 times as wide as tall. With the estimate of 6,800 um2 of cells and 6,320 um2 of macros, the core is 28,520 um2, about 250 x 114 um. The synthesized netlist at RTL freeze (6,905 um2 of cells) gave a core of 251.316 x 114.210 um at 46.1%, and that outline is now fixed in the flow settings, because the bump feed points in the sign-off configuration lie on straps that follow it. The floorplan stage still derives the size from the netlist and reports it beside the fixed one.
 
-The ten macros stand in one row flush with the south core edge. Each predictor way is a facing pair: bank 0 mirrored (MY) on the west and bank 1 unrotated (R0) on the east, with their pins on a shared channel that holds the way's address, data and read-data registers and its tag compare. From west to east the row holds way 0, way 1, a gap of about 32 um, way 2, way 3 and the store-site pair. The macros take 150.5 um of the row and the gap 32 um, and the rest is shared by the five channels. The fixed core is 251.316 um wide, so the gap is 32.256 um and each channel 13.716 um, which holds rows of at least 12 um between the macro halos. The ASAP7 tap cell also serves as the end cap, so every channel row gets a tap at each end, and no cell lies more than 12.4 um from a tap (run 3, sign-off) against the 30 um that sign-off allows. The floorplan check in CI tests those taps.
+The ten macros stand in one row flush with the south core edge. Each predictor way is a facing pair: bank 0 mirrored (MY) on the west and bank 1 unrotated (R0) on the east, with their pins on a shared channel that holds the way's address, data and read-data registers and its tag compare. From west to east the row holds way 0, way 1, a gap of about 32 um, way 2, way 3 and the store-site pair. The macros take 150.5 um of the row and the gap 32 um, and the rest is shared by the five channels. The fixed core is 251.316 um wide, so the gap is 32.256 um and each channel 13.716 um, which holds rows of at least 12 um between the macro halos. The ASAP7 tap cell also serves as the end cap, so every channel row gets a tap at each end, and no cell lies more than 12.4 um from a tap (closure run, sign-off) against the 30 um that sign-off allows. The floorplan check in CI tests those taps.
 
 The gap in the macro row carries the 144 south pins (AXI, clock, resets and scan), the AXI clock gate and the CSR logic. The north edge carries the wide interfaces. The renamer's pins take the west 74% of the edge in slot order, with each slot's group inputs beside its override outputs, followed by ``fb_`` and the flush. The load-store pins take the east 26%: verdict lane 0, lane 1, replay and ready. The group pipeline is placed under the renamer pins, the store file and the two loops in the middle band, the prediction buffer between the store file and the macro row, and the training logic in the east under the load-store pins.
 
@@ -225,11 +228,11 @@ M1 and M2 carry the cell rails. M5 straps run vertically over the whole core and
    * - VDD
      - 1.89% (13.2 mV)
      - store-site macro of bank 0
-     - run 3, sign-off
+     - closure run, sign-off
    * - VSS
      - 1.53% (10.7 mV)
      - store-site macro of bank 1
-     - run 3, sign-off
+     - closure run, sign-off
 
 Eco stage
 ---------
@@ -329,10 +332,10 @@ The planned size was 50,000 cells with about 8,800 flops. The store-file depth m
      - source
    * - synthesised cells, flops
      - 49,279, 8,073
-     - run 3, sign-off
+     - closure run, sign-off
    * - placed cells, with scan, port and hold buffers and the clock tree
-     - 67,665
-     - run 3, sign-off
+     - 65,028, of which 8,826 hold cells
+     - closure run, sign-off and run record
    * - core utilization at the start of placement, routed
-     - 46.04%, 54.2%
-     - run 3, ``make check-floorplan-final``
+     - 46.04%, 53.6%
+     - closure run, ``make check-floorplan-final``
