@@ -108,8 +108,9 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 # --record here renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
+# the views come first, since the sign-off compares the committed ones with them
 .PHONY: signoff
-signoff: gds
+signoff: gds views
 	@mkdir -p $(BUILD_DIR)/signoff
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff/full.log; \
 	verdict=$$(tail -n 1 $(BUILD_DIR)/signoff/full.log); \

@@ -159,6 +159,7 @@ foreach entry $macro_clocks {
   $buffer setPlacementStatus PLACED
   incr index
 }
+set macro_buffers $index
 
 # registers on inner buffers
 # the builder now and then hangs a register on a buffer that also drives
@@ -420,7 +421,7 @@ estimate_parasitics -placement
 utl::teeFileBegin $reports/4_cts.txt
 report_design_area
 puts "delay buffers taken out   $unpadded"
-puts "macro clock buffers       $index"
+puts "macro clock buffers       $macro_buffers"
 puts "registers moved to leaves $lifted"
 puts "scan links on one leaf    $same_after of $links_after ($same_before before)"
 report_clock_skew -setup -digits 1

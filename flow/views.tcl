@@ -58,7 +58,7 @@ if {[llength $through_macros] == 0} {
 } else {
   set estimate "The arcs of these ports pass through them and are estimates: [join [lsort $through_macros] {, }]."
 }
-set comment "$design at $corner in mode func, from 6_final.odb and 6_final.spef with propagated clocks, without derates, port drivers or loads.\
+set comment "Written by make views (flow/views.tcl). $design at $corner in mode func, from 6_final.odb and 6_final.spef with propagated clocks, without derates, port drivers or loads.\
   The axi_ arcs are related to clk, whose every second rising edge reaches the AXI registers as clk_axi.\
   The SRAM macros ([join $macro_names {, }]) have a typical view only, so every figure through them is an estimate. $estimate"
 
@@ -79,6 +79,15 @@ set file [open $library w]
 puts -nonewline $file $text
 close $file
 
+# the abstract, with the generator named in a comment line
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+  set lef $handoff/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set file [open $lef w]
+  puts $file "# $design abstract, written by make views (flow/views.tcl) from 6_final.odb"
+  puts -nonewline $file $text
+  close $file
 }

@@ -49,6 +49,16 @@ model = ["rtl/sim/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/sim/fakeram7_256x32.sv"]
 
+# the views that integration takes, committed under views/ and written again
+# by make views from each run's final database
+[[rebuilt]]
+committed = "views/shrimp_mrn.lef"
+built = "build/shrimp_mrn/handoff/shrimp_mrn.lef"
+
+[[rebuilt]]
+committed = "views/shrimp_mrn_*.lib"
+built = "build/shrimp_mrn/handoff/shrimp_mrn_*.lib"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
