@@ -92,8 +92,8 @@ export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASA
 # eco
 # setup repair on the extracted routed design. the flow's extraction found the
 # setup misses at the override registers about 10 ps smaller than sign-off
-# did, and the repair aims at 40 ps, some 3% of the period.
-export ECO_SETUP_MARGIN = 40
+# did, and the repair aims at 65 ps, some 5% of the period.
+export ECO_SETUP_MARGIN = 65
 export ECO_SLEW_MARGIN = 10
 # the clock trim aims 10 ps under the plan's 60 ps skew of clk at SS
 export ECO_CLOCK_SKEW = 50
@@ -101,6 +101,10 @@ export ECO_CLOCK_SKEW = 50
 # sign-off read alike on the routed database of 29b54f0 (5.1 ps each)
 export ECO_HOLD_MARGIN = 5
 export ECO_REROUTE_REACH = 3
+# a hold cell on a path under the setup margin may go to SLVT while its hold
+# slack stays at this or more, the hold margin and 3 ps for the hold repair's
+# own estimate
+export ECO_HOLD_KEEP = 8
 
 # bumps
 # the chip's bump array as the floorplan assumes it, to be confirmed by chip integration

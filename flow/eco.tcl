@@ -71,6 +71,35 @@ set_dont_touch $hold_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 unset_dont_touch $hold_cells
 
+# hold cells on the paths still under the setup margin
+# each is swapped to SLVT where its hold slack stays at ECO_HOLD_KEEP or
+# more, one at a time along the path. in the closure run the port path from
+# axi_clk_en to u_clock_reset.axi_phase_q kept four hold buffers and 0.8 ps
+# of setup at SS, with 18 ps of hold at FF, which three such swaps share out.
+set hold_swaps 0
+foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match hold* [get_full_name $cell]] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} fast_name]} {
+      continue
+    }
+    set setup_before [get_property $pin slack_max]
+    $inst swapMaster [[ord::get_db] findMaster $fast_name]
+    if {[get_property $pin slack_min] < $::env(ECO_HOLD_KEEP) || [get_property $pin slack_max] <= $setup_before} {
+      $inst swapMaster $master
+    } else {
+      incr hold_swaps
+    }
+  }
+}
+puts "eco: $hold_swaps hold cells swapped to SLVT for setup"
+
 # hold is repaired after the swaps, in a session with FF alone
 # (flow/eco_hold.tcl)
 
@@ -144,6 +173,7 @@ close $fd
 set fd [open $reports/5_3_eco.txt w]
 puts $fd [format "%-24s %10d" "clock cells swapped" [llength $clock_swaps]]
 puts $fd [format "%-24s %10d" "cells swapped" [llength $swaps]]
+puts $fd [format "%-24s %10d" "hold cells swapped" $hold_swaps]
 close $fd
 
 exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_apply.tcl >@ stdout 2>@ stderr
