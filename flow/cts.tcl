@@ -408,7 +408,7 @@ report_corner_slack
 utl::teeFileEnd
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_both_corners
 
 # legal placement
 detailed_placement
@@ -434,3 +434,4 @@ report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1
 utl::teeFileEnd
 
 write_checkpoint 4_cts
+repair_hold_axi_at_ff 4_cts

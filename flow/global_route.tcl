@@ -75,7 +75,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 # database of 29b54f0 two placement buffers that it left at 280 ps here came
 # to 346 ps once extracted, so slew is repaired again before hold.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_both_corners
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -103,3 +103,4 @@ report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1
 utl::teeFileEnd
 
 write_checkpoint 5_1_grt
+repair_hold_axi_at_ff 5_1_grt
