@@ -411,8 +411,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_hold_both_corners
 
 # legal placement
+# no optimize_mirroring: it flipped three cells differently in two runs on
+# the same placed database, and the runs then parted at global route
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

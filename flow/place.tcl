@@ -23,7 +23,6 @@ set_case_analysis 0 $test_controls
 
 # legal placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
