@@ -24,8 +24,10 @@ puts [format "%-24s %10.1f" "hold wns ff" $worst_before]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 utl::teeFileEnd
 
+set worst_after $worst_before
 set inserted 0
 set rerouted 0
+set route none
 if {$worst_before < $margin} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -121,51 +123,103 @@ if {$worst_before < $margin} {
   }
   set rerouted [dict size $touched]
   global_route -end_incremental
+  set worst_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-  # the incremental router can stop on a pin that has no access point
-  # among the wires it keeps (DRT-1231), on a net that no buffer touched.
-  # that net loses its wires as well and the router starts again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/5_3_eco_route_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} "$log $message" -> pin_name]} {
-      error "eco routing failed: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco routing failed on $pin_name, which is not found"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "eco: $pin_name has no access point, net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+  set started [clock seconds]
+  set failed [catch {detailed_route -output_drc $reports/5_3_eco_route_drc.rpt -verbose 1} message]
+  set incremental_minutes [expr {([clock seconds] - $started) / 60.0}]
+  if {$failed} {
+    set incremental_result $message
+    puts "eco: incremental route stopped: $message"
+  } else {
+    set violations [detailed_route_num_drvs]
+    set incremental_result [expr {$violations == 0 ? "clean" : "$violations violations"}]
   }
 
-  set markers 0
-  if {[file exists $reports/5_3_eco_route_drc.rpt]} {
-    set fd [open $reports/5_3_eco_route_drc.rpt]
-    set markers [regexp -all -line {^violation type:} [read $fd]]
-    close $fd
-  }
-  if {$markers > 0} {
-    write_db $results/5_3_eco_violations.odb
-    error "eco routing left $markers violations, see $reports/5_3_eco_route_drc.rpt"
+  # full route on the guides
+  # the incremental router can stop on a pin whose access points are all
+  # covered by wires that it keeps (DRT-1231), and taking the wires off that
+  # pin's net as well only moved the fault. every signal net then loses its
+  # wires and is routed again on this session's guides. clock nets keep
+  # theirs, so that the routed tree that the clock trim measured stays.
+  if {$failed || $violations > 0} {
+    set route full
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: wires of $cleared signal nets removed, routing every one again"
+    write_db $results/5_3_eco_unrouted.odb
+
+    # the router keeps its own copy of the design between calls, and a full
+    # route in this session kept the markers of the stopped try to its last
+    # iteration (623 on run 3's database), so it runs in a session of its own
+    set full_route {
+      source flow/load.tcl
+      read_views
+      read_db $results/5_3_eco_unrouted.odb
+      set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+      detailed_route -output_drc $reports/5_3_eco_full_route_drc.rpt -verbose 1
+      if {[detailed_route_num_drvs] > 0} {
+        write_db $results/5_3_eco_violations.odb
+        error "the full route left [detailed_route_num_drvs] violations"
+      }
+      if {![design_is_routed -verbose]} {
+        error "the full route left nets unrouted"
+      }
+      write_checkpoint 5_3_eco
+    }
+    file delete $reports/5_3_eco_full_route_drc.rpt
+    set started [clock seconds]
+    set failed [catch {exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) \
+      /dev/stdin << $full_route >@ stdout 2>@ stderr}]
+    set full_minutes [expr {([clock seconds] - $started) / 60.0}]
+    set full_result stopped
+    if {[file exists $reports/5_3_eco_full_route_drc.rpt]} {
+      set fd [open $reports/5_3_eco_full_route_drc.rpt]
+      set full_result "[regexp -all -line {^violation type:} [read $fd]] violations"
+      close $fd
+    }
+  } else {
+    set route incremental
   }
 }
 
-if {![design_is_routed -verbose]} {
-  error "the eco left nets unrouted"
+# the full route checks its own nets and writes its own checkpoint
+set unrouted 0
+if {$route ne "full"} {
+  set unrouted [expr {![design_is_routed -verbose]}]
 }
 set fd [open $reports/5_3_eco_hold.txt w]
 puts $fd [format "%-24s %10.1f" "hold wns ff before" $worst_before]
+puts $fd [format "%-24s %10.1f" "hold wns ff after" $worst_after]
 puts $fd [format "%-24s %10d" "hold buffers" $inserted]
 puts $fd [format "%-24s %10d" "nets routed again" $rerouted]
+puts $fd [format "%-24s %10s" "route" $route]
+if {$route ne "none"} {
+  puts $fd [format "%-24s %10s" "incremental route" $incremental_result]
+  puts $fd [format "%-24s %10.1f" "incremental route min" $incremental_minutes]
+}
+if {$route eq "full"} {
+  puts $fd [format "%-24s %10d" "full route nets" $cleared]
+  puts $fd [format "%-24s %10.1f" "full route min" $full_minutes]
+  puts $fd [format "%-24s %10s" "full route" $full_result]
+}
 close $fd
-write_checkpoint 5_3_eco
+
+if {$route eq "full" && $failed} {
+  error "the full eco route failed ($full_result), see $reports/5_3_eco_full_route_drc.rpt"
+}
+if {$unrouted} {
+  error "the eco left nets unrouted"
+}
+if {$route ne "full"} {
+  write_checkpoint 5_3_eco
+}
