@@ -297,3 +297,69 @@ The routed arrivals of ``clk`` at SS before and after the trim, in the closure r
     340-345            52   1,281        375-380             1       1
 
 Every own check passed: the four-state simulations of the RTL and both netlists, the scan shift through all 16 chains of the routed netlist (with the chain list of the tree stage), the GDS layers, the clock tree on the tree and routed databases at SS and FF, the floorplan and routing-layer check (die 30,915 um2 against the goal of 31,000), and the agreement of the hand-off views (39 items). The sign-off goals item checked the die area and the throughput.
+
+Eco hold buffers routed
+-----------------------
+
+``flow/eco_hold.tcl`` now tries the incremental route once and, when it stops or leaves violations, routes every signal net again on the guides of its own global route. Clock nets keep their wires, so that the routed tree that the clock trim measured stays, and power and ground are special nets that the router leaves alone. The retry that took the wires off the net of each pin without an access point is gone. The full route runs in a session of its own: in the first version it ran in the eco session after the stopped try, and the router, which keeps its own copy of the design between calls, carried the stopped try's 623 markers to its last iteration (from the 6th to the 64th it reported exactly 623). A stand-alone ``drt::check_drc`` on that result found 306 markers, against 248 on the closure run's routed database, which the router and sign-off found clean, and neither had a short, where 146 of the 623 were shorts. ``reports/5_3_eco_hold.txt`` now also gives the worst hold at FF after the repair, the route used, and each route's time and result.
+
+The change was tried on run 3's routed database after the clock trim and a setup repair (hold at FF -2.2 ps), from copies of its two inputs in a build folder of its own, with its own kit and 6 threads. The repair and the incremental try went as before:
+
+::
+
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    [ERROR DRT-1231] Pin u_group.u_store_file.entry_key\[534\]$_DFF_P_/SE does not have access point
+    eco: incremental route stopped: DRT-1231
+    eco: wires of 65990 signal nets removed, routing every one again
+
+In a session of its own, the full route ended clean after seven iterations (28,691 violations after the first, 332 after the fourth, 0 after the seventh), in 59.4 minutes with the machine shared with another route, against 59 minutes for the closure run's whole detailed route at 7 threads. The stage's report (commit ``a6e140d``):
+
+::
+
+    hold wns ff before             -2.2
+    hold wns ff after               5.1
+    hold buffers                      9
+    nets routed again              1304
+    route                          full
+    incremental route          DRT-1231
+    incremental route min           7.9
+    full route nets               65990
+    full route min                 59.4
+    full route               0 violations
+
+The worst hold at FF in that report is the eco session's own figure, on the input SPEF with the new nets estimated from placement. The routed result was extracted again and timed one corner a session with the ``func`` constraints, as the final stage's corner reports do, against the same sessions on the stage's inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - hold at FF, eco session (input SPEF, new nets estimated)
+     - -2.2 ps
+     - +5.1 ps
+   * - hold buffers
+     -
+     - 9
+   * - incremental route
+     -
+     - stopped after 7.9 minutes (``DRT-1231``)
+   * - full route in a session of its own
+     -
+     - 59.4 minutes, 0 violations, no unrouted net
+   * - setup at SS, extracted, ``func``
+     - +40.1 ps
+     - +31.0 ps
+   * - hold at SS, extracted, ``func``
+     - +0.5 ps
+     - +1.5 ps
+   * - setup at FF, extracted, ``func``
+     - +126.8 ps
+     - +114.6 ps
+   * - hold at FF, extracted, ``func``
+     - -1.0 ps
+     - +3.6 ps
+
+Hold at FF reads 1.2 ps better in the ``func`` session than in the eco session before the repair, because the eco session leaves ``scan_en`` free and adds the minimum input delay of the shift ports. After the repair it is 1.5 ps under the eco session's estimate and 1.4 ps under the 5 ps margin. The full route cost 9.1 ps of setup at SS, more than the 7 ps that a smaller block lost the same way, so a database that needs the fallback should have setup margin to spare.
+
+Not checked: the skew of ``clk`` after the full route (the clock report of the timing session stopped on a script error and was not repeated), sign-off on the result, and the closure run's database with ``ECO_HOLD_MARGIN=10``, which would force a repair on the database of record. The last was not run because each full route takes an hour at 6 threads, and the stale markers took a second run on run 3's database. While the full route runs, the eco session keeps the memory of its stopped router (12 GB), so the two sessions together peak near 24 GB. Running the incremental try in a session of its own as well would halve that, and is not done. The plan's table of the eco stage and the README's open work still describe the hold step without the fallback.
