@@ -155,20 +155,48 @@ if {$worst_before < $margin} {
       }
     }
     puts "eco: wires of $cleared signal nets removed, routing every one again"
+    write_db $results/5_3_eco_unrouted.odb
+
+    # the router keeps its own copy of the design between calls, and a full
+    # route in this session kept the markers of the stopped try to its last
+    # iteration (623 on run 3's database), so it runs in a session of its own
+    set full_route {
+      source flow/load.tcl
+      read_views
+      read_db $results/5_3_eco_unrouted.odb
+      set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+      detailed_route -output_drc $reports/5_3_eco_full_route_drc.rpt -verbose 1
+      if {[detailed_route_num_drvs] > 0} {
+        write_db $results/5_3_eco_violations.odb
+        error "the full route left [detailed_route_num_drvs] violations"
+      }
+      if {![design_is_routed -verbose]} {
+        error "the full route left nets unrouted"
+      }
+      write_checkpoint 5_3_eco
+    }
+    file delete $reports/5_3_eco_full_route_drc.rpt
     set started [clock seconds]
-    set failed [catch {detailed_route -output_drc $reports/5_3_eco_full_route_drc.rpt -verbose 1} message]
+    set failed [catch {exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) \
+      /dev/stdin << $full_route >@ stdout 2>@ stderr}]
     set full_minutes [expr {([clock seconds] - $started) / 60.0}]
-    if {$failed} {
-      puts "eco: full route stopped: $message"
-    } else {
-      set violations [detailed_route_num_drvs]
+    set full_result stopped
+    if {[file exists $reports/5_3_eco_full_route_drc.rpt]} {
+      set fd [open $reports/5_3_eco_full_route_drc.rpt]
+      set full_result "[regexp -all -line {^violation type:} [read $fd]] violations"
+      close $fd
     }
   } else {
     set route incremental
   }
 }
 
-set unrouted [expr {![design_is_routed -verbose]}]
+# the full route checks its own nets and writes its own checkpoint
+set unrouted 0
+if {$route ne "full"} {
+  set unrouted [expr {![design_is_routed -verbose]}]
+}
 set fd [open $reports/5_3_eco_hold.txt w]
 puts $fd [format "%-24s %10.1f" "hold wns ff before" $worst_before]
 puts $fd [format "%-24s %10.1f" "hold wns ff after" $worst_after]
@@ -182,19 +210,16 @@ if {$route ne "none"} {
 if {$route eq "full"} {
   puts $fd [format "%-24s %10d" "full route nets" $cleared]
   puts $fd [format "%-24s %10.1f" "full route min" $full_minutes]
-  puts $fd [format "%-24s %10s" "full route" [expr {$failed ? "stopped" : "$violations violations"}]]
+  puts $fd [format "%-24s %10s" "full route" $full_result]
 }
-puts $fd [format "%-24s %10s" "unrouted nets" [expr {$unrouted ? "yes" : "none"}]]
 close $fd
 
-if {$route ne "none" && $failed} {
-  error "eco routing stopped: $message"
-}
-if {$route ne "none" && $violations > 0} {
-  write_db $results/5_3_eco_violations.odb
-  error "eco routing left $violations violations, see $reports/5_3_eco_full_route_drc.rpt"
+if {$route eq "full" && $failed} {
+  error "the full eco route failed ($full_result), see $reports/5_3_eco_full_route_drc.rpt"
 }
 if {$unrouted} {
   error "the eco left nets unrouted"
 }
-write_checkpoint 5_3_eco
+if {$route ne "full"} {
+  write_checkpoint 5_3_eco
+}
