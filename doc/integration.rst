@@ -3,7 +3,7 @@ Shrimp-MRN integration notes
 
 Shrimp-MRN is delivered as one flat hard block, ``shrimp_mrn``, on ASAP7 with signals on M2 to M7 and no geometry above M7. One instance sits beside the register renamer of each core. The ports and their behaviour cycle by cycle are specified in the Shrimp-MRN interface document, and the floorplan, clock structure and budgets in the Shrimp-MRN implementation plan. These notes give what the chip's floorplan, clock tree, power grid and neighbouring units must provide.
 
-Measured figures in these notes come from the closure run of the run records, ``make signoff`` on a clean checkout of ``3b4d425``, which ended SIGNOFF PASS with every own check passed and signed the block off. The SRAM macros have a typical timing view only, and their power is partly taken from the requirements, so every figure that rests on their timing or power is an estimate.
+Measured figures in these notes come from the closure run of the run records, ``make signoff`` on a clean checkout of ``3b4d425``, which ended SIGNOFF PASS with every own check passed and signed the block off. The flow has changed since in ways that move these figures by a few picoseconds or cells (the repeat runs of ``9eef32a`` in the run records), and the notes will be brought to the release run's figures. The SRAM macros have a typical timing view only, and their power is partly taken from the requirements, so every figure that rests on their timing or power is an estimate.
 
 Outline and pins
 ----------------
@@ -274,7 +274,7 @@ The block's SDC gives each port a delay outside the block, counted from the mean
 Views and Liberty models
 ------------------------
 
-The Liberty models and the LEF abstract are committed in ``views/`` (``shrimp_mrn.lef``, ``shrimp_mrn_SS.lib``, ``shrimp_mrn_TT.lib``, ``shrimp_mrn_FF.lib``). They are written by ``make views`` (``flow/views.tcl``) from the signed database, and the parent can take them from the checkout without building the block. Every ``make signoff`` builds them again, and the sign-off's rebuilt check compares the committed copies with those just built, the Liberty figures within 1% or 0.5 ps. The closure run came before the views were committed, so its rebuilt check had nothing to compare and was not applicable.
+The Liberty models and the LEF abstract are committed in ``views/`` (``shrimp_mrn.lef``, ``shrimp_mrn_SS.lib``, ``shrimp_mrn_TT.lib``, ``shrimp_mrn_FF.lib``). They are written by ``make views`` (``flow/views.tcl``) from the final database of a ``make signoff`` run, and the parent can take them from the checkout without building the block. Every ``make signoff`` builds them again, and the sign-off's rebuilt check compares the committed copies with those just built, the Liberty figures within 1% or 0.5 ps. The committed views are those of the two repeat runs of ``9eef32a`` (runs A and B of the run records), whose databases were equal byte for byte; their mean insertion delay of ``clk`` is 347.7 ps at SS and 202.3 ps at FF. The closure run came before the views were committed, so its rebuilt check had nothing to compare and was not applicable.
 
 The GDS, the netlist, the SPEF and the SDC of each mode are too large to commit. ``make handoff`` builds the block to GDS and writes them into ``build/shrimp_mrn/handoff/``.
 

@@ -165,7 +165,7 @@ Clock tree
      - a register that hangs on a buffer that also drives tree buffers is moved to the nearest leaf below that buffer
      - such a register is clocked one level early. One alone took the skew of ``clk`` from 49 to 67 ps at SS
 
-Setup is then repaired without margin and hold with a margin of 15 ps, and the placement is legalized. The sign-off limit on clock slew is 60 ps at TT.
+Setup is then repaired without margin and hold with a margin of 15 ps, and the placement is legalized. The hold repair with SS and FF loaded leaves out the registers of ``clk_axi``, because that generated clock then takes the slow corner's latency up to its gate at FF as well, and ``flow/hold_ff.tcl`` repairs them with FF alone after the tree and global-route stages. ``optimize_mirroring`` is not used, because it flipped cells differently in two runs on one placed database and so made runs of one checkout part. The sign-off limit on clock slew is 60 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ A stage between detailed routing and the final stage repairs the routed database
      - with SS alone, as the clock check reads it, a tree buffer on the path of the earliest sink is swapped to RVT, or one on the path of the latest sink to SLVT, from the root down while the skew of ``clk`` narrows, until it is within 50 ps (``ECO_CLOCK_SKEW``). The tree is balanced on one wire capacitance per micron, and the routed trunk nets carry less than the leaf nets in the store file
    * - setup
      - ``flow/eco.tcl``
-     - ``repair_timing`` with VT swaps only and a margin of 40 ps (``ECO_SETUP_MARGIN``), with SS and FF loaded, and hold cells held. A global route runs first only to set up the router, because without it the first swap ended in signal 11 in ``grt::GlobalRouter::addDirtyNet``
+     - ``repair_timing`` with VT swaps only and a margin of 65 ps (``ECO_SETUP_MARGIN``), with SS and FF loaded, and hold cells held. Then each hold cell on a path still under the margin is swapped to SLVT, one at a time, where its hold slack stays at 8 ps or more (``ECO_HOLD_KEEP``). A global route runs first only to set up the router, because without it the first swap ended in signal 11 in ``grt::GlobalRouter::addDirtyNet``
    * - slew
      - ``flow/eco.tcl``
      - the driver of every pin whose slew at SS comes within 10% of the 320 ps limit (``ECO_SLEW_MARGIN``) is swapped to its SLVT flavour
@@ -262,7 +262,7 @@ A stage between detailed routing and the final stage repairs the routed database
      - the swaps are listed and made on the routed database in a session of its own, because the resizer removes the wires of every net at a cell that it swaps. Each swap must keep the cell's shapes
    * - hold
      - ``flow/eco_hold.tcl``
-     - with FF alone, as sign-off times hold, ``repair_timing -hold`` to 5 ps (``ECO_HOLD_MARGIN``) when the worst hold slack is under it. Every placed cell is held while the buffers are legalized, and the nets of the buffers and of every cell within 3 um are routed again. The stage fails if a net is left unrouted
+     - with FF alone, as sign-off times hold, ``repair_timing -hold`` to 5 ps (``ECO_HOLD_MARGIN``) when the worst hold slack is under it. Every placed cell is held while the buffers are legalized, and the nets of the buffers and of every cell within 3 um are routed again. If that incremental route stops or leaves violations, every signal net loses its wires and is routed again on the guides in a session of its own, with the clock nets' wires kept. The stage fails if the route leaves a violation or an unrouted net
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ A stage between detailed routing and the final stage repairs the routed database
      - +0.8 ps (sign-off)
      - closure run
 
-On the routed databases tried so far, a hold repair that needed buffers stopped the incremental detailed router on ``DRT-1231`` at scan-enable pins that no buffer touched. The closure run needed none.
+On run 3's routed database a hold repair of 9 buffers stopped the incremental detailed router on ``DRT-1231`` at a scan-enable pin that no buffer touched, and the full route on the guides then ended clean in 59 minutes at 6 threads, at a cost of 9 ps of setup at SS. The closure run needed no hold buffer.
 
 Budgets
 -------

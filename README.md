@@ -8,47 +8,51 @@ Shrimp-MRN is the memory renaming and stack engine of the server core. It sits b
 
 The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
-`make signoff NUM_THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` ran on a clean checkout of `3b4d425` and passed, in 2 hours 22 minutes: every stage was built from the checkout, `signoff run signoff/shrimp_mrn.toml` ended **SIGNOFF PASS** (28 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, rebuilt, levels, faults, record) and every own check passed. The block is **signed off** at that commit, and `signoff/pending` is empty. The run is recorded in `runs/2026-12-20-closure.rst`, and `runs/signoff.csv` holds its figures.
+The block was signed off by the closure run, `make signoff` on a clean checkout of `3b4d425`: **SIGNOFF PASS** (28 passed in `func` and `scan_shift` at SS, TT and FF) and every own check passed (`runs/2026-12-20-closure.rst`).
+
+A release run of that flow did not repeat it: from the tree stage on it built another database, whose Liberty models differed from the committed ones by up to 42 ps, because `optimize_mirroring` flipped six cells differently. The flow has since changed in four ways, recorded in `runs/2026-12-21-repeatable.rst`: no `optimize_mirroring`, hold of the `clk_axi` registers repaired in a session with FF alone, an eco setup repair to 65 ps that may take hold cells to SLVT, and a fallback that routes every signal net again when the eco hold buffers' incremental route fails. Two runs of `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` on clean checkouts of `9eef32a` (runs A and B) built equal databases and views. Each passed 29 sign-off checks and every own check, and failed only `rebuilt`, because the committed views were still the closure run's. The views in `views/` are now those of runs A and B, `signoff run --only rebuilt` passes on run B's build with them, and `runs/signoff.csv` holds run B's figures. `signoff/pending` is empty. Main's flow differs from `9eef32a` only in the eco fallback, which neither run entered.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It carries the design and flow of the closure run and the views that chip integration takes, committed in `views/`: the LEF abstract and the Liberty models at SS, TT and FF, written by `make views` (`flow/views.tcl`) from the closure run's final database. Every `make signoff` builds the views again before the sign-off, whose rebuilt check compares the committed copies with them. `make handoff` adds the GDS, the netlist, the SPEF and the SDC of each mode in `build/shrimp_mrn/handoff/`. The chip team's reference is the Shrimp-MRN integration notes. The release run, `make signoff`, `make handoff` and `signoff run signoff/shrimp_mrn.toml --release` on a clean checkout of the tagged commit, is recorded in `runs/` in the commit that follows the tag.
+Release 1.0 has not been made. It will be the commit on which a clean checkout passes `make signoff`, `make handoff` and `signoff run signoff/shrimp_mrn.toml --release`, tagged `v1.0`. It carries the views that chip integration takes, committed in `views/`: the LEF abstract and the Liberty models at SS, TT and FF, written by `make views` (`flow/views.tcl`). Every `make signoff` builds the views again before the sign-off, whose rebuilt check compares the committed copies with them, so the release run also shows that the flow repeats. `make handoff` adds the GDS, the netlist, the SPEF and the SDC of each mode in `build/shrimp_mrn/handoff/`. The chip team's reference is the Shrimp-MRN integration notes.
 
 ## Results
 
-The SRAM macros have a typical timing view only, so every timing figure through them is an estimate. Every figure below comes from that run (the closure run at `3b4d425`) unless its source says otherwise.
+The SRAM macros have a typical timing view only, so every timing figure through them is an estimate. Every figure below comes from runs A and B at `9eef32a` (equal databases) unless its source says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, rebuilt, levels, faults, record | `make signoff` |
-| setup, `func`, 1.25 ns | slack >= 0 at SS | +0.8 ps at SS on `axi_clk_en` to `u_clock_reset.axi_phase_q` (+71.0 at TT, +104.5 at FF) | sign-off, extracted |
-| hold, `func` and `scan_shift` | slack >= 0 | +5.3 ps at FF in `func` (a predictor macro's `wd_in[4]`); +29.7 ps at SS and +5.3 at FF in `scan_shift` | sign-off, extracted |
-| data slew | at most 320 ps | 278.1 ps at SS (`place8963/A`), 0 pins over | sign-off |
-| clock slew at TT | at most 60 ps | 41.3 ps, 0 of 8,073 pins over | sign-off |
-| clock skew and insertion delay at SS | 60 ps and 450 ps (plan) | 47.0 ps and 375.4 ps for `clk` on the routed database after the eco stage's clock trim (60.9 ps before it, 48.8 ps on the tree database); 17.9 ps and 392.6 ps for `clk_axi`; at FF 33.7 ps and 221.6 ps for `clk` | `make check-clock-tree` |
-| port skew | sign-off limit | 14.0 ps for `clk` (limit 62.5) and 10.2 ps for `clk_axi` (limit 125) at SS in `func`, 45.0 ps in `scan_shift` (limit 500) | sign-off |
+| sign-off | SIGNOFF PASS | 29 passed in `func` and `scan_shift` at SS, TT and FF; `rebuilt` failed against the closure run's views, and passes with the views now committed; the closure run at `3b4d425` passed | `make signoff`, `signoff run --only rebuilt` |
+| setup, `func`, 1.25 ns | slack >= 0 at SS | +4.8 ps at SS on `axi_clk_en` to `u_clock_reset.axi_phase_q`, +52.1 ps at every other endpoint (+71.1 at TT, +104.1 at FF) | sign-off, extracted |
+| hold, `func` and `scan_shift` | slack >= 0 | +7.9 ps at FF (a predictor macro's `wd_in[26]`), +25.2 ps at SS, +19.4 ps at TT, the same in `scan_shift` | sign-off, extracted |
+| data slew | at most 320 ps | 271.3 ps at SS (`place8889/A`), 0 pins over | sign-off |
+| clock slew at TT | at most 60 ps | 38.8 ps, 0 of 8,073 pins over | sign-off |
+| clock skew and insertion delay at SS | 60 ps and 450 ps (plan) | 44.3 ps and 380.9 ps for `clk` on the routed database after the eco stage's clock trim (66.1 ps before it, 56.4 ps on the tree database); 17.9 ps and 407.7 ps for `clk_axi`; at FF 39.2 ps and 229.1 ps for `clk` | `make check-clock-tree` |
+| port skew | sign-off limit | 11.2 ps for `clk` (limit 62.5) and 10.4 ps for `clk_axi` (limit 125) at SS in `func`, 50.9 ps in `scan_shift` (limit 500) | sign-off |
 | throughput | 4,800 micro-ops/us | 4,800 | bench, run `test=workload` |
-| size | about 50,000 cells | 49,279 synthesised, 65,028 placed with scan, port and hold buffers and the tree | sign-off, placed database |
-| hold cells | as few as the margins allow | 8,826 (13.6% of placed cells): 2,868 on scan links, 3,631 behind input ports, 2,327 on functional paths; 11,637 before the chains were stitched by leaf | `runs/2026-12-20-closure.rst` |
-| outline | 2.2 : 1, 46% starting utilization, die at most 31,000 um2 | die 260.820 x 118.530 um (30,915 um2), core 251.316 x 114.210 um (2.200), 46.04% at the start of placement, 53.6% routed | sign-off goals, `make check-floorplan-final` |
-| SLVT share | at most 35% of cells | 0.48% (312 of 65,028 cells) | `make check-floorplan-final` |
+| size | about 50,000 cells | 49,279 synthesised, 64,926 placed with scan, port and hold buffers and the tree | sign-off, placed database |
+| hold cells | as few as the margins allow | 8,757 (13.5% of placed cells): 2,970 on scan links, 3,669 behind input ports, 2,118 on functional paths; 383 of them feed the `clk_axi` registers (1,315 in the closure run) | `runs/2026-12-21-repeatable.rst` |
+| outline | 2.2 : 1, 46% starting utilization, die at most 31,000 um2 | die 260.820 x 118.530 um (30,915 um2), core 251.316 x 114.210 um (2.200), 46.04% at the start of placement, 53.5% routed | sign-off goals, `make check-floorplan-final` |
+| SLVT share | at most 35% of cells | 0.61% (394 of 64,926 cells) | `make check-floorplan-final` |
 | static IR drop | 3% per rail | 1.89% VDD, 1.53% VSS, at the store-site macros | sign-off |
 | metal above M7 | none | none: 0 shapes on V7, M8, V8, M9, V9 | `make check-gds-layers`, sign-off routing |
 | DRC, LVS | clean | 0 judged markers, LVS clean | sign-off |
-| power at TT | | 77.3 mW on the workload run | sign-off |
+| power at TT | | 77.45 mW on the workload run | sign-off |
 | coverage | 90% of lines and branches | 100% and 99.6% | sign-off, in CI |
 | mutants | 26 of 30, 14 of 20 in control | passed | sign-off, in CI |
 | scan | 16 chains, balanced | 16 chains of 504 or 505 flops, a pattern through each | `make check-scan` |
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
-| hand-off views | agree with the RTL top, the GDS and the block's timing | 39 items passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
-| CI time | about 20 minutes | 600 s at 14 threads on a clean clone of `a183903` with an empty HOME; 807 s at 6 threads under a load of 18 on 15 cores, against 1,565 s before the parts ran side by side | `.ci/run`, `runs/2026-12-20-closure.rst` |
+| hand-off views | agree with the RTL top, the GDS and the block's timing | passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
+| repeatability | | runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps | `runs/2026-12-21-repeatable.rst` |
+| CI time | about 20 minutes | 600 s at 14 threads on a clean clone of `a183903` with an empty HOME; 832 s at 4 threads for `9eef32a` on a loaded machine | `.ci/run`, `make ci` |
 
 Open work:
 
-- Margins. Setup at SS is +0.8 ps, on a port path of four hold buffers to a register that is clocked 55 ps before the mean arrival of `clk` to which its budget refers, and hold at FF is +5.3 ps, so neither reaches the aim of about 5%. A change to the eco stage that took the flow's setup to +3.1 ps on the same routed inputs was tried and is not on main (see the run record). Data slew has 13% in hand.
-- The eco stage can insert hold buffers and route them, but on the routed databases tried so far the incremental detailed router stopped on `DRT-1231` at scan-enable pins that no buffer touched, so a hold repair that needs buffers would stop the stage. The closure run needed none. The next step is a fallback that routes every net again on its guides.
-- The routed skew of `clk` rests on the eco stage's clock trim. The tree builder estimates every clock wire with one capacitance per micron, while the routed trunk nets carry about a quarter less than the leaf nets in the store file. A tree built with non-default rules on every clock net and a calibrated wire model was tried and not carried through routing.
-- The tree and global-route stages repair hold with SS and FF loaded together, where `clk_axi` takes the slow corner's latency up to its gate and shows hold misses that sign-off does not see.
+- Release 1.0, as above.
+- Setup at SS is +4.8 ps on one port path, `axi_clk_en` to `u_clock_reset.axi_phase_q`, whose register is clocked 44 ps before the budget's reference at SS and after it at FF, so that its window between setup and hold is the narrowest of all inputs. Every other endpoint has 52.1 ps (4.2%). Hold at FF is +7.9 ps. Data slew has 15% in hand.
+- The eco stage's fallback full route was shown on run 3's database only (9 buffers, 0 violations in 59 minutes, 9 ps of setup lost at SS), since runs A and B needed no hold buffer.
+- The routed skew of `clk` rests on the eco stage's clock trim. The tree builder estimates every clock wire with one capacitance per micron, while the routed trunk nets carry about a quarter less than the leaf nets in the store file.
+- Hold cells stay near 8,800. The global-route stage's repair with both corners loaded added 990 buffers on `clk` paths in runs A and B, against 207 on the closure run's placed database.
 
 ## Layout of the repository
 
@@ -81,7 +85,7 @@ The full sign-off is:
 
     make signoff
 
-It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. On a clean checkout of `3b4d425` it took 2 hours 22 minutes at 7 threads (`make signoff NUM_THREADS=7 SIGNOFF_JOBS=7`), with other runs on the machine. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage.
+It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. On a clean checkout of `9eef32a` it took 2 hours 20 minutes at 6 threads (`make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`, run A), with another run of the same checkout beside it. A repeat was shown at 6 threads only, so the release run uses 6, the count at which the committed views were written. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage.
 
 | target | what it does |
 |---|---|
