@@ -100,7 +100,7 @@ Two runs of one checkout
 
 ``make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`` ran twice side by side on two clean checkouts of ``9eef32a``, which holds the three changes above (run A, and run B with ``SIGNOFF_ARGS=--record``), on a machine shared with other runs. Every stage output of the two runs was equal byte for byte, from the synthesised netlist through ``5_2_route.odb``, ``5_3_eco.odb`` and ``6_final.odb``, and so were the four views that ``make views`` wrote. The two GDS files differ only in 750 bytes, the creation and modification dates of the library and of its 125 structures.
 
-Both runs ended ``SIGNOFF FAIL`` with 29 checks passed and one failed, ``rebuilt``: the committed views were still those of the closure run's flow, and 4,913 of the SS model's figures (4,736 at TT, 4,627 at FF) differed from the views just built, while the LEF was equal. The views of these runs are now committed (see below), and ``signoff run --only rebuilt`` passes on run B's build with them. Every own check of run A passed (four-state x3, scan shift through 16 chains, GDS layers, clock tree on the tree and routed databases, floorplan-final, hand-off views).
+Both runs ended ``SIGNOFF FAIL`` with one check failed, ``rebuilt`` (29 passed in run A, and 28 in run B, whose ``record`` check does not apply with ``--record``): the committed views were still those of the closure run's flow, and 4,913 of the SS model's figures (4,736 at TT, 4,627 at FF) differed from the views just built, while the LEF was equal. The views of these runs are now committed (see below), and ``signoff run --only rebuilt`` passes on run B's build with them. Every own check passed in both runs (four-state x3, scan shift through 16 chains, GDS layers, clock tree on the tree and routed databases, floorplan-final, hand-off views). Run A took 2 hours 20 minutes.
 
 .. list-table::
    :header-rows: 1

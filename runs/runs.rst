@@ -161,7 +161,7 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - 0 (router), 0 judged (sign-off)
      - 8,936 (cells)
      - 64,926 placed
-   * - make signoff, clean checkout at 9eef32a, run B (--record; equal to run A byte for byte)
+   * - make signoff, clean checkout at 9eef32a, run B (--record; 28 passed, rebuilt failed; every own check passed; equal to run A byte for byte)
      - sign-off
      - +4.8
      - 0.0

@@ -10,7 +10,7 @@ The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then
 
 The block was signed off by the closure run, `make signoff` on a clean checkout of `3b4d425`: **SIGNOFF PASS** (28 passed in `func` and `scan_shift` at SS, TT and FF) and every own check passed (`runs/2026-12-20-closure.rst`).
 
-A release run of that flow did not repeat it: from the tree stage on it built another database, whose Liberty models differed from the committed ones by up to 42 ps, because `optimize_mirroring` flipped six cells differently. The flow has since changed in four ways, recorded in `runs/2026-12-21-repeatable.rst`: no `optimize_mirroring`, hold of the `clk_axi` registers repaired in a session with FF alone, an eco setup repair to 65 ps that may take hold cells to SLVT, and a fallback that routes every signal net again when the eco hold buffers' incremental route fails. Two runs of `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` on clean checkouts of `9eef32a` (runs A and B) built equal databases and views. Each passed 29 sign-off checks and every own check, and failed only `rebuilt`, because the committed views were still the closure run's. The views in `views/` are now those of runs A and B, `signoff run --only rebuilt` passes on run B's build with them, and `runs/signoff.csv` holds run B's figures. `signoff/pending` is empty. Main's flow differs from `9eef32a` only in the eco fallback, which neither run entered.
+A release run of that flow did not repeat it: from the tree stage on it built another database, whose Liberty models differed from the committed ones by up to 42 ps, because `optimize_mirroring` flipped six cells differently. The flow has since changed in four ways, recorded in `runs/2026-12-21-repeatable.rst`: no `optimize_mirroring`, hold of the `clk_axi` registers repaired in a session with FF alone, an eco setup repair to 65 ps that may take hold cells to SLVT, and a fallback that routes every signal net again when the eco hold buffers' incremental route fails. Two runs of `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` on clean checkouts of `9eef32a` (runs A and B) built equal databases and views. Each passed every own check and every sign-off check but `rebuilt` (29 in run A, 28 in run B, whose `record` does not apply with `--record`), and failed `rebuilt` because the committed views were still the closure run's. The views in `views/` are now those of runs A and B, `signoff run --only rebuilt` passes on run B's build with them, and `runs/signoff.csv` holds run B's figures. `signoff/pending` is empty. Main's flow differs from `9eef32a` only in the eco fallback, which neither run entered.
 
 ## Release 1.0
 
