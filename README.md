@@ -44,7 +44,7 @@ The SRAM macros have a typical timing view only, so every timing figure through 
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 | hand-off views | agree with the RTL top, the GDS and the block's timing | passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
 | repeatability | | runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps | `runs/2026-12-21-repeatable.rst` |
-| CI time | about 20 minutes | 600 s at 14 threads on a clean clone of `a183903` with an empty HOME; 832 s at 4 threads for `9eef32a` on a loaded machine | `.ci/run`, `make ci` |
+| CI time | about 20 minutes | 590 s at 14 threads on a clean clone of `0abf9d0` with an empty HOME; 832 s at 4 threads for `9eef32a` on a loaded machine | `.ci/run`, `make ci` |
 
 Open work:
 
