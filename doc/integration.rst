@@ -3,7 +3,7 @@ Shrimp-MRN integration notes
 
 Shrimp-MRN is delivered as one flat hard block, ``shrimp_mrn``, on ASAP7 with signals on M2 to M7 and no geometry above M7. One instance sits beside the register renamer of each core. The ports and their behaviour cycle by cycle are specified in the Shrimp-MRN interface document, and the floorplan, clock structure and budgets in the Shrimp-MRN implementation plan. These notes give what the chip's floorplan, clock tree, power grid and neighbouring units must provide.
 
-Measured figures in these notes come from the closure run of the run records, ``make signoff`` on a clean checkout of ``3b4d425``, which ended SIGNOFF PASS with every own check passed and signed the block off. The flow has changed since in ways that move these figures by a few picoseconds or cells (the repeat runs of ``9eef32a`` in the run records), and the notes will be brought to the release run's figures. The SRAM macros have a typical timing view only, and their power is partly taken from the requirements, so every figure that rests on their timing or power is an estimate.
+Measured figures in these notes come from runs A and B of the run records, two runs of ``make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`` on clean checkouts of ``9eef32a`` whose databases and views were equal byte for byte. Their views are the ones committed in ``views/``. Both runs passed every own check, and their sign-off failed only the rebuilt check, because the views committed at the time were still the closure run's. With the views now committed, that check passes on run B's build. The closure run, ``make signoff`` on a clean checkout of ``3b4d425``, ended SIGNOFF PASS and signed the block off, and it is named only where a statement is about that run. The release run, when it is made, is to repeat runs A and B, and its rebuilt check compares the views that it builds with the committed ones. The SRAM macros have a typical timing view only, and their power is partly taken from the requirements, so every figure that rests on their timing or power is an estimate.
 
 Outline and pins
 ----------------
@@ -26,7 +26,7 @@ The outline is fixed in ``flow/config.mk`` and does not move between builds.
    * - blockage
      - the LEF abstract obstructs M1 to M7 over the core's width and the die's full height, so no chip wire crosses the block
 
-Each pin section is filled evenly, in the order of its file, west to east. In the closure run ``make check-floorplan-final`` found every pin of the three files on its edge and in order. The files are generated from the ports of ``rtl/shrimp_mrn.sv`` by ``make pins`` (``flow/pins/make_pin_order.tcl``) and must be regenerated when a port changes.
+Each pin section is filled evenly, in the order of its file, west to east. In runs A and B ``make check-floorplan-final`` found every pin of the three files on its edge and in order. The files are generated from the ports of ``rtl/shrimp_mrn.sv`` by ``make pins`` (``flow/pins/make_pin_order.tcl``) and must be regenerated when a port changes.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The ten SRAM macros stand in one row on the south core edge. The kit has no layo
      - R0
      - (247.708, 2.160)
 
-The positions are those of the closure run (``build/shrimp_mrn/reports/2_2_macros.txt``), with a channel of 13.716 um between the two macros of each facing pair. They follow from the fixed outline and the macro settings, so they repeat in every build.
+The positions are those of runs A and B (``build/shrimp_mrn/reports/2_2_macros.txt``), with a channel of 13.716 um between the two macros of each facing pair. They follow from the fixed outline and the macro settings, so they repeat in every build.
 
 Clocks
 ------
@@ -137,9 +137,9 @@ Clocks
      - 2.5 ns
      - ``func``
 
-``clk`` is the only clock input. ``clk_axi`` is made inside the block by a clock gate, whose enable is ``axi_clk_en`` registered on ``clk``. ``clk_axi`` rises at a ``clk`` edge *e* when ``axi_clk_en`` was high at edge *e* - 1. The parent must drive ``axi_clk_en`` high and low in alternate cycles, in step with its own 400 MHz AXI clock, so that ``clk_axi`` rises with the AXI master's clock. ``axi_clk_en`` is timed against ``clk`` with an input delay of 1.0 ns, which leaves 0.21 ns inside the block. Its path to the phase register is the block's worst setup path (+0.8 ps at SS in the closure run), so the 1.0 ns must be met as given. In ``scan_shift`` the gate is held open by ``test_mode`` and the AXI registers are clocked by ``clk``.
+``clk`` is the only clock input. ``clk_axi`` is made inside the block by a clock gate, whose enable is ``axi_clk_en`` registered on ``clk``. ``clk_axi`` rises at a ``clk`` edge *e* when ``axi_clk_en`` was high at edge *e* - 1. The parent must drive ``axi_clk_en`` high and low in alternate cycles, in step with its own 400 MHz AXI clock, so that ``clk_axi`` rises with the AXI master's clock. ``axi_clk_en`` is timed against ``clk`` with an input delay of 1.0 ns, which leaves 0.21 ns inside the block. Its path to the phase register is the block's worst setup path (+4.8 ps at SS in runs A and B), so the 1.0 ns must be met as given. In ``scan_shift`` the gate is held open by ``test_mode`` and the AXI registers are clocked by ``clk``.
 
-Every port budget counts from the mean arrival of the block's own tree at its registers. The chip's tree must therefore treat the ``clk`` pin as a sink with the block's mean insertion delay already inserted (338.4 ps at SS and 197.2 ps at FF in the closure run), and balance its other sinks against that.
+Every port budget counts from the mean arrival of the block's own tree at its registers. The chip's tree must therefore treat the ``clk`` pin as a sink with the block's mean insertion delay already inserted (347.7 ps at SS and 202.3 ps at FF in runs A and B), and balance its other sinks against that.
 
 .. list-table::
    :header-rows: 1
@@ -150,37 +150,37 @@ Every port budget counts from the mean arrival of the block's own tree at its re
      - FF
      - source
    * - mean arrival of ``clk`` at its registers
-     - 338.4 ps
-     - 247.6 ps
-     - 197.2 ps
+     - 347.7 ps
+     - 254.3 ps
+     - 202.3 ps
      - sign-off, mode ``func``
    * - mean arrival of ``clk_axi`` at its registers
-     - 373.6 ps
-     - 271.3 ps
-     - 215.0 ps
+     - 388.6 ps
+     - 284.5 ps
+     - 227.0 ps
      - sign-off, mode ``func``
    * - earliest and latest ``clk`` register
-     - 328.4 and 375.4 ps
+     - 336.5 and 380.9 ps
      - 
-     - 187.9 and 221.6 ps
+     - 189.9 and 229.1 ps
      - ``make check-clock-tree`` on the routed database
    * - earliest and latest ``clk_axi`` register
-     - 374.6 and 392.6 ps
+     - 389.8 and 407.7 ps
      - 
-     - 214.8 and 224.6 ps
+     - 227.1 and 237.0 ps
      - ``make check-clock-tree`` on the routed database
    * - skew at the port registers of ``clk``
-     - 14.0 ps
-     - 11.9 ps
-     - 11.1 ps
+     - 11.2 ps
+     - 10.3 ps
+     - 9.9 ps
      - sign-off (limit 62.5 ps)
    * - skew at the port registers of ``clk_axi``
-     - 10.2 ps
-     - 7.2 ps
-     - 5.5 ps
+     - 10.4 ps
+     - 7.4 ps
+     - 5.7 ps
      - sign-off (limit 125 ps)
 
-Every figure in the table is from the closure run. The routed figures of ``clk`` follow the eco stage's clock trim, which took the skew at SS from 60.9 to 47.0 ps.
+Every figure in the table is from runs A and B. The routed figures of ``clk`` follow the eco stage's clock trim, which took the skew at SS from 66.1 to 44.3 ps.
 
 Resets
 ------
@@ -212,19 +212,19 @@ The block has full scan in 16 chains of ``SDFHx1`` flops. The chains are stitche
    * - chains
      - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 15
    * - scan flops
-     - 8,069, chains 0 to 4 of 505 flops and 5 to 15 of 504 (closure run)
+     - 8,069, chains 0 to 4 of 505 flops and 5 to 15 of 504 (runs A and B)
    * - not scanned
      - the four reset synchronizer flops
    * - ``scan_en``
      - 1 selects the scan input of every scan flop
    * - ``test_mode``
-     - 1 opens all 56 clock gates through their test enable and holds both synchronized resets inactive (56 in the closure run)
+     - 1 opens every clock gate (56 in runs A and B) through its test enable and holds both synchronized resets inactive
    * - shift
      - 10 ns (100 MHz), every input and output budgeted 2.5 ns against ``clk``
    * - functional mode
      - ``scan_en``, ``test_mode`` and ``scan_in`` tied low. ``scan_out`` is forced low whenever ``test_mode`` is low
 
-In the closure run, ``make check-scan`` shifted 1,074 random bits through every chain of the routed netlist in the order of that file and found every bit, and ``scan_out`` low within 16 cycles of ``test_mode`` falling.
+In runs A and B ``make check-scan`` shifted 1,074 random bits through every chain of the routed netlist in the order of that file and found every bit, and ``scan_out`` low within 16 cycles of ``test_mode`` falling.
 
 Port budgets
 ------------
@@ -274,7 +274,7 @@ The block's SDC gives each port a delay outside the block, counted from the mean
 Views and Liberty models
 ------------------------
 
-The Liberty models and the LEF abstract are committed in ``views/`` (``shrimp_mrn.lef``, ``shrimp_mrn_SS.lib``, ``shrimp_mrn_TT.lib``, ``shrimp_mrn_FF.lib``). They are written by ``make views`` (``flow/views.tcl``) from the final database of a ``make signoff`` run, and the parent can take them from the checkout without building the block. Every ``make signoff`` builds them again, and the sign-off's rebuilt check compares the committed copies with those just built, the Liberty figures within 1% or 0.5 ps. The committed views are those of the two repeat runs of ``9eef32a`` (runs A and B of the run records), whose databases were equal byte for byte; their mean insertion delay of ``clk`` is 347.7 ps at SS and 202.3 ps at FF. The closure run came before the views were committed, so its rebuilt check had nothing to compare and was not applicable.
+The Liberty models and the LEF abstract are committed in ``views/`` (``shrimp_mrn.lef``, ``shrimp_mrn_SS.lib``, ``shrimp_mrn_TT.lib``, ``shrimp_mrn_FF.lib``). They are written by ``make views`` (``flow/views.tcl``) from the final database of a ``make signoff`` run, and the parent can take them from the checkout without building the block. Every ``make signoff`` builds them again, and the sign-off's rebuilt check compares the committed copies with those just built, the Liberty figures within 1% or 0.5 ps. The committed views are those of runs A and B, the runs that give the figures of these notes. The closure run came before the views were committed, so its rebuilt check had nothing to compare and was not applicable.
 
 The GDS, the netlist, the SPEF and the SDC of each mode are too large to commit. ``make handoff`` builds the block to GDS and writes them into ``build/shrimp_mrn/handoff/``.
 
@@ -305,7 +305,7 @@ The GDS, the netlist, the SPEF and the SDC of each mode are too large to commit.
 
 Every arc of the Liberty models is related to ``clk`` and includes the block's clock tree (``min_clock_tree_path`` and ``max_clock_tree_path`` at the ``clk`` pin), so the parent times the model with a propagated clock at the pin and no separate latency. Inputs carry setup and hold checks and outputs clock-to-output arcs. The arcs of the AXI4-Lite ports are related to ``clk`` as well, because ``clk_axi`` is every second rising edge of ``clk`` as ``axi_clk_en`` selects it, and the parent must time them on those edges. The reset inputs carry a setup check only, from the one-period bound of the SDC. There are no arcs for ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, which are constant in the functional SDC, nor for the inputs that the block does not read or outputs that it holds constant (``axi_wdata[31:7]``, ``axi_wstrb[3:1]``, ``axi_bresp[0]``, ``axi_rresp[0]`` and the six store-address bits of the verdict lanes). The parent times the scan ports against the budgets above, which the hand-off SDC also carries. No port arc passes through an SRAM macro. The macros have a typical timing view only, and the header of each model marks every figure through them as an estimate.
 
-In the closure run ``make check-views`` passed 39 items: the ports of the netlist, SPEF, LEF and Liberty models against the RTL top, the LEF outline and layers against the GDS, and the setup, hold and clock-to-output figures of each model against the block's own timing report at its corner, within 1% or 5 ps.
+In runs A and B ``make check-views`` passed 39 items: the ports of the netlist, SPEF, LEF and Liberty models against the RTL top, the LEF outline and layers against the GDS, and the setup, hold and clock-to-output figures of each model against the block's own timing report at its corner, within 1% or 5 ps.
 
 Power
 -----
@@ -334,7 +334,7 @@ The block's grid ends in M7 straps, and the static drop analysis fed it at the c
      - 10 (5 x 2)
      - 150
 
-The pitch and pad are ``BUMP_PITCH`` and ``BUMP_PAD`` in ``flow/config.mk``. ``flow/bumps.tcl`` takes every M7 strap of the pad's rail that the pad overlaps, edge included, and sets feed points 4 um apart along the strap within the pad. It writes them into ``build/shrimp_mrn/reports/6_final_power_sources.toml``, and the ``[power]`` table of ``signoff/shrimp_mrn.toml`` holds a copy. The pad and feed-point counts in the table are those of the closure run's analysis.
+The pitch and pad are ``BUMP_PITCH`` and ``BUMP_PAD`` in ``flow/config.mk``. ``flow/bumps.tcl`` takes every M7 strap of the pad's rail that the pad overlaps, edge included, and sets feed points 4 um apart along the strap within the pad. It writes them into ``build/shrimp_mrn/reports/6_final_power_sources.toml``, and the ``[power]`` table of ``signoff/shrimp_mrn.toml`` holds a copy. The pad and feed-point counts in the table are those of the analysis in runs A and B.
 
 The limit of 3% of 0.7 V (21 mV) per rail covers the block's grid and the chip's grid together, since their drops add. The chip's grid from the bump to the block's M7 straps must stay within what the block leaves.
 
@@ -350,12 +350,12 @@ The limit of 3% of 0.7 V (21 mV) per rail covers the block's grid and the chip's
      - 1.89% (13.2 mV)
      - ``u_store_site.g_bank[0].u_sram.u_macro``
      - 1.11% (7.8 mV)
-     - closure run, sign-off
+     - runs A and B, sign-off
    * - VSS
      - 1.53% (10.7 mV)
      - ``u_store_site.g_bank[1].u_sram.u_macro``
      - 1.47% (10.3 mV)
-     - closure run, sign-off
+     - runs A and B, sign-off
 
 The power of the sustained workload run (``test=workload``, 4,800 micro-ops per microsecond) at TT:
 
@@ -367,25 +367,25 @@ The power of the sustained workload run (``test=workload``, 4,800 micro-ops per 
      - 128 instances
      - source
    * - total
-     - 77.3 mW
-     - 9.90 W
-     - closure run, sign-off
+     - 77.45 mW
+     - 9.91 W
+     - runs A and B, sign-off
    * - macros (estimate)
      - 58.9 mW
      - 7.54 W
-     - closure run, sign-off
+     - runs A and B, sign-off
    * - clock tree
      - 6.4 mW
      - 0.82 W
-     - closure run, sign-off
+     - runs A and B, sign-off
    * - registers
      - 6.4 mW
      - 0.81 W
-     - closure run, sign-off
+     - runs A and B, sign-off
    * - other logic
-     - 5.7 mW
-     - 0.73 W
-     - closure run, sign-off
+     - 5.8 mW
+     - 0.74 W
+     - runs A and B, sign-off
 
 The macro figure is the macros' Liberty power plus the 4 mW per 256x64 and 2 mW per 256x32 macro that the requirements give, so it is an estimate, and so is the drop that rests on it. The activity comes from a simulation without cell delays, so glitch power is not included.
 
@@ -431,8 +431,8 @@ Not checked
 
 The following were not run or are open:
 
-- Margins are thin in the closure run. Setup slack is +0.8 ps at SS on ``axi_clk_en`` and hold slack +5.3 ps at FF, and data slew is 278.1 ps against 320 ps at SS.
-- The routed skew of ``clk`` (47.0 ps at SS) rests on the eco stage's clock trim, because the tree is built on one wire capacitance per micron.
+- Margins are thin in runs A and B. Setup slack at SS is +4.8 ps on ``axi_clk_en`` and +52.1 ps at every other endpoint, hold slack is +7.9 ps at FF, and data slew is 271.3 ps against 320 ps at SS.
+- The routed skew of ``clk`` (44.3 ps at SS) rests on the eco stage's clock trim, because the tree is built on one wire capacitance per micron.
 - The macros are black boxes. DRC and LVS took them as their LEF pins, their timing has a typical view only and their power is an estimate.
 - The kit has no antenna rules, so antennas were not checked.
 - The IR analysis is static, with ideal supplies at the assumed feed points. Dynamic drop and electromigration were not analysed.
