@@ -3,7 +3,7 @@ Shrimp-MRN integration notes
 
 Shrimp-MRN is delivered as one flat hard block, ``shrimp_mrn``, on ASAP7 with signals on M2 to M7 and no geometry above M7. One instance sits beside the register renamer of each core. The ports and their behaviour cycle by cycle are specified in the Shrimp-MRN interface document, and the floorplan, clock structure and budgets in the Shrimp-MRN implementation plan. These notes give what the chip's floorplan, clock tree, power grid and neighbouring units must provide.
 
-Measured figures in these notes come from runs A and B of the run records, two runs of ``make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`` on clean checkouts of ``9eef32a`` whose databases and views were equal byte for byte. Their views are the ones committed in ``views/``. Both runs passed every own check, and their sign-off failed only the rebuilt check, because the views committed at the time were still the closure run's. With the views now committed, that check passes on run B's build. The closure run, ``make signoff`` on a clean checkout of ``3b4d425``, ended SIGNOFF PASS and signed the block off, and it is named only where a statement is about that run. The release run, when it is made, is to repeat runs A and B, and its rebuilt check compares the views that it builds with the committed ones. The SRAM macros have a typical timing view only, and their power is partly taken from the requirements, so every figure that rests on their timing or power is an estimate.
+Measured figures in these notes come from runs A and B of the run records, two runs of ``make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`` on clean checkouts of ``9eef32a`` whose databases and views were equal byte for byte. Their views are the ones committed in ``views/``. Both runs passed every own check, and their sign-off failed only the rebuilt check, because the views committed at the time were still the closure run's. With the views now committed, that check passes on run B's build. The closure run, ``make signoff`` on a clean checkout of ``3b4d425``, ended SIGNOFF PASS and signed the block off, and it is named only where a statement is about that run. The release run of release 1.0 (``make signoff``, ``make handoff`` and ``signoff run --release`` on a clean checkout of ``e3faf9b``) passed and built every database and view equal byte for byte to those of runs A and B, so every figure here is also the release run's. The SRAM macros have a typical timing view only, and their power is partly taken from the requirements, so every figure that rests on their timing or power is an estimate.
 
 Outline and pins
 ----------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, and the release run with the two repeat runs that followed it. ``signoff.csv`` holds the main figures of the last ``make signoff``, written by ``signoff run --record``.
+One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, and release 1.0. ``signoff.csv`` holds the main figures of the last ``make signoff``, written by ``signoff run --record``.
 
 The RTL is frozen at commit ``135a0e1``, whose RTL and design description are those of ``318f77d``, the RTL of the first routed database. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -163,6 +163,15 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - 64,926 placed
    * - make signoff, clean checkout at 9eef32a, run B (--record; 28 passed, rebuilt failed; every own check passed; equal to run A byte for byte)
      - sign-off
+     - +4.8
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0 (router), 0 judged (sign-off)
+     - 8,936 (cells)
+     - 64,926 placed
+   * - release 1.0: make signoff, make handoff and signoff run --release on a clean checkout of e3faf9b (SIGNOFF PASS, 30 passed, in both sign-off runs; every own check passed; every database and view equal to run B's)
+     - sign-off, release
      - +4.8
      - 0.0
      - +7.9 (FF)

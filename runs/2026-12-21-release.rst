@@ -1,0 +1,185 @@
+Release 1.0
+===========
+
+Release 1.0 is the commit ``e3faf9b``, tagged ``v1.0``. Its design, limits and flow are those of runs A and B (``9eef32a``), with the eco hold step's fallback route (``a6e140d``) and the views of runs A and B committed in ``views/``; the commits after ``9eef32a`` change only the eco fallback, the views, the documents and the run records.
+
+What was run
+------------
+
+On a clean clone of ``e3faf9b`` with an empty build folder, one after the other:
+
+::
+
+    make signoff NUM_THREADS=6 SIGNOFF_JOBS=6
+    make handoff NUM_THREADS=6
+    signoff run signoff/shrimp_mrn.toml --release -j 6 --out build/signoff/release
+
+The machine was shared with one experiment at 6 threads (the tree and global-route stages of the ``axi-phase`` branch, below) and with short single-corner timing sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - time
+   * - ``make signoff``
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, antenna, levels, faults; every own check passed
+     - 8,586 s (2 h 23 min)
+   * - ``make handoff``
+     - exit 0; every view was already built by ``make signoff``
+     - 2 s
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, antenna, levels, faults; release bars applied, nothing open
+     - 1,529 s
+   * - total
+     -
+     - 10,117 s (2 h 49 min)
+
+Inside ``make signoff`` the stages took: synthesis to the placed database 7 min, tree 4.5 min, global route 12 min, detailed route 61.5 min, eco 6 min, final reports and GDS 7 min, views and SDC 5 min, sign-off and the own checks 40 min.
+
+Not applicable, as the sign-off reports them: ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has no antenna rules), ``levels`` (no macro is a hardened block with a GDS and no netlist), ``faults`` (no ``[[fault]]`` is listed). The ``record`` check passed 17 of 17 figures against ``runs/signoff.csv`` and the ``rebuilt`` check 4 of 4 views against ``views/``.
+
+The own checks of ``make checks`` all passed: four-state simulation of the RTL and both netlists after power-on, core reset and AXI reset (9 items); scan shift through the 16 chains of up to 505 flops, 1,074 random bits each, and ``scan_out`` low within 16 cycles of ``test_mode`` falling; GDS layers (no shape on V7, M8, V8, M9, V9 or the pad layer); clock skew and insertion delay on the tree and routed databases at SS and FF; floorplan, macros, pins, keep-outs, utilisation, SLVT share and flow settings on the final database; the hand-off views (``check-views``, 39 items).
+
+The run repeated runs A and B
+-----------------------------
+
+Every stage output compared was equal byte for byte to run B's: ``1_synth.v``, ``2_4_pins.odb``, ``3_place.odb``, ``4_1_cts_tree.odb``, ``4_cts.odb``, ``4_cts_scan_chains.txt``, ``5_1_grt.odb``, ``5_2_route.odb``, ``5_3_eco.odb`` with its swap lists, ``6_final.odb`` and ``6_final.v``. ``6_final.spef`` differs only in its ``*DATE`` line and the GDS in the 750 date bytes. The four views that ``make views`` wrote (LEF abstract and Liberty models at SS, TT and FF) were equal byte for byte to the committed ones. All 87 figures of the sign-off report equal run A's but the RTL simulation time (0.537 against 0.576 s).
+
+So every figure of runs A and B in the README, the integration notes and the run records is also the release run's. The main ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run (``e3faf9b``)
+   * - setup WNS, ``func``, SS, TT, FF
+     - +4.8 ps (``axi_clk_en`` to ``u_clock_reset.axi_phase_q``), +71.1 ps, +104.1 ps
+   * - second worst setup endpoint at SS
+     - +52.1 ps (``ov_preg[14]``)
+   * - hold WNS, ``func`` and ``scan_shift``, FF, SS, TT
+     - +7.9 ps (a predictor macro's ``wd_in[26]``), +25.2 ps, +19.4 ps
+   * - setup WNS, ``scan_shift``, SS
+     - +1,214.0 ps
+   * - worst data slew at SS, clock slew at TT
+     - 271.3 ps (limit 320), 38.8 ps (limit 60)
+   * - skew and insertion of ``clk`` at SS, tree database
+     - 56.4 ps and 390.6 ps
+   * - skew and insertion of ``clk`` at SS, routed, after the eco clock trim
+     - 44.3 ps and 380.9 ps (four tree buffers swapped)
+   * - skew and insertion of ``clk_axi`` at SS, routed
+     - 17.9 ps and 407.7 ps
+   * - skew and insertion of ``clk`` at FF, routed
+     - 39.2 ps and 229.1 ps
+   * - mean clock arrival of ``clk`` at SS, TT, FF in ``func`` (sign-off)
+     - 347.7, 254.3 and 202.3 ps
+   * - port skew at SS (sign-off)
+     - 11.2 ps for ``clk`` (limit 62.5) and 10.4 ps for ``clk_axi`` (limit 125) in ``func``, 50.9 ps in ``scan_shift`` (limit 500)
+   * - placed cells, cell area, utilisation
+     - 64,926, 8,935.5 um2, 53.54%
+   * - die, core
+     - 260.820 x 118.530 um (30,915 um2), 251.316 x 114.210 um
+   * - synthesised cells, registers
+     - 49,279, 8,073
+   * - wire length, vias
+     - 564,684 um, 789,342
+   * - router violations, DRC, LVS
+     - 0, 0 judged markers, clean
+   * - static IR drop
+     - 1.89% (13.2 mV)
+   * - power at TT on the workload
+     - 77.45 mW (58.88 mW in the macros, 6.41 mW clock, 1.37 mW leakage)
+   * - throughput, pairs
+     - 4,800 micro-ops/us, 28% of loads paired
+   * - coverage, mutants
+     - 100% of lines, 99.6% of branches; every mutant killed
+
+The hand-off folder
+-------------------
+
+``make handoff`` leaves in ``build/shrimp_mrn/handoff/``:
+
+::
+
+    shrimp_mrn.gds              125,540,112 bytes
+    shrimp_mrn.lef                  190,961
+    shrimp_mrn_SS.lib               771,649
+    shrimp_mrn_TT.lib               770,796
+    shrimp_mrn_FF.lib               769,778
+    shrimp_mrn.v                 26,224,974
+    shrimp_mrn.spef             136,364,405
+    shrimp_mrn_func.sdc             524,000
+    shrimp_mrn_scan_shift.sdc       532,027
+
+The LEF and the three Liberty models are the committed ones in ``views/``.
+
+The axi_clk_en window
+---------------------
+
+Setup at SS is held by one path, ``axi_clk_en`` to ``u_clock_reset.axi_phase_q``, at +4.8 ps in sign-off. Its budget is 1.0 ns of input delay for the maximum and 0 for the minimum, both from the register that the SDC finds nearest the mean clock arrival. Against the 1,250 ps period the path has, at SS, 250 ps less 40 ps of setup uncertainty and the flop's 18 ps of setup time, and at FF it must take at least the 10 ps of hold uncertainty and the flop's 5 ps of hold time. Both figures move by the register's clock arrival against the reference pin, and the 5% derates count on both clock paths in full, since no common path is credited between a port's reference pin and a register. In sign-off at SS the reference pin was clocked at 372.1 ps (late) and the phase register at 320.4 ps (early). The path holds a port buffer and four hold cells; each hold cell takes about 29 ps at SS (late) and 12 ps at FF (early), 2.5 times as much at SS.
+
+The previous record named a branch that tracks the mean arrival at both corners as the next step. Two trials show that it does not widen the window, and that an earlier tap does, by about 33 ps.
+
+*In the flow.* On branch ``axi-phase`` (not merged) the tree stage clocked the register from the net of the axi clock gate, through as many buffers beside it (none to four) as put its arrival nearest the mean at both corners. It chose four: -6.0 and +1.0 ps from the mean at SS and FF with estimated wires, against -6.4 and -5.0 ps on the leaf that the tree had chosen. So the register was at the mean already before routing. The stages from the tree were run again on run B's placed database. At global route, read with one corner in a session, the register stood -7.2 and +1.3 ps from the mean (run B: -7.8 and -5.5 ps), the hold repair had put five hold cells on the path instead of four, and setup at SS was -24.0 ps against +3.6 ps in run B. The change was not taken.
+
+*On the routed block.* ``runs/scripts/axi_phase_taps.tcl`` moves the register's clock pin to other taps in a session of one corner on the release run's ``6_final.odb`` and ``6_final.spef`` and reads the path's slack. The moved pin and the new nets have no extracted wire, so each figure lacks a few ps. Its figures are the flow's, which read this path 7.7 ps better than sign-off at SS because the reference pin differs. The clock arrival is at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - clock at SS
+     - setup at SS
+     - hold at FF
+     - after taking off hold cells
+   * - the tree's leaf (as released)
+     - 342.3 ps
+     - +12.5 ps
+     - +9.0 ps
+     -
+   * - one level up the register tree
+     - 311.8 ps
+     - -15.2 ps
+     - +28.6 ps
+     - one cell: +15.0 and +16.6 ps
+   * - two levels up
+     - 283.4 ps
+     - -42.9 ps
+     - +47.4 ps
+     - three cells: +44.9 and +12.3 ps
+   * - three levels up
+     - 250.9 ps
+     - -70.2 ps
+     - +68.1 ps
+     - four cells: +45.1 and +21.6 ps
+   * - four levels up
+     - 213.3 ps
+     - -106.3 ps
+     - +93.2 ps
+     - four cells: +9.0 and +46.7 ps
+   * - the axi gate's clock net
+     - 220.6 ps
+     - -96.1 ps
+     - +75.7 ps
+     - four cells: +19.2 and +29.2 ps
+   * - the same, one buffer
+     - 250.7 ps
+     - -74.6 ps
+     - +61.0 ps
+     - four cells: +40.7 and +14.5 ps
+   * - the same, four buffers
+     - 316.9 ps
+     - -12.4 ps
+     - +19.3 ps
+     - one cell: +17.8 and +7.3 ps
+
+The last column gives setup at SS and hold at FF after taking off as many hold cells as keep hold at 8 ps or more (in the last row even one cell leaves less), by subtracting their measured delays (30.2, 29.0, 28.6 and 27.5 ps at SS, late; 12.0, 11.6, 11.5 and 11.4 ps at FF, early). Moving the clock earlier costs setup at SS about 1.4 times what it gives hold at FF, because the register tree's upper levels carry long wires, whose delay changes less between corners than a cell's, while each hold cell removed gives setup 2.5 times what it costs hold. The best tap, two or three levels up the register tree with three or four hold cells fewer, reads about +45 ps of setup in this session, about +37 ps in sign-off terms (3% of the period), with 12 to 22 ps of hold at FF. The aim of about 5% (62 ps) is not reached on this path by any tap tried.
+
+That change would alter every database from the tree stage on, and the views with it, so it needs two more full runs (one to commit its views, one to release). It stays open and is not in release 1.0.
+
+What was not checked
+--------------------
+
+- The eco hold step's fallback full route did not run: this run, like runs A and B, needed no eco hold buffer. It was shown only on the closure's run 3 database.
+- The repeat was shown at 6 threads only. Each stage records the thread count among its inputs, and a run at another count was not compared.
+- The SRAM macros have a typical view only, so every timing figure through them is an estimate, and the Liberty models carry no arc through them.

@@ -2,27 +2,34 @@
 
 Shrimp-MRN is the memory renaming and stack engine of the server core. It sits beside the register renamer and, for every slot of a six-slot rename group, returns a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds the store's data. It holds a running RSP delta, an epoch per architectural register, a 24-entry store file read six times a cycle, and a pairing predictor and store-site table in ten SRAM macros, trained by the load-store unit's verdicts. The block is written in SystemVerilog and implemented flat on ASAP7 with M8 and M9 removed, at 800 MHz.
 
-![placement density with the ten macros along the south edge](runs/img/placement.png)
+![release 1.0: placement density of the routed block, with the ten macros along the south edge](runs/img/release-1.0.png)
 
 ## Status
 
 The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
-The block was signed off by the closure run, `make signoff` on a clean checkout of `3b4d425`: **SIGNOFF PASS** (28 passed in `func` and `scan_shift` at SS, TT and FF) and every own check passed (`runs/2026-12-20-closure.rst`).
+The block is signed off and released as 1.0 (below). On a clean checkout of `e3faf9b`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` ended **SIGNOFF PASS** (30 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, levels, faults) with every own check passed, `make handoff` wrote the hand-off folder, and `signoff run signoff/shrimp_mrn.toml --release` ended **SIGNOFF PASS** with the release bars (`runs/2026-12-21-release.rst`). `signoff/pending` is empty.
 
-A release run of that flow did not repeat it: from the tree stage on it built another database, whose Liberty models differed from the committed ones by up to 42 ps, because `optimize_mirroring` flipped six cells differently. The flow has since changed in four ways, recorded in `runs/2026-12-21-repeatable.rst`: no `optimize_mirroring`, hold of the `clk_axi` registers repaired in a session with FF alone, an eco setup repair to 65 ps that may take hold cells to SLVT, and a fallback that routes every signal net again when the eco hold buffers' incremental route fails. Two runs of `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` on clean checkouts of `9eef32a` (runs A and B) built equal databases and views. Each passed every own check and every sign-off check but `rebuilt` (29 in run A, 28 in run B, whose `record` does not apply with `--record`), and failed `rebuilt` because the committed views were still the closure run's. The views in `views/` are now those of runs A and B, `signoff run --only rebuilt` passes on run B's build with them, and `runs/signoff.csv` holds run B's figures. `signoff/pending` is empty. Main's flow differs from `9eef32a` only in the eco fallback, which neither run entered.
+The release run built every database and view equal byte for byte to those of runs A and B, two earlier runs of the same flow at `9eef32a` (`runs/2026-12-21-repeatable.rst`), and its views equal the committed ones, so the flow repeats at 6 threads. The flow got there in four changes after the first release attempt, whose tree stage flipped six cells differently (`optimize_mirroring`) and whose Liberty models then differed by up to 42 ps: no `optimize_mirroring`, hold of the `clk_axi` registers repaired in a session with FF alone, an eco setup repair to 65 ps that may take hold cells to SLVT, and a fallback that routes every signal net again when the eco hold buffers' incremental route fails. The closure run (`make signoff` on `3b4d425`, `runs/2026-12-20-closure.rst`) had passed with the flow before those changes.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It will be the commit on which a clean checkout passes `make signoff`, `make handoff` and `signoff run signoff/shrimp_mrn.toml --release`, tagged `v1.0`. It carries the views that chip integration takes, committed in `views/`: the LEF abstract and the Liberty models at SS, TT and FF, written by `make views` (`flow/views.tcl`). Every `make signoff` builds the views again before the sign-off, whose rebuilt check compares the committed copies with them, so the release run also shows that the flow repeats. `make handoff` adds the GDS, the netlist, the SPEF and the SDC of each mode in `build/shrimp_mrn/handoff/`. The chip team's reference is the Shrimp-MRN integration notes.
+Release 1.0 is commit `e3faf9b`, tagged `v1.0`. Its release run (`runs/2026-12-21-release.rst`), on a clean checkout with an empty build folder, was:
+
+    make signoff NUM_THREADS=6 SIGNOFF_JOBS=6     SIGNOFF PASS, own checks passed, 8,586 s
+    make handoff NUM_THREADS=6                    every view already built, 2 s
+    signoff run signoff/shrimp_mrn.toml --release -j 6 --out build/signoff/release
+                                                  SIGNOFF PASS, 1,529 s
+
+The release carries the views that chip integration takes, committed in `views/`: the LEF abstract and the Liberty models at SS, TT and FF, written by `make views` (`flow/views.tcl`). Every `make signoff` builds them again before the sign-off, whose rebuilt check compares the committed copies with them. `make handoff` adds the GDS, the netlist, the SPEF and the SDC of each mode in `build/shrimp_mrn/handoff/`. The chip team's reference is the Shrimp-MRN integration notes.
 
 ## Results
 
-The SRAM macros have a typical timing view only, so every timing figure through them is an estimate. Every figure below comes from runs A and B at `9eef32a` (equal databases) unless its source says otherwise.
+The SRAM macros have a typical timing view only, so every timing figure through them is an estimate. Every figure below comes from the release run at `e3faf9b` unless its source says otherwise; runs A and B at `9eef32a` gave the same databases and figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | 29 passed in `func` and `scan_shift` at SS, TT and FF; `rebuilt` failed against the closure run's views, and passes with the views now committed; the closure run at `3b4d425` passed | `make signoff`, `signoff run --only rebuilt` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed in `func` and `scan_shift` at SS, TT and FF, in `make signoff` and again with `--release`; `record` within 2% of `runs/signoff.csv`, `rebuilt` equal to `views/` | `make signoff`, `signoff run --release` |
 | setup, `func`, 1.25 ns | slack >= 0 at SS | +4.8 ps at SS on `axi_clk_en` to `u_clock_reset.axi_phase_q`, +52.1 ps at every other endpoint (+71.1 at TT, +104.1 at FF) | sign-off, extracted |
 | hold, `func` and `scan_shift` | slack >= 0 | +7.9 ps at FF (a predictor macro's `wd_in[26]`), +25.2 ps at SS, +19.4 ps at TT, the same in `scan_shift` | sign-off, extracted |
 | data slew | at most 320 ps | 271.3 ps at SS (`place8889/A`), 0 pins over | sign-off |
@@ -43,16 +50,15 @@ The SRAM macros have a typical timing view only, so every timing figure through 
 | scan | 16 chains, balanced | 16 chains of 504 or 505 flops, a pattern through each | `make check-scan` |
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 | hand-off views | agree with the RTL top, the GDS and the block's timing | passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
-| repeatability | | runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps | `runs/2026-12-21-repeatable.rst` |
-| CI time | about 20 minutes | 590 s at 14 threads on a clean clone of `0abf9d0` with an empty HOME; 832 s at 4 threads for `9eef32a` on a loaded machine | `.ci/run`, `make ci` |
+| repeatability | | the release run and runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps, the SPEF in its date line | `runs/2026-12-21-release.rst` |
+| CI time | about 20 minutes | 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME | `.ci/run`, `make ci` |
 
 Open work:
 
-- Release 1.0, as above.
-- Setup at SS is +4.8 ps on one port path, `axi_clk_en` to `u_clock_reset.axi_phase_q`, whose register is clocked 44 ps before the budget's reference at SS and after it at FF, so that its window between setup and hold is the narrowest of all inputs. Every other endpoint has 52.1 ps (4.2%). Hold at FF is +7.9 ps. Data slew has 15% in hand.
-- The eco stage's fallback full route was shown on run 3's database only (9 buffers, 0 violations in 59 minutes, 9 ps of setup lost at SS), since runs A and B needed no hold buffer.
+- Setup at SS is +4.8 ps on one port path, `axi_clk_en` to `u_clock_reset.axi_phase_q`; every other endpoint has 52.1 ps (4.2%). The input's budget leaves the narrowest window of all inputs between setup at SS and hold at FF, and its four hold cells take 2.5 times as long at SS as at FF. Clocking the register at the mean arrival does not widen the window (tried in the flow: -24.0 ps at global route). A what-if on the released database shows that a tap two or three levels up the register tree, with three or four hold cells fewer, would give about +37 ps in sign-off terms (3%), still short of the aim of about 5% (`runs/2026-12-21-release.rst`). Hold at FF is +7.9 ps. Data slew has 15% in hand.
+- The eco stage's fallback full route was shown on run 3's database only (9 buffers, 0 violations in 59 minutes, 9 ps of setup lost at SS), since the release run and runs A and B needed no hold buffer.
 - The routed skew of `clk` rests on the eco stage's clock trim. The tree builder estimates every clock wire with one capacitance per micron, while the routed trunk nets carry about a quarter less than the leaf nets in the store file.
-- Hold cells stay near 8,800. The global-route stage's repair with both corners loaded added 990 buffers on `clk` paths in runs A and B, against 207 on the closure run's placed database.
+- Hold cells stay near 8,800. The global-route stage's repair with both corners loaded added 990 buffers on `clk` paths in runs A and B and the release run, against 207 on the closure run's placed database.
 
 ## Layout of the repository
 
@@ -67,7 +73,7 @@ Open work:
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `views/` | the LEF abstract and the Liberty models of the released block, generated by `make views` |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, the layout pictures (`runs/img/`) and the analysis scripts that the records name (`runs/scripts/`) |
 
 ## Tools
 
@@ -85,7 +91,7 @@ The full sign-off is:
 
     make signoff
 
-It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. On a clean checkout of `9eef32a` it took 2 hours 20 minutes at 6 threads (`make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`, run A), with another run of the same checkout beside it. A repeat was shown at 6 threads only, so the release run uses 6, the count at which the committed views were written. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage.
+It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. On a clean checkout of `e3faf9b` it took 2 hours 23 minutes at 6 threads (`make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`, the release run), with a 6-thread experiment beside it. The repeat was shown at 6 threads only, the count at which the committed views were written, so a run that is to pass the rebuilt check uses 6. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage.
 
 | target | what it does |
 |---|---|
