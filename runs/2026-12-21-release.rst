@@ -118,11 +118,11 @@ The axi_clk_en window
 
 Setup at SS is held by one path, ``axi_clk_en`` to ``u_clock_reset.axi_phase_q``, at +4.8 ps in sign-off. Its budget is 1.0 ns of input delay for the maximum and 0 for the minimum, both from the register that the SDC finds nearest the mean clock arrival. Against the 1,250 ps period the path has, at SS, 250 ps less 40 ps of setup uncertainty and the flop's 18 ps of setup time, and at FF it must take at least the 10 ps of hold uncertainty and the flop's 5 ps of hold time. Both figures move by the register's clock arrival against the reference pin, and the 5% derates count on both clock paths in full, since no common path is credited between a port's reference pin and a register. In sign-off at SS the reference pin was clocked at 372.1 ps (late) and the phase register at 320.4 ps (early). The path holds a port buffer and four hold cells; each hold cell takes about 29 ps at SS (late) and 12 ps at FF (early), 2.5 times as much at SS.
 
-The previous record named a branch that tracks the mean arrival at both corners as the next step. Two trials show that it does not widen the window, and that an earlier tap does, by about 33 ps.
+The previous record named a branch that tracks the mean arrival at both corners as the next step. Two trials show that it does not widen the window, and that an earlier tap would, but only beyond the limit that sign-off sets on registers of port paths.
 
 *In the flow.* On branch ``axi-phase`` (not merged) the tree stage clocked the register from the net of the axi clock gate, through as many buffers beside it (none to four) as put its arrival nearest the mean at both corners. It chose four: -6.0 and +1.0 ps from the mean at SS and FF with estimated wires, against -6.4 and -5.0 ps on the leaf that the tree had chosen. So the register was at the mean already before routing. The stages from the tree were run again on run B's placed database. At global route, read with one corner in a session, the register stood -7.2 and +1.3 ps from the mean (run B: -7.8 and -5.5 ps), the hold repair had put five hold cells on the path instead of four, and setup at SS was -24.0 ps against +3.6 ps in run B. The change was not taken.
 
-*On the routed block.* ``runs/scripts/axi_phase_taps.tcl`` moves the register's clock pin to other taps in a session of one corner on the release run's ``6_final.odb`` and ``6_final.spef`` and reads the path's slack. The moved pin and the new nets have no extracted wire, so each figure lacks a few ps. Its figures are the flow's, which read this path 7.7 ps better than sign-off at SS because the reference pin differs. The clock arrival is at SS:
+*On the routed block.* ``runs/scripts/axi_phase_taps.tcl`` moves the register's clock pin to other taps in a session of one corner on the release run's ``6_final.odb`` and ``6_final.spef`` and reads the path's slack. The moved pin and the new nets have no extracted wire, so each figure lacks a few ps. Its figures are the flow's, which read this path 7.7 ps better than sign-off at SS because the reference pin differs. Clock arrivals are at SS, midway between early and late:
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +173,7 @@ The previous record named a branch that tracks the mean arrival at both corners 
      - +19.3 ps
      - one cell: +17.8 and +7.3 ps
 
-The last column gives setup at SS and hold at FF after taking off as many hold cells as keep hold at 8 ps or more (in the last row even one cell leaves less), by subtracting their measured delays (30.2, 29.0, 28.6 and 27.5 ps at SS, late; 12.0, 11.6, 11.5 and 11.4 ps at FF, early). Moving the clock earlier costs setup at SS about 1.4 times what it gives hold at FF, because the register tree's upper levels carry long wires, whose delay changes less between corners than a cell's, while each hold cell removed gives setup 2.5 times what it costs hold. The best tap, two or three levels up the register tree with three or four hold cells fewer, reads about +45 ps of setup in this session, about +37 ps in sign-off terms (3% of the period), with 12 to 22 ps of hold at FF. The aim of about 5% (62 ps) is not reached on this path by any tap tried.
-
-That change would alter every database from the tree stage on, and the views with it, so it needs two more full runs (one to commit its views, one to release). It stays open and is not in release 1.0.
+The last column gives setup at SS and hold at FF after taking off as many hold cells as keep hold at 8 ps or more (in the last row even one cell leaves less), by subtracting their measured delays (30.2, 29.0, 28.6 and 27.5 ps at SS, late; 12.0, 11.6, 11.5 and 11.4 ps at FF, early). Moving the clock earlier costs setup at SS about 1.4 times what it gives hold at FF, because the register tree's upper levels carry long wires, whose delay changes less between corners than a cell's, while each hold cell removed gives setup 2.5 times what it costs hold. The best taps, two or three levels up the register tree with three or four hold cells fewer, read about +45 ps of setup in this session, about +37 ps in sign-off terms (3% of the period), with 12 to 22 ps of hold at FF. But they clock the register 64 and 97 ps before the mean arrival at SS (347.7 ps), and sign-off holds every register of a port path within 5% of the period (62.5 ps) of the mean at every corner, as the plan's 60 ps skew budget holds the whole tree. Within that limit, one level up (36 ps before the mean), the window gains nothing. Such a tap would need the register listed as clocked apart (``[[timing.offset]]``, with its reason) and the own clock check to allow it, which is a change of the plan's clocking, not of the flow. No tap tried reaches the aim of about 5% (62 ps) within the present limits. The margin stays open and is not changed in release 1.0.
 
 What was not checked
 --------------------
