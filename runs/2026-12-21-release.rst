@@ -94,6 +94,38 @@ So every figure of runs A and B in the README, the integration notes and the run
    * - coverage, mutants
      - 100% of lines, 99.6% of branches; every mutant killed
 
+Flow against sign-off
+---------------------
+
+The final stage reports the worst endpoints in a session of one corner each (``reports/6_final_ss.txt``, ``6_final_ff.txt``), from the flow's own extraction. Sign-off lists the five worst endpoints of each path group. On every endpoint that sign-off lists, at SS for setup and at FF for hold in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - sign-off
+     - flow
+   * - setup, ``u_clock_reset.axi_phase_q`` (port path)
+     - +4.8 ps
+     - +12.55 ps
+   * - setup, ``ov_preg[14]``, ``ov_paired[0]``, ``ov_preg[9]``, ``ov_preg[12]`` (port paths)
+     - +52.1, +52.8, +53.2, +54.2 ps
+     - +59.82, +60.55, +60.89, +61.93 ps
+   * - setup, ``axi_rdata[31]`` to ``[27]`` (``clk_axi``)
+     - +168.4, +199.2, +211.3, +224.9, +238.2 ps
+     - +168.39, +199.17, +211.30, +224.90, +238.17 ps
+   * - hold, predictor macros ``wd_in[26]``, ``wd_in[43]``, ``wd_in[12]``, ``wd_in[3]``
+     - +7.9, +8.5, +8.8, +9.4 ps
+     - +7.88, +8.47, +8.78, +9.36 ps
+   * - hold, ``site_read_data[37]`` (scan input)
+     - +9.5 ps
+     - +9.46 ps
+   * - hold, ``axi_rdata[5]``, ``[2]``, ``[11]``, ``u_csr.write_response_valid``, ``cfg_pair_enable`` (``clk_axi``)
+     - +15.0, +15.2, +15.5, +15.6, +15.7 ps
+     - +15.04, +15.22, +15.54, +15.63, +15.74 ps
+
+Paths between registers and macros read the same within the 0.1 ps of sign-off's report. Port paths read 7.7 ps better in the flow at SS, because the flow's SDC and sign-off's each take the register nearest the mean arrival as the budget's reference pin, from their own extraction. At FF the flow reads its worst hold on a port path, ``u_group.u_group_in.in_base[13]``, at +7.3 ps, which sign-off does not list among its worst (its worst is +7.9 ps), so there the flow is the stricter.
+
 The hand-off folder
 -------------------
 
