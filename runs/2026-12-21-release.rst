@@ -37,6 +37,8 @@ The machine was shared with one experiment at 6 threads (the tree and global-rou
 
 Inside ``make signoff`` the stages took: synthesis to the placed database 7 min, tree 4.5 min, global route 12 min, detailed route 61.5 min, eco 6 min, final reports and GDS 7 min, views and SDC 5 min, sign-off and the own checks 40 min.
 
+Afterwards ``signoff run signoff/shrimp_mrn.toml --record -j 6`` on the release run's build (22 min, SIGNOFF PASS, 29 passed, ``record`` not applicable with ``--record``) wrote a ``runs/signoff.csv`` equal byte for byte to the committed one, written from run B, so the committed file holds the release run's figures.
+
 Not applicable, as the sign-off reports them: ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has no antenna rules), ``levels`` (no macro is a hardened block with a GDS and no netlist), ``faults`` (no ``[[fault]]`` is listed). The ``record`` check passed 17 of 17 figures against ``runs/signoff.csv`` and the ``rebuilt`` check 4 of 4 views against ``views/``.
 
 The own checks of ``make checks`` all passed: four-state simulation of the RTL and both netlists after power-on, core reset and AXI reset (9 items); scan shift through the 16 chains of up to 505 flops, 1,074 random bits each, and ``scan_out`` low within 16 cycles of ``test_mode`` falling; GDS layers (no shape on V7, M8, V8, M9, V9 or the pad layer); clock skew and insertion delay on the tree and routed databases at SS and FF; floorplan, macros, pins, keep-outs, utilisation, SLVT share and flow settings on the final database; the hand-off views (``check-views``, 39 items).
