@@ -128,6 +128,76 @@ The final stage reports the worst endpoints in a session of one corner each (``r
 
 Paths between registers and macros read the same within the 0.1 ps of sign-off's report. Port paths read 7.7 ps better in the flow at SS, because the flow's SDC and sign-off's each take the register nearest the mean arrival as the budget's reference pin, from their own extraction. At FF the flow reads its worst hold on a port path, ``u_group.u_group_in.in_base[13]``, at +7.3 ps, which sign-off does not list among its worst (its worst is +7.9 ps), so there the flow is the stricter.
 
+Hold margin against the measured difference
+-------------------------------------------
+
+The tree and global-route stages repair hold to a 15 ps margin. ``runs/scripts/hold_correlation.tcl`` reads hold at FF, endpoint by endpoint, in a session of FF alone, on the release run's ``5_1_grt.odb`` (routed globally again as the flow does, with its parasitic estimate) and on its ``5_2_route.odb`` (with the eco stage's input extraction), and lists every endpoint under 40 ps. On the 10,939 endpoints in both lists, routed hold against global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - mean
+     - 5th percentile
+     - worst
+   * - all under 40 ps
+     - 10,939
+     - -1.1 ps
+     - -6.4 ps
+     - -19.3 ps
+   * - under 20 ps at global route
+     - 2,913
+     - -0.2 ps
+     - -2.3 ps
+     - -8.9 ps
+   * - of them scan inputs
+     - 2,513
+     - -0.4 ps
+     - -1.5 ps
+     - -8.9 ps
+   * - of them macro pins
+     - 154
+     - -2.3 ps
+     - -7.0 ps
+     - -8.8 ps
+   * - of them data pins
+     - 246
+     - +3.2 ps
+     - -3.3 ps
+     - -6.0 ps
+
+Routing made the clock arrivals at the capture pins 14.1 ps earlier on average and the data arrivals 14.2 ps, so the two nearly cancel. The worst hold at FF was +10.8 ps at global route and +7.9 ps routed. The 15 ps margin is thus the worst drop measured from global route to the routed block (8.9 ps on the endpoints that the repair works on) and about 6 ps more, which is what sign-off found left (+7.9 ps at FF).
+
+A trial with ``HOLD_MARGIN=10`` (the stages from the tree on run again from the release run's placed database, ``make grt NUM_THREADS=6 HOLD_MARGIN=10``) shows what the margin costs in cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - margin 15 (release)
+     - margin 10 (trial)
+   * - hold buffers of the tree stage, both corners, then FF alone for ``clk_axi``
+     - 7,169 and 478
+     - 4,573 and 444
+   * - hold buffers of the global-route stage, both corners, then FF alone
+     - 990 and 120
+     - 609 and 73
+   * - hold cells in ``5_1_grt.odb``
+     - 8,757
+     - 5,699
+   * - design area after global route
+     - 15,359 um2
+     - 15,140 um2
+   * - setup WNS at SS after global route, flow
+     - +0.3 ps
+     - +0.2 ps
+   * - hold at FF after global route, FF alone: worst, endpoints under 10 and 15 ps
+     - +10.8 ps, 0, 29
+     - +7.7 ps, 13, 1,828
+
+With the drops measured above, the trial's routed hold would reach about -1 ps at its worst endpoints, which the eco stage's hold repair (to 5 ps, with buffers) would then have to take up.
+
 The hand-off folder
 -------------------
 
