@@ -196,7 +196,7 @@ A trial with ``HOLD_MARGIN=10`` (the stages from the tree on run again from the 
      - +10.8 ps, 0, 29
      - +7.7 ps, 13, 1,828
 
-With the drops measured above, the trial's routed hold would reach about -1 ps at its worst endpoints, which the eco stage's hold repair (to 5 ps, with buffers) would then have to take up.
+With the drops measured above, the trial's routed hold was expected to reach about -1 ps at its worst endpoints. The trial was then routed (``make final NUM_THREADS=6 HOLD_MARGIN=10``): detailed routing ended with 0 violations, and the eco stage's session with FF alone read -5.3 ps of hold at FF (``u_predictor.g_way[0].g_bank[0].read_data_q[0]``, a scan input) and -1.1 ps at a second scan input, with the macro pins at +2.7 ps and more. So routing took more than the worst drop measured on the release run. The eco stage inserted 8 hold buffers for 10 endpoints under its 5 ps margin and routed them incrementally; that route had not finished when this record was written, so the trial's final and sign-off figures are not known. A 10 ps margin thus needs the eco stage's buffers and their route in every run, while 15 ps needed none in the release run.
 
 The hand-off folder
 -------------------
