@@ -196,7 +196,7 @@ A trial with ``HOLD_MARGIN=10`` (the stages from the tree on run again from the 
      - +10.8 ps, 0, 29
      - +7.7 ps, 13, 1,828
 
-With the drops measured above, the trial's routed hold was expected to reach about -1 ps at its worst endpoints. The trial was then routed (``make final NUM_THREADS=6 HOLD_MARGIN=10``): detailed routing ended with 0 violations, and the eco stage's session with FF alone read -5.3 ps of hold at FF (``u_predictor.g_way[0].g_bank[0].read_data_q[0]``, a scan input) and -1.1 ps at a second scan input, with the macro pins at +2.7 ps and more. So routing took more than the worst drop measured on the release run. The eco stage inserted 8 hold buffers for 10 endpoints under its 5 ps margin and routed them incrementally; that route had not finished when this record was written, so the trial's final and sign-off figures are not known. A 10 ps margin thus needs the eco stage's buffers and their route in every run, while 15 ps needed none in the release run.
+With the drops measured above, the trial's routed hold was expected to reach about -1 ps at its worst endpoints. The trial was then routed (``make final NUM_THREADS=6 HOLD_MARGIN=10``): detailed routing ended with 0 violations, and the eco stage's session with FF alone read -5.3 ps of hold at FF (``u_predictor.g_way[0].g_bank[0].read_data_q[0]``, a scan input) and -1.1 ps at a second scan input, with the macro pins at +2.7 ps and more. So routing took more than the worst drop measured on the release run. The eco stage inserted 8 hold buffers for 10 endpoints under its 5 ps margin. Their incremental route stopped in its second optimisation pass with ``DRT-1231 Pin u_group.s2_static_sync[2]$_DFF_P_/D does not have access point``, a pin that no change touched, and the stage's fallback took over as designed: it removed the wires of 60,129 signal nets, kept the clock, and started a full detailed route in a session of its own (29,040 violations after its first pass, as a route from nothing has). That route had not finished when this record was written, so the trial's final and sign-off figures are not known. A 10 ps margin thus needs the eco stage's buffers and their route in every run, while 15 ps needed none in the release run.
 
 The hand-off folder
 -------------------
@@ -282,6 +282,6 @@ The last column gives setup at SS and hold at FF after taking off as many hold c
 What was not checked
 --------------------
 
-- The eco hold step's fallback full route did not run: this run, like runs A and B, needed no eco hold buffer. It was shown only on the closure's run 3 database.
+- The eco hold step's fallback full route did not run in the release run, which, like runs A and B, needed no eco hold buffer. It was shown to its end only on the closure's run 3 database; the ``HOLD_MARGIN=10`` trial above entered it, but its route had not ended when this record was written.
 - The repeat was shown at 6 threads only. Each stage records the thread count among its inputs, and a run at another count was not compared.
 - The SRAM macros have a typical view only, so every timing figure through them is an estimate, and the Liberty models carry no arc through them.

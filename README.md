@@ -56,7 +56,7 @@ The SRAM macros have a typical timing view only, so every timing figure through 
 Open work:
 
 - Setup at SS is +4.8 ps on one port path, `axi_clk_en` to `u_clock_reset.axi_phase_q`; every other endpoint has 52.1 ps (4.2%). The input's budget leaves the narrowest window of all inputs between setup at SS and hold at FF, and its four hold cells take 2.5 times as long at SS as at FF. Clocking the register at the mean arrival does not widen the window (tried in the flow: -24.0 ps at global route). A what-if on the released database shows that a tap two or three levels up the register tree, with three or four hold cells fewer, would give about +37 ps in sign-off terms (3%), but clocks the register 64 to 97 ps before the mean arrival, beyond sign-off's 62.5 ps for registers of port paths and the plan's 60 ps skew budget; within them no tap tried widens the window (`runs/2026-12-21-release.rst`). Hold at FF is +7.9 ps. Data slew has 15% in hand.
-- The eco stage's fallback full route was shown on run 3's database only (9 buffers, 0 violations in 59 minutes, 9 ps of setup lost at SS), since the release run and runs A and B needed no hold buffer.
+- The eco stage's fallback full route was shown to its end on run 3's database only (9 buffers, 0 violations in 59 minutes, 9 ps of setup lost at SS), since the release run and runs A and B needed no hold buffer. The `HOLD_MARGIN=10` trial entered it after `DRT-1231` on an untouched pin, but its route had not ended when recorded.
 - The routed skew of `clk` rests on the eco stage's clock trim. The tree builder estimates every clock wire with one capacitance per micron, while the routed trunk nets carry about a quarter less than the leaf nets in the store file.
 - Hold cells stay near 8,800 (8,757 in the release). The 15 ps hold margin of the tree and global-route stages is the worst measured drop of hold at FF from global route to the routed block (8.9 ps) and about 6 ps more. A trial at 10 ps left 5,699 hold cells after global route (+7.7 ps of hold at FF there), and the routed block read -5.3 ps, so the eco stage had to insert and route hold buffers (`runs/2026-12-21-release.rst`).
 
