@@ -222,7 +222,7 @@ Kinds 3 to 7 are the stack kinds. The renamer gives push, pop, call and ret ``ba
 Rename group and overrides
 --------------------------
 
-A group is accepted at edge *n* when ``rn_ready`` and any ``rn_valid`` bit are high and ``rn_flush`` is low. Its overrides appear on ``ov_`` just after edge *n* + 5 and hold for one cycle. ``ov_valid[i]`` equals the slot's ``rn_valid[i]``. Every field of a slot with ``ov_valid`` low is 0, and in a cycle with no override every ``ov_`` output is 0. A valid slot always carries its ``ov_sync``, ``ov_rsp_delta``, ``ov_csn`` and ``ov_cand``, and ``ov_paired`` and ``ov_preg`` are 0 unless it pairs. ``CTRL.pair_enable``, ``CTRL.all_stores`` and ``THRESH.pair`` are taken at the edge at which the group is accepted. A group sent together with ``rn_flush`` is ignored. The block accepts a group in every cycle.
+A group is accepted at edge *n* when ``rn_ready`` and any ``rn_valid`` bit are high and ``rn_flush`` is low. Its overrides appear on ``ov_`` just after edge *n* + 5 and hold for one cycle. ``ov_valid[i]`` equals the slot's ``rn_valid[i]``. Every field of a slot with ``ov_valid`` low is 0, and in a cycle with no override every ``ov_`` output is 0. A valid slot always carries its ``ov_sync``, ``ov_rsp_delta``, ``ov_csn`` and ``ov_cand``, and ``ov_paired`` and ``ov_preg`` are 0 unless it pairs. ``CTRL.pair_enable``, ``CTRL.rsp_pair_disable``, ``CTRL.all_stores`` and ``THRESH.pair`` are taken at the edge at which the group is accepted. A group sent together with ``rn_flush`` is ignored. The block accepts a group in every cycle.
 
 Stack engine
 ~~~~~~~~~~~~
@@ -263,12 +263,15 @@ Load pairing
 A valid slot of kind load, pop or ret that is pairable gets ``ov_paired`` = 1 when all of the following hold:
 
 1. ``CTRL.pair_enable`` is 1 when the group is accepted;
-2. the slot has a prediction with distance *d* (see the prediction buffer);
-3. *d* plus the number of candidate stores in later slots of the group is less than the store-file depth;
-4. the store-file entry at *W* + *k* - 1 - *d* modulo the depth, with *k* the number of candidate stores in earlier slots of the group and *W* the pointer before the group, is valid and has the load's key;
-5. the entry's ``data_preg`` was not released at edges *g* + 3 to *g* + 5, where *g* is the edge at which the group was accepted (see Released registers).
+2. ``CTRL.rsp_pair_disable`` is 0 when the group is accepted, or the slot's ``base`` is not 4 (RSP);
+3. the slot has a prediction with distance *d* (see the prediction buffer);
+4. *d* plus the number of candidate stores in later slots of the group is less than the store-file depth;
+5. the store-file entry at *W* + *k* - 1 - *d* modulo the depth, with *k* the number of candidate stores in earlier slots of the group and *W* the pointer before the group, is valid and has the load's key;
+6. the entry's ``data_preg`` was not released at edges *g* + 3 to *g* + 5, where *g* is the edge at which the group was accepted (see Released registers).
 
-``ov_preg`` is then that entry's ``data_preg``, else 0. The entry is read after the group's own candidate stores are written and before any later group writes, so a load may pair with an earlier store of its own group. Rule 3 keeps a load from reading an entry that a later store of its own group has overwritten.
+``ov_preg`` is then that entry's ``data_preg``, else 0. The entry is read after the group's own candidate stores are written and before any later group writes, so a load may pair with an earlier store of its own group. Rule 4 keeps a load from reading an entry that a later store of its own group has overwritten.
+
+Rule 2 acts on loads alone. A store, push or call with base RSP still becomes a candidate, takes its sequence number and is written to the store file whatever ``CTRL.rsp_pair_disable`` holds, and the stack engine, ``ov_sync``, ``ov_rsp_delta``, ``ov_csn``, ``ov_cand``, training, replay and the counters do not depend on it. A load that rule 2 stops gets ``ov_paired`` = 0 and ``ov_preg`` = 0, as a load without a prediction does, and ``PAIRED`` does not count it.
 
 Released registers
 ~~~~~~~~~~~~~~~~~~
@@ -394,7 +397,7 @@ Write address and write data are accepted independently. ``axi_awready`` is high
      - ``CTRL``
      - read-write
      - 0x0000_0009
-     - 0 ``pair_enable``, 1 ``all_stores``, 2 reserved, 3 ``train_enable``
+     - 0 ``pair_enable``, 1 ``all_stores``, 2 ``rsp_pair_disable``, 3 ``train_enable``
    * - 0x004
      - ``THRESH``
      - read-write
@@ -436,7 +439,9 @@ Write address and write data are accepted independently. ``axi_awready`` is high
      - 0
      - fetch reads displaced by training (not by the clear)
 
-The counters are 32 bits and wrap. A counter may count an event up to four ``clk`` edges after it, so it is exact once traffic has stopped for eight cycles. ``GROUPS`` counts groups that a flush later kills, ``PAIRED`` and ``SYNCS`` count slots of overrides that are sent, and ``DISPLACED`` counts displaced table reads by training, fetch blocks that a flush discards included. Reserved bits read as 0. A configuration written at a ``clk_axi`` edge applies to groups, fetch blocks and verdicts accepted at later ``clk`` edges.
+The counters are 32 bits and wrap. A counter may count an event up to four ``clk`` edges after it, so it is exact once traffic has stopped for eight cycles. ``GROUPS`` counts groups that a flush later kills, ``PAIRED`` and ``SYNCS`` count slots of overrides that are sent, and ``DISPLACED`` counts displaced table reads by training, fetch blocks that a flush discards included. Reserved bits read as 0 and must be written as 0. A configuration written at a ``clk_axi`` edge applies to groups, fetch blocks and verdicts accepted at later ``clk`` edges.
+
+``CTRL.rsp_pair_disable`` is new in release 1.1. Release 1.0 kept bit 2 of ``CTRL`` reserved and promised only that it reads as 0, so software that writes 1 to it (a write of 0xFFFF_FFFF, say) now disables the pairing of loads with base RSP and reads the bit back as 1. Like every field of ``CTRL``, the bit is written from ``axi_wdata[2]`` when ``axi_wstrb[0]`` is set, returns to 0 on an AXI reset and keeps its value through a core reset.
 
 Where requests meet
 -------------------
@@ -496,6 +501,14 @@ The table gives the outcome wherever two requests can meet on one address, entry
      - every fetch read during the clear is displaced
    * - the clear after a core reset and verdicts
      - none is accepted, since ``ls_vd_ready`` stays low until the clear ends
+   * - an AXI write of ``CTRL.rsp_pair_disable`` and a group accepted at the same ``clk`` edge
+     - the group sees the old value and a group accepted at the next ``clk`` edge the new one, as for every field of ``CTRL``
+   * - ``CTRL.rsp_pair_disable`` and a load with base RSP that would pair with a candidate store of its own group
+     - the load does not pair. The store is still a candidate, is written to the store file and can pair with a later load whose base is not RSP, or with one accepted once the bit is 0
+   * - ``CTRL.rsp_pair_disable`` with ``CTRL.pair_enable`` 0
+     - no load pairs, and the bit has no further effect
+   * - ``CTRL.rsp_pair_disable`` and an AXI reset or a core reset
+     - an AXI reset returns it to 0 at edge *b* + 1, so groups accepted at ``clk`` edges after *b* + 1 pair loads with base RSP again. A core reset leaves it unchanged
    * - an AXI access and core-side access to one table
      - cannot meet. The AXI slave reaches only ``CTRL``, ``THRESH``, ``INFO`` and the counters
    * - an AXI write of ``CTRL`` or ``THRESH`` and a group, fetch block or verdict
