@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit ``e3faf9b``, tagged ``v1.0``. Its design, limits and flow are those of runs A and B (``9eef32a``), with the eco hold step's fallback route (``a6e140d``) and the views of runs A and B committed in ``views/``; the commits after ``9eef32a`` change only the eco fallback, the views, the documents and the run records.
+Release 1.0 is the commit ``e3faf9b``. Its design, limits and flow are those of runs A and B (``9eef32a``), with the eco hold step's fallback route (``a6e140d``) and the views of runs A and B committed in ``views/``; the commits after ``9eef32a`` change only the eco fallback, the views, the documents and the run records.
 
 What was run
 ------------
@@ -14,7 +14,7 @@ On a clean clone of ``e3faf9b`` with an empty build folder, one after the other:
     make handoff NUM_THREADS=6
     signoff run signoff/shrimp_mrn.toml --release -j 6 --out build/signoff/release
 
-The machine was shared with one experiment at 6 threads (the tree and global-route stages of the ``axi-phase`` branch, below) and with short single-corner timing sessions.
+The machine was shared with one experiment at 6 threads (the tree and global-route stages of the clocking trial below) and with short single-corner timing sessions.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,7 @@ Setup at SS is held by one path, ``axi_clk_en`` to ``u_clock_reset.axi_phase_q``
 
 The previous record named a branch that tracks the mean arrival at both corners as the next step. Two trials show that it does not widen the window, and that an earlier tap would, but only beyond the limit that sign-off sets on registers of port paths.
 
-*In the flow.* On branch ``axi-phase`` (not merged) the tree stage clocked the register from the net of the axi clock gate, through as many buffers beside it (none to four) as put its arrival nearest the mean at both corners. It chose four: -6.0 and +1.0 ps from the mean at SS and FF with estimated wires, against -6.4 and -5.0 ps on the leaf that the tree had chosen. So the register was at the mean already before routing. The stages from the tree were run again on run B's placed database. At global route, read with one corner in a session, the register stood -7.2 and +1.3 ps from the mean (run B: -7.8 and -5.5 ps), the hold repair had put five hold cells on the path instead of four, and setup at SS was -24.0 ps against +3.6 ps in run B. The change was not taken.
+*In the flow.* In a trial whose change was not committed, the tree stage (``flow/cts.tcl``) clocked the register from the net of the axi clock gate, through as many buffers beside it (none to four) as put its arrival nearest the mean at both corners. It chose four: -6.0 and +1.0 ps from the mean at SS and FF with estimated wires, against -6.4 and -5.0 ps on the leaf that the tree had chosen. So the register was at the mean already before routing. The stages from the tree were run again on run B's placed database. At global route, read with one corner in a session, the register stood -7.2 and +1.3 ps from the mean (run B: -7.8 and -5.5 ps), the hold repair had put five hold cells on the path instead of four, and setup at SS was -24.0 ps against +3.6 ps in run B. The change was not taken.
 
 *On the routed block.* ``runs/scripts/axi_phase_taps.tcl`` moves the register's clock pin to other taps in a session of one corner on the release run's ``6_final.odb`` and ``6_final.spef`` and reads the path's slack. The moved pin and the new nets have no extracted wire, so each figure lacks a few ps. Its figures are the flow's, which read this path 7.7 ps better than sign-off at SS because the reference pin differs. Clock arrivals are at SS, midway between early and late:
 
@@ -285,3 +285,5 @@ What was not checked
 - The eco hold step's fallback full route did not run in the release run, which, like runs A and B, needed no eco hold buffer. It was shown to its end only on the closure's run 3 database; the ``HOLD_MARGIN=10`` trial above entered it, but its route had not ended when this record was written.
 - The repeat was shown at 6 threads only. Each stage records the thread count among its inputs, and a run at another count was not compared.
 - The SRAM macros have a typical view only, so every timing figure through them is an estimate, and the Liberty models carry no arc through them.
+- Sign-off's DRC check ran the kit's deck on 65 of the die's 324 windows, as its note on the release build says, so the other windows were not checked by the deck.
+- Two of the 25,349 compare points of the RTL-to-netlist check (``u_group.s3_earlier_candidates[11]`` and ``u_group.u_group_in.s2_earlier_candidates[11]``) rest on 20,000 random cycles rather than a proof, as its note on the release build says.

@@ -14,7 +14,7 @@ The release run built every database and view equal byte for byte to those of ru
 
 ## Release 1.0
 
-Release 1.0 is commit `e3faf9b`, tagged `v1.0`. Its release run (`runs/2026-12-21-release.rst`), on a clean checkout with an empty build folder, was:
+Release 1.0 is commit `e3faf9b`. Its release run (`runs/2026-12-21-release.rst`), on a clean checkout with an empty build folder, was:
 
     make signoff NUM_THREADS=6 SIGNOFF_JOBS=6     SIGNOFF PASS, own checks passed, 8,586 s
     make handoff NUM_THREADS=6                    every view already built, 2 s
