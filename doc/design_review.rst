@@ -106,3 +106,43 @@ A second review read the plan against the requirements again, after the RTL was 
      - serious
      - Each reset passes through two plain flops in its own domain for assertion as well as release, and the ready outputs and the counter-read error come from the synchronized resets.
      - ``test=reset_core`` and ``test=reset_axi`` (the assertion edge, the outputs and the first accesses), and the crossing check of sign-off in the closure run (two reset crossings, none unlisted)
+
+Release 1.1
+-----------
+
+The plan's section on release 1.1 was reviewed once before work on the ECO began, in one independent pass that had the requirements, the plan and the released repository. It worked cases through the change in ordinary operation, at limits and mode changes, and against the budgets, and reported the five cases below. Each was checked against the run records and fixed in the plan. The ECO has not yet been run to sign-off, so the last column names the checks that are to cover each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The ECO's route cannot meet its goals. The eco stage's hold route routes again every net within 3 um of a new cell (1,304 nets for 9 hold buffers on run 3). Every incremental detailed route tried on this block stopped on ``DRT-1231`` at a pin that no change touched, on the ``HOLD_MARGIN=10`` trial at ``u_group.s2_static_sync[2]``, beside the stage 1 gates of this change. The full route that the eco stage falls back to cost 9.1 ps of setup at SS, against release 1.0's +4.8 ps.
+     - serious
+     - The ECO routes only the touched nets and what the router must rip up to reach them, with no full-route fallback. The cause of ``DRT-1231`` on untouched pins is found and fixed. New cells keep 3 um from the ``axi_clk_en`` path, the ``clk`` root and the AXI clock gate. ``nets_rerouted`` is at most 1,000.
+     - the ECO's run record (nets routed, route time, the ``DRT-1231`` diagnosis), and the ``frozen``, ``slack`` and ``goals`` checks of the ECO's sign-off
+   * - 18
+     - The scan chains go out of balance and nothing checks them. Chains 0 to 4 have 505 flops and 5 to 15 have 504. A new flop on a 505-flop chain, or both new flops on one chain, leaves one chain two flops longer than another, and ``check-scan`` would shift through release 1.0's chain list, which the ECO does not rewrite.
+     - serious
+     - Each new flop joins a different 504-flop chain, after a flop of its own clock leaf. The ECO writes its own chain list, and ``make signoff`` runs the own checks on the ECO's database with it.
+     - ``check-scan`` and ``check-floorplan-final`` on the ECO's database (``eco1-checks`` in ``make signoff``)
+   * - 19
+     - The goals lie beyond what the flow delivers. The new ``CTRL`` flop has the hold structure of ``cfg_pair_enable`` (+15.7 ps at FF in release 1.0, after the 15 ps repair of the tree and global-route stages), and a repair to the eco stage's 5 ps read +3.6 ps at FF once routed and extracted on run 3. A setup goal of +4.8 ps leaves 0.05 ps against release 1.0's recorded +4.848 ps.
+     - moderate
+     - Hold on the new paths is repaired to 15 ps in a session with FF alone. The goals are ``setup_slack_ns`` at least 0.004 and ``hold_slack_ns`` at least 0.005.
+     - the ``goals`` and ``slack`` checks of the ECO's sign-off
+   * - 20
+     - The sign-off configuration fails as first written. Sign-off leaves fillers out of the ``frozen`` comparison, so an exception for fillers matches nothing and fails as listed, and ``record`` finds no rows under the ECO's name in ``runs/signoff.csv``.
+     - moderate
+     - No exception, and ``cells_removed`` is 0. One ``signoff run --record`` of the ECO is committed.
+     - the ``frozen`` and ``record`` checks of the ECO's sign-off
+   * - 21
+     - Release 1.0's writes of bit 2 change meaning. ``test=axi`` writes 0xFFFF_FFFF to ``CTRL`` and expects 0x0000_000B, but on release 1.1 that write disables RSP pairing and reads back 0x0000_000F. With the patched RTL used only as the reference of equivalence, the ECO's gate-level check and its ``rtl`` check would fail on ``axi_rdata[2]``.
+     - moderate
+     - The interface document says that bit 2 now acts and that reserved bits must be written 0, the integration notes name the change for software, and the ECO's design file names the patched RTL, model and testbench.
+     - the ECO's bench on the RTL and, in the gate-level check, on the synthesised and final netlists, with ``test=axi`` expecting 0x0000_000F and the directed tests of bit 2

@@ -426,6 +426,79 @@ Neighbouring units
 
 The renamer must report every physical register that it returns to its free list on ``rn_free_valid`` and ``rn_free_preg``, and must not release the data register of a store before the third ``clk`` edge after the store's group is accepted. The front end must send a fetch block at least three edges before the first group that reads its prediction and keep at most 16 fetch blocks between ``fb_`` and ``rn_``. The load-store unit must return the store's ``ov_cand`` as ``ls_vd_store_cand`` in each learn verdict, check every paired load by store identity, and withdraw the verdict of a load killed by a flush before the next edge. The core must not reuse a flushed ROB index before the replay of that index has left the block.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one control bit to release 1.0, ``CTRL.rsp_pair_disable`` (bit 2), as an ECO on release 1.0's routed database. The figures in the sections above are release 1.0's.
+
+Software
+~~~~~~~~
+
+``CTRL`` bit 2, reserved in release 1.0, now acts. While it is 1, loads, pops and rets with base RSP do not pair, so ``PAIRED`` counts fewer overrides. Everything else, the stack engine and stores with base RSP included, works as before. The reset value of ``CTRL`` stays 0x0000_0009, an AXI reset clears the bit and a core reset leaves it. Release 1.0 only said that reserved bits read as 0. They must now be written as 0, so a driver that writes ``CTRL`` with all ones, or with bits it did not read back, must clear bit 2 unless it means to turn RSP pairing off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write of ``CTRL``
+     - read back, release 1.0
+     - read back, release 1.1
+     - RSP pairing in release 1.1
+   * - 0x0000_000D
+     - 0x0000_0009
+     - 0x0000_000D
+     - off
+   * - 0xFFFF_FFFF
+     - 0x0000_000B
+     - 0x0000_000F
+     - off
+
+The rule and the cases in which a write of the bit meets a group are in the interface document (Load pairing, rule 2, and Where requests meet).
+
+Chip integration
+~~~~~~~~~~~~~~~~
+
+The ECO keeps the ports, pins, pin order and outline of release 1.0 and the placement of every one of its cells, and the ``frozen`` check of the ECO's sign-off holds it to that. The outline, pins, macro positions, clocks, resets, port budgets, supply pins and bump array above are the same for both releases, and so are the constraints of both modes. The ECO adds two scan flops, one in each of two chains that had 504 flops, so that 8,071 scan flops stand in seven chains of 505 and nine of 504. Test patterns for release 1.1 must be generated from its own chain list.
+
+Every view of the block is written again for release 1.1 and kept beside release 1.0's, which stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.0
+     - release 1.1
+   * - LEF abstract, Liberty at SS, TT and FF
+     - ``views/``
+     - ``views/eco1/``
+   * - GDS, netlist, SPEF, SDC of each mode
+     - ``build/shrimp_mrn/handoff/`` (``make handoff``)
+     - ``build/eco1/shrimp_mrn/handoff/`` (``make eco1-handoff``)
+   * - scan chain list
+     - ``build/shrimp_mrn/4_cts_scan_chains.txt``
+     - ``build/eco1/shrimp_mrn/scan_chains.txt``
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup WNS at SS, ``func``
+     - +4.8 ps (``axi_clk_en`` to ``u_clock_reset.axi_phase_q``)
+     - FIGURES PENDING
+   * - hold WNS at FF
+     - +7.9 ps
+     - FIGURES PENDING
+   * - mean arrival of ``clk`` and ``clk_axi`` at their registers, SS
+     - 347.7 and 388.6 ps
+     - FIGURES PENDING
+   * - skew at the port registers of ``clk`` and ``clk_axi``, SS
+     - 11.2 and 10.4 ps
+     - FIGURES PENDING
+   * - Liberty arcs against release 1.0's models
+     - 
+     - FIGURES PENDING
+
 Not checked
 -----------
 

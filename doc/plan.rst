@@ -339,3 +339,114 @@ The planned size was 50,000 cells with about 8,800 flops. The store-file depth m
    * - core utilization at the start of placement, routed
      - 46.04%, 53.6%
      - closure run, ``make check-floorplan-final``
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 (``e3faf9b``) with one more control bit, ``CTRL.rsp_pair_disable`` (bit 2, reset 0). While the bit is 1, a load, pop or ret whose base is RSP gets no pairing override, as a load without a prediction does. Stores with base RSP still become candidates, and the stack engine, training, replay and the counters do not depend on the bit. The interface document gives the rule (Load pairing, rule 2), the register and the cases in which a write of the bit meets a group. Release 1.0's RTL, scripts and database stay as they are, and the bit is added as a functional ECO on its routed database.
+
+Logic
+~~~~~
+
+The bit acts on the load-prediction term of stage 1, where the base is decoded and the term is registered into ``s2_load_predicted``. A gate at the D pin of that register keeps the change off the stage 5 override path, whose port paths have the least setup margin of the group pipeline (+52.1 ps at SS on ``ov_preg[14]`` in release 1.0). The ECO adds 20 cells by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - placed
+     - function
+   * - ``cfg_rsp_pair_disable``, a scan flop on ``clk_axi``, with a copy of the next-state cone of ``CTRL.all_stores`` and an inverter
+     - beside ``cfg_all_stores``, on its clock leaf
+     - ``CTRL`` bit 2. The cone is bit 1's with write-data bit 2 in place of bit 1, so bit 2 is written, reset and held as bit 1 is
+   * - ``eco1_ctrl_read_2`` (AND3) and ``eco1_read_value_2`` (OR2)
+     - beside bit 1's ``CTRL`` read gate and the driver of bit 2's read value
+     - read-back. The AND3 is a copy of bit 1's ``CTRL`` read gate with bit 2, and the OR2 adds it to bit 2's read value, which release 1.0 gives as 0 for ``CTRL``
+   * - ``u_group.u_group_in.rsp_pair_disable_q``, a scan flop on ``clk``
+     - on the ungated register leaf nearest the six ``s2_load_predicted`` registers
+     - the copy taken at every ``clk`` edge, and so at the edge at which a group is accepted, as ``pair_enable_q`` is
+   * - ``eco1_base_not_rsp_0`` to ``_5`` (OR4), one per slot
+     - beside the slot's ``in_base`` flops
+     - the slot's base is not 4 (bit 3, 1 or 0 set, or bit 2 clear)
+   * - ``eco1_load_predicted_0`` to ``_5`` (OA21), one per slot
+     - at the D pin of the slot's ``s2_load_predicted``
+     - the load-prediction term, gated by the bit being clear or the base not being RSP
+
+``pair_enable_q`` stands in the central gap beside the ``clk`` trunk, where no new cell may go, so the core copy is placed beside the stage 2 registers that it gates instead. Its leaf must be ungated, because the copy is taken at every edge. No new cell stands within 3 um (``ECO1_KEEP_OUT``) of the ``axi_clk_en`` path, the ``clk`` root or the AXI clock gate, which share the central gap with the AXI register file and carry the block's worst setup path (+4.8 ps at SS in release 1.0). The ECO writes the keep-out areas and the place of every new cell into its reports, and stops if a cell lands inside an area.
+
+Each new flop joins a different chain of 504 flops (chains 5 to 15 in release 1.0), after the nearest flop of that chain on its own clock leaf, as the tree stage links the chains. The chains then hold 505 or 504 flops, seven of the first and nine of the second. The ECO writes its own chain list, ``build/eco1/shrimp_mrn/scan_chains.txt``, which the scan check of the ECO reads.
+
+ECO flow
+~~~~~~~~
+
+The RTL, model and testbench changes are one patch in ``eco/``, and the ECO is a script on release 1.0's routed database, so that make still rebuilds release 1.0 from the frozen sources and scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - make target
+     - action
+   * - sources
+     - ``eco1-src``
+     - ``eco/rsp_pair_disable.patch`` is applied to a copy of the frozen ``rtl/``, ``model/`` and ``tb/`` in ``build/eco1/src``. The ECO's design file, ``eco/design.json``, names the patched copies, so the ECO's bench, gate simulation, coverage, mutants and equivalence run on the changed design
+   * - reference synthesis
+     - ``eco1-synth``
+     - the frozen synthesis stage on the patched RTL, into ``build/eco1/synth``. Equivalence compares the ECO's netlist with this netlist
+   * - cells and placement
+     - ``eco1`` (``eco/eco1.tcl``)
+     - release 1.0's ``build/shrimp_mrn/6_final.odb``, rebuilt by make, is read, and the 20 cells are added and connected by name. The two flops are linked into their chains, fillers are taken out, and each new cell is legalized from its anchor cell with every start cell held
+   * - hold
+     - ``eco1`` (``eco/eco1_hold.tcl``)
+     - every register and macro input that a new cell reaches is repaired to 15 ps (``HOLD_MARGIN``) at FF, in a session with FF alone, with ``BUFx2_ASAP7_75t_R`` on new pins only. Untouched nets keep release 1.0's extracted parasitics. The buffers are legalized with every other cell held
+   * - route
+     - ``eco1``
+     - the touched nets are routed incrementally (see below)
+   * - final
+     - ``eco1``
+     - the frozen ``flow/final.tcl`` on the ECO's run folder, ``build/eco1/shrimp_mrn``: fillers, extraction, the final database and its reports
+   * - GDS and views
+     - ``eco1-gds``, ``eco1-views``, ``eco1-handoff``
+     - the frozen targets, with the run folder pointed at the ECO's
+   * - own checks
+     - ``eco1-checks``
+     - the own checks on the ECO's database, with the ECO's chain list, the patched synthesis as the synthesized netlist of the four-state check, and release 1.0's tree database for the tree check before routing, since the ECO leaves the tree as it is
+   * - sign-off
+     - ``eco1-signoff``
+     - ``signoff run signoff/shrimp_mrn_eco1.toml``, then ``eco1-checks``
+
+Hold on the new paths is repaired to the 15 ps of the tree and global-route stages and not to the eco stage's 5 ps. The new ``CTRL`` flop has the hold structure of ``cfg_pair_enable``, which reads +15.7 ps at FF in release 1.0, and on run 3's database a repair to 5 ps read +3.6 ps at FF once routed and extracted. A hold buffer never goes on the pin of a new gate that carries the old, setup-critical path (pin B of each OA21 and pin A of the OR2).
+
+Route
+~~~~~
+
+The ECO routes the nets that it touched, listed in ``7_eco1_nets.txt``, and only what the router must rip up to reach them. It does not use the eco stage's hold route, which routes again every net within 3 um of a new cell (1,304 nets for 9 hold buffers on run 3), nor that stage's fallback, which routes every signal net again and cost 9.1 ps of setup at SS on run 3, more than release 1.0's +4.8 ps. Every incremental detailed route tried on this block has stopped on ``DRT-1231`` at a pin that no change touched. On the ``HOLD_MARGIN=10`` trial that pin was the D pin of ``u_group.s2_static_sync[2]``, beside the stage 1 gates of this ECO. The cause must be fixed rather than bypassed by a full route. FIGURES PENDING: the cause of ``DRT-1231`` on untouched pins and its fix, and the nets routed, route time and router violations of the ECO's route.
+
+Sign-off
+~~~~~~~~
+
+The ECO's sign-off configuration is ``signoff/shrimp_mrn_eco1.toml``, named ``shrimp_mrn-eco1``. It includes the same locked limits as release 1.0 and reads the ECO's database, GDS and the patched synthesis. Its ``[frozen]`` table starts from release 1.0's final database and keeps the ports, the pins, the pin order, the outline and the placement of every start cell. Sign-off leaves fillers out of that comparison, so the ECO refills without an exception. The rebuilt check compares the ECO's LEF abstract and Liberty models with those committed in ``views/eco1/``, and the ECO's figures are recorded in ``runs/signoff.csv`` under its own name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - reason
+   * - ``cells_added``
+     - at most 60
+     - the 20 cells of the change and its hold buffers
+   * - ``cells_removed``
+     - 0
+     - the ECO only adds cells
+   * - ``nets_rerouted``
+     - at most 1,000
+     - only the touched nets and what the router rips up to reach them
+   * - ``setup_slack_ns``
+     - at least 0.004
+     - release 1.0 recorded +4.848 ps at SS on the ``axi_clk_en`` path, which the ECO keeps away from. A goal of 4.8 ps would leave 0.05 ps
+   * - ``hold_slack_ns``
+     - at least 0.005
+     - the eco stage's hold margin, against +7.9 ps at FF in release 1.0
+
+``make signoff`` runs release 1.0's sign-off and then the ECO's, from one clean checkout. The first part (``signoff-release``) builds release 1.0 to GDS and views and runs ``signoff run signoff/shrimp_mrn.toml`` and ``make checks``. The second (``eco1-signoff``) builds the ECO's database, GDS, views and reference synthesis and runs ``signoff run signoff/shrimp_mrn_eco1.toml`` and ``eco1-checks``. Both parts run to the end, and make fails unless both verdicts are SIGNOFF PASS and every own check passes. CI runs the lock, design, bench, mutants and coverage groups of the ECO's configuration on the patched sources (``ci-signoff-eco1``), beside those of release 1.0.

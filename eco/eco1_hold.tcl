@@ -1,0 +1,229 @@
+source flow/load.tcl
+
+# hold at FF on the paths that the eco made, in a session with that corner
+# alone as sign-off times it. untouched nets keep the release's extracted
+# parasitics and the eco's nets are estimated from placement.
+read_views
+foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)] {
+  read_liberty $lib
+}
+read_db $results/7_eco1_placed.odb
+source flow/corners.tcl
+read_built_constraints
+set_dont_use $::env(SYNTH_DONT_USE)
+set block [ord::get_db_block]
+
+proc read_list {file} {
+  set fd [open $file]
+  set lines [split [string trim [read $fd]] "\n"]
+  close $fd
+  return $lines
+}
+set touched_names [read_list $results/7_eco1_nets.txt]
+set added_names [read_list $results/7_eco1_cells.txt]
+
+# the release's SPEF without the nets whose pins changed
+set touched [dict create]
+foreach name $touched_names {
+  dict set touched $name 1
+}
+set in [open $::env(RELEASE_RESULTS_DIR)/6_final.spef]
+set out [open $results/7_eco1_hold_input.spef w]
+set names [dict create]
+set skipping 0
+set dropped 0
+while {[gets $in line] >= 0} {
+  if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+    dict set names *$index [string map {\\ ""} $name]
+  } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+    set name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+    set skipping [dict exists $touched $name]
+    incr dropped $skipping
+  }
+  if {!$skipping} {
+    puts $out $line
+  }
+  if {$skipping && $line eq "*END"} {
+    set skipping 0
+  }
+}
+close $in
+close $out
+puts "eco hold: $dropped of the eco's nets left out of the release's parasitics"
+
+set_wire_parasitics
+estimate_parasitics -placement
+read_spef $results/7_eco1_hold_input.spef
+
+# endpoints behind the new cells
+# a register or macro input that a new cell reaches through logic, and the
+# scan inputs that the chains now feed from a new flop
+set new [dict create]
+foreach name $added_names {
+  dict set new $name 1
+}
+set endpoints [dict create]
+set frontier {}
+foreach name $added_names {
+  lappend frontier [$block findInst $name]
+}
+set seen [dict create]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          dict set endpoints [$load_inst getName]/[[$load getMTerm] getName] $load
+        } else {
+          lappend next $load_inst
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+foreach name $added_names {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] isSequential]} {
+    foreach pin {D SI} {
+      dict set endpoints $name/$pin [$inst findITerm $pin]
+    }
+  }
+}
+
+proc pin_of {iterm} {
+  set inst [$iterm getInst]
+  set pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "eco hold: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+proc endpoint_slack {iterm} {
+  return [sta::time_sta_ui [get_property [pin_of $iterm] slack_min]]
+}
+
+# the pins on the old, setup-critical side of the new gates take no delay
+set keep_pins {}
+foreach name $added_names {
+  if {[string match eco1_load_predicted_* $name]} {
+    lappend keep_pins $name/B
+  }
+  if {$name eq "eco1_read_value_2"} {
+    lappend keep_pins $name/A
+  }
+}
+
+set margin $::env(HOLD_MARGIN)
+set buffer_cell $::env(ECO1_HOLD_BUFFER)
+set report [open $reports/7_eco1_hold.txt w]
+puts $report [format "%-64s %10s" "endpoint" "hold ps"]
+set inserted 0
+for {set round 0} {$round < 8} {incr round} {
+  set repaired 0
+  dict for {name iterm} $endpoints {
+    set slack [endpoint_slack $iterm]
+    if {$round == 0} {
+      puts $report [format "%-64s %10.1f" $name $slack]
+    }
+    if {$slack >= $margin} {
+      continue
+    }
+
+    # the delay goes onto a new flop's own input or a scan input, else onto
+    # the last pin of the worst path that belongs to a new cell and is not
+    # on its old, setup-critical side
+    set target ""
+    if {[dict exists $new [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] eq "SI"} {
+      set target [pin_of $iterm]
+    } else {
+      set path [lindex [find_timing_paths -to [pin_of $iterm] -path_delay min -group_path_count 1] 0]
+      foreach pin [lreverse [[$path path] pins]] {
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        set pin_name $cell_name/[get_property $pin lib_pin_name]
+        if {[get_property $pin direction] eq "input" && [dict exists $new $cell_name] && $pin_name ni $keep_pins} {
+          set target $pin
+          break
+        }
+      }
+    }
+    if {$target eq ""} {
+      error "eco hold: $name at $slack ps has no new pin on its worst path to delay"
+    }
+    set buffer_name eco1_hold_$inserted
+    insert_buffer -buffer_cell $buffer_cell -load_pins $target \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    dict set new $buffer_name 1
+    lappend added_names $buffer_name
+    incr inserted
+    incr repaired
+    estimate_parasitics -placement
+    read_spef $results/7_eco1_hold_input.spef
+  }
+  if {$repaired == 0} {
+    break
+  }
+}
+
+# the buffers are legalized with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+read_spef $results/7_eco1_hold_input.spef
+
+puts $report ""
+puts $report [format "%-64s %10s" "endpoint after $inserted buffers" "hold ps"]
+set worst ""
+dict for {name iterm} $endpoints {
+  set slack [endpoint_slack $iterm]
+  puts $report [format "%-64s %10.1f" $name $slack]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
+}
+close $report
+if {$worst < $margin} {
+  error "eco hold: a new path keeps $worst ps of hold at FF, under $margin ps"
+}
+
+# the buffers' nets go to the router too
+set fd [open $results/7_eco1_nets.txt a]
+set fd_cells [open $results/7_eco1_cells.txt a]
+for {set index 0} {$index < $inserted} {incr index} {
+  set buffer [$block findInst eco1_hold_$index]
+  puts $fd_cells [$buffer getName]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      puts $fd [[$iterm getNet] getName]
+    }
+  }
+}
+close $fd
+close $fd_cells
+puts "eco hold: $inserted buffers, worst new path $worst ps at FF"
+write_checkpoint 7_eco1_hold
