@@ -193,6 +193,20 @@ foreach inst $held {
 }
 check_placement -verbose
 global_connect
+
+# the buffers keep out of the areas that eco/eco1.tcl wrote, as its cells do
+set fd [open $results/7_eco1_keep_out.txt]
+set keep_out [split [string trim [read $fd]] "\n"]
+close $fd
+for {set index 0} {$index < $inserted} {incr index} {
+  set box [[$block findInst eco1_hold_$index] getBBox]
+  foreach area $keep_out {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      error "eco hold: eco1_hold_$index stands in the keep-out of the axi_clk_en path, the clk root or the AXI gate"
+    }
+  }
+}
 estimate_parasitics -placement
 read_spef $results/7_eco1_hold_input.spef
 
