@@ -11,14 +11,14 @@ proc read_list {file} {
   return $lines
 }
 
-# wiring of every net before the route, to count what the router changes
+# length and entry count of every net's wire before the route, to count the
+# nets that the router changes
 proc wiring {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return none
   }
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  return [list [$wire getLength] [$wire count]]
 }
 set fd [open $results/7_eco1_wiring_before.txt w]
 foreach net [$block getNets] {
@@ -109,8 +109,7 @@ set route {
     set wire [$net getWire]
     set now none
     if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      set now [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set now [list [$wire getLength] [$wire count]]
     }
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
       incr rerouted
