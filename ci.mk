@@ -57,8 +57,14 @@ endef
 ci-part/signoff: kit
 	$(call ci_part,signoff,$(ci_make) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-signoff)
 
-ci-part/signoff-eco1: kit
-	$(call ci_part,signoff-eco1,$(ci_make) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-signoff-eco1)
+# the patched sources are made once, ahead of the two parts that read them
+eco_src_made = -o $(ECO_SRC)/applied -o $(ECO_SRC)/applied.sha256
+
+ci-part/signoff-eco1: kit eco1-src
+	$(call ci_part,signoff-eco1,$(ci_make) $(eco_src_made) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-signoff-eco1)
+
+ci-part/eco-mutants: kit eco1-src
+	$(call ci_part,eco-mutants,$(ci_make) $(eco_src_made) eco1-mutants eco1-mutants-case)
 
 ci-part/kit-qa: kit
 	$(call ci_part,kit-qa,$(ci_make) kit-qa kit-qa-fault)
@@ -89,7 +95,7 @@ ci-part/early: ci-part/place
 
 # the kit comes first, then the parts in this order: the flow and the
 # sign-off groups take longest
-CI_PARTS = synth signoff signoff-eco1 place early floorplan flow-cases store-file four-state kit-qa gds-cases
+CI_PARTS = synth signoff signoff-eco1 place early floorplan flow-cases eco-mutants store-file four-state kit-qa gds-cases
 
 .PHONY: $(addprefix ci-part/,$(CI_PARTS))
 ci-parts: $(addprefix ci-part/,$(CI_PARTS))

@@ -454,7 +454,7 @@ The table gives the outcome wherever two requests can meet on one address, entry
    * - case
      - outcome
    * - a candidate store and a load of one key in one group
-     - the load sees the store when the store is in an earlier slot and rule 3 of load pairing holds. A store in a later slot is never seen
+     - the load sees the store when the store is in an earlier slot and rule 4 of load pairing holds. A store in a later slot is never seen
    * - a candidate store in one group and a load of the same key in a later group
      - the load sees the store, because a group writes the store file at *g* + 3 and the next group reads it at *g* + 4
    * - two store-file entries with one key
@@ -504,7 +504,7 @@ The table gives the outcome wherever two requests can meet on one address, entry
    * - an AXI write of ``CTRL.rsp_pair_disable`` and a group accepted at the same ``clk`` edge
      - the group sees the old value and a group accepted at the next ``clk`` edge the new one, as for every field of ``CTRL``
    * - ``CTRL.rsp_pair_disable`` and a load with base RSP that would pair with a candidate store of its own group
-     - the load does not pair. The store is still a candidate, is written to the store file and can pair with a later load whose base is not RSP, or with one accepted once the bit is 0
+     - the load does not pair. The store is still a candidate and is written to the store file, so a later load of its key accepted once the bit is 0 can pair with it
    * - ``CTRL.rsp_pair_disable`` with ``CTRL.pair_enable`` 0
      - no load pairs, and the bit has no further effect
    * - ``CTRL.rsp_pair_disable`` and an AXI reset or a core reset

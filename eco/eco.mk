@@ -85,7 +85,7 @@ eco1-handoff: $(ECO_RUN)/6_final.odb
 
 # the clock tree is release 1.0's up to the eco, so its tree check before
 # routing reads that database
-eco1-checks: $(ECO_RUN)/6_final.odb eco1-gds eco1-views $(ECO_SYNTH)
+eco1-checks: $(ECO_RUN)/6_final.odb eco1-gds eco1-views $(ECO_SYNTH) eco1-mutants
 	$(eco_make) -o $(ECO_RUN)/5_3_eco.odb -k FOUR_STATE_NETLIST=$(ECO_SYNTH) SCAN_CHAIN_LIST=$(ECO_RUN)/scan_chains.txt \
 	  CLOCK_TREE_DB=$(RUN_DIR)/4_cts.odb checks
 
@@ -100,3 +100,5 @@ eco1-signoff: eco1-gds eco1-views $(ECO_SYNTH)
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1;; esac; [ $$checks = passed ]
 
 endif
+
+include eco/mutants.mk
