@@ -25,7 +25,7 @@ set added_names [read_list $results/7_eco1_cells.txt]
 # the release's SPEF without the nets whose pins changed
 set touched [dict create]
 foreach name $touched_names {
-  dict set touched $name 1
+  dict set touched [string map {\\ ""} $name] 1
 }
 set in [open $::env(RELEASE_RESULTS_DIR)/6_final.spef]
 set out [open $results/7_eco1_hold_input.spef w]
@@ -113,60 +113,99 @@ proc pin_of {iterm} {
   return $pin
 }
 
-proc endpoint_slack {iterm} {
-  return [sta::time_sta_ui [get_property [pin_of $iterm] slack_min]]
+# the new paths to an endpoint
+# every path into a new flop is new. into an old register, a new path starts
+# at a new flop or passes an input pin of a new gate, except the pin that
+# carries the old, setup-critical term (B of each OA21 and A of the OR2):
+# that path only gained a gate. each new path is given with the pin where
+# a delay would go, its own new pin or else the endpoint.
+set new_pins {}
+set new_flops {}
+foreach name $added_names {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] isSequential]} {
+    lappend new_flops $name
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin_name $name/[[$iterm getMTerm] getName]
+    if {!([string match eco1_load_predicted_* $name] && [[$iterm getMTerm] getName] eq "B")
+        && !($name eq "eco1_read_value_2" && [[$iterm getMTerm] getName] eq "A")} {
+      lappend new_pins $pin_name
+    }
+  }
 }
 
-# the pins on the old, setup-critical side of the new gates take no delay
-set keep_pins {}
-foreach name $added_names {
-  if {[string match eco1_load_predicted_* $name]} {
-    lappend keep_pins $name/B
+proc path_slack {paths} {
+  if {[llength $paths] == 0} {
+    return ""
   }
-  if {$name eq "eco1_read_value_2"} {
-    lappend keep_pins $name/A
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc new_path_slack {iterm} {
+  set endpoint [pin_of $iterm]
+  if {[dict exists $::new [[$iterm getInst] getName]]} {
+    return [list [path_slack [find_timing_paths -to $endpoint -path_delay min]] $endpoint]
   }
+  set worst ""
+  set target ""
+  foreach name $::new_pins {
+    set slack [path_slack [find_timing_paths -through [get_pins $name] -to $endpoint -path_delay min]]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+      set target [get_pins $name]
+    }
+  }
+  foreach name $::new_flops {
+    set slack [path_slack [find_timing_paths -from [get_pins $name/CLK] -to $endpoint -path_delay min]]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+      set target $endpoint
+    }
+  }
+  if {$worst eq ""} {
+    error "eco hold: no new path reaches [get_full_name $endpoint]"
+  }
+  return [list $worst $target]
 }
 
 set margin $::env(HOLD_MARGIN)
 set buffer_cell $::env(ECO1_HOLD_BUFFER)
 set report [open $reports/7_eco1_hold.txt w]
-puts $report [format "%-64s %10s" "endpoint" "hold ps"]
+puts $report [format "%-64s %10s %10s" "endpoint" "all ps" "new ps"]
 set inserted 0
 for {set round 0} {$round < 8} {incr round} {
   set repaired 0
   dict for {name iterm} $endpoints {
-    set slack [endpoint_slack $iterm]
+    lassign [new_path_slack $iterm] slack target
     if {$round == 0} {
-      puts $report [format "%-64s %10.1f" $name $slack]
+      puts $report [format "%-64s %10.1f %10.1f" $name [get_property [pin_of $iterm] slack_min] $slack]
     }
     if {$slack >= $margin} {
       continue
     }
-
-    # the delay goes onto a new flop's own input or a scan input, else onto
-    # the last pin of the worst path that belongs to a new cell and is not
-    # on its old, setup-critical side
-    set target ""
-    if {[dict exists $new [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] eq "SI"} {
-      set target [pin_of $iterm]
-    } else {
-      set path [lindex [find_timing_paths -to [pin_of $iterm] -path_delay min -group_path_count 1] 0]
-      foreach pin [lreverse [[$path path] pins]] {
-        set cell_name [get_full_name [get_cells -of_objects $pin]]
-        set pin_name $cell_name/[get_property $pin lib_pin_name]
-        if {[get_property $pin direction] eq "input" && [dict exists $new $cell_name] && $pin_name ni $keep_pins} {
-          set target $pin
-          break
+    # a buffer before a new pin serves every new pin of its net, such as the
+    # six OA21 inputs that the core copy drives
+    set load_pins $target
+    if {[get_full_name $target] in $new_pins} {
+      set load_pins {}
+      foreach pin [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == input"] {
+        if {[get_full_name $pin] in $new_pins} {
+          lappend load_pins $pin
         }
       }
     }
-    if {$target eq ""} {
-      error "eco hold: $name at $slack ps has no new pin on its worst path to delay"
-    }
     set buffer_name eco1_hold_$inserted
-    insert_buffer -buffer_cell $buffer_cell -load_pins $target \
+    puts "eco hold: $name at $slack ps, $buffer_cell before [llength $load_pins] pins from [get_full_name $target]"
+    insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [$block findInst $buffer_name]
+    $buffer setLocation {*}[[sta::sta_to_db_inst [get_cells -of_objects [lindex $load_pins 0]]] getLocation]
+    $buffer setPlacementStatus PLACED
     dict set new $buffer_name 1
     lappend added_names $buffer_name
     incr inserted
@@ -211,11 +250,11 @@ estimate_parasitics -placement
 read_spef $results/7_eco1_hold_input.spef
 
 puts $report ""
-puts $report [format "%-64s %10s" "endpoint after $inserted buffers" "hold ps"]
+puts $report [format "%-64s %10s %10s" "endpoint after $inserted buffers" "all ps" "new ps"]
 set worst ""
 dict for {name iterm} $endpoints {
-  set slack [endpoint_slack $iterm]
-  puts $report [format "%-64s %10.1f" $name $slack]
+  set slack [lindex [new_path_slack $iterm] 0]
+  puts $report [format "%-64s %10.1f %10.1f" $name [get_property [pin_of $iterm] slack_min] $slack]
   if {$worst eq "" || $slack < $worst} {
     set worst $slack
   }
