@@ -58,6 +58,8 @@ ECO_INPUTS = eco/eco1.tcl eco/eco1_hold.tcl eco/eco1_route.tcl flow/corners.tcl 
 $(ECO_RUN)/5_3_eco.sha256: $(RUN_DIR)/6_final.odb FORCE
 	$(call stamp,$(FLOW_COMMON) $(ECO_INPUTS),$(call stage_settings,flow/load.tcl flow/corners.tcl $(filter %.tcl,$(ECO_INPUTS))))
 
+# the route reads every pin's access again, which takes most of an hour
+$(ECO_RUN)/5_3_eco.odb: private STAGE_TIMEOUT = 14400
 $(ECO_RUN)/5_3_eco.odb: $(ECO_RUN)/5_3_eco.sha256
 	rm -f $@
 	mkdir -p $(ECO_RUN)/logs $(ECO_RUN)/reports
