@@ -178,6 +178,7 @@ set buffer_cell $::env(ECO1_HOLD_BUFFER)
 set report [open $reports/7_eco1_hold.txt w]
 puts $report [format "%-64s %10s %10s" "endpoint" "all ps" "new ps"]
 set inserted 0
+set hold_buffers {}
 for {set round 0} {$round < 8} {incr round} {
   set repaired 0
   dict for {name iterm} $endpoints {
@@ -203,11 +204,20 @@ for {set round 0} {$round < 8} {incr round} {
     puts "eco hold: $name at $slack ps, $buffer_cell before [llength $load_pins] pins from [get_full_name $target]"
     insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
-    set buffer [$block findInst $buffer_name]
-    $buffer setLocation {*}[[sta::sta_to_db_inst [get_cells -of_objects [lindex $load_pins 0]]] getLocation]
+
+    # insert_buffer adds a number to the name, so the buffer is found as
+    # the new driver of the loads
+    set load [lindex $load_pins 0]
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![string match ${buffer_name}* [$buffer getName]]} {
+      error "eco hold: the loads of $buffer_name are driven by [$buffer getName]"
+    }
+    $buffer setLocation {*}[[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation]
     $buffer setPlacementStatus PLACED
-    dict set new $buffer_name 1
-    lappend added_names $buffer_name
+    lappend hold_buffers $buffer
+    dict set new [$buffer getName] 1
+    lappend added_names [$buffer getName]
     incr inserted
     incr repaired
     estimate_parasitics -placement
@@ -237,12 +247,12 @@ global_connect
 set fd [open $results/7_eco1_keep_out.txt]
 set keep_out [split [string trim [read $fd]] "\n"]
 close $fd
-for {set index 0} {$index < $inserted} {incr index} {
-  set box [[$block findInst eco1_hold_$index] getBBox]
+foreach buffer $hold_buffers {
+  set box [$buffer getBBox]
   foreach area $keep_out {
     lassign $area x0 y0 x1 y1
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      error "eco hold: eco1_hold_$index stands in the keep-out of the axi_clk_en path, the clk root or the AXI gate"
+      error "eco hold: [$buffer getName] stands in the keep-out of the axi_clk_en path, the clk root or the AXI gate"
     }
   }
 }
@@ -267,8 +277,7 @@ if {$worst < $margin} {
 # the buffers' nets go to the router too
 set fd [open $results/7_eco1_nets.txt a]
 set fd_cells [open $results/7_eco1_cells.txt a]
-for {set index 0} {$index < $inserted} {incr index} {
-  set buffer [$block findInst eco1_hold_$index]
+foreach buffer $hold_buffers {
   puts $fd_cells [$buffer getName]
   foreach iterm [$buffer getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
