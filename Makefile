@@ -229,7 +229,10 @@ pins:
 
 # floorplan targets
 # openroad takes no script arguments, so argv is set ahead of the script.
-check_floorplan = echo "set argv {-placed $(RUN_DIR)/3_place.odb -floorplan $(RUN_DIR)/2_4_pins.odb $(1)}; \
+# the eco's checks read release 1.0's floorplan and placed databases
+FLOORPLAN_DB ?= $(RUN_DIR)/2_4_pins.odb
+PLACED_DB ?= $(RUN_DIR)/3_place.odb
+check_floorplan = echo "set argv {-placed $(PLACED_DB) -floorplan $(FLOORPLAN_DB) $(1)}; \
   source flow/check_floorplan.tcl" | $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) /dev/stdin
 
 check-floorplan: $(RUN_DIR)/3_place.odb

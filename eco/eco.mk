@@ -89,7 +89,7 @@ eco1-handoff: $(ECO_RUN)/6_final.odb
 # routing reads that database
 eco1-checks: $(ECO_RUN)/6_final.odb eco1-gds eco1-views $(ECO_SYNTH) eco1-mutants
 	$(eco_make) -o $(ECO_RUN)/5_3_eco.odb -k FOUR_STATE_NETLIST=$(ECO_SYNTH) SCAN_CHAIN_LIST=$(ECO_RUN)/scan_chains.txt \
-	  CLOCK_TREE_DB=$(RUN_DIR)/4_cts.odb checks
+	  CLOCK_TREE_DB=$(RUN_DIR)/4_cts.odb FLOORPLAN_DB=$(RUN_DIR)/2_4_pins.odb PLACED_DB=$(RUN_DIR)/3_place.odb checks
 
 # sign-off of the eco, after release 1.0's own
 eco1-signoff: eco1-gds eco1-views $(ECO_SYNTH)
