@@ -420,7 +420,9 @@ Hold on the new paths is repaired to the 15 ps of the tree and global-route stag
 Route
 ~~~~~
 
-The ECO routes the nets that it touched, listed in ``7_eco1_nets.txt``, and only what the router must rip up to reach them. It does not use the eco stage's hold route, which routes again every net within 3 um of a new cell (1,304 nets for 9 hold buffers on run 3), nor that stage's fallback, which routes every signal net again and cost 9.1 ps of setup at SS on run 3, more than release 1.0's +4.8 ps. Every incremental detailed route tried on this block has stopped on ``DRT-1231`` at a pin that no change touched. On the ``HOLD_MARGIN=10`` trial that pin was the D pin of ``u_group.s2_static_sync[2]``, beside the stage 1 gates of this ECO. The cause must be fixed rather than bypassed by a full route. FIGURES PENDING: the cause of ``DRT-1231`` on untouched pins and its fix, and the nets routed, route time and router violations of the ECO's route.
+The ECO routes the nets that it touched, listed in ``7_eco1_nets.txt``, and the scan-enable nets, in one session on its own database, and keeps every other wire. The router may move other wires only where its search for violations takes them. It does not use the eco stage's hold route, which routes again every net within 3 um of a new cell (1,304 nets for 9 hold buffers on run 3), nor that stage's fallback, which routes every signal net again and cost 9.1 ps of setup at SS on run 3, more than release 1.0's +4.8 ps.
+
+The scan-enable nets are routed again because of ``DRT-1231``. The router's first pass on a routed block gives a pin to a worker when a wire ends on the pin inside the worker's box, and then needs an access point of that pin inside the box. The SE pin of ``SDFHx1`` is a 1 um M2 strap with its access points at the M1 ends, and release 1.0's route lands most scan-enable wires on the strap away from them, so a box edge across such a cell stops the route. Access points computed again are not the cause: they equal, pin for pin, those that the release's route stored. A scan-enable net routed from scratch starts at the access points, and it carries the constant ``scan_en`` in the functional mode. The run record of release 1.1 gives the tool's lines, the tries and the figures.
 
 Sign-off
 ~~~~~~~~

@@ -8,7 +8,12 @@ Shrimp-MRN is the memory renaming and stack engine of the server core. It sits b
 
 The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
-The block is signed off and released as 1.0 (below). On a clean checkout of `e3faf9b`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` ended **SIGNOFF PASS** (30 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, levels, faults) with every own check passed, `make handoff` wrote the hand-off folder, and `signoff run signoff/shrimp_mrn.toml --release` ended **SIGNOFF PASS** with the release bars (`runs/2026-12-21-release.rst`). `runs/signoff.csv` holds the release run's figures (`signoff run --record` on its build wrote the committed file again, equal byte for byte). `signoff/pending` is empty.
+| release | commit | run | state |
+|---|---|---|---|
+| 1.0 | `e3faf9b` | `runs/2026-12-21-release.rst` | released: SIGNOFF PASS in `make signoff` and with `--release`; rebuilt again on a clean clone of `9145775` with SIGNOFF PASS and views equal byte for byte (`runs/2026-12-21-eco1.rst`) |
+| 1.1 | not released | `runs/2026-12-21-eco1.rst` | eco built and signed off by hand on the rebuilt release 1.0 (`58a2384`): SIGNOFF FAIL, 29 passed, every goal met, electrical open (slew at SS on 16 pins, in `signoff/pending`); own checks passed; no release run |
+
+The block is signed off and released as 1.0 (below). On a clean checkout of `e3faf9b`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` ended **SIGNOFF PASS** (30 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, levels, faults) with every own check passed, `make handoff` wrote the hand-off folder, and `signoff run signoff/shrimp_mrn.toml --release` ended **SIGNOFF PASS** with the release bars (`runs/2026-12-21-release.rst`). `runs/signoff.csv` holds the release run's figures (`signoff run --record` on its build wrote the committed file again, equal byte for byte) and, under `shrimp_mrn-eco1`, those of the eco's sign-off. `signoff/pending` holds only release 1.1's two slew rows.
 
 The release run built every database and view equal byte for byte to those of runs A and B, two earlier runs of the same flow at `9eef32a` (`runs/2026-12-21-repeatable.rst`), and its views equal the committed ones, so the flow repeats at 6 threads. The flow got there in four changes after the first release attempt, whose tree stage flipped six cells differently (`optimize_mirroring`) and whose Liberty models then differed by up to 42 ps: no `optimize_mirroring`, hold of the `clk_axi` registers repaired in a session with FF alone, an eco setup repair to 65 ps that may take hold cells to SLVT, and a fallback that routes every signal net again when the eco hold buffers' incremental route fails. The closure run (`make signoff` on `3b4d425`, `runs/2026-12-20-closure.rst`) had passed with the flow before those changes.
 
@@ -22,6 +27,16 @@ Release 1.0 is commit `e3faf9b`. Its release run (`runs/2026-12-21-release.rst`)
                                                   SIGNOFF PASS, 1,529 s
 
 The release carries the views that chip integration takes, committed in `views/`: the LEF abstract and the Liberty models at SS, TT and FF, written by `make views` (`flow/views.tcl`). Every `make signoff` builds them again before the sign-off, whose rebuilt check compares the committed copies with them. `make handoff` adds the GDS, the netlist, the SPEF and the SDC of each mode in `build/shrimp_mrn/handoff/`. The chip team's reference is the Shrimp-MRN integration notes.
+
+## Release 1.1
+
+Release 1.1 adds `CTRL.rsp_pair_disable` (bit 2): while it is 1, loads, pops and rets with base RSP get no pairing override. Software that wrote 1 to the reserved bit 2 of release 1.0 (a write of 0xFFFF_FFFF, say) now disables that pairing, and reserved bits must be written 0 (`doc/interface.rst`, `doc/integration.rst`). The change is a functional eco on release 1.0's routed database: the RTL, model and testbench changes are the patch `eco/rsp_pair_disable.patch`, which make applies to a copy under `build/eco1/src`, and `eco/eco1.tcl` adds 20 cells by name, links the two new flops into two chains of 504 flops, repairs hold on the new paths at FF and routes the touched nets and the scan-enable nets among the wires that stay. Its sign-off configuration is `signoff/shrimp_mrn_eco1.toml` (`shrimp_mrn-eco1`), with a `[frozen]` table on release 1.0's final database and the goals of the release: at most 60 cells added, none removed, at most 1,000 nets routed again, setup at least +4 ps and hold at least +5 ps. Its views are committed in `views/eco1/`; the LEF abstract equals release 1.0's and the Liberty models differ by up to 8.0 ps at SS (`ov_paired[2]`), 5.3 ps at TT and 4.4 ps at FF.
+
+![release 1.1 eco: the 23 added cells in red, the keep-out areas around the axi_clk_en path, the clk root and the AXI clock gate in yellow](runs/img/release-1.1-eco.png)
+
+The eco was built on release 1.0 rebuilt by `make signoff` on a clean clone of `9145775` (SIGNOFF PASS, views equal byte for byte to `views/`), and its half of `make signoff` was run by hand (`runs/2026-12-21-eco1.rst`). Sign-off of `shrimp_mrn-eco1` ended SIGNOFF FAIL with 29 checks passed: `frozen`, `equiv`, `rtl`, `gatesim`, `slack` and `goals` passed, with 23 cells added, none removed, 536 nets routed again, setup +5.2 ps at SS on `axi_clk_en` (release 1.0: +4.8) and hold +7.9 ps at FF. It failed on slew: 16 pins read up to 370.8 ps at SS against 320, on the OR4 inputs that reach release 1.0's distant `in_base` inverters, two long OR4 outputs and the CTRL bit's inverter (`signoff/pending`). The own checks passed on the eco's database. The incremental route ran to the end in 53 minutes without the full-route fallback, after the cause of `DRT-1231` on untouched pins was found: the SE pin of `SDFHx1` is a 1 um M2 strap on which release 1.0's scan-enable wires land away from the access points, so the eco routes the 145 scan-enable nets again with its own nets.
+
+Open for release 1.1: the slew fix (inverters of the eco's own beside the `in_base` flops and stronger drivers on the long nets) with its route and sign-off, and then the release run (`make signoff`, `make handoff` and `signoff run --release` on both configurations from one clean checkout).
 
 ## Results
 
@@ -51,9 +66,11 @@ The SRAM macros have a typical timing view only, so every timing figure through 
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 | hand-off views | agree with the RTL top, the GDS and the block's timing | passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
 | repeatability | | the release run and runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps, the SPEF in its date line | `runs/2026-12-21-release.rst` |
-| CI time | about 20 minutes | 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME | `.ci/run`, `make ci` |
+| CI time | about 20 minutes | 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route | `.ci/run`, `make ci` |
 
 Open work:
+
+- Release 1.1: slew at SS on 16 pins of the eco (up to 370.8 ps against 320), then the release run; see Release 1.1 above.
 
 - Setup at SS is +4.8 ps on one port path, `axi_clk_en` to `u_clock_reset.axi_phase_q`; every other endpoint has 52.1 ps (4.2%). The input's budget leaves the narrowest window of all inputs between setup at SS and hold at FF, and its four hold cells take 2.5 times as long at SS as at FF. Clocking the register at the mean arrival does not widen the window (tried in the flow: -24.0 ps at global route). A what-if on the released database shows that a tap two or three levels up the register tree, with three or four hold cells fewer, would give about +37 ps in sign-off terms (3%), but clocks the register 64 to 97 ps before the mean arrival, beyond sign-off's 62.5 ps for registers of port paths and the plan's 60 ps skew budget; within them no tap tried widens the window (`runs/2026-12-21-release.rst`). Hold at FF is +7.9 ps. Data slew has 15% in hand.
 - The eco stage's fallback full route was shown to its end on run 3's database only (9 buffers, 0 violations in 59 minutes, 9 ps of setup lost at SS), since the release run and runs A and B needed no hold buffer. The `HOLD_MARGIN=10` trial entered it after `DRT-1231` on an untouched pin, but its route had not ended when recorded.
@@ -85,17 +102,18 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/shrimp_mrn.toml --only lock,design,bench,mutants,coverage`, the kit QA, the store-file unit test, the flow through placement with its gates (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan-chain check with its bad inputs, the four-state simulation with its bad input, the bad inputs of the GDS layer check, and `signoff run --early` on the placed database. The parts run side by side under `make -j`, each with its own log in `build/ci/`, and the run ends with a table of their times. `CI_THREADS` (by default `NUM_THREADS`, 14 in `.ci/run`) is split between the sign-off groups and the flow.
+It runs `signoff run signoff/shrimp_mrn.toml --only lock,design,bench,mutants,coverage` and the same groups of the eco's configuration on the patched sources, the 14 mutants of the eco's changed lines with their bad input, the kit QA, the store-file unit test, the flow through placement with its gates (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan-chain check with its bad inputs, the four-state simulation with its bad input, the bad inputs of the GDS layer check, and `signoff run --early` on the placed database. The parts run side by side under `make -j`, each with its own log in `build/ci/`, and the run ends with a table of their times. `CI_THREADS` (by default `NUM_THREADS`, 14 in `.ci/run`) is split between the sign-off groups and the flow.
 
 The full sign-off is:
 
     make signoff
 
-It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. On a clean checkout of `e3faf9b` it took 2 hours 23 minutes at 6 threads (`make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`, the release run), with a 6-thread experiment beside it. The repeat was shown at 6 threads only, the count at which the committed views were written, so a run that is to pass the rebuilt check uses 6. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage.
+It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks (`make signoff-release`), then builds the eco of release 1.1 on that database and runs `signoff run signoff/shrimp_mrn_eco1.toml` and the own checks on the eco's database (`make eco1-signoff`), and fails unless both verdicts are SIGNOFF PASS and every own check passes. On a clean checkout of `e3faf9b` it took 2 hours 23 minutes at 6 threads (`make signoff NUM_THREADS=6 SIGNOFF_JOBS=6`, the release run), with a 6-thread experiment beside it. The repeat was shown at 6 threads only, the count at which the committed views were written, so a run that is to pass the rebuilt check uses 6. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages; each stage is redone only when the content of its inputs changes. `eco` trims the routed clock tree, repairs setup and slew by swaps between flavours of the same shapes, and repairs hold at FF with buffers that it routes among the wires that stay |
+| `make eco1`, `eco1-views`, `eco1-handoff`, `eco1-checks`, `eco1-signoff` | the eco of release 1.1 on release 1.0's final database, into `build/eco1/shrimp_mrn/`: the stage, its views, its own checks and its sign-off; `eco1-src` and `eco1-synth` patch and synthesise the sources, and `eco1-mutants` runs the 14 mutants of the changed lines |
 | `make views`, `make handoff` | into `build/shrimp_mrn/handoff/`: Liberty models at SS, TT and FF (each from a session of its own corner), the LEF abstract and the SDC of each mode; `handoff` adds the GDS, the netlist and the SPEF. The committed copies of the LEF and Liberty files in `views/` must equal these |
 | `make checks` | the own checks on the routed results: four-state simulation of the RTL and both netlists, scan shift through every chain, GDS layers, clock skew and insertion delay, floorplan and routing layers, and the agreement of the hand-off views (`check-views`) |
 | `make checks-cases` | every bad input of the own checks, each of which must be refused for its own fault |
