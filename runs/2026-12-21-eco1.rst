@@ -136,7 +136,7 @@ Sign-off
 
 Every goal of the eco holds: 23 cells added (at most 60), none removed, 536 nets routed again (at most 1,000), setup +5.167 ps (at least +4) and hold +7.867 ps (at least +5). ``frozen`` kept ports, pins, pin order, outline and the placement of every start cell. ``equiv`` proved the eco's netlist equal to the patched RTL's synthesis, and ``rtl``, ``bench``, ``gatesim``, ``coverage`` (100% of lines, 99.6% of branches) and ``mutants`` (30 of 30 and 20 of 20) ran on the patched design. The run wrote the eco's rows of ``runs/signoff.csv``; ``record`` had no earlier rows to compare.
 
-The one failure is slew at SS, the same 16 pins in both modes. Each slot's OR4 reads the true ``in_base`` nets at release 1.0's ``INVx1`` drivers, which stand beside the registers that they served, so the nets now reach across the block (slot 5: 344 to 371 ps on the nets of ``in_base[20]``, ``[21]`` and ``[23]``). The OR4 outputs of slots 0 and 1 cross 160 um to their OA21 (334 and 330 ps), and the CTRL bit's ``INVx1`` drives the core copy 100 um away (352 ps) and the read gate (327 ps). The fix is inverters of the eco's own beside the ``in_base`` flops, a repeater or a stronger gate on the two long OR4 outputs and a stronger driver for the CTRL bit, with the route and sign-off again; it was not run. ``signoff/pending`` lists both items with this cause.
+The one failure is slew at SS, the same 16 pins in both modes. Each slot's OR4 reads the true ``in_base`` nets at release 1.0's ``INVx1`` drivers, which stand beside the registers that they served, so the nets now reach across the block (slot 5: 344 to 371 ps on the nets of ``in_base[20]``, ``[21]`` and ``[23]``). The OR4 outputs of slots 0 and 1 cross 160 um to their OA21 (334 and 330 ps), and the CTRL bit's ``INVx1`` drives the core copy 100 um away (352 ps) and the read gate (327 ps). The fix is inverters of the eco's own beside the ``in_base`` flops, a repeater or a stronger gate on the two long OR4 outputs and a stronger driver for the CTRL bit, with the route and sign-off again; it was not run. ``signoff/pending`` lists both items with this cause. With those rows, ``signoff run signoff/shrimp_mrn_eco1.toml --only electrical`` read ``OPEN  electrical   11 of 13 items passed`` (684 s), so the full run would end SIGNOFF OPEN; ``signoff run signoff/shrimp_mrn.toml --only lock,electrical`` on release 1.0 still passed both.
 
 The own checks on the eco's database (``make -k eco1-checks``) passed: scan shift through the 16 chains of the eco's chain list (up to 505 flops), four-state on the patched RTL and both netlists, GDS layers, clock tree before and after routing, the hand-off views at SS, TT and FF, and the 14 mutants of the changed lines. The floorplan check read the eco's folder for release 1.0's floorplan database and failed to run; with ``FLOORPLAN_DB`` and ``PLACED_DB`` pointed at release 1.0's databases (committed after the run) it passed 40 of 40.
 

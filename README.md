@@ -11,7 +11,7 @@ The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | `e3faf9b` | `runs/2026-12-21-release.rst` | released: SIGNOFF PASS in `make signoff` and with `--release`; rebuilt again on a clean clone of `9145775` with SIGNOFF PASS and views equal byte for byte (`runs/2026-12-21-eco1.rst`) |
-| 1.1 | not released | `runs/2026-12-21-eco1.rst` | eco built and signed off by hand on the rebuilt release 1.0 (`58a2384`): SIGNOFF FAIL, 29 passed, every goal met, electrical open (slew at SS on 16 pins, in `signoff/pending`); own checks passed; no release run |
+| 1.1 | not released | `runs/2026-12-21-eco1.rst` | eco built and signed off by hand on the rebuilt release 1.0 (`58a2384`): SIGNOFF FAIL as run, 29 passed, every goal met; electrical (slew at SS on 16 pins) reads OPEN with its rows in `signoff/pending`; own checks passed; no release run |
 
 The block is signed off and released as 1.0 (below). On a clean checkout of `e3faf9b`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` ended **SIGNOFF PASS** (30 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, levels, faults) with every own check passed, `make handoff` wrote the hand-off folder, and `signoff run signoff/shrimp_mrn.toml --release` ended **SIGNOFF PASS** with the release bars (`runs/2026-12-21-release.rst`). `runs/signoff.csv` holds the release run's figures (`signoff run --record` on its build wrote the committed file again, equal byte for byte) and, under `shrimp_mrn-eco1`, those of the eco's sign-off. `signoff/pending` holds only release 1.1's two slew rows.
 
