@@ -348,7 +348,7 @@ Release 1.1 is release 1.0 (``e3faf9b``) with one more control bit, ``CTRL.rsp_p
 Logic
 ~~~~~
 
-The bit acts on the load-prediction term of stage 1, where the base is decoded and the term is registered into ``s2_load_predicted``. A gate at the D pin of that register keeps the change off the stage 5 override path, whose port paths have the least setup margin of the group pipeline (+52.1 ps at SS on ``ov_preg[14]`` in release 1.0). The ECO adds 20 cells by name:
+The bit acts on the load-prediction term of stage 1, where the base is decoded and the term is registered into ``s2_load_predicted``. A gate at the D pin of that register keeps the change off the stage 5 override path, whose port paths have the least setup margin of the group pipeline (+52.1 ps at SS on ``ov_preg[14]`` in release 1.0). The ECO adds 46 cells by name:
 
 .. list-table::
    :header-rows: 1
@@ -356,23 +356,34 @@ The bit acts on the load-prediction term of stage 1, where the base is decoded a
    * - cells
      - placed
      - function
-   * - ``cfg_rsp_pair_disable``, a scan flop on ``clk_axi``, with a copy of the next-state cone of ``CTRL.all_stores`` and an inverter
+   * - ``cfg_rsp_pair_disable``, a scan flop on ``clk_axi``, with a copy of the next-state cone of ``CTRL.all_stores`` and an inverter (INVx2)
      - beside ``cfg_all_stores``, on its clock leaf
      - ``CTRL`` bit 2. The cone is bit 1's with write-data bit 2 in place of bit 1, so bit 2 is written, reset and held as bit 1 is
+   * - ``eco1_cfg_rsp_pair_disable_repeater_1`` (BUFx4)
+     - halfway between ``cfg_all_stores`` and the core copy
+     - the one repeater on the bit's 130 um way to the core copy
    * - ``eco1_ctrl_read_2`` (AND3) and ``eco1_read_value_2`` (OR2)
      - beside bit 1's ``CTRL`` read gate and the driver of bit 2's read value
      - read-back. The AND3 is a copy of bit 1's ``CTRL`` read gate with bit 2, and the OR2 adds it to bit 2's read value, which release 1.0 gives as 0 for ``CTRL``
    * - ``u_group.u_group_in.rsp_pair_disable_q``, a scan flop on ``clk``
      - on the ungated register leaf nearest the six ``s2_load_predicted`` registers
      - the copy taken at every ``clk`` edge, and so at the edge at which a group is accepted, as ``pair_enable_q`` is
+   * - ``eco1_in_base_N_inv``, one inverter for each of base bits 3, 1 and 0 of each slot (18)
+     - beside the ``in_base`` flop that it reads
+     - the true base bit for the OR4. An INVx1, or an INVx2 where the OR4 stands more than 30 um away (``ECO1_NEAR``). Release 1.0's nets of these bits are left as they are
    * - ``eco1_base_not_rsp_0`` to ``_5`` (OR4), one per slot
-     - beside the slot's ``in_base`` flops
+     - beside the slot's ``in_base[4s+2]`` flop, whose QN it reads
      - the slot's base is not 4 (bit 3, 1 or 0 set, or bit 2 clear)
+   * - repeaters (BUFx4): two on the OR4 output of slot 0, one on each of those of slots 1 to 4, and one after the inverter of ``in_base[23]``, which stands 105 um from the other base bits of slot 5
+     - on the straight line between the driver's anchor and the loads' anchor, at the nearest placed cell
+     - a new wire is cut every 100 um at most (``ECO1_SEGMENT``), so that its slew at SS stays well within the 320 ps limit
    * - ``eco1_load_predicted_0`` to ``_5`` (OA21), one per slot
      - at the D pin of the slot's ``s2_load_predicted``
      - the load-prediction term, gated by the bit being clear or the base not being RSP
 
 ``pair_enable_q`` stands in the central gap beside the ``clk`` trunk, where no new cell may go, so the core copy is placed beside the stage 2 registers that it gates instead. Its leaf must be ungated, because the copy is taken at every edge. No new cell stands within 3 um (``ECO1_KEEP_OUT``) of the ``axi_clk_en`` path, the ``clk`` root or the AXI clock gate, which share the central gap with the AXI register file and carry the block's worst setup path (+4.8 ps at SS in release 1.0). The ECO writes the keep-out areas and the place of every new cell into its reports, and stops if a cell lands inside an area.
+
+The ECO's first build read the true base bits at release 1.0's inverters, which stand beside the registers that they served, and drove the core copy and the long OR4 outputs without repeaters: its sign-off found 16 pins over the 320 ps slew limit at SS, up to 370.8 ps (release 1.1's first run record). The inverters of the ECO's own leave release 1.0's nets of the base bits unchanged, and the repeaters bound every new wire to 100 um.
 
 Each new flop joins a different chain of 504 flops (chains 5 to 15 in release 1.0), after the nearest flop of that chain on its own clock leaf, as the tree stage links the chains. The chains then hold 505 or 504 flops, seven of the first and nine of the second. The ECO writes its own chain list, ``build/eco1/shrimp_mrn/scan_chains.txt``, which the scan check of the ECO reads.
 
@@ -395,7 +406,7 @@ The RTL, model and testbench changes are one patch in ``eco/``, and the ECO is a
      - the frozen synthesis stage on the patched RTL, into ``build/eco1/synth``. Equivalence compares the ECO's netlist with this netlist
    * - cells and placement
      - ``eco1`` (``eco/eco1.tcl``)
-     - release 1.0's ``build/shrimp_mrn/6_final.odb``, rebuilt by make, is read, and the 20 cells are added and connected by name. The two flops are linked into their chains, fillers are taken out, and each new cell is legalized from its anchor cell with every start cell held
+     - release 1.0's ``build/shrimp_mrn/6_final.odb``, rebuilt by make, is read, and the 46 cells are added and connected by name. The two flops are linked into their chains, fillers are taken out, and each new cell is legalized from its anchor cell with every start cell held
    * - hold
      - ``eco1`` (``eco/eco1_hold.tcl``)
      - every register and macro input that a new cell reaches is repaired to 15 ps (``HOLD_MARGIN``) at FF, in a session with FF alone, with ``BUFx2_ASAP7_75t_R`` on new pins only. Untouched nets keep release 1.0's extracted parasitics. The buffers are legalized with every other cell held
@@ -437,7 +448,7 @@ The ECO's sign-off configuration is ``signoff/shrimp_mrn_eco1.toml``, named ``sh
      - reason
    * - ``cells_added``
      - at most 60
-     - the 20 cells of the change and its hold buffers
+     - the 46 cells of the change and its hold buffers
    * - ``cells_removed``
      - 0
      - the ECO only adds cells

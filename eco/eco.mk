@@ -16,9 +16,14 @@ ECO_SIGNOFF_CONFIG = signoff/shrimp_mrn_eco1.toml
 ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/eco1
 
 # settings
-# new cells keep this far from the axi_clk_en path, the clk root and the AXI
-# gate, and hold on the new paths is repaired with the flow's hold cell
+# new cells keep this far (um) from the axi_clk_en path, the clk root and the
+# AXI gate. a new wire is cut by a repeater every ECO1_SEGMENT um, and an
+# inverter that drives a gate further than ECO1_NEAR um away is an INVx2.
+# hold on the new paths is repaired with the flow's hold cell.
 export ECO1_KEEP_OUT = 3
+export ECO1_SEGMENT = 100
+export ECO1_NEAR = 30
+export ECO1_REPEATER = BUFx4_ASAP7_75t_L
 export ECO1_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 .PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-handoff eco1-checks eco1-signoff

@@ -32,7 +32,8 @@ proc touch {net} {
   dict set ::touched [$net getName] $net
 }
 
-# each new cell is placed beside an existing one, its anchor
+# each new cell starts at the place and orientation of an existing cell, its
+# anchor, which are kept when the cell is made, since fillers go later
 set anchors [dict create]
 proc add_cell {master_name name anchor} {
   set master [[ord::get_db] findMaster $master_name]
@@ -41,8 +42,58 @@ proc add_cell {master_name name anchor} {
   }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   lappend ::added $inst
-  dict set ::anchors $name $anchor
+  dict set ::anchors $name [list {*}[$anchor getLocation] [$anchor getOrient]]
   return $inst
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# the placed standard cell nearest to a point, fillers and macros left out
+set standard_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![$master isFiller] && [$inst isPlaced]} {
+    lappend standard_cells $inst [centre $inst]
+  }
+}
+proc nearest_cell {point} {
+  set best ""
+  foreach {inst place} $::standard_cells {
+    set d [distance $place $point]
+    if {$best eq "" || $d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# a new wire from a cell near one point to loads near another is cut into
+# segments of at most ECO1_SEGMENT um by buffers on the straight line between
+# them, so that its slew stays within the limit at SS. the net that reaches
+# the far end is returned.
+proc repeat {net from to prefix} {
+  set length [distance $from $to]
+  set segments [expr {int(ceil(double($length) / [dbu $::env(ECO1_SEGMENT)]))}]
+  lassign $from fx fy
+  lassign $to tx ty
+  for {set i 1} {$i < $segments} {incr i} {
+    set point [list [expr {$fx + ($tx - $fx) * $i / $segments}] [expr {$fy + ($ty - $fy) * $i / $segments}]]
+    set buffer [add_cell $::env(ECO1_REPEATER) ${prefix}_repeater_$i [nearest_cell $point]]
+    connect $buffer A $net
+    set net [add_net ${prefix}_repeater_${i}_y]
+    connect $buffer Y $net
+  }
+  return $net
 }
 
 proc add_net {name} {
@@ -170,7 +221,9 @@ set write_data_2 [pin_net [find_inst {u_csr.write_data\[2\]$_DFF_P_}] QN]
 set disable [add_cell [[$all_stores getMaster] getName] {cfg_rsp_pair_disable$_SDFFE_PP0P_} $all_stores]
 set disable_q [add_net cfg_rsp_pair_disable_n]
 connect $disable QN $disable_q
-set disable_inverter [add_cell INVx1_ASAP7_75t_L eco1_cfg_rsp_pair_disable_inv $all_stores]
+# the true bit feeds its own write cone and read gate beside it and, through
+# repeaters, the core copy across the block
+set disable_inverter [add_cell INVx2_ASAP7_75t_L eco1_cfg_rsp_pair_disable_inv $all_stores]
 set disable_true [add_net cfg_rsp_pair_disable]
 connect $disable_inverter A $disable_q
 connect $disable_inverter Y $disable_true
@@ -288,7 +341,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_disable [add_cell [[$pair_enable getMaster] getName] {u_group.u_group_in.rsp_pair_disable_q$_DFF_P_} $core_reference]
-connect $core_disable D $disable_true
+connect $core_disable D [repeat $disable_true [centre $all_stores] [centre $core_reference] eco1_cfg_rsp_pair_disable]
 set core_disable_n [add_net u_group.u_group_in.rsp_pair_disable_q_n]
 connect $core_disable QN $core_disable_n
 set core_neighbour [link_into_chain $core_disable $core_reference]
@@ -297,44 +350,32 @@ set core_neighbour [link_into_chain $core_disable $core_reference]
 # the stage 1 term that registers into s2_load_predicted is ANDed with
 # (not disabled or base not RSP). base_valid is already in the term, since a
 # pairable access has a base. RSP is 4, so the base is not RSP when bit 3, 1
-# or 0 is set or bit 2 is clear.
-set inverters [dict create]
-proc true_base {bit} {
-  set flop [find_inst "u_group.u_group_in.in_base\\\[$bit\\\]\$_DFF_P_"]
-  set low [pin_net $flop QN]
+# or 0 is set or bit 2 is clear. each slot's OR4 stands beside the flop of
+# its base bit 2, and reads the other bits through inverters of its own
+# beside their flops: release 1.0's nets of those bits are left as they are.
+# the OR4's output reaches the stage 2 register through repeaters.
+proc base_flop {bit} {
+  return [find_inst "u_group.u_group_in.in_base\\\[$bit\\\]\$_DFF_P_"]
+}
 
-  # an inverter of the flop's output, behind its hold buffers if it has any
-  set nets [list $low]
-  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [loads_of $net] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match INV* $master]} {
-          return [pin_net [$iterm getInst] Y]
-        }
-        if {[regexp {^(BUF|HB)} $master]} {
-          lappend next [pin_net [$iterm getInst] Y]
-        }
-      }
-    }
-    set nets $next
-  }
-  set inverter [add_cell INVx1_ASAP7_75t_L eco1_in_base_${bit}_inv $flop]
-  connect $inverter A $low
+proc true_base {bit gate_anchor} {
+  set flop [base_flop $bit]
+  set far [expr {[distance [centre $flop] [centre $gate_anchor]] > [dbu $::env(ECO1_NEAR)]}]
+  set inverter [add_cell [expr {$far ? "INVx2_ASAP7_75t_L" : "INVx1_ASAP7_75t_L"}] eco1_in_base_${bit}_inv $flop]
+  connect $inverter A [pin_net $flop QN]
   set net [add_net eco1_in_base_${bit}]
   connect $inverter Y $net
-  return $net
+  return [repeat $net [centre $flop] [centre $gate_anchor] eco1_in_base_${bit}]
 }
 
 for {set slot 0} {$slot < 6} {incr slot} {
   set base [expr {4 * $slot}]
-  set not_rsp [add_cell OR4x2_ASAP7_75t_L eco1_base_not_rsp_$slot \
-    [find_inst "u_group.u_group_in.in_base\\\[[expr {$base + 2}]\\\]\$_DFF_P_"]]
-  connect $not_rsp A [true_base [expr {$base + 3}]]
-  connect $not_rsp B [pin_net [find_inst "u_group.u_group_in.in_base\\\[[expr {$base + 2}]\\\]\$_DFF_P_"] QN]
-  connect $not_rsp C [true_base [expr {$base + 1}]]
-  connect $not_rsp D [true_base $base]
+  set bit_2 [base_flop [expr {$base + 2}]]
+  set not_rsp [add_cell OR4x2_ASAP7_75t_L eco1_base_not_rsp_$slot $bit_2]
+  connect $not_rsp A [true_base [expr {$base + 3}] $bit_2]
+  connect $not_rsp B [pin_net $bit_2 QN]
+  connect $not_rsp C [true_base [expr {$base + 1}] $bit_2]
+  connect $not_rsp D [true_base $base $bit_2]
   set not_rsp_net [add_net eco1_base_not_rsp_${slot}_y]
   connect $not_rsp Y $not_rsp_net
 
@@ -342,7 +383,7 @@ for {set slot 0} {$slot < 6} {incr slot} {
   set term [pin_net $predicted D]
   set gate [add_cell OA21x2_ASAP7_75t_L eco1_load_predicted_$slot $predicted]
   connect $gate A1 $core_disable_n
-  connect $gate A2 $not_rsp_net
+  connect $gate A2 [repeat $not_rsp_net [centre $bit_2] [centre $predicted] eco1_base_not_rsp_$slot]
   connect $gate B $term
   set gated [add_net eco1_load_predicted_${slot}_y]
   connect $gate Y $gated
@@ -361,9 +402,9 @@ remove_fillers
 set new_names [dict create]
 foreach inst $added {
   dict set new_names [$inst getName] 1
-  set anchor [dict get $anchors [$inst getName]]
-  $inst setOrient [$anchor getOrient]
-  $inst setLocation {*}[$anchor getLocation]
+  lassign [dict get $anchors [$inst getName]] x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
