@@ -110,7 +110,7 @@ A second review read the plan against the requirements again, after the RTL was 
 Release 1.1
 -----------
 
-The plan's section on release 1.1 was reviewed once before work on the ECO began, in one independent pass that had the requirements, the plan and the released repository. It worked cases through the change in ordinary operation, at limits and mode changes, and against the budgets, and reported the five cases below. Each was checked against the run records and fixed in the plan. The last column names the check that covers each fix. The ECO's first sign-off and own checks ran them all (release 1.1's run record): each passed, and the sign-off failed only on slew at SS, which no finding concerns.
+The plan's section on release 1.1 was reviewed once before work on the ECO began, in one independent pass that had the requirements, the plan and the released repository. It worked cases through the change in ordinary operation, at limits and mode changes, and against the budgets, and reported the five cases below. Each was checked against the run records and fixed in the plan. The last column names the check that covers each fix. The ECO's first sign-off and own checks ran them all (release 1.1's first ECO run record): each passed, and the sign-off failed only on slew at SS, which no finding concerns. The second build, with inverters of the ECO's own and repeaters, passed sign-off and the own checks (release 1.1's second ECO run record).
 
 .. list-table::
    :header-rows: 1

@@ -429,7 +429,7 @@ The renamer must report every physical register that it returns to its free list
 Release 1.1
 -----------
 
-Release 1.1 adds one control bit to release 1.0, ``CTRL.rsp_pair_disable`` (bit 2), as an ECO on release 1.0's routed database. The figures in the sections above are release 1.0's. Release 1.1 is not signed off yet: its sign-off fails on slew at SS on 16 pins of the new logic (up to 370.8 ps against 320 ps), and its release run has not been made, so its views are for planning only.
+Release 1.1 adds one control bit to release 1.0, ``CTRL.rsp_pair_disable`` (bit 2), as an ECO on release 1.0's routed database. The figures in the sections above are release 1.0's. The ECO's sign-off passed on its second build (release 1.1's second ECO run record): SIGNOFF PASS with every goal met. Its release run is recorded in the README's release table; until that run passes, the views of release 1.1 are for planning only.
 
 Software
 ~~~~~~~~
@@ -484,20 +484,23 @@ Every view of the block is written again for release 1.1 and kept beside release
      - release 1.0
      - release 1.1
    * - setup WNS at SS, ``func``
-     - +4.8 ps (``axi_clk_en`` to ``u_clock_reset.axi_phase_q``)
-     - +5.2 ps, the same path
+     - +4.848 ps (``axi_clk_en`` to ``u_clock_reset.axi_phase_q``)
+     - +4.330 ps, the same path: the same cells and delays, with the tree's arrivals moved by 0.5 ps
    * - hold WNS at FF
-     - +7.9 ps
-     - +7.9 ps
+     - +7.877 ps
+     - +7.892 ps
+   * - largest data slew at SS
+     - 271.3 ps
+     - 271.3 ps, the same pin
    * - mean arrival of ``clk`` and ``clk_axi`` at their registers, SS
      - 347.7 and 388.6 ps
      - 348.1 and 388.9 ps
    * - skew at the port registers of ``clk`` and ``clk_axi``, SS
      - 11.2 and 10.4 ps
-     - not read per clock; the largest port skew over both modes is 51.1 ps (50.9 in release 1.0)
+     - 11.6 and 10.7 ps
    * - Liberty arcs against release 1.0's models
      - 
-     - up to 8.0 ps at SS (``ov_paired[2]``), 5.3 ps at TT and 4.4 ps at FF (``rn_free_preg[8]``); the LEF abstract is unchanged
+     - up to 9.9 ps at SS, 7.1 ps at TT and 5.6 ps at FF, on the setup constraint of ``rn_pos[13]``, whose net the ECO's route lengthened by 2.6 fF; the LEF abstract is unchanged
 
 Not checked
 -----------

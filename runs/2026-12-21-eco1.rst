@@ -143,7 +143,7 @@ The own checks on the eco's database (``make -k eco1-checks``) passed: scan shif
 What failed or was not checked
 ------------------------------
 
-- Slew at SS on 16 pins, above; the eco is not signed off.
+- Slew at SS on 16 pins, above; this build of the eco is not signed off. The second build (inverters of the eco's own and repeaters, ``runs/2026-12-21-eco1-slew.rst``) passed. This build's layout picture is ``runs/img/release-1.1-eco-first.png``.
 - Release 1.1 has no release run: ``make signoff`` from a clean checkout of one commit, ``make handoff`` and ``signoff run --release`` on both configurations were not run. The figures above come from the eco half of ``make signoff`` run by hand on the rebuilt release 1.0 build.
 - The cause of DRT-1231 was shown on the two pins that stopped the route. Whether another pin could stop an incremental route on this block, once the scan-enable nets are routed again, is known only for this eco's route.
 - The hold repair measured new paths with estimated wires on the eco's nets; sign-off's hold at FF is +7.9 ps over the block, and no per-path sign-off figure of the new paths was read.

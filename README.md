@@ -11,9 +11,9 @@ The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | `e3faf9b` | `runs/2026-12-21-release.rst` | released: SIGNOFF PASS in `make signoff` and with `--release`; rebuilt again on a clean clone of `9145775` with SIGNOFF PASS and views equal byte for byte (`runs/2026-12-21-eco1.rst`) |
-| 1.1 | not released | `runs/2026-12-21-eco1.rst` | eco built and signed off by hand on the rebuilt release 1.0 (`58a2384`): SIGNOFF FAIL as run, 29 passed, every goal met; electrical (slew at SS on 16 pins) reads OPEN with its rows in `signoff/pending`; own checks passed; no release run |
+| 1.1 | not released | `runs/2026-12-21-eco1-slew.rst` | eco signed off by hand on the rebuilt release 1.0 (eco scripts of `a3bac51`): SIGNOFF PASS, 30 passed, every goal met; own checks passed; first build `runs/2026-12-21-eco1.rst` failed on slew; no release run |
 
-The block is signed off and released as 1.0 (below). On a clean checkout of `e3faf9b`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` ended **SIGNOFF PASS** (30 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, levels, faults) with every own check passed, `make handoff` wrote the hand-off folder, and `signoff run signoff/shrimp_mrn.toml --release` ended **SIGNOFF PASS** with the release bars (`runs/2026-12-21-release.rst`). `runs/signoff.csv` holds the release run's figures (`signoff run --record` on its build wrote the committed file again, equal byte for byte) and, under `shrimp_mrn-eco1`, those of the eco's sign-off. `signoff/pending` holds only release 1.1's two slew rows.
+The block is signed off and released as 1.0 (below). On a clean checkout of `e3faf9b`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` ended **SIGNOFF PASS** (30 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, levels, faults) with every own check passed, `make handoff` wrote the hand-off folder, and `signoff run signoff/shrimp_mrn.toml --release` ended **SIGNOFF PASS** with the release bars (`runs/2026-12-21-release.rst`). `runs/signoff.csv` holds the release run's figures (`signoff run --record` on its build wrote the committed file again, equal byte for byte) and, under `shrimp_mrn-eco1`, those of the eco's sign-off. `signoff/pending` is empty.
 
 The release run built every database and view equal byte for byte to those of runs A and B, two earlier runs of the same flow at `9eef32a` (`runs/2026-12-21-repeatable.rst`), and its views equal the committed ones, so the flow repeats at 6 threads. The flow got there in four changes after the first release attempt, whose tree stage flipped six cells differently (`optimize_mirroring`) and whose Liberty models then differed by up to 42 ps: no `optimize_mirroring`, hold of the `clk_axi` registers repaired in a session with FF alone, an eco setup repair to 65 ps that may take hold cells to SLVT, and a fallback that routes every signal net again when the eco hold buffers' incremental route fails. The closure run (`make signoff` on `3b4d425`, `runs/2026-12-20-closure.rst`) had passed with the flow before those changes.
 
@@ -30,13 +30,13 @@ The release carries the views that chip integration takes, committed in `views/`
 
 ## Release 1.1
 
-Release 1.1 adds `CTRL.rsp_pair_disable` (bit 2): while it is 1, loads, pops and rets with base RSP get no pairing override. Software that wrote 1 to the reserved bit 2 of release 1.0 (a write of 0xFFFF_FFFF, say) now disables that pairing, and reserved bits must be written 0 (`doc/interface.rst`, `doc/integration.rst`). The change is a functional eco on release 1.0's routed database: the RTL, model and testbench changes are the patch `eco/rsp_pair_disable.patch`, which make applies to a copy under `build/eco1/src`, and `eco/eco1.tcl` adds 20 cells by name, links the two new flops into two chains of 504 flops, repairs hold on the new paths at FF and routes the touched nets and the scan-enable nets among the wires that stay. Its sign-off configuration is `signoff/shrimp_mrn_eco1.toml` (`shrimp_mrn-eco1`), with a `[frozen]` table on release 1.0's final database and the goals of the release: at most 60 cells added, none removed, at most 1,000 nets routed again, setup at least +4 ps and hold at least +5 ps. Its views are committed in `views/eco1/`; the LEF abstract equals release 1.0's and the Liberty models differ by up to 8.0 ps at SS (`ov_paired[2]`), 5.3 ps at TT and 4.4 ps at FF.
+Release 1.1 adds `CTRL.rsp_pair_disable` (bit 2): while it is 1, loads, pops and rets with base RSP get no pairing override. Software that wrote 1 to the reserved bit 2 of release 1.0 (a write of 0xFFFF_FFFF, say) now disables that pairing, and reserved bits must be written 0 (`doc/interface.rst`, `doc/integration.rst`). The change is a functional eco on release 1.0's routed database: the RTL, model and testbench changes are the patch `eco/rsp_pair_disable.patch`, which make applies to a copy under `build/eco1/src`, and `eco/eco1.tcl` adds 46 cells by name (the logic, inverters of its own beside the `in_base` flops, and a repeater every 100 um of new wire), links the two new flops into two chains of 504 flops, repairs hold on the new paths at FF and routes the touched nets and the scan-enable nets among the wires that stay. Its sign-off configuration is `signoff/shrimp_mrn_eco1.toml` (`shrimp_mrn-eco1`), with a `[frozen]` table on release 1.0's final database and the goals of the release: at most 60 cells added, none removed, at most 1,000 nets routed again, setup at least +4 ps and hold at least +5 ps. Its views are committed in `views/eco1/`; the LEF abstract equals release 1.0's and the Liberty models differ by up to 9.9 ps at SS, 7.1 ps at TT and 5.6 ps at FF, on the setup constraint of `rn_pos[13]`, whose net the eco's route lengthened (`runs/scripts/lib_diff.py`).
 
-![release 1.1 eco: the 23 added cells in red, the keep-out areas around the axi_clk_en path, the clk root and the AXI clock gate in yellow](runs/img/release-1.1-eco.png)
+![release 1.1 eco: the 48 added cells in red, the keep-out areas around the axi_clk_en path, the clk root and the AXI clock gate in yellow](runs/img/release-1.1-eco.png)
 
-The eco was built on release 1.0 rebuilt by `make signoff` on a clean clone of `9145775` (SIGNOFF PASS, views equal byte for byte to `views/`), and its half of `make signoff` was run by hand (`runs/2026-12-21-eco1.rst`). Sign-off of `shrimp_mrn-eco1` ended SIGNOFF FAIL with 29 checks passed: `frozen`, `equiv`, `rtl`, `gatesim`, `slack` and `goals` passed, with 23 cells added, none removed, 536 nets routed again, setup +5.2 ps at SS on `axi_clk_en` (release 1.0: +4.8) and hold +7.9 ps at FF. It failed on slew: 16 pins read up to 370.8 ps at SS against 320, on the OR4 inputs that reach release 1.0's distant `in_base` inverters, two long OR4 outputs and the CTRL bit's inverter (`signoff/pending`). The own checks passed on the eco's database. The incremental route ran to the end in 53 minutes without the full-route fallback, after the cause of `DRT-1231` on untouched pins was found: the SE pin of `SDFHx1` is a 1 um M2 strap on which release 1.0's scan-enable wires land away from the access points, so the eco routes the 145 scan-enable nets again with its own nets.
+The eco's first build (`runs/2026-12-21-eco1.rst`) read the slots' base bits at release 1.0's distant inverters and failed sign-off on slew at SS alone (16 pins, up to 370.8 ps against 320). The second build (`runs/2026-12-21-eco1-slew.rst`, eco scripts of `a3bac51`, its half of `make signoff` run by hand on release 1.0 rebuilt from a clean clone of `9145775`) ended **SIGNOFF PASS** for `shrimp_mrn-eco1` with 30 checks passed: 48 cells added, none removed, moved or resized, 560 nets routed again, setup +4.330 ps at SS on `axi_clk_en` (release 1.0: +4.848; the data path is unchanged, and the tree's arrivals moved by 0.5 ps), hold +7.892 ps at FF, largest slew 271.3 ps, as in release 1.0. `frozen` kept ports, pins, pin order, outline and the placement of every start cell, and `equiv` proved the eco's netlist equal to the patched RTL's synthesis. The own checks passed on the eco's database. The incremental route ran to the end in 49 minutes without the full-route fallback, after the cause of `DRT-1231` on untouched pins was found: the SE pin of `SDFHx1` is a 1 um M2 strap on which release 1.0's scan-enable wires land away from the access points, so the eco routes the 145 scan-enable nets again with its own nets.
 
-Open for release 1.1: the slew fix (inverters of the eco's own beside the `in_base` flops and stronger drivers on the long nets) with its route and sign-off, and then the release run (`make signoff`, `make handoff` and `signoff run --release` on both configurations from one clean checkout).
+Open for release 1.1: the release run (`make signoff`, `make handoff` and `signoff run --release` on both configurations from one clean checkout).
 
 ## Results
 
@@ -70,7 +70,7 @@ The SRAM macros have a typical timing view only, so every timing figure through 
 
 Open work:
 
-- Release 1.1: slew at SS on 16 pins of the eco (up to 370.8 ps against 320), then the release run; see Release 1.1 above.
+- Release 1.1: the release run; see Release 1.1 above.
 
 - Setup at SS is +4.8 ps on one port path, `axi_clk_en` to `u_clock_reset.axi_phase_q`; every other endpoint has 52.1 ps (4.2%). The input's budget leaves the narrowest window of all inputs between setup at SS and hold at FF, and its four hold cells take 2.5 times as long at SS as at FF. Clocking the register at the mean arrival does not widen the window (tried in the flow: -24.0 ps at global route). A what-if on the released database shows that a tap two or three levels up the register tree, with three or four hold cells fewer, would give about +37 ps in sign-off terms (3%), but clocks the register 64 to 97 ps before the mean arrival, beyond sign-off's 62.5 ps for registers of port paths and the plan's 60 ps skew budget; within them no tap tried widens the window (`runs/2026-12-21-release.rst`). Hold at FF is +7.9 ps. Data slew has 15% in hand.
 - The eco stage's fallback full route was shown to its end on run 3's database only (9 buffers, 0 violations in 59 minutes, 9 ps of setup lost at SS), since the release run and runs A and B needed no hold buffer. The `HOLD_MARGIN=10` trial entered it after `DRT-1231` on an untouched pin, but its route had not ended when recorded.
