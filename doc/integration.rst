@@ -429,7 +429,7 @@ The renamer must report every physical register that it returns to its free list
 Release 1.1
 -----------
 
-Release 1.1 adds one control bit to release 1.0, ``CTRL.rsp_pair_disable`` (bit 2), as an ECO on release 1.0's routed database. The figures in the sections above are release 1.0's. The ECO's sign-off passed on its second build (release 1.1's second ECO run record): SIGNOFF PASS with every goal met. Its release run is recorded in the README's release table; until that run passes, the views of release 1.1 are for planning only.
+Release 1.1 adds one control bit to release 1.0, ``CTRL.rsp_pair_disable`` (bit 2), as an ECO on release 1.0's routed database. The figures in the sections above are release 1.0's. The ECO's sign-off passed on its second build (release 1.1's second ECO run record) and again in release 1.1's release run, with SIGNOFF PASS with the release bars and every goal met (Release 1.1 record).
 
 Software
 ~~~~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, release 1.0, and the two builds of the eco of release 1.1. ``signoff.csv`` holds the main figures of the last ``make signoff`` of release 1.0 and, under ``shrimp_mrn-eco1``, of the eco's sign-off, written by ``signoff run --record``.
+One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, release 1.0, the two builds of the eco of release 1.1, and release 1.1. ``signoff.csv`` holds the main figures of the last ``make signoff`` of release 1.0 and, under ``shrimp_mrn-eco1``, of the eco's sign-off, written by ``signoff run --record``.
 
 The RTL is frozen at commit ``135a0e1``, whose RTL and design description are those of ``318f77d``, the RTL of the first routed database. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -199,6 +199,15 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - 64,949 placed
    * - release 1.1 eco, second build (eco1.tcl of a3bac51) on that build: make eco1 and its sign-off by hand (SIGNOFF PASS, 30 passed; every goal met; own checks passed)
      - eco sign-off
+     - +4.3
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0 (router), 0 judged (sign-off)
+     - 8,940 (cells)
+     - 64,974 placed
+   * - release 1.1 at 838ad92: release 1.0's stages in one clone from an empty build folder, the eco, both halves of make signoff and --release on both configurations (SIGNOFF PASS 30 and 31 passed; own checks passed; databases and views equal to the earlier builds)
+     - release
      - +4.3
      - 0.0
      - +7.9 (FF)

@@ -11,9 +11,9 @@ The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | `e3faf9b` | `runs/2026-12-21-release.rst` | released: SIGNOFF PASS in `make signoff` and with `--release`; rebuilt again on a clean clone of `9145775` with SIGNOFF PASS and views equal byte for byte (`runs/2026-12-21-eco1.rst`) |
-| 1.1 | not released | `runs/2026-12-21-eco1-slew.rst` | eco signed off by hand on the rebuilt release 1.0 (eco scripts of `a3bac51`): SIGNOFF PASS, 30 passed, every goal met; own checks passed; first build `runs/2026-12-21-eco1.rst` failed on slew; no release run |
+| 1.1 | `838ad92` | `runs/2026-12-22-release-1.1.rst` | released: release 1.0 and the eco both SIGNOFF PASS in their halves of `make signoff` (own checks passed) and with `--release`; views equal byte for byte to `views/` and `views/eco1/`; `make signoff` ran as its two halves, not as one command (see the record) |
 
-The block is signed off and released as 1.0 (below). On a clean checkout of `e3faf9b`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` ended **SIGNOFF PASS** (30 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, levels, faults) with every own check passed, `make handoff` wrote the hand-off folder, and `signoff run signoff/shrimp_mrn.toml --release` ended **SIGNOFF PASS** with the release bars (`runs/2026-12-21-release.rst`). `runs/signoff.csv` holds the release run's figures (`signoff run --record` on its build wrote the committed file again, equal byte for byte) and, under `shrimp_mrn-eco1`, those of the eco's sign-off. `signoff/pending` is empty.
+The block is signed off and released as 1.0 (below) and as 1.1, release 1.0 with the functional eco `CTRL.rsp_pair_disable` (Release 1.1 below). On a clean checkout of `e3faf9b`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` ended **SIGNOFF PASS** (30 passed in `func` and `scan_shift` at SS, TT and FF; not applicable: frozen, antenna, levels, faults) with every own check passed, `make handoff` wrote the hand-off folder, and `signoff run signoff/shrimp_mrn.toml --release` ended **SIGNOFF PASS** with the release bars (`runs/2026-12-21-release.rst`). `runs/signoff.csv` holds the release run's figures (`signoff run --record` on its build wrote the committed file again, equal byte for byte) and, under `shrimp_mrn-eco1`, those of the eco's sign-off. `signoff/pending` is empty.
 
 The release run built every database and view equal byte for byte to those of runs A and B, two earlier runs of the same flow at `9eef32a` (`runs/2026-12-21-repeatable.rst`), and its views equal the committed ones, so the flow repeats at 6 threads. The flow got there in four changes after the first release attempt, whose tree stage flipped six cells differently (`optimize_mirroring`) and whose Liberty models then differed by up to 42 ps: no `optimize_mirroring`, hold of the `clk_axi` registers repaired in a session with FF alone, an eco setup repair to 65 ps that may take hold cells to SLVT, and a fallback that routes every signal net again when the eco hold buffers' incremental route fails. The closure run (`make signoff` on `3b4d425`, `runs/2026-12-20-closure.rst`) had passed with the flow before those changes.
 
@@ -36,7 +36,7 @@ Release 1.1 adds `CTRL.rsp_pair_disable` (bit 2): while it is 1, loads, pops and
 
 The eco's first build (`runs/2026-12-21-eco1.rst`) read the slots' base bits at release 1.0's distant inverters and failed sign-off on slew at SS alone (16 pins, up to 370.8 ps against 320). The second build (`runs/2026-12-21-eco1-slew.rst`, eco scripts of `a3bac51`, its half of `make signoff` run by hand on release 1.0 rebuilt from a clean clone of `9145775`) ended **SIGNOFF PASS** for `shrimp_mrn-eco1` with 30 checks passed: 48 cells added, none removed, moved or resized, 560 nets routed again, setup +4.330 ps at SS on `axi_clk_en` (release 1.0: +4.848; the data path is unchanged, and the tree's arrivals moved by 0.5 ps), hold +7.892 ps at FF, largest slew 271.3 ps, as in release 1.0. `frozen` kept ports, pins, pin order, outline and the placement of every start cell, and `equiv` proved the eco's netlist equal to the patched RTL's synthesis. The own checks passed on the eco's database. The incremental route ran to the end in 49 minutes without the full-route fallback, after the cause of `DRT-1231` on untouched pins was found: the SE pin of `SDFHx1` is a 1 um M2 strap on which release 1.0's scan-enable wires land away from the access points, so the eco routes the 145 scan-enable nets again with its own nets.
 
-Open for release 1.1: the release run (`make signoff`, `make handoff` and `signoff run --release` on both configurations from one clean checkout).
+Release 1.1 is commit `838ad92`. Its release run (`runs/2026-12-22-release-1.1.rst`) built release 1.0's stages in a clone with an empty build folder, moved the clone to `838ad92` (no input of a release 1.0 stage changed, and make redid none), built the eco, and ran the two halves of `make signoff` (`make signoff-release`, `make eco1-signoff`), `signoff run --release` on both configurations, `make handoff` and `make eco1-handoff`. Release 1.0's sign-off ended **SIGNOFF PASS** (30 passed) in both runs, with its figures and views equal to release 1.0's; the eco's ended **SIGNOFF PASS** (31 passed, `record` included) in both runs, with databases and views equal byte for byte to the eco's second build and `views/eco1/`. The own checks passed on both databases. `make signoff` as one command from a clean checkout of one commit was not run: its steps add up to about six hours on this machine, against 4 h 43 min for the run with the halves side by side (`runs/2026-12-22-release-1.1.rst`).
 
 ## Results
 
@@ -66,11 +66,12 @@ The SRAM macros have a typical timing view only, so every timing figure through 
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 | hand-off views | agree with the RTL top, the GDS and the block's timing | passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
 | repeatability | | the release run and runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps, the SPEF in its date line | `runs/2026-12-21-release.rst` |
-| CI time | about 20 minutes | 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route | `.ci/run`, `make ci` |
+| CI time | about 20 minutes | 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route, and 1,282 s on a clean clone of `838ad92` at 6 threads at low priority, beside release 1.1's release run | `.ci/run`, `make ci` |
 
 Open work:
 
-- Release 1.1: the release run; see Release 1.1 above.
+- Release 1.1's setup at SS is +4.330 ps on `axi_clk_en`, 0.33 ps over its goal of +4 ps and 0.518 ps under release 1.0: the eco left that path's cells and delays as they were, and the loads and wires it added to the `clk` tree moved the arrivals at its register and its budget's reference. A later eco that touches the `clk` tree may take the rest.
+- `make signoff` from one clean checkout of one commit has not run as one command since release 1.0; release 1.1 ran its halves in one clone, as its record says.
 
 - Setup at SS is +4.8 ps on one port path, `axi_clk_en` to `u_clock_reset.axi_phase_q`; every other endpoint has 52.1 ps (4.2%). The input's budget leaves the narrowest window of all inputs between setup at SS and hold at FF, and its four hold cells take 2.5 times as long at SS as at FF. Clocking the register at the mean arrival does not widen the window (tried in the flow: -24.0 ps at global route). A what-if on the released database shows that a tap two or three levels up the register tree, with three or four hold cells fewer, would give about +37 ps in sign-off terms (3%), but clocks the register 64 to 97 ps before the mean arrival, beyond sign-off's 62.5 ps for registers of port paths and the plan's 60 ps skew budget; within them no tap tried widens the window (`runs/2026-12-21-release.rst`). Hold at FF is +7.9 ps. Data slew has 15% in hand.
 - The eco stage's fallback full route was shown to its end on run 3's database only (9 buffers, 0 violations in 59 minutes, 9 ps of setup lost at SS), since the release run and runs A and B needed no hold buffer. The `HOLD_MARGIN=10` trial entered it after `DRT-1231` on an untouched pin, but its route had not ended when recorded.
