@@ -283,4 +283,3 @@ clean-flow:
 include model/murphi/model.mk
 include tests/checks.mk
 include ci.mk
-include eco/eco.mk

@@ -8,15 +8,11 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/shrimp_mrn.toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
-.PHONY: ci ci-parts ci-signoff ci-signoff-eco1 ci-early ci-checks store-file-test
+.PHONY: ci ci-parts ci-signoff ci-early ci-checks store-file-test
 
 ci-signoff: kit
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci
-
-# the eco's groups run on the patched copy of the sources
-ci-signoff-eco1: kit eco1-src
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci-eco1
 
 store-file-test:
 	$(MAKE) -f tests/store_file.mk
@@ -57,15 +53,6 @@ endef
 ci-part/signoff: kit
 	$(call ci_part,signoff,$(ci_make) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-signoff)
 
-# the patched sources are made once, ahead of the two parts that read them
-eco_src_made = -o $(ECO_SRC)/applied -o $(ECO_SRC)/applied.sha256
-
-ci-part/signoff-eco1: kit eco1-src
-	$(call ci_part,signoff-eco1,$(ci_make) $(eco_src_made) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-signoff-eco1)
-
-ci-part/eco-mutants: kit eco1-src
-	$(call ci_part,eco-mutants,$(ci_make) $(eco_src_made) eco1-mutants eco1-mutants-case)
-
 ci-part/kit-qa: kit
 	$(call ci_part,kit-qa,$(ci_make) kit-qa kit-qa-fault)
 
@@ -95,7 +82,7 @@ ci-part/early: ci-part/place
 
 # the kit comes first, then the parts in this order: the flow and the
 # sign-off groups take longest
-CI_PARTS = synth signoff signoff-eco1 place early floorplan flow-cases eco-mutants store-file four-state kit-qa gds-cases
+CI_PARTS = synth signoff place early floorplan flow-cases store-file four-state kit-qa gds-cases
 
 .PHONY: $(addprefix ci-part/,$(CI_PARTS))
 ci-parts: $(addprefix ci-part/,$(CI_PARTS))
@@ -115,25 +102,18 @@ ci:
 
 # full sign-off
 # rebuilds every result to GDS, then runs the sign-off command and the
-# project's own checks on release 1.0 and then on the eco of release 1.1.
-# every part runs to the end, and make fails unless both verdicts are
-# SIGNOFF PASS and every own check passes.
+# project's own checks. both run to the end, and make fails unless the
+# verdict is SIGNOFF PASS and every own check passes.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 # --record here renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
 # the views come first, since the sign-off compares the committed ones with them
-.PHONY: signoff signoff-release
-signoff-release: gds views
+.PHONY: signoff
+signoff: gds views
 	@mkdir -p $(BUILD_DIR)/signoff
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff/full.log; \
 	verdict=$$(tail -n 1 $(BUILD_DIR)/signoff/full.log); \
 	checks=passed; $(MAKE) -k checks || checks=failed; \
-	echo "make signoff-release: $$verdict; own checks $$checks"; \
+	echo "make signoff: $$verdict; own checks $$checks"; \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1;; esac; [ $$checks = passed ]
-
-signoff:
-	@release=passed; $(MAKE) signoff-release || release=failed; \
-	eco=passed; $(MAKE) eco1-signoff || eco=failed; \
-	echo "make signoff: release 1.0 $$release, eco of release 1.1 $$eco"; \
-	[ $$release = passed ] && [ $$eco = passed ]

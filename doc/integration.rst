@@ -429,7 +429,7 @@ The renamer must report every physical register that it returns to its free list
 Release 1.1
 -----------
 
-Release 1.1 adds one control bit to release 1.0, ``CTRL.rsp_pair_disable`` (bit 2), as an ECO on release 1.0's routed database. The figures in the sections above are release 1.0's. The ECO's sign-off passed on its second build (release 1.1's second ECO run record) and again in release 1.1's release run, with SIGNOFF PASS with the release bars and every goal met (Release 1.1 record).
+Release 1.1 adds one control bit to release 1.0, ``CTRL.rsp_pair_disable`` (bit 2), as an ECO on release 1.0's routed database. Its files and targets named below are those of commit ``838ad92``, from which it is rebuilt. The figures in the sections above are release 1.0's. The ECO's sign-off passed on its second build (release 1.1's second ECO run record) and again in release 1.1's release run, with SIGNOFF PASS with the release bars and every goal met (Release 1.1 record).
 
 Software
 ~~~~~~~~

@@ -345,6 +345,8 @@ Release 1.1
 
 Release 1.1 is release 1.0 (``e3faf9b``) with one more control bit, ``CTRL.rsp_pair_disable`` (bit 2, reset 0). While the bit is 1, a load, pop or ret whose base is RSP gets no pairing override, as a load without a prediction does. Stores with base RSP still become candidates, and the stack engine, training, replay and the counters do not depend on the bit. The interface document gives the rule (Load pairing, rule 2), the register and the cases in which a write of the bit meets a group. Release 1.0's RTL, scripts and database stay as they are, and the bit is added as a functional ECO on its routed database.
 
+This section describes release 1.1 as it was built, at ``838ad92``: the patch, the ECO scripts, the ECO's sign-off configuration and its views named below stand at that commit. From release 1.2 on, the change is part of ``rtl/``, ``model/`` and ``tb/``, and main's build holds no ECO of release 1.0.
+
 Logic
 ~~~~~
 

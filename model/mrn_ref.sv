@@ -126,6 +126,7 @@ module mrn_ref #(
     logic [3:0]   fb_id_next;
     logic [5:0]   fb_sel;
     logic         pair_enable;
+    logic         rsp_pair_disable;
     logic         all_stores;
     logic [2:0]   thresh_pair;
   } group_t;
@@ -240,6 +241,7 @@ module mrn_ref #(
 
   logic       ctrl_pair_enable;
   logic       ctrl_all_stores;
+  logic       ctrl_rsp_pair_disable;
   logic       ctrl_train_enable;
   logic [2:0] thresh_pair;
   logic [2:0] thresh_init;
@@ -544,6 +546,7 @@ module mrn_ref #(
       if (slot_valid[i] && slot_base_valid[i] && !slot_indexed[i] && slot_size[2*i +: 2] == 2'd3
           && (kind == KIND_LOAD || kind == KIND_POP || kind == KIND_RET)
           && stage3_group.pair_enable && stage3_predicted[i]
+          && !(stage3_group.rsp_pair_disable && base == RSP)
           && distance + later < STORE_DEPTH
           && store_valid_next[entry]
           && store_base_next[4*entry +: 4] == base
@@ -629,7 +632,7 @@ module mrn_ref #(
       if (group_accept)
         stage1_group <= {rn_valid, rn_kind, rn_reads_rsp, rn_dest_valid, rn_dest, rn_base_valid, rn_base,
                          rn_indexed, rn_disp, rn_size, rn_imm, rn_data_preg, rn_pos, rn_fb_id, rn_fb_id_next,
-                         rn_fb_sel, ctrl_pair_enable, ctrl_all_stores, thresh_pair};
+                         rn_fb_sel, ctrl_pair_enable, ctrl_rsp_pair_disable, ctrl_all_stores, thresh_pair};
       else
         stage1_group <= '0;
 
@@ -1066,6 +1069,7 @@ module mrn_ref #(
     if (!axi_run) begin
       ctrl_pair_enable <= 1'b1;
       ctrl_all_stores <= 1'b0;
+      ctrl_rsp_pair_disable <= 1'b0;
       ctrl_train_enable <= 1'b1;
       thresh_pair <= 3'd4;
       thresh_init <= 3'd4;
@@ -1095,6 +1099,7 @@ module mrn_ref #(
         if (write_strobe && write_address == 12'h000) begin
           ctrl_pair_enable <= write_data[0];
           ctrl_all_stores <= write_data[1];
+          ctrl_rsp_pair_disable <= write_data[2];
           ctrl_train_enable <= write_data[3];
         end
         if (write_strobe && write_address == 12'h004) begin
@@ -1127,7 +1132,7 @@ module mrn_ref #(
           axi_rresp <= RESP_SLVERR;
         else
           case (read_address)
-            12'h000: axi_rdata <= {28'b0, ctrl_train_enable, 1'b0, ctrl_all_stores, ctrl_pair_enable};
+            12'h000: axi_rdata <= {28'b0, ctrl_train_enable, ctrl_rsp_pair_disable, ctrl_all_stores, ctrl_pair_enable};
             12'h004: axi_rdata <= {25'b0, thresh_init, 1'b0, thresh_pair};
             12'h008: axi_rdata <= {16'h4D52, 8'(STORE_DEPTH), 8'h01};
             12'h010: axi_rdata <= count_groups;

@@ -33,6 +33,7 @@ module mrn_csr (
 
   output logic        cfg_pair_enable,
   output logic        cfg_all_stores,
+  output logic        cfg_rsp_pair_disable,
   output logic        cfg_train_enable,
   output logic [2:0]  cfg_thresh_pair,
   output logic [2:0]  cfg_thresh_init
@@ -135,6 +136,7 @@ module mrn_csr (
     if (axi_rst) begin
       cfg_pair_enable <= 1'b1;
       cfg_all_stores <= 1'b0;
+      cfg_rsp_pair_disable <= 1'b0;
       cfg_train_enable <= 1'b1;
       cfg_thresh_pair <= 3'd4;
       cfg_thresh_init <= 3'd4;
@@ -142,6 +144,7 @@ module mrn_csr (
       if (write_address == ADDR_CTRL) begin
         cfg_pair_enable <= write_data[0];
         cfg_all_stores <= write_data[1];
+        cfg_rsp_pair_disable <= write_data[2];
         cfg_train_enable <= write_data[3];
       end
       if (write_address == ADDR_THRESH) begin
@@ -171,7 +174,7 @@ module mrn_csr (
     read_value = '0;
     read_error = 1'b0;
     case (read_address)
-      ADDR_CTRL: read_value = {28'b0, cfg_train_enable, 1'b0, cfg_all_stores, cfg_pair_enable};
+      ADDR_CTRL: read_value = {28'b0, cfg_train_enable, cfg_rsp_pair_disable, cfg_all_stores, cfg_pair_enable};
       ADDR_THRESH: read_value = {25'b0, cfg_thresh_init, 1'b0, cfg_thresh_pair};
       ADDR_INFO: read_value = INFO_VALUE;
       ADDR_GROUPS: read_value = count_groups;

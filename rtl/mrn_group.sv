@@ -32,6 +32,7 @@ module mrn_group #(
   // configuration
   input  logic         cfg_pair_enable,
   input  logic         cfg_all_stores,
+  input  logic         cfg_rsp_pair_disable,
   input  logic [2:0]   cfg_thresh_pair,
 
   // prediction buffer
@@ -119,6 +120,7 @@ module mrn_group #(
     .rn_flush_delta        (rn_flush_delta),
     .cfg_pair_enable       (cfg_pair_enable),
     .cfg_all_stores        (cfg_all_stores),
+    .cfg_rsp_pair_disable  (cfg_rsp_pair_disable),
     .cfg_thresh_pair       (cfg_thresh_pair),
     .flush_q               (flush_q),
     .flush_delta_q         (flush_delta_q),

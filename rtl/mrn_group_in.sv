@@ -33,6 +33,7 @@ module mrn_group_in
   // configuration
   input  logic                      cfg_pair_enable,
   input  logic                      cfg_all_stores,
+  input  logic                      cfg_rsp_pair_disable,
   input  logic [2:0]                cfg_thresh_pair,
 
   output logic                      flush_q,
@@ -95,6 +96,7 @@ module mrn_group_in
   logic [3:0]       in_fb_id_next;
   logic [5:0]       in_fb_sel;
   logic             pair_enable_q;
+  logic             rsp_pair_disable_q;
   logic             all_stores_q;
   logic [2:0]       thresh_pair_q;
 
@@ -133,6 +135,7 @@ module mrn_group_in
   // sampled with the group at its accept edge
   always_ff @(posedge clk) begin
     pair_enable_q <= cfg_pair_enable;
+    rsp_pair_disable_q <= cfg_rsp_pair_disable;
     all_stores_q <= cfg_all_stores;
     thresh_pair_q <= cfg_thresh_pair;
   end
@@ -392,7 +395,7 @@ module mrn_group_in
       store_kind[i] = in_kind[i] == KIND_STORE || in_kind[i] == KIND_PUSH || in_kind[i] == KIND_CALL;
       load_kind[i] = in_kind[i] == KIND_LOAD || in_kind[i] == KIND_POP || in_kind[i] == KIND_RET;
       candidate[i] = in_valid[i] && store_kind[i] && pairable[i] && (site_bit[i] || all_stores_q);
-      load_predicted[i] = in_valid[i] && load_kind[i] && pairable[i] && pair_enable_q && predicted[i];
+      load_predicted[i] = in_valid[i] && load_kind[i] && pairable[i] && pair_enable_q && predicted[i] && !(rsp_pair_disable_q && rsp_base[i]);
     end
 
     for (int i = 0; i < SLOTS; i++) begin

@@ -94,6 +94,7 @@ module shrimp_mrn (
   // configuration
   logic         cfg_pair_enable;
   logic         cfg_all_stores;
+  logic         cfg_rsp_pair_disable;
   logic         cfg_train_enable;
   logic [2:0]   cfg_thresh_pair;
   logic [2:0]   cfg_thresh_init;
@@ -178,6 +179,7 @@ module shrimp_mrn (
     .rn_flush_delta  (rn_flush_delta),
     .cfg_pair_enable (cfg_pair_enable),
     .cfg_all_stores  (cfg_all_stores),
+    .cfg_rsp_pair_disable (cfg_rsp_pair_disable),
     .cfg_thresh_pair (cfg_thresh_pair),
     .flush_q         (flush_q),
     .pb_read_id_a    (pb_read_id_a),
@@ -322,6 +324,7 @@ module shrimp_mrn (
     .count_displaced  (count_displaced),
     .cfg_pair_enable  (cfg_pair_enable),
     .cfg_all_stores   (cfg_all_stores),
+    .cfg_rsp_pair_disable (cfg_rsp_pair_disable),
     .cfg_train_enable (cfg_train_enable),
     .cfg_thresh_pair  (cfg_thresh_pair),
     .cfg_thresh_init  (cfg_thresh_init)

@@ -7,6 +7,24 @@ synth = "build/shrimp_mrn/1_synth.v"
 odb = "build/shrimp_mrn/6_final.odb"
 gds = "build/shrimp_mrn/6_final.gds"
 
+# release 1.2 holds release 1.1's slack goals and must come in under its
+# cell area (8,939.8 um2) and power at TT (77.48 mW), spare cells included
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.004
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8800
+
+[[goal]]
+figure = "power_mw"
+max = 77.4
+
 # power on the workload run, fed at the bump array that the floorplan assumes
 # (a 50 um array of 16 um pads on M7 for each rail, VSS offset by 25 um both
 # ways, from the core's lower-left corner). the feed points are the M7 straps

@@ -41,6 +41,7 @@ package mrn_tb_pkg;
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_0009;
   localparam logic [31:0] CTRL_ALL_STORES = 32'h0000_000B;
+  localparam logic [31:0] CTRL_RSP_PAIR_DISABLE = 32'h0000_0004;
   localparam logic [31:0] THRESH_RESET = 32'h0000_0044;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
