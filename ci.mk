@@ -19,8 +19,8 @@ store-file-test:
 
 ci-checks: check-4state check-4state-cases check-gds-layers-cases check-floorplan-chain-case
 
-ci-early: $(RUN_DIR)/3_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/3_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early
+ci-early: $(RUN_DIR)/3_3_spares.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/3_3_spares.odb -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early
 
 # parts run side by side
 # CI_THREADS splits into a sign-off lane, for the sign-off groups and later the
@@ -77,12 +77,16 @@ ci-part/flow-cases: ci-part/synth
 ci-part/floorplan: ci-part/place
 	$(call ci_part,floorplan,$(flow_make) -o $(RUN_DIR)/3_place.odb check-floorplan check-floorplan-cases check-floorplan-chain-case)
 
-ci-part/early: ci-part/place
-	$(call ci_part,early,$(ci_make) SIGNOFF_JOBS=$(CI_EARLY_JOBS) -o $(RUN_DIR)/3_place.odb ci-early)
+ci-part/spares: ci-part/place
+	$(call ci_part,spares,$(flow_make) -o $(RUN_DIR)/3_place.odb spares check-spares check-spares-cases check-floorplan-spare-case \
+	  SPARES_DB=$(RUN_DIR)/3_3_spares.odb SPARES_CHAIN_LIST=$(RUN_DIR)/scan_chains.txt)
+
+ci-part/early: ci-part/spares
+	$(call ci_part,early,$(ci_make) SIGNOFF_JOBS=$(CI_EARLY_JOBS) -o $(RUN_DIR)/3_3_spares.odb ci-early)
 
 # the kit comes first, then the parts in this order: the flow and the
 # sign-off groups take longest
-CI_PARTS = synth signoff place early floorplan flow-cases store-file four-state kit-qa gds-cases
+CI_PARTS = synth signoff place spares early floorplan flow-cases store-file four-state kit-qa gds-cases
 
 .PHONY: $(addprefix ci-part/,$(CI_PARTS))
 ci-parts: $(addprefix ci-part/,$(CI_PARTS))

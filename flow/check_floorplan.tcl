@@ -502,14 +502,36 @@ proc source_port {iterm} {
   return ""
 }
 
+# spare flops stay out of the chains, with SE on their cluster's tie-low cell
+proc tie_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [[[$driver getInst] getMaster] getName]
+    }
+  }
+  return ""
+}
+
 set plain {}
 set scan 0
 set wrong_enable 0
 set gates 0
 set wrong_test 0
+set spare_flops {}
+set spares_untied 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+    set tie [tie_driver [$inst findITerm SE]]
+    if {$tie eq "" || ![string match TIELO* $tie]} {
+      incr spares_untied
+    }
+  } elseif {[string match SDFH* $master]} {
     incr scan
     if {[source_port [$inst findITerm SE]] ne "scan_en"} {
       incr wrong_enable
@@ -639,8 +661,14 @@ set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 set unchained 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![string match *_reset_sync.* [$inst getName]] &&
-      ![dict exists $members $inst]} {
+      ![string match spare_* [$inst getName]] && ![dict exists $members $inst]} {
     incr unchained
+  }
+}
+set spares_chained 0
+foreach inst $spare_flops {
+  if {[dict exists $members $inst]} {
+    incr spares_chained
   }
 }
 puts "FIGURE scan_chains $complete"
@@ -651,5 +679,7 @@ result scan.chains [expr {[llength $problems] == 0 && $complete == $chain_count}
 result scan.balance [expr {$longest - $shortest <= 1 && $shortest > 0}] "chains of $shortest to $longest flops"
 result scan.synchronizers [expr {$synchronizers == 0}] "$synchronizers reset synchronizer flops in the chains"
 result scan.coverage [expr {$unchained == 0}] "$unchained scan flops outside the chains"
+result scan.spares [expr {$spares_untied == 0 && $spares_chained == 0}] \
+  "[llength $spare_flops] spare flops, $spares_untied with SE not on a tie-low cell, $spares_chained in the chains"
 
 finish

@@ -67,6 +67,15 @@ export V6_CUT_PITCH = 0.08 0.08
 export PLACE_DENSITY = 0.50
 export CLOCK_WIRE_LAYER = M5
 
+# spare cells
+# clusters on a grid over the core, kept this far (um) from the axi_clk_en
+# path, the clk root and the AXI clock gate. the keep-out is wider than
+# release 1.1's 3 um, because the path's hold cells and the tree's root
+# buffer are placed after the spares.
+export SPARE_PITCH = 25
+export SPARE_KEEP_OUT = 5
+export SPARE_CELLS = $(foreach cell,INVx2 INVx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 SDFHx1 SDFHx1,$(cell)_ASAP7_75t_$(PRIMARY_VT))
+
 # scan
 export SCAN_CHAINS = 16
 export SCAN_OUT_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT)
@@ -75,8 +84,16 @@ export SCAN_OUT_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT)
 export CTS_BUFFERS = BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT)
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT)
 export CTS_MAX_FANOUT = 12
+# um of clock wire on each layer in release 1.0's routed block (6_final.def
+# of e3faf9b, pin stubs included), by which the tree stage weighs the layers'
+# resistance and capacitance
+export CLOCK_LAYER_LENGTHS = M2 6144 M3 8353 M4 11777 M5 7129 M6 2369 M7 402
 export SETUP_MARGIN = 0
-export HOLD_MARGIN = 15
+export HOLD_MARGIN = 10
+# hold repair may take the kit's delay cells, which the synthesis dont-use
+# list bars, except on the axi_clk_en path (flow/corners.tcl)
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_PHASE_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT)
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -86,6 +103,10 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # empty, so the lower layers get less of their capacity and the upper ones more
 export ROUTING_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export SLEW_MARGIN = 30
+# the axi_clk_en path must read this much setup slack (ps) at SS at global
+# route before the block is routed: the goal of 4 ps and the 7.7 ps by which
+# the flow's reference pin read the path better than sign-off's in release 1.0
+export PHASE_SETUP_MIN = 12
 export CAP_MARGIN = 20
 export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -97,10 +118,10 @@ export ECO_SETUP_MARGIN = 65
 export ECO_SLEW_MARGIN = 10
 # the clock trim aims 10 ps under the plan's 60 ps skew of clk at SS
 export ECO_CLOCK_SKEW = 50
-# hold at FF is repaired to this slack, which the flow's FF session and
-# sign-off read alike on the routed database of 29b54f0 (5.1 ps each)
-export ECO_HOLD_MARGIN = 5
-export ECO_REROUTE_REACH = 3
+# hold at FF is repaired to the goal of 5 ps and the drop from this stage's
+# estimate to the extracted block, at least 10 ps: on the closure's run 3 a
+# repair to 5 ps read +3.6 ps once its buffers were routed and extracted
+export ECO_HOLD_MARGIN = 10
 # a hold cell on a path under the setup margin may go to SLVT while its hold
 # slack stays at this or more, the hold margin and 3 ps for the hold repair's
 # own estimate

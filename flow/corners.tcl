@@ -34,19 +34,3 @@ proc read_built_constraints {} {
   set shift_ports [get_ports -filter "direction == input && name != axi_rst_n" {scan_in* axi_*}]
   set_input_delay -add_delay {*}[at_mean_arrival clk] -min 0 $shift_ports
 }
-
-# hold repair with both corners loaded, and without the registers of clk_axi,
-# whose latency up to its gate then comes from SS at FF as well. in the
-# closure run that took 1,315 hold cells onto the paths into the 82 clk_axi
-# registers. flow/hold_ff.tcl repairs them afterwards with FF alone.
-proc repair_hold_both_corners {} {
-  set axi_registers [all_registers -clock clk_axi]
-  set_false_path -hold -to $axi_registers
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-  unset_path_exceptions -hold -to $axi_registers
-}
-
-proc repair_hold_axi_at_ff {stage} {
-  set ::env(HOLD_STAGE) $stage
-  exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/hold_ff.tcl >@ stdout 2>@ stderr
-}

@@ -1,11 +1,14 @@
 source flow/load.tcl
 source flow/corners.tcl
+source flow/hold.tcl
+source flow/clock_wires.tcl
 
 read_views
 read_corner_views
-read_db $results/3_place.odb
+read_db $results/3_3_spares.odb
 read_constraints
 set_wire_parasitics
+set_clock_wire_rc
 set_dont_use $::env(SYNTH_DONT_USE)
 set block [ord::get_db_block]
 
@@ -35,12 +38,25 @@ if {[llength $macro_clocks] == 0} {
 
 # clock tree
 # one tree from clk through the axi clock gate and the inserted gates, in
-# buffers of the first flavour, with wires estimated on CLOCK_WIRE_LAYER.
+# buffers of the first flavour, with wires estimated as set_clock_wire_rc
+# gives them.
 # the builder leaves a gated net of up to 200 sinks unclustered and splits it
 # only down to 15 sinks a leaf. each store-file entry gate drives 56 flops
 # spread across the store file, and leaves of that size ran to 94 ps of slew
 # at TT, so a design fanout limit, which the builder also takes as its leaf
 # size, is held while the tree is built.
+# spare flops
+# the tree builder moves their clock pins onto its leaves, which a
+# do-not-touch cell refuses (ODB-0370), so their mark is lifted until every
+# register is on its leaf
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 set_max_fanout $::env(CTS_MAX_FANOUT) [current_design]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
@@ -240,6 +256,10 @@ foreach inst [$block getInsts] {
     puts "register [[$iterm getInst] getName] moved to leaf [[lindex $best 1] getName]"
     incr lifted
   }
+}
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
 
 # scan order by leaf

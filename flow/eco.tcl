@@ -178,5 +178,6 @@ close $fd
 
 exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_apply.tcl >@ stdout 2>@ stderr
 
-# hold, with buffers where a swap cannot serve
+# hold, with buffers where a swap cannot serve, and their route
 exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_hold.tcl >@ stdout 2>@ stderr
+exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_route.tcl >@ stdout 2>@ stderr

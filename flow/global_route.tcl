@@ -1,11 +1,14 @@
 source flow/load.tcl
 source flow/corners.tcl
+source flow/hold.tcl
+source flow/clock_wires.tcl
 
 read_views
 read_corner_views
 read_db $results/4_cts.odb
 read_built_constraints
 set_wire_parasitics
+set_clock_wire_rc
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # layers
@@ -101,6 +104,24 @@ report_checks -path_delay max -scenes ss -group_path_count 3 -endpoint_path_coun
 report_checks -path_delay min -scenes ff -group_path_count 3 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1
 utl::teeFileEnd
+
+# axi_clk_en path
+# the port path with the narrowest window: a run that reads it under
+# PHASE_SETUP_MIN at SS here is not routed.
+set phase_pin [get_pins -quiet -of_objects [get_cells u_clock_reset.axi_phase_q*] -filter "direction == input && name == D"]
+if {[llength $phase_pin] != 1} {
+  error "found [llength $phase_pin] data pins of the axi phase register"
+}
+set phase_setup [get_property $phase_pin slack_max]
+utl::teeFileBegin $reports/5_1_grt_phase.txt
+puts [format "%-24s %10.1f" "axi_clk_en setup ss" $phase_setup]
+report_checks -from [get_ports axi_clk_en] -path_delay max -scenes ss -format full_clock_expanded -digits 1
+report_checks -from [get_ports axi_clk_en] -path_delay min -scenes ff -format full_clock_expanded -digits 1
+utl::teeFileEnd
+if {$phase_setup < $::env(PHASE_SETUP_MIN)} {
+  write_db $results/5_1_grt_phase_short.odb
+  error [format "axi_clk_en reads %.1f ps of setup at SS, under %s ps, see %s" $phase_setup $::env(PHASE_SETUP_MIN) $reports/5_1_grt_phase.txt]
+}
 
 write_checkpoint 5_1_grt
 repair_hold_axi_at_ff 5_1_grt

@@ -11,9 +11,12 @@ foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)] {
 }
 read_db $results/$stage.odb
 source flow/corners.tcl
+source flow/hold.tcl
+source flow/clock_wires.tcl
 read_built_constraints
 set_dont_use $::env(SYNTH_DONT_USE)
 set_wire_parasitics
+set_clock_wire_rc
 set block [ord::get_db_block]
 
 if {$stage eq "5_1_grt"} {
@@ -31,7 +34,7 @@ if {$stage eq "5_1_grt"} {
 
 set cells_before [llength [$block getInsts]]
 set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_cells $::env(HOLD_MARGIN)
 detailed_placement
 if {$stage eq "5_1_grt"} {
   set congestion $reports/${stage}_hold_congestion.rpt

@@ -14,11 +14,11 @@ FINAL_GDS ?= $(RUN_DIR)/6_final.gds
   check-clock-tree check-clock-tree-cases check-floorplan-final check-floorplan-chain-case
 
 checks: check-4state check-4state-netlist check-4state-final check-scan check-gds-layers check-clock-tree check-floorplan-final \
-  check-views
+  check-views check-clock-tree-routed check-hold-cells check-spares
 	@echo "checks: every own check passed"
 
 checks-cases: check-4state-cases check-scan-cases check-gds-layers-cases check-clock-tree-cases check-floorplan-cases \
-  check-floorplan-chain-case check-views-cases
+  check-floorplan-chain-case check-floorplan-spare-case check-views-cases check-hold-cells-cases check-wires-cases check-spares-cases
 	@echo "checks-cases: every bad input was refused"
 
 $(CELL_MODELS): tests/cell_models.sh
@@ -143,6 +143,19 @@ check-floorplan-chain-case: $(RUN_DIR)/3_place.odb
 	    || { echo "broken_chain.odb was not refused for its chains"; exit 1; }; \
 	  echo "broken_chain.odb refused: $$(grep "^FAIL scan.chains:" $(REPORT_DIR)/check_floorplan_broken_chain.txt)"
 
+# a spare flop whose scan enable left its tie-low cell
+check-floorplan-spare-case: $(RUN_DIR)/3_3_spares.odb
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)/floorplan_cases
+	echo "set argv {$(RUN_DIR)/3_3_spares.odb $(CHECK_DIR)/floorplan_cases/untied_spare.odb}; source tests/cases/floorplan/untied_spare.tcl" \
+	  | $(OPENROAD) -no_splash -no_init -exit /dev/stdin > $(CHECK_DIR)/floorplan_cases/untied_spare.log 2>&1
+	@echo "set argv {-placed $(CHECK_DIR)/floorplan_cases/untied_spare.odb -floorplan $(RUN_DIR)/2_4_pins.odb \
+	  -settings flow/config.mk -pins flow/pins}; source flow/check_floorplan.tcl" \
+	  | $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) /dev/stdin > $(REPORT_DIR)/check_floorplan_untied_spare.txt 2>&1 \
+	  && { echo "untied_spare.odb passed the floorplan check"; exit 1; }; \
+	  grep -q "^FAIL scan.spares:" $(REPORT_DIR)/check_floorplan_untied_spare.txt \
+	    || { echo "untied_spare.odb was not refused for its spare flop"; exit 1; }; \
+	  echo "untied_spare.odb refused: $$(grep "^FAIL scan.spares:" $(REPORT_DIR)/check_floorplan_untied_spare.txt)"
+
 # hand-off views
 # the block's own report at each corner comes from the delivered netlist and
 # SPEF, for a sample of the ports of each interface of the RTL top
@@ -200,3 +213,84 @@ check-views-cases: $(HANDOFF_FILES) $(VIEW_TIMING)
 	  $(call check_views,$($(case)_VIEWS)) > $$report 2>&1 && { echo "$(case) passed the views check"; exit 1; }; \
 	  grep -q "^FAIL $($(case)_EXPECT)" $$report || { echo "$(case) was not refused for $($(case)_EXPECT)"; exit 1; }; \
 	  echo "$(case) refused: $$(grep -m 1 "^FAIL $($(case)_EXPECT)" $$report)";)
+
+# hold cells by class
+# the plan's limit counts every cell named hold*, from every stage
+HOLD_CELLS_DB ?= $(FINAL_DB)
+HOLD_CELL_LIMIT ?= 4000
+
+.PHONY: check-hold-cells check-hold-cells-cases
+
+hold_cells = echo "set argv {-db $(1) -limit $(HOLD_CELL_LIMIT)}; source tests/hold/hold_cells.tcl" \
+  | timeout 1200 $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) /dev/stdin
+
+check-hold-cells:
+	@mkdir -p $(REPORT_DIR)
+	$(call hold_cells,$(HOLD_CELLS_DB)) 2>&1 | tee $(REPORT_DIR)/check_hold_cells.txt
+
+# each generator writes a copy of the database with one fault, and the line
+# that the check must fail on is given in the generator
+check-hold-cells-cases:
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)/hold_cases
+	@for case in $(wildcard tests/cases/hold/*.tcl); do \
+	  name=$$(basename $$case .tcl); database=$(CHECK_DIR)/hold_cases/$$name.odb; \
+	  report=$(REPORT_DIR)/check_hold_$$name.txt; expect=$$(sed -n 's|^# expect: ||p' $$case); \
+	  echo "set argv {$(HOLD_CELLS_DB) $$database}; source $$case" \
+	    | $(OPENROAD) -no_splash -no_init -exit /dev/stdin > $(CHECK_DIR)/hold_cases/$$name.log 2>&1 \
+	    || { echo "$$case did not write its database, see $(CHECK_DIR)/hold_cases/$$name.log"; exit 1; }; \
+	  $(call hold_cells,$$database) > $$report 2>&1 && { echo "$$case passed the hold cell check"; exit 1; }; \
+	  grep -q "^FAIL $$expect" $$report || { echo "$$case was not refused for $$expect"; exit 1; }; \
+	  echo "$$case refused: $$(grep -m 1 "^FAIL $$expect" $$report)"; \
+	done
+
+# routed wires
+# the signatures of the first session are compared with the wires that a
+# second session reads, which must be equal net for net
+WIRES_DB ?= $(FINAL_DB)
+WIRE_SIGNATURES = $(CHECK_DIR)/wires/signatures.txt
+WIRE_CASES = $(filter-out tests/cases/wires/compare.tcl,$(wildcard tests/cases/wires/*.tcl))
+
+.PHONY: check-wires check-wires-cases
+
+wires = echo "set argv {$(1)}; source tests/cases/wires/compare.tcl" \
+  | timeout 1200 $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS) /dev/stdin
+
+# the database is not a prerequisite, since make would build it
+write_wire_signatures = mkdir -p $(CHECK_DIR)/wires && $(call wires,-db $(WIRES_DB) -signatures $(WIRE_SIGNATURES) -write 1) \
+  > $(CHECK_DIR)/wires/signatures.log 2>&1 || { cat $(CHECK_DIR)/wires/signatures.log; exit 1; }
+
+check-wires:
+	@mkdir -p $(REPORT_DIR)
+	$(write_wire_signatures)
+	$(call wires,-db $(WIRES_DB) -signatures $(WIRE_SIGNATURES)) 2>&1 | tee $(REPORT_DIR)/check_wires.txt
+
+# each case edits one net in the second session and names it, and the check
+# must fail on that net alone
+check-wires-cases:
+	@mkdir -p $(REPORT_DIR)
+	$(write_wire_signatures)
+	@for case in $(WIRE_CASES); do \
+	  report=$(REPORT_DIR)/check_wires_$$(basename $$case .tcl).txt; \
+	  $(call wires,-db $(WIRES_DB) -signatures $(WIRE_SIGNATURES) -edit $$case) > $$report 2>&1 \
+	    && { echo "$$case passed the wire check"; exit 1; }; \
+	  edited=$$(sed -n 's/^wires case: edited //p' $$report); \
+	  test -n "$$edited" || { echo "$$case edited no net, see $$report"; exit 1; }; \
+	  line=$$(grep -m 1 "^FAIL wires.changed:" $$report); \
+	  case "$$line" in "FAIL wires.changed: 1 of "*" nets changed: $$edited") ;; \
+	    *) echo "$$case edited $$edited, but the check read: $$line"; exit 1;; esac; \
+	  echo "$$case refused: $$line"; \
+	done
+
+# clock tree before the eco stage's trim
+# the routed database with the extraction that the trim reads, against the
+# same limits as the tree and final databases. both corners are run before
+# the target fails, so that the report has the figures of each.
+ROUTED_DB ?= $(RUN_DIR)/5_2_route.odb
+ROUTED_SPEF ?= $(RUN_DIR)/5_3_eco_input.spef
+
+.PHONY: check-clock-tree-routed
+
+check-clock-tree-routed:
+	$(call clock_tree,routed,$(ROUTED_DB),SS,-spef $(ROUTED_SPEF)); slow=$$?; \
+	$(call clock_tree,routed,$(ROUTED_DB),FF,-spef $(ROUTED_SPEF)); fast=$$?; \
+	test $$slow -eq 0 -a $$fast -eq 0
