@@ -77,8 +77,10 @@ ci-part/flow-cases: ci-part/synth
 ci-part/floorplan: ci-part/place
 	$(call ci_part,floorplan,$(flow_make) -o $(RUN_DIR)/3_place.odb check-floorplan check-floorplan-cases check-floorplan-chain-case)
 
+# the checks do not name the database that they read, so it is made first
 ci-part/spares: ci-part/place
-	$(call ci_part,spares,$(flow_make) -o $(RUN_DIR)/3_place.odb spares check-spares check-spares-cases check-floorplan-spare-case \
+	$(call ci_part,spares,$(flow_make) -o $(RUN_DIR)/3_place.odb spares && \
+	  $(flow_make) -o $(RUN_DIR)/3_3_spares.odb check-spares check-spares-cases check-floorplan-spare-case \
 	  SPARES_DB=$(RUN_DIR)/3_3_spares.odb SPARES_CHAIN_LIST=$(RUN_DIR)/scan_chains.txt)
 
 ci-part/early: ci-part/spares

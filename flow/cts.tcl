@@ -428,7 +428,7 @@ report_corner_slack
 utl::teeFileEnd
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
-repair_hold_both_corners
+repair_hold_both_corners -placement
 
 # legal placement
 # no optimize_mirroring: it flipped three cells differently in two runs on

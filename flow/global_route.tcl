@@ -78,7 +78,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 # database of 29b54f0 two placement buffers that it left at 280 ps here came
 # to 346 ps once extracted, so slew is repaired again before hold.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_hold_both_corners
+repair_hold_both_corners -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -108,10 +108,7 @@ utl::teeFileEnd
 # axi_clk_en path
 # the port path with the narrowest window: a run that reads it under
 # PHASE_SETUP_MIN at SS here is not routed.
-set phase_pin [get_pins -quiet -of_objects [get_cells u_clock_reset.axi_phase_q*] -filter "direction == input && name == D"]
-if {[llength $phase_pin] != 1} {
-  error "found [llength $phase_pin] data pins of the axi phase register"
-}
+set phase_pin [phase_data_pin]
 set phase_setup [get_property $phase_pin slack_max]
 utl::teeFileBegin $reports/5_1_grt_phase.txt
 puts [format "%-24s %10.1f" "axi_clk_en setup ss" $phase_setup]
