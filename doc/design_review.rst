@@ -146,3 +146,43 @@ The plan's section on release 1.1 was reviewed once before work on the ECO began
      - moderate
      - The interface document says that bit 2 now acts and that reserved bits must be written 0, the integration notes name the change for software, and the ECO's design file names the patched RTL, model and testbench.
      - the ECO's bench on the RTL and, in the gate-level check, on the synthesised and final netlists, with ``test=axi`` expecting 0x0000_000F and the directed tests of bit 2
+
+Release 1.2
+-----------
+
+The plan's section on release 1.2, a new implementation of the whole block with release 1.1's function, fewer hold cells and spare cells, was reviewed once before work began, in one independent pass that had the requirements, the plan and the released repository. It worked cases in ordinary operation, at limits and mode changes, and against the budgets, and checked each fault against the run records and the kit's Liberty files. The five cases below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The post-route hold repair misses the hold goal. With the pre-route margin lowered, the eco stage repairs what routing leaves at its 5 ps margin on estimated parasitics. On the closure's run 3 such a repair read +5.1 ps in its session and +3.6 ps at FF once routed and extracted, under the goal of +5 ps.
+     - serious
+     - The eco stage's hold margin is the goal and the measured drop from its estimate to the extracted block, at least 10 ps (``ECO_HOLD_MARGIN``).
+     - the hold-margin trial's record, and the ``slack`` check and hold goal of sign-off
+   * - 23
+     - The incremental route was shown on scan-enable pins only. Release 1.1 routes the scan-enable nets again with its own, but the 10 ps margin trial of release 1.0 stopped on ``DRT-1231`` at a D pin (``u_group.s2_static_sync[2]``), and a lower margin puts eco buffers into every run, so one such stop ends the release build.
+     - serious
+     - The first run at the lower margin takes its eco buffers through the incremental route to sign-off. A new ``DRT-1231`` is diagnosed at its cause. The full-route fallback is no longer part of the eco stage, and a run that needed it would be a listed miss with its cost in setup.
+     - the hold-margin trial's record (route log, nets routed again, minutes)
+   * - 24
+     - The scan reorder is already spent as a lever. The tree stage has stitched the chains leaf by leaf since the closure (11,637 hold cells down to 8,826), so the 2,970 scan-link cells left come from the margin and from clock-to-Q against hold time and 10 ps, and a target of 4,000 rests on delay cells that no run had measured.
+     - serious
+     - The reorder is not counted on again. The margins per class and the cell target are confirmed by a trial with the kit's delay cells, taken to routed and extracted hold, before the full run.
+     - the hold-margin trial's record (hold cells by class after each stage, routed hold at FF), ``make check-hold-cells``
+   * - 25
+     - The ``axi_clk_en`` setup goal has 0.33 ps in hand. Release 1.1 read +4.330 ps. The respin builds the tree again and changes the hold cells, the path's setup moves by about 1 ps for each ps of clock arrival, and delay cells cost 2.0 to 2.2 ps at SS for each ps that they give at FF, against 1.7 to 1.9 for ``BUFx2``.
+     - serious
+     - The path's hold is met with ``BUFx2`` of the first flavour or SLVT, never with delay cells, and a run in which the flow reads the path under +12 ps at SS at global route is not routed.
+     - ``reports/5_1_grt_phase.txt`` and the stop of the global-route stage, and the setup goal of sign-off
+   * - 26
+     - Spare flops on the nearest leaf can be gated or on ``clk_axi``. The middle band holds 56-flop leaves behind the store-file entry gates, and the central gap holds the ``clk_axi`` registers. A spare flop there would be clocked only with an unrelated enable or at 400 MHz, and the tree stage hangs sinks on leaves after the tree is built.
+     - serious
+     - The spare flops are connected to ``clk`` before the tree is built, so that the builder places them on ungated branches of the register tree, and the spare view gives each flop's clock leaf.
+     - ``make check-spares`` (count, spacing, open outputs, ties, keep-out, chains, and the clock of each flop, with four bad inputs)

@@ -37,7 +37,9 @@ foreach type {-cell_delay -net_delay} {
 if {[dict get $options -spef] ne ""} {
   read_spef [dict get $options -spef]
 } else {
+  source flow/clock_wires.tcl
   set_wire_parasitics
+  set_clock_wire_rc
   estimate_parasitics -placement
 }
 
