@@ -215,3 +215,12 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - 0 (router), 0 judged (sign-off)
      - 8,940 (cells)
      - 64,974 placed
+   * - release 1.2 hold-cell trial at ed55543: make gds views from an empty build folder, stopped in the eco stage's incremental route (DRT-1231 on an untouched SDFHx1 SI pin); 3,494 hold cells; routed clk skew at SS 67.6 ps before the trim, 48.9 after (2026-12-22-hold-trial)
+     - trial
+     - +16.0 (axi_clk_en at global route)
+     - not read
+     - +10.0 (FF, eco estimate on extraction)
+     - not read
+     - not read
+     - not read
+     - not read

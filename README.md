@@ -48,13 +48,14 @@ The table gives release 1.0's figures until release 1.2 has its own. The SRAM ma
 | repeatability | | the release run and runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps, the SPEF in its date line | `runs/2026-12-21-release.rst` |
 | CI time | about 20 minutes | 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route, and 1,282 s on a clean clone of `838ad92` at 6 threads at low priority, beside release 1.1's release run | `.ci/run`, `make ci` |
 
-Open work on release 1.2:
+Open work on release 1.2 (first full pass at `ed55543`, `runs/2026-12-22-hold-trial.rst`):
 
-- Hold cells: release 1.0 placed 8,757, and release 1.2 must place at most 4,000. The tree and global-route stages repair hold to 15 ps because post-route hold buffers could not be routed incrementally (`DRT-1231`); a trial at 10 ps left 5,699 hold cells and read -5.3 ps routed (`runs/2026-12-21-release.rst`). The kit's delay cells are barred by the synthesis dont-use list (`*xp*`).
-- Setup at SS: release 1.1 read +4.330 ps on `axi_clk_en` to `u_clock_reset.axi_phase_q`, 0.33 ps over the goal of +4 ps; every other endpoint has about 52 ps. The input's budget leaves the narrowest window of all inputs between setup at SS and hold at FF (`runs/2026-12-21-release.rst`).
-- Clock: the routed skew of `clk` rests on the eco stage's clock trim (66.1 ps before it, 44.3 ps after, against the plan's 60 ps). The tree builder estimates every clock wire with the resistance and capacitance of M5 alone.
-- Spare cells: none yet.
-- Cell area and power at TT must come under release 1.1's 8,939.8 um2 and 77.48 mW.
+- Hold cells: the hold repair takes HB4xp67 delay cells (the `axi_clk_en` path BUFx2 only) at a pre-route margin of 10 ps. The first pass placed 3,356 hold cells at the tree stage, 3,436 after global route and 3,494 with the eco stage's 58 buffers (release 1.0: 8,757; limit 4,000). Their routed hold at FF and the drop by class were not read, since the eco route stopped.
+- Eco route: the incremental route of the eco buffers stopped with `DRT-1231` on the SI pin of an untouched `SDFHx1`, the same mechanism as release 1.1's scan-enable pins; taking off the wires of every net whose wire meets a pin away from its access point would touch 50,757 nets. No route of the eco buffers that completes has been found yet; the full-route fallback is not used.
+- Clock: the routed skew of `clk` at SS read 67.6 ps before the eco stage's trim and 48.9 ps after it, against the plan's 60 ps before the trim. The tree estimates clock wires with the layers' resistance and capacitance; the override output registers behind their clock gates arrive earliest.
+- `axi_clk_en`: +16.0 ps of setup at SS at global route, over the stage's 12 ps gate; no sign-off figure yet.
+- Spare cells: 41 clusters of 14 cells in the spare stage; their view and checks run in CI; no signed-off database holds them yet.
+- Setup, hold, cell area and power goals: no sign-off run of release 1.2 yet.
 
 ## Layout of the repository
 
