@@ -101,10 +101,10 @@ synth: $(RUN_DIR)/1_synth.v
 3_1_global_place_INPUTS = flow/global_place.tcl $(SDC_FUNC) $(RUN_DIR)/2_4_pins.odb $(REPORT_DIR)/1_synth_cells.txt
 3_2_scan_INPUTS = flow/scan.tcl $(RUN_DIR)/3_1_global_place.odb
 3_place_INPUTS = flow/place.tcl $(SDC_FUNC) $(RUN_DIR)/3_2_scan.odb
-4_cts_INPUTS = flow/cts.tcl flow/corners.tcl flow/hold.tcl flow/clock_wires.tcl flow/hold_ff.tcl $(SDC_FUNC) $(RUN_DIR)/3_3_spares.odb $(RUN_DIR)/scan_chains.txt
+4_cts_INPUTS = flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/hold.tcl flow/clock_wires.tcl flow/hold_ff.tcl $(SDC_FUNC) $(RUN_DIR)/3_3_spares.odb $(RUN_DIR)/scan_chains.txt
 5_1_grt_INPUTS = flow/global_route.tcl flow/corners.tcl flow/hold.tcl flow/clock_wires.tcl flow/hold_ff.tcl $(SDC_FUNC) $(RUN_DIR)/4_cts.odb
 5_2_route_INPUTS = flow/route.tcl $(RUN_DIR)/5_1_grt.odb
-5_3_eco_INPUTS = flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/hold.tcl flow/eco_route.tcl flow/wires.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_2_route.odb
+5_3_eco_INPUTS = flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/hold.tcl flow/eco_route.tcl flow/wires.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_2_route.odb
 6_final_INPUTS = flow/final.tcl flow/corner_report.tcl flow/bumps.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_3_eco.odb
 
 define openroad_stage
@@ -134,6 +134,8 @@ $(eval $(call openroad_stage,5_2_route,route))
 # detailed routing of the full block takes over an hour on eight threads
 $(RUN_DIR)/5_2_route.odb: private STAGE_TIMEOUT = 14400
 $(eval $(call openroad_stage,5_3_eco,eco))
+# the eco stage routes its buffers up to ECO_ROUTE_ATTEMPTS times
+$(RUN_DIR)/5_3_eco.odb: private STAGE_TIMEOUT = 10800
 $(eval $(call openroad_stage,6_final,final))
 
 floorplan: $(RUN_DIR)/2_4_pins.odb

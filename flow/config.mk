@@ -84,6 +84,10 @@ export SCAN_OUT_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT)
 export CTS_BUFFERS = BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT)
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT)
 export CTS_MAX_FANOUT = 12
+# the tree stage swaps tree cells by flavour until the estimated spread of
+# clk is within this (ps). routed, the trim's comment finds the spread some
+# 15 ps wider than estimated, and the plan allows 60 ps before any trim.
+export CTS_CLOCK_SKEW = 40
 # um of clock wire on each layer in release 1.0's routed block (6_final.def
 # of e3faf9b, pin stubs included), by which the tree stage weighs the layers'
 # resistance and capacitance
@@ -126,6 +130,10 @@ export ECO_HOLD_MARGIN = 10
 # slack stays at this or more, the hold margin and 3 ps for the hold repair's
 # own estimate
 export ECO_HOLD_KEEP = 8
+# routes of the eco buffers in all, where each route after the first takes
+# the net of the pin on which the one before stopped with DRT-1231 (a stop
+# cost 12 minutes in the release 1.2 trial)
+export ECO_ROUTE_ATTEMPTS = 5
 
 # bumps
 # the chip's bump array as the floorplan assumes it, to be confirmed by chip integration

@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/hold.tcl
 source flow/clock_wires.tcl
+source flow/clock_balance.tcl
 
 read_views
 read_corner_views
@@ -422,6 +423,21 @@ write_db $results/4_1_cts_tree.odb
 read_built_constraints
 estimate_parasitics -placement
 
+# balance
+# routed and extracted, the first full pass of release 1.2 read clk at SS
+# from 309.0 to 376.6 ps (67.6 ps of skew against the plan's 60), with the
+# override output registers behind the clock gates on the north edge
+# earliest, as the tree stage's estimate had them. tree cells are swapped by
+# flavour until the estimated spread is within CTS_CLOCK_SKEW, which leaves
+# room for the spread to grow once the tree is routed.
+set clock_sinks [clock_balance_sinks]
+lassign [clock_spread $clock_sinks] balance_min balance_max
+set balance_swaps [balance_clock $clock_sinks $::env(CTS_CLOCK_SKEW) "clock balance" {estimate_parasitics -placement}]
+lassign [clock_spread $clock_sinks] balanced_min balanced_max balance_early balance_late
+puts [format "clock balance: clk %.1f to %.1f ps (%.1f ps) before, %.1f to %.1f ps (%.1f ps) after %d swaps" \
+  $balance_min $balance_max [expr {$balance_max - $balance_min}] \
+  $balanced_min $balanced_max [expr {$balanced_max - $balanced_min}] [llength $balance_swaps]]
+
 utl::teeFileBegin $reports/4_cts_before_repair.txt
 report_clock_skew -setup -digits 1
 report_corner_slack
@@ -445,6 +461,11 @@ puts "delay buffers taken out   $unpadded"
 puts "macro clock buffers       $macro_buffers"
 puts "registers moved to leaves $lifted"
 puts "scan links on one leaf    $same_after of $links_after ($same_before before)"
+puts [format "clk spread before balance %.1f ps (%.1f to %.1f)" [expr {$balance_max - $balance_min}] $balance_min $balance_max]
+puts [format "clk spread after balance  %.1f ps (%.1f to %.1f)" [expr {$balanced_max - $balanced_min}] $balanced_min $balanced_max]
+puts "tree cells swapped        [llength $balance_swaps]"
+puts "earliest sink             [get_full_name $balance_early]"
+puts "latest sink               [get_full_name $balance_late]"
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_clock_latency -clocks clk -digits 1

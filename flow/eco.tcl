@@ -180,4 +180,21 @@ exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREA
 
 # hold, with buffers where a swap cannot serve, and their route
 exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_hold.tcl >@ stdout 2>@ stderr
-exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_route.tcl >@ stdout 2>@ stderr
+# a route that stops with DRT-1231 is run again with the stopped pin's net
+# among the nets without wires, up to ECO_ROUTE_ATTEMPTS routes in all
+file delete -force $results/5_3_eco_route_retry.txt $reports/5_3_eco_route_attempts.txt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) \
+      flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
+    break
+  }
+  set retry 0
+  if {[file exists $results/5_3_eco_route_retry.txt]} {
+    set fd [open $results/5_3_eco_route_retry.txt]
+    set retry [llength [split [string trim [read $fd]] "\n"]]
+    close $fd
+  }
+  if {$retry < $attempt || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "eco route: attempt $attempt stopped without a net to route again or at the last attempt: $message"
+  }
+}
