@@ -80,6 +80,11 @@ set hold_swaps 0
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
   foreach pin [[$path_end path] pins] {
+    # a port has no cell of its own: get_cells -of_objects on the clk port
+    # gave the two tree cells on its net once the tree stage balanced clk
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
     set cell [get_cells -of_objects $pin]
     if {![string match hold* [get_full_name $cell]] || [get_property $pin direction] ne "output"} {
       continue

@@ -6,7 +6,8 @@
 # grt: 5_1_grt.odb routed globally again as the flow does, with its parasitic
 # estimate. route: 5_2_route.odb with the eco stage's input extraction.
 # writes endpoint, hold slack, capture clock delay (late), launch clock
-# latency and data arrival (early), in ps, for every endpoint under 40 ps of hold slack.
+# latency and data arrival (early), in ps, and the startpoint, for every
+# endpoint under 40 ps of hold slack.
 source flow/load.tcl
 read_views
 foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)] {
@@ -43,7 +44,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
   set capture [sta::time_sta_ui [$path target_clk_delay]]
   set launch [sta::time_sta_ui [$path source_clk_latency]]
   set arrival [sta::time_sta_ui [$path data_arrival_time]]
-  puts $out [format "%s\t%.2f\t%.2f\t%.2f\t%.2f" $endpoint $slack $capture $launch $arrival]
+  set startpoint [get_full_name [get_property $path startpoint]]
+  puts $out [format "%s\t%.2f\t%.2f\t%.2f\t%.2f\t%s" $endpoint $slack $capture $launch $arrival $startpoint]
   incr count
 }
 close $out
