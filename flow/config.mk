@@ -126,6 +126,10 @@ export ECO_CLOCK_SKEW = 50
 # estimate to the extracted block, at least 10 ps: on the closure's run 3 a
 # repair to 5 ps read +3.6 ps once its buffers were routed and extracted
 export ECO_HOLD_MARGIN = 10
+# corners at which the eco stage repairs hold, each in a session of its own.
+# FF alone: on the second pass of release 1.2 sign-off read the least hold
+# at SS +18.2 ps and at TT +14.9 ps, over the margin
+export ECO_HOLD_CORNERS = FF
 # a hold cell on a path under the setup margin may go to SLVT while its hold
 # slack stays at this or more, the hold margin and 3 ps for the hold repair's
 # own estimate

@@ -8,10 +8,13 @@ foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
   read_liberty $lib
 }
 read_db $results/6_final.odb
+# the wires before the constraints, as sign-off reads them: the port budgets
+# count from the register that the constraints find nearest the mean clock
+# arrival when they are read
+read_spef $results/6_final.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
 
 set name [string tolower $corner]
 utl::teeFileBegin $reports/6_final_$name.txt

@@ -184,7 +184,36 @@ close $fd
 exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_apply.tcl >@ stdout 2>@ stderr
 
 # hold, with buffers where a swap cannot serve, and their route
-exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_hold.tcl >@ stdout 2>@ stderr
+# a session for each corner, FF first. the first full pass of release 1.2
+# with FF alone read hold at SS at -0.2 ps on the final database, on
+# u_group.u_store_file.free_preg_q[7], whose capture clock comes later at SS.
+set hold_input 5_3_eco_swapped
+set hold_nets [dict create]
+set fd [open $reports/5_3_eco_hold.txt w]
+foreach corner $::env(ECO_HOLD_CORNERS) {
+  set label [string tolower $corner]
+  exec env HOLD_CORNER=$corner HOLD_INPUT=$hold_input [info nameofexecutable] -no_splash -no_init -exit \
+    -threads $::env(NUM_THREADS) flow/eco_hold.tcl >@ stdout 2>@ stderr
+  set nets_fd [open $results/5_3_eco_hold_nets_$label.txt]
+  foreach name [split [string trim [read $nets_fd]] "\n"] {
+    if {$name ne ""} {
+      dict set hold_nets $name 1
+    }
+  }
+  close $nets_fd
+  set report_fd [open $reports/5_3_eco_hold_$label.txt]
+  puts $fd "$corner"
+  puts -nonewline $fd [read $report_fd]
+  close $report_fd
+  set hold_input 5_3_eco_hold_$label
+}
+close $fd
+file copy -force $results/$hold_input.odb $results/5_3_eco_hold.odb
+set fd [open $results/5_3_eco_hold_nets.txt w]
+foreach name [dict keys $hold_nets] {
+  puts $fd $name
+}
+close $fd
 # a route that stops with DRT-1231 is run again with the stopped pin's net
 # among the nets without wires, up to ECO_ROUTE_ATTEMPTS routes in all
 file delete -force $results/5_3_eco_route_retry.txt $reports/5_3_eco_route_attempts.txt
