@@ -122,6 +122,9 @@ export ECO_SETUP_MARGIN = 65
 export ECO_SLEW_MARGIN = 10
 # the clock trim aims 10 ps under the plan's 60 ps skew of clk at SS
 export ECO_CLOCK_SKEW = 50
+# flavour of the tree's leaf buffers after routing, for their internal power
+# (flow/clock_trim.tcl); empty keeps them
+export ECO_CLOCK_LEAF_VT = R
 # hold at FF is repaired to the goal of 5 ps and the drop from this stage's
 # estimate to the extracted block, at least 10 ps: on the closure's run 3 a
 # repair to 5 ps read +3.6 ps once its buffers were routed and extracted
