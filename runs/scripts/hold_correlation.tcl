@@ -21,9 +21,9 @@ if {$stage eq "grt"} {
 } else {
   error "HOLD_STAGE must be grt or route, not $stage"
 }
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+# parasitics before the constraints, as sign-off reads them, since the port
+# budgets count from the register that the constraints find nearest the
+# mean clock arrival when they are read
 if {$stage eq "grt"} {
   set_wire_parasitics
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -36,6 +36,9 @@ if {$stage eq "grt"} {
 } else {
   read_spef $results/5_3_eco_input.spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set out [open $::env(HOLD_OUT) w]
 set count 0
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 40] {
