@@ -502,6 +502,285 @@ Every view of the block is written again for release 1.1 and kept beside release
      - 
      - up to 9.9 ps at SS, 7.1 ps at TT and 5.6 ps at FF, on the setup constraint of ``rn_pos[13]``, whose net the ECO's route lengthened by 2.6 fF; the LEF abstract is unchanged
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of the whole block with release 1.1's function (``CTRL.rsp_pair_disable`` acts as in release 1.1, see Release 1.1 above). It is built and signed off from main by ``make signoff``; the figures in the sections above Release 1.1 are release 1.0's, and this section gives what changes for the chip team.
+
+Outline, pins and LEF
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pin order and places, the macro places and orientations and the power grid are release 1.0's, and ``views/shrimp_mrn.lef`` is release 1.0's abstract, unchanged. The sign-off's rebuilt check compares it with the abstract that the release 1.2 build writes. A top that took release 1.0 or 1.1 takes release 1.2 with no change to its floorplan, pin assignment or power connection. The clocks, resets, port budgets, modes and the constraints of both modes are the same.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+``views/shrimp_mrn_SS.lib``, ``_TT.lib`` and ``_FF.lib`` are release 1.2's, written by ``make views`` (``flow/views.tcl``) from the final database of the run named below. They hold the same cells, pins, arcs and tables as release 1.1's models in ``views/eco1/`` at ``838ad92``; only the values differ. ``runs/scripts/lib_diff.py`` compares two models table by table and gives the largest difference with its place:
+
+``python3 runs/scripts/lib_diff.py OLD NEW --groups`` on release 1.1's models (``git show 838ad92:views/eco1/shrimp_mrn_SS.lib`` and the others) and release 1.2's found the same 4,428 tables in the same places at each corner. The largest difference is on the setup constraint of ``rn_free_preg[12]``: 164.4 ps at SS, 128.2 ps at TT and 108.7 ps at FF. By port group, arc and table, in ps, release 1.2 minus release 1.1 (mean over every value of the group's tables; the output transitions moved by 3.5 ps at most and are left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - table
+     - tables
+     - SS, largest / mean
+     - TT, largest / mean
+     - FF, largest / mean
+   * - ``axi_*``
+     - hold
+     - ``fall_constraint``
+     - 38
+     - 110.0 / -66.5
+     - 69.9 / -42.8
+     - 50.0 / -31.2
+   * - ``axi_*``
+     - hold
+     - ``rise_constraint``
+     - 38
+     - 60.5 / -22.0
+     - 40.3 / -14.5
+     - 31.1 / -13.5
+   * - ``axi_*``
+     - clock to output
+     - ``cell_fall``
+     - 39
+     - 39.7 / +16.7
+     - 24.3 / +9.7
+     - 15.7 / +4.9
+   * - ``axi_*``
+     - clock to output
+     - ``cell_rise``
+     - 39
+     - 40.7 / +15.9
+     - 24.7 / +9.4
+     - 18.1 / +4.8
+   * - ``axi_*``
+     - setup
+     - ``fall_constraint``
+     - 39
+     - 149.8 / +76.1
+     - 95.0 / +48.2
+     - 65.3 / +34.5
+   * - ``axi_*``
+     - setup
+     - ``rise_constraint``
+     - 39
+     - 71.8 / +31.5
+     - 43.6 / +18.6
+     - 33.0 / +16.2
+   * - ``clk``
+     - clock tree, late
+     - ``cell_fall``
+     - 1
+     - 20.4 / +20.4
+     - 9.7 / +9.7
+     - 3.9 / +3.9
+   * - ``clk``
+     - clock tree, late
+     - ``cell_rise``
+     - 1
+     - 19.7 / +19.7
+     - 11.0 / +11.0
+     - 5.0 / +5.0
+   * - ``clk``
+     - clock tree, early
+     - ``cell_fall``
+     - 1
+     - 7.0 / +7.0
+     - 3.8 / +3.8
+     - 4.5 / +4.5
+   * - ``clk``
+     - clock tree, early
+     - ``cell_rise``
+     - 1
+     - 10.5 / +10.5
+     - 6.0 / +6.0
+     - 4.8 / +4.8
+   * - ``fb_*``
+     - hold
+     - ``fall_constraint``
+     - 47
+     - 88.4 / -60.4
+     - 56.2 / -37.3
+     - 37.8 / -24.6
+   * - ``fb_*``
+     - hold
+     - ``rise_constraint``
+     - 47
+     - 51.8 / -24.2
+     - 33.8 / -15.7
+     - 24.2 / -11.5
+   * - ``fb_*``
+     - setup
+     - ``fall_constraint``
+     - 47
+     - 93.9 / +65.5
+     - 59.0 / +40.5
+     - 40.0 / +26.8
+   * - ``fb_*``
+     - setup
+     - ``rise_constraint``
+     - 47
+     - 57.8 / +29.2
+     - 37.1 / +18.7
+     - 26.6 / +13.6
+   * - ``ls_*``
+     - hold
+     - ``fall_constraint``
+     - 226
+     - 84.3 / -42.0
+     - 52.9 / -25.1
+     - 35.6 / -16.2
+   * - ``ls_*``
+     - hold
+     - ``rise_constraint``
+     - 226
+     - 72.5 / -8.8
+     - 48.4 / -5.0
+     - 34.4 / -3.8
+   * - ``ls_*``
+     - clock to output
+     - ``cell_fall``
+     - 19
+     - 62.5 / +28.1
+     - 40.6 / +17.3
+     - 28.3 / +11.8
+   * - ``ls_*``
+     - clock to output
+     - ``cell_rise``
+     - 19
+     - 58.2 / +27.4
+     - 39.6 / +17.3
+     - 29.8 / +12.2
+   * - ``ls_*``
+     - setup
+     - ``fall_constraint``
+     - 226
+     - 92.2 / +45.6
+     - 64.5 / +27.7
+     - 49.5 / +17.8
+   * - ``ls_*``
+     - setup
+     - ``rise_constraint``
+     - 226
+     - 101.8 / +11.6
+     - 70.3 / +6.9
+     - 52.7 / +5.1
+   * - ``ov_*``
+     - clock to output
+     - ``cell_fall``
+     - 180
+     - 94.6 / +18.2
+     - 64.4 / +12.9
+     - 49.5 / +11.1
+   * - ``ov_*``
+     - clock to output
+     - ``cell_rise``
+     - 180
+     - 87.0 / +17.4
+     - 63.7 / +12.9
+     - 51.9 / +11.3
+   * - ``rn_*``
+     - hold
+     - ``fall_constraint``
+     - 555
+     - 139.4 / -51.8
+     - 92.4 / -30.4
+     - 64.0 / -18.7
+   * - ``rn_*``
+     - hold
+     - ``rise_constraint``
+     - 555
+     - 131.8 / -20.1
+     - 84.2 / -11.5
+     - 57.4 / -7.1
+   * - ``rn_*``
+     - clock to output
+     - ``cell_fall``
+     - 1
+     - 40.1 / +40.0
+     - 26.3 / +26.3
+     - 19.1 / +19.1
+   * - ``rn_*``
+     - clock to output
+     - ``cell_rise``
+     - 1
+     - 32.7 / +32.6
+     - 23.9 / +23.9
+     - 18.8 / +18.8
+   * - ``rn_*``
+     - setup
+     - ``fall_constraint``
+     - 555
+     - 164.4 / +57.0
+     - 128.2 / +33.6
+     - 108.7 / +20.4
+   * - ``rn_*``
+     - setup
+     - ``rise_constraint``
+     - 555
+     - 163.8 / +24.9
+     - 119.7 / +14.1
+     - 97.6 / +8.6
+   * - ``rst_*``
+     - setup
+     - ``fall_constraint``
+     - 1
+     - 12.9 / -12.9
+     - 10.2 / -10.2
+     - 9.4 / -9.4
+   * - ``rst_*``
+     - setup
+     - ``rise_constraint``
+     - 1
+     - 12.8 / -12.8
+     - 10.3 / -10.3
+     - 9.3 / -9.3
+
+What the chip team sees: the inputs' setup constraints grew and their hold constraints shrank by about as much, because the hold cells behind the input ports are now ``HB4xp67`` delay cells, which give more delay at SS for each ps of hold at FF than ``BUFx2``. The block still meets every port budget of the specification at SS with the constraints as they were (release 1.2 full run record, Sign-off); a parent that times the model sees the larger setup constraints against its own budgets. The clock-to-output arcs grew by 17 ps on the mean at SS, up to 94.6 ps on single ``ov_*`` outputs, whose cause was not analysed, and the clock tree paths at the ``clk`` pin by 7 to 20 ps, as the tree's insertion delay grew (the plan, Release 1.2, Clock tree). The reset inputs' setup constraints shrank by 12.9 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched again leaf by leaf after the tree, as in release 1.0, so the order differs from release 1.1's. The spare flops are in no chain: 8,071 scan flops stand in sixteen chains. Test patterns for release 1.2 must be generated from its own chain list, ``build/shrimp_mrn/4_cts_scan_chains.txt`` after ``make cts``.
+
+Spare cells and metal-only ECOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block carries 41 clusters of spare cells on a 25 um grid (the plan, Release 1.2, Spare cells). ``views/shrimp_mrn_spares.txt``, written by ``make spares-view`` (``flow/spares_view.tcl``) from the fifth pass's final database, and its copy in ``build/shrimp_mrn/handoff/`` (``make handoff``) give each spare's instance, cell, place and orientation, and for each flop its clock leaf and the tree cells above it. The spare flops hang on ungated leaves of ``clk``, so a flop that a fix takes needs no clock change. A metal-only ECO takes spares from the nearest cluster: it disconnects the inputs it needs from the cluster's tie nets, connects them and the spare's output to the design, destroys the wires of every net it touched and routes them again among the wires that stay, as the eco stage routes its hold buffers (``flow/eco_route.tcl``). The base layers of every cell stay as they are. Each fix then goes through sign-off like any release.
+
+Power and IR
+~~~~~~~~~~~~
+
+Sign-off figures of the fifth pass (release 1.2 full run record), against release 1.0's above and release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power at TT, workload run
+     - 77.48 mW
+     - 77.37 mW
+   * - of it: macros (estimate), clock, registers, other logic
+     - 
+     - 58.88, 6.56, 6.46, 5.47 mW
+   * - leakage
+     - 
+     - 1.37 mW
+   * - static drop, worst rail
+     - 
+     - 1.89% (13.2 mV), within the 3% that the block and the chip's grid share
+   * - cell area
+     - 8,939.8 um2
+     - 8,762.3 um2, 574 spare cells included
+
+The bump array, feed points and the split of the drop limit between the block and the chip's grid are release 1.0's (Power above). The spare cells take 0.08 mW, nearly all of it in the 82 spare flops' clock pins (sign-off's power of each instance, second pass). A spare that a metal-only ECO takes into use adds its own switching.
+
 Not checked
 -----------
 

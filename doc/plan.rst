@@ -465,3 +465,96 @@ The ECO's sign-off configuration is ``signoff/shrimp_mrn_eco1.toml``, named ``sh
      - the eco stage's hold margin, against +7.9 ps at FF in release 1.0
 
 ``make signoff`` runs release 1.0's sign-off and then the ECO's, from one clean checkout. The first part (``signoff-release``) builds release 1.0 to GDS and views and runs ``signoff run signoff/shrimp_mrn.toml`` and ``make checks``. The second (``eco1-signoff``) builds the ECO's database, GDS, views and reference synthesis and runs ``signoff run signoff/shrimp_mrn_eco1.toml`` and ``eco1-checks``. Both parts run to the end, and make fails unless both verdicts are SIGNOFF PASS and every own check passes. CI runs the lock, design, bench, mutants and coverage groups of the ECO's configuration on the patched sources (``ci-signoff-eco1``), beside those of release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of the whole block, on all layers, with release 1.1's function: ``CTRL.rsp_pair_disable`` is part of ``rtl/``, ``model/`` and ``tb/``. The outline, the macro places and orientations, the pin order and places and the power grid are release 1.0's, so the LEF abstract in ``views/`` stays release 1.0's and the Liberty models are release 1.2's. The sections above describe release 1.0 as built; this section gives what release 1.2 builds differently, and the figures of the run named in each row.
+
+Hold repair
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.2
+     - reason
+   * - margin of the tree and global-route stages
+     - 15 ps
+     - 10 ps (``HOLD_MARGIN``)
+     - what routing takes is repaired after routing by the eco stage, whose buffers now route incrementally
+   * - cells of the hold repair
+     - ``BUFx2`` of the first flavour
+     - the kit's delay cells ``HB1xp67`` to ``HB4xp67`` of the regular flavour (``HOLD_DELAY_CELLS``), ``BUFx2`` where they cannot serve; the repair chose ``HB4xp67_R`` nearly everywhere
+     - at FF and light load an ``HB4xp67_R`` delays about three times as long as a ``BUFx2`` of the first flavour in the kit's tables (33.8 ps against 11.0 ps), in 0.102 um2 against 0.073
+   * - ``axi_clk_en`` path
+     - ``BUFx2``
+     - ``BUFx2`` of the first flavour only (``HOLD_PHASE_BUFFER``), each then swapped to SLVT where hold stays at the margin and setup gains; the global-route stage reports the path and stops under +12 ps of setup at SS (``PHASE_SETUP_MIN``)
+     - the path has the narrowest window between setup at SS and hold at FF, and a delay cell costs about twice as much setup at SS for each ps of hold at FF
+   * - eco stage hold margin
+     - 5 ps
+     - 10 ps (``ECO_HOLD_MARGIN``), at FF alone (``ECO_HOLD_CORNERS``)
+     - the goal of 5 ps and the drop from the stage's estimate to the extracted block
+   * - parasitics of the eco stage's hold session
+     - the constraints read before the extracted wires
+     - the extracted wires read first, as sign-off reads them
+     - the port budgets count from the register nearest the mean clock arrival, which the constraints pick when they are read
+
+Eco route
+~~~~~~~~~
+
+The eco stage's hold buffers are routed incrementally (``flow/eco_route.tcl``): the nets of the buffers and the scan-enable nets lose their wires and are routed among the wires that stay, as release 1.1's eco routed its nets. Should the router stop with ``DRT-1231`` on a pin of a net that the eco did not touch, ``flow/eco.tcl`` runs the route again with that net among the nets without wires, up to five routes in all (``ECO_ROUTE_ATTEMPTS``), and ``reports/5_3_eco_route_attempts.txt`` lists each route. The first full pass stopped on the SI pin of an ``SDFHx1``, whose wire met its M2 strap 72 to 81 nm from the access point. Routing every such net again is not workable: 50,757 nets of that routed block have a pin met more than 50 nm from its access point. The stage counts the nets whose wires changed by their geometry (``flow/wires.tcl``).
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+     - reason
+   * - clock wires
+     - the tree stage estimates clock wires with the resistance and capacitance of M2 to M7, weighted by release 1.0's routed clock lengths (``CLOCK_LAYER_LENGTHS``, ``flow/clock_wires.tcl``)
+     - release 1.0 estimated every clock wire on M5 alone, and its routed skew came to 66.1 ps at SS before the trim
+   * - balance
+     - after the tree is built, tree cells are swapped by flavour, one at a time, until the estimated spread of ``clk`` at SS is within 40 ps (``CTS_CLOCK_SKEW``, ``flow/clock_balance.tcl``)
+     - the builder left the gated half of the tree some 30 ps earlier than the ungated registers
+   * - trim
+     - the eco stage's trim (``flow/clock_trim.tcl``) first swaps the tree's leaf buffers to the regular flavour (``ECO_CLOCK_LEAF_VT``), then trims the routed spread to 50 ps as in release 1.0
+     - the regular flavour takes 3 to 10% less internal power a toggle in the kit's ``BUFx8`` tables at TT
+   * - axi clock gate padding, macros, registers on inner buffers
+     - as in release 1.0
+     - 
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` (stage ``3_3_spares``, between placement and the tree) places 41 clusters on a 25 um grid over the core, macro channels and central gap included, with no cluster within 5 um (``SPARE_KEEP_OUT``) of the ``axi_clk_en`` path, the ``clk`` port and its buffers, or the AXI clock gate; one grid point of 42 falls in that keep-out. Each cluster holds two ``INVx2``, one ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``XOR2x1`` and two ``SDFHx1`` of the first flavour (``SPARE_CELLS``) with its own ``TIELOx1`` and ``TIEHIx1``, 574 cells in all, named ``spare_<cluster>_<cell>``. Every input is tied to the cluster's tie cells and no output is connected. The flops' clock pins are on ``clk`` before the tree is built, so the tree gives them ungated leaves of the register tree, and their SI and SE pins are tied, so they stand in no scan chain. The cells are fixed and marked do-not-touch, so no repair sizes, moves or buffers them. ``make spares-view`` writes the spare-cell view, ``make check-spares`` checks count, spacing, ties, open outputs and each flop's clock leaf.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - source
+   * - hold cells (tree, global route, final)
+     - 3,399, 3,478, 3,619 (895 scan links, 1,604 behind input ports, 1,120 functional; 147 of them into ``clk_axi`` registers); release 1.0: 8,757
+     - release 1.2 full run record, fifth pass, ``tests/hold/hold_cells.tcl``
+   * - spread of ``clk`` at SS, tree stage's estimate
+     - 73.4 ps before the balance, 43.0 ps after four swaps
+     - release 1.2 full run record, ``reports/4_cts.txt``
+   * - spread of ``clk`` at SS, routed
+     - 53.3 ps before any swap, 62.5 ps with the leaves in the regular flavour, 49.9 ps after the trim
+     - release 1.2 full run record, fifth pass, ``reports/5_3_eco_clock.txt``
+   * - eco stage hold repair and route
+     - -0.0 to +10.0 ps at FF with 141 buffers; 282 nets of the buffers and 146 scan-enable nets routed incrementally in 19.2 min, 722 nets changed
+     - release 1.2 full run record, fifth pass
+   * - ``axi_clk_en`` path
+     - +13.6 ps of setup at SS at global route (flow); +24.2 ps of setup at SS and +18.1 ps of hold at FF in sign-off
+     - release 1.2 full run record, fifth pass

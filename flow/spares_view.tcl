@@ -61,6 +61,9 @@ if {[llength $rows] == 0} {
 }
 
 set fd [open $::env(HANDOFF_DIR)/${design}_spares.txt w]
+puts $fd "# spare-cell view of $design, written by make spares-view (flow/spares_view.tcl) from 6_final.odb:"
+puts $fd "# each spare's place (lower-left corner, um) and orientation, and for a flop its clock leaf net,"
+puts $fd "# the leaf buffer and the tree cells above it up to the clock port"
 set line "%-22s %-20s %9s %9s %-6s %-28s %-28s %s"
 puts $fd [format $line instance cell x_um y_um orient clock_leaf leaf_driver tree_above_leaf_driver]
 foreach row [lsort -dictionary -index 0 $rows] {

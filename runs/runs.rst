@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, release 1.0, the two builds of the eco of release 1.1, and release 1.1. ``signoff.csv`` holds the main figures of the last ``make signoff`` of release 1.0 and, under ``shrimp_mrn-eco1``, of the eco's sign-off, written by ``signoff run --record``.
+One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, release 1.0, the two builds of the eco of release 1.1, and release 1.1. ``signoff.csv`` holds the main figures of release 1.2's ``make signoff`` on the fifth pass of its full run, written by ``signoff run --record``; release 1.0's and release 1.1's rows stand at ``838ad92``.
 
 The RTL is frozen at commit ``135a0e1``, whose RTL and design description are those of ``318f77d``, the RTL of the first routed database. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -224,3 +224,30 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - not read
      - not read
      - not read
+   * - release 1.2 full run, second pass at 0b74ddd: sign-off groups timing, layout and goals on a copy of the final database; setup missed on axi_clk_en, power over its goal (2026-12-22-full-run)
+     - sign-off, partial
+     - -2.4 (SS, axi_clk_en)
+     - -2.4
+     - +6.2 (FF)
+     - 0
+     - not run
+     - 8,756.4
+     - not read
+   * - release 1.2 full run, fourth pass at 7bca116: full sign-off on a copy, only the power goal failed (77.450 mW against 77.4) (2026-12-22-full-run)
+     - sign-off
+     - +19.7 (SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - clean
+     - 8,753.4
+     - 60,494
+   * - release 1.2 full run, fifth pass at 6246488, make signoff --record at 16ad2a6: SIGNOFF PASS, 29 passed, every goal met; 3,619 hold cells; routed clk skew at SS 53.3 ps before the trim; own check of the tree's clk_axi insertion at SS failed (462.0 ps against 450) (2026-12-22-full-run)
+     - sign-off
+     - +24.2 (SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - clean
+     - 8,762.3
+     - 60,581
