@@ -72,10 +72,15 @@ proc clock_flavour {inst vt} {
   return [[ord::get_db] findMaster $other]
 }
 
-# a tree cell on the path of the earliest sink is swapped to the slower
-# flavour, or one on the path of the latest sink to the faster flavour, where
+# a tree cell on the path of the latest sink is swapped to the faster
+# flavour, or one on the path of the earliest sink to the slower flavour, where
 # that narrows the spread by half a ps or more, from the root down, until the
-# spread is within the target. returns the swaps as {instance master} pairs.
+# spread is within the target. the late branch is tried first, so that the
+# balance shortens the insertion delay where it can rather than lengthen it:
+# tried the other way on the spare-stage database, the first swap slowed the
+# gated half of clk, and clk_axi with it, by about 30 ps (clk_axi at SS 462.0 ps
+# against the plan's 450), while late-first gave 442.5 ps and a spread of
+# 39.8 ps. returns the swaps as {instance master} pairs.
 # update is run after each swap: with estimated wires the swap leaves the
 # parasitics of the cell's nets to be estimated again.
 proc balance_clock {sinks target label {update {}}} {
@@ -88,7 +93,7 @@ proc balance_clock {sinks target label {update {}}} {
       break
     }
     set accepted 0
-    foreach {pin vt} [list $early_pin R $late_pin SL] {
+    foreach {pin vt} [list $late_pin SL $early_pin R] {
       foreach inst [lreverse [clock_tree_path $pin]] {
         set master [clock_flavour $inst $vt]
         if {$master eq "NULL" || [dict exists $tried [$inst getName]]} {
