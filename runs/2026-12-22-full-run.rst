@@ -186,7 +186,9 @@ Eco route
      - 722 (294)
      - 19.2 min, 0 violations
 
-Every route completed on its first attempt (``reports/5_3_eco_route_attempts.txt``), with no ``DRT-1231``. The retry that the stage now has (a route that stops on ``DRT-1231`` runs again with the stopped pin's net among the nets without wires, up to five routes) has therefore not run on this design; it is untested. The first full pass stopped on the SI pin of ``u_train.g_lane[0].load_address_q[9]``; these passes did not meet that pin in a worker box whose edge cut it. The "others" are nets that the router moved while it cleared the new ones.
+Every route completed on its first attempt (``reports/5_3_eco_route_attempts.txt``), with no ``DRT-1231``. The retry that the stage now has (a route that stops on ``DRT-1231`` runs again with the stopped pin's net among the nets without wires, up to five routes) did not run in these passes. The first full pass stopped on the SI pin of ``u_train.g_lane[0].load_address_q[9]``; these passes did not meet that pin in a worker box whose edge cut it. The "others" are nets that the router moved while it cleared the new ones.
+
+Probe of the retry (``runs/scripts/eco_route_retry_probe.sh``, at ``463e7e3``, on a copy of the fifth pass's ``5_3_eco_hold.odb`` and ``5_3_eco_hold_nets.txt``, 3 threads): in the first session ``detailed_route`` was replaced by a stand-in that stops with ``[ERROR DRT-1231] Pin u_train.g_lane\[0\].load_address_q\[9\]$_DFF_P_/SI does not have access point.``, the first pass's stop, and ``flow/eco_route.tcl`` ran as it stands. It read the pin from the log, wrote its net ``_01536_`` to ``5_3_eco_route_retry.txt``, wrote ``attempt 1 stopped after 0.0 min: DRT-1231 on u_train.g_lane\[0\].load_address_q\[9\]$_DFF_P_/SI, net _01536_`` to ``reports/5_3_eco_route_attempts.txt`` and stopped the session. The second session, ``flow/eco_route.tcl`` with the real router, took it as attempt 2 with 282 nets of the hold buffers, 146 scan-enable nets and 1 net of a stopped route without wires, and completed: 721 nets rerouted (292 others), 34.8 min at 3 threads, 0 violations, ``routed again after DRT-1231 _01536_`` in ``reports/5_3_eco_route.txt``. So the pin parse, the retry list and the second attempt ran; the loop in ``flow/eco.tcl`` that starts the sessions was not part of the probe, and no real ``DRT-1231`` has been met since the first pass.
 
 Fixes and their reasons
 -----------------------
@@ -314,4 +316,4 @@ Not run
 
 - The release run (one ``make signoff`` on a clean checkout with an empty build folder, then ``make handoff`` and ``signoff run --release``) was not made in this run.
 - The stages up to detailed routing of this run were built once; their repeat from an empty build folder at the same thread count was not shown for release 1.2.
-- The eco route's retry on ``DRT-1231`` did not run.
+- The eco route's retry on ``DRT-1231`` did not run in a pass; the probe above ran its two sessions by hand, with a stand-in for the router's stop, outside the stage's loop.
