@@ -495,7 +495,7 @@ Hold repair
      - the path has the narrowest window between setup at SS and hold at FF, and a delay cell costs about twice as much setup at SS for each ps of hold at FF
    * - eco stage hold margin
      - 5 ps
-     - 10 ps (``ECO_HOLD_MARGIN``), at FF alone (``ECO_HOLD_CORNERS``)
+     - 10 ps (``ECO_HOLD_MARGIN``), at FF and then at SS (``ECO_HOLD_CORNERS``); SS since the sixth pass of the full run, whose input port path ``rn_free_preg[5]`` read +4.7 ps at SS in the flow and in sign-off
      - the goal of 5 ps and the drop from the stage's estimate to the extracted block
    * - parasitics of the eco stage's hold session
      - the constraints read before the extracted wires

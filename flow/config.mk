@@ -129,10 +129,14 @@ export ECO_CLOCK_LEAF_VT = R
 # estimate to the extracted block, at least 10 ps: on the closure's run 3 a
 # repair to 5 ps read +3.6 ps once its buffers were routed and extracted
 export ECO_HOLD_MARGIN = 10
-# corners at which the eco stage repairs hold, each in a session of its own.
-# FF alone: on the second pass of release 1.2 sign-off read the least hold
-# at SS +18.2 ps and at TT +14.9 ps, over the margin
-export ECO_HOLD_CORNERS = FF
+# corners at which the eco stage repairs hold, each in a session of its own,
+# FF first. on the second pass of release 1.2 the SS session repaired the
+# flow's own misreading (sign-off read +18.2 ps at SS); since the sessions
+# read the extracted wires before the constraints the flow's SS reading equals
+# sign-off's (sixth pass: +4.7 ps in both, on rn_free_preg[5], whose capture
+# register sits on the late register branch of clk at SS), so SS is repaired
+# too. TT lies between them: +13.8 ps on the sixth pass
+export ECO_HOLD_CORNERS = FF SS
 # a hold cell on a path under the setup margin may go to SLVT while its hold
 # slack stays at this or more, the hold margin and 3 ps for the hold repair's
 # own estimate

@@ -186,7 +186,8 @@ exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREA
 # hold, with buffers where a swap cannot serve, and their route
 # a session for each corner, FF first. the first full pass of release 1.2
 # with FF alone read hold at SS at -0.2 ps on the final database, on
-# u_group.u_store_file.free_preg_q[7], whose capture clock comes later at SS.
+# u_group.u_store_file.free_preg_q[7], whose capture clock comes later at SS,
+# and the sixth +4.7 ps on free_preg_q[5], as sign-off did.
 set hold_input 5_3_eco_swapped
 set hold_nets [dict create]
 set fd [open $reports/5_3_eco_hold.txt w]
