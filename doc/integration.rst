@@ -517,7 +517,7 @@ Liberty models
 
 ``views/shrimp_mrn_SS.lib``, ``_TT.lib`` and ``_FF.lib`` are release 1.2's, written by ``make views`` (``flow/views.tcl``) from the final database of the run named below. They hold the same cells, pins, arcs and tables as release 1.1's models in ``views/eco1/`` at ``838ad92``; only the values differ. ``runs/scripts/lib_diff.py`` compares two models table by table and gives the largest difference with its place:
 
-``python3 runs/scripts/lib_diff.py OLD NEW --groups`` on release 1.1's models (``git show 838ad92:views/eco1/shrimp_mrn_SS.lib`` and the others) and release 1.2's found the same 4,428 tables in the same places at each corner. The largest difference is on the setup constraint of ``rn_free_preg[12]``: 164.4 ps at SS, 128.2 ps at TT and 108.7 ps at FF. By port group, arc and table, in ps, release 1.2 minus release 1.1 (mean over every value of the group's tables; the output transitions moved by 3.5 ps at most and are left out):
+``python3 runs/scripts/lib_diff.py OLD NEW --groups`` on release 1.1's models (``git show 838ad92:views/eco1/shrimp_mrn_SS.lib`` and the others) and release 1.2's, those of the full run's seventh pass, found the same 4,428 tables in the same places at each corner. The largest difference is 169.5 ps at SS, on the setup constraint of ``axi_awvalid``, and 120.0 ps at TT and 112.7 ps at FF, on the hold constraint of ``rn_free_preg[5]``. By port group, arc and table, in ps, release 1.2 minus release 1.1 (mean over every value of the group's tables; the output transitions moved by 3.5 ps at most and are left out). The table is written by ``python3 runs/scripts/lib_diff_table.py OLD NEW``, with OLD and NEW the models' paths without ``_SS.lib``:
 
 .. list-table::
    :header-rows: 1
@@ -530,217 +530,219 @@ Liberty models
      - TT, largest / mean
      - FF, largest / mean
    * - ``axi_*``
+     - setup
+     - ``fall_constraint``
+     - 39
+     - 169.5 / +97.9
+     - 109.1 / +63.6
+     - 75.0 / +44.5
+   * - ``axi_*``
+     - setup
+     - ``rise_constraint``
+     - 39
+     - 91.1 / +54.0
+     - 57.6 / +34.3
+     - 42.6 / +26.4
+   * - ``axi_*``
      - hold
      - ``fall_constraint``
      - 38
-     - 110.0 / -66.5
-     - 69.9 / -42.8
-     - 50.0 / -31.2
+     - 144.5 / -89.5
+     - 93.8 / -59.0
+     - 65.9 / -41.9
    * - ``axi_*``
      - hold
      - ``rise_constraint``
      - 38
-     - 60.5 / -22.0
-     - 40.3 / -14.5
-     - 31.1 / -13.5
+     - 118.7 / -45.7
+     - 82.7 / -31.1
+     - 60.9 / -24.3
    * - ``axi_*``
      - clock to output
      - ``cell_fall``
      - 39
-     - 39.7 / +16.7
-     - 24.3 / +9.7
-     - 15.7 / +4.9
+     - 48.5 / -8.3
+     - 33.7 / -7.9
+     - 27.4 / -6.8
    * - ``axi_*``
      - clock to output
      - ``cell_rise``
      - 39
-     - 40.7 / +15.9
-     - 24.7 / +9.4
-     - 18.1 / +4.8
-   * - ``axi_*``
-     - setup
-     - ``fall_constraint``
-     - 39
-     - 149.8 / +76.1
-     - 95.0 / +48.2
-     - 65.3 / +34.5
-   * - ``axi_*``
-     - setup
-     - ``rise_constraint``
-     - 39
-     - 71.8 / +31.5
-     - 43.6 / +18.6
-     - 33.0 / +16.2
+     - 56.9 / -9.1
+     - 39.1 / -8.2
+     - 30.0 / -6.9
    * - ``clk``
      - clock tree, late
      - ``cell_fall``
      - 1
-     - 20.4 / +20.4
-     - 9.7 / +9.7
-     - 3.9 / +3.9
+     - 5.9 / -5.9
+     - 7.6 / -7.6
+     - 7.4 / -7.4
    * - ``clk``
      - clock tree, late
      - ``cell_rise``
      - 1
-     - 19.7 / +19.7
-     - 11.0 / +11.0
-     - 5.0 / +5.0
+     - 4.5 / -4.5
+     - 6.0 / -6.0
+     - 6.1 / -6.1
    * - ``clk``
      - clock tree, early
      - ``cell_fall``
      - 1
-     - 7.0 / +7.0
-     - 3.8 / +3.8
-     - 4.5 / +4.5
+     - 24.1 / -24.1
+     - 12.5 / -12.5
+     - 3.8 / -3.8
    * - ``clk``
      - clock tree, early
      - ``cell_rise``
      - 1
-     - 10.5 / +10.5
-     - 6.0 / +6.0
-     - 4.8 / +4.8
-   * - ``fb_*``
-     - hold
-     - ``fall_constraint``
-     - 47
-     - 88.4 / -60.4
-     - 56.2 / -37.3
-     - 37.8 / -24.6
-   * - ``fb_*``
-     - hold
-     - ``rise_constraint``
-     - 47
-     - 51.8 / -24.2
-     - 33.8 / -15.7
-     - 24.2 / -11.5
+     - 15.2 / -15.2
+     - 9.1 / -9.1
+     - 3.7 / -3.7
    * - ``fb_*``
      - setup
      - ``fall_constraint``
      - 47
-     - 93.9 / +65.5
-     - 59.0 / +40.5
-     - 40.0 / +26.8
+     - 116.5 / +86.2
+     - 71.6 / +51.8
+     - 46.7 / +32.6
    * - ``fb_*``
      - setup
      - ``rise_constraint``
      - 47
-     - 57.8 / +29.2
-     - 37.1 / +18.7
-     - 26.6 / +13.6
+     - 80.5 / +49.9
+     - 49.8 / +30.1
+     - 33.2 / +19.3
+   * - ``fb_*``
+     - hold
+     - ``fall_constraint``
+     - 47
+     - 111.6 / -81.5
+     - 69.2 / -48.9
+     - 44.7 / -30.6
+   * - ``fb_*``
+     - hold
+     - ``rise_constraint``
+     - 47
+     - 75.0 / -45.4
+     - 46.7 / -27.4
+     - 31.2 / -17.4
+   * - ``ls_*``
+     - setup
+     - ``fall_constraint``
+     - 226
+     - 112.9 / +63.2
+     - 69.7 / +37.1
+     - 45.1 / +22.1
+   * - ``ls_*``
+     - setup
+     - ``rise_constraint``
+     - 226
+     - 82.1 / +29.9
+     - 59.5 / +16.8
+     - 47.4 / +9.7
    * - ``ls_*``
      - hold
      - ``fall_constraint``
      - 226
-     - 84.3 / -42.0
-     - 52.9 / -25.1
-     - 35.6 / -16.2
+     - 108.7 / -60.2
+     - 66.9 / -35.0
+     - 43.2 / -20.9
    * - ``ls_*``
      - hold
      - ``rise_constraint``
      - 226
-     - 72.5 / -8.8
-     - 48.4 / -5.0
-     - 34.4 / -3.8
+     - 71.2 / -27.7
+     - 44.0 / -15.2
+     - 29.4 / -8.7
    * - ``ls_*``
      - clock to output
      - ``cell_fall``
      - 19
-     - 62.5 / +28.1
-     - 40.6 / +17.3
-     - 28.3 / +11.8
+     - 59.2 / +5.8
+     - 39.2 / +4.7
+     - 30.2 / +5.3
    * - ``ls_*``
      - clock to output
      - ``cell_rise``
      - 19
-     - 58.2 / +27.4
-     - 39.6 / +17.3
-     - 29.8 / +12.2
-   * - ``ls_*``
-     - setup
-     - ``fall_constraint``
-     - 226
-     - 92.2 / +45.6
-     - 64.5 / +27.7
-     - 49.5 / +17.8
-   * - ``ls_*``
-     - setup
-     - ``rise_constraint``
-     - 226
-     - 101.8 / +11.6
-     - 70.3 / +6.9
-     - 52.7 / +5.1
+     - 52.1 / +5.0
+     - 38.9 / +4.7
+     - 32.4 / +5.6
    * - ``ov_*``
      - clock to output
      - ``cell_fall``
      - 180
-     - 94.6 / +18.2
-     - 64.4 / +12.9
-     - 49.5 / +11.1
+     - 73.1 / -3.5
+     - 52.3 / +0.6
+     - 42.6 / +4.5
    * - ``ov_*``
      - clock to output
      - ``cell_rise``
      - 180
-     - 87.0 / +17.4
-     - 63.7 / +12.9
-     - 51.9 / +11.3
+     - 66.4 / -4.3
+     - 52.5 / +0.6
+     - 45.1 / +4.7
+   * - ``rn_*``
+     - setup
+     - ``fall_constraint``
+     - 555
+     - 150.0 / +75.1
+     - 120.0 / +43.8
+     - 112.7 / +25.6
+   * - ``rn_*``
+     - setup
+     - ``rise_constraint``
+     - 555
+     - 137.2 / +43.6
+     - 105.8 / +24.5
+     - 91.4 / +13.9
    * - ``rn_*``
      - hold
      - ``fall_constraint``
      - 555
-     - 139.4 / -51.8
-     - 92.4 / -30.4
-     - 64.0 / -18.7
+     - 152.2 / -71.8
+     - 92.3 / -41.8
+     - 55.9 / -24.7
    * - ``rn_*``
      - hold
      - ``rise_constraint``
      - 555
-     - 131.8 / -20.1
-     - 84.2 / -11.5
-     - 57.4 / -7.1
+     - 128.5 / -40.6
+     - 76.5 / -23.2
+     - 48.5 / -13.3
    * - ``rn_*``
      - clock to output
      - ``cell_fall``
      - 1
-     - 40.1 / +40.0
-     - 26.3 / +26.3
-     - 19.1 / +19.1
+     - 18.9 / +18.8
+     - 14.1 / +14.1
+     - 12.8 / +12.8
    * - ``rn_*``
      - clock to output
      - ``cell_rise``
      - 1
-     - 32.7 / +32.6
-     - 23.9 / +23.9
-     - 18.8 / +18.8
-   * - ``rn_*``
-     - setup
-     - ``fall_constraint``
-     - 555
-     - 164.4 / +57.0
-     - 128.2 / +33.6
-     - 108.7 / +20.4
-   * - ``rn_*``
-     - setup
-     - ``rise_constraint``
-     - 555
-     - 163.8 / +24.9
-     - 119.7 / +14.1
-     - 97.6 / +8.6
+     - 11.2 / +11.2
+     - 11.7 / +11.7
+     - 12.4 / +12.4
    * - ``rst_*``
      - setup
      - ``fall_constraint``
      - 1
-     - 12.9 / -12.9
-     - 10.2 / -10.2
-     - 9.4 / -9.4
+     - 0.5 / -0.5
+     - 2.7 / -2.7
+     - 5.2 / -5.2
    * - ``rst_*``
      - setup
      - ``rise_constraint``
      - 1
-     - 12.8 / -12.8
-     - 10.3 / -10.3
-     - 9.3 / -9.3
+     - 0.3 / -0.3
+     - 2.8 / -2.8
+     - 5.2 / -5.2
 
-What the chip team sees: the inputs' setup constraints grew and their hold constraints shrank by about as much, because the hold cells behind the input ports are now ``HB4xp67`` delay cells, which give more delay at SS for each ps of hold at FF than ``BUFx2``. The block still meets every port budget of the specification at SS with the constraints as they were (release 1.2 full run record, Sign-off); a parent that times the model sees the larger setup constraints against its own budgets. The clock-to-output arcs grew by 17 ps on the mean at SS, up to 94.6 ps on single ``ov_*`` outputs, whose cause was not analysed, and the clock tree paths at the ``clk`` pin by 7 to 20 ps, as the tree's insertion delay grew (the plan, Release 1.2, Clock tree). The reset inputs' setup constraints shrank by 12.9 ps.
+What the chip team sees: the inputs' setup constraints grew and their hold constraints shrank by about as much, because the hold cells behind the input ports are now ``HB4xp67`` delay cells, which give more delay at SS for each ps of hold at FF than ``BUFx2``. The block still meets every port budget of the specification at SS with the constraints as they were (sign-off of the seventh pass, release 1.2 full run record, sixth and seventh passes); a parent that times the model sees the larger setup constraints against its own budgets. The clock-to-output arcs moved by -9.1 to +18.8 ps on the mean at SS (``rn_*`` the most), up to 73.1 ps on single ``ov_*`` outputs, whose cause was not analysed, and the clock tree paths at the ``clk`` pin grew shorter by 4.5 to 24.1 ps at SS. The reset inputs' setup constraints moved by under 1 ps at SS.
+
+The models of the fifth pass, which stood in ``views/`` before, differ from the seventh pass's by up to 123.1 ps at SS (``lib_diff.py``, on the hold constraint of ``rn_free_preg[11]``), since the seventh pass's tree was built again.
 
 Scan chains
 ~~~~~~~~~~~
@@ -750,12 +752,12 @@ The chains are stitched again leaf by leaf after the tree, as in release 1.0, so
 Spare cells and metal-only ECOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block carries 41 clusters of spare cells on a 25 um grid (the plan, Release 1.2, Spare cells). ``views/shrimp_mrn_spares.txt``, written by ``make spares-view`` (``flow/spares_view.tcl``) from the fifth pass's final database, and its copy in ``build/shrimp_mrn/handoff/`` (``make handoff``) give each spare's instance, cell, place and orientation, and for each flop its clock leaf and the tree cells above it. The spare flops hang on ungated leaves of ``clk``, so a flop that a fix takes needs no clock change. A metal-only ECO takes spares from the nearest cluster: it disconnects the inputs it needs from the cluster's tie nets, connects them and the spare's output to the design, destroys the wires of every net it touched and routes them again among the wires that stay, as the eco stage routes its hold buffers (``flow/eco_route.tcl``). The base layers of every cell stay as they are. Each fix then goes through sign-off like any release.
+The block carries 41 clusters of spare cells on a 25 um grid (the plan, Release 1.2, Spare cells). ``views/shrimp_mrn_spares.txt``, written by ``make spares-view`` (``flow/spares_view.tcl``) from the fifth pass's final database and written again, equal, from the seventh pass's, and its copy in ``build/shrimp_mrn/handoff/`` (``make handoff``) give each spare's instance, cell, place and orientation, and for each flop its clock leaf and the tree cells above it. The spare flops hang on ungated leaves of ``clk``, so a flop that a fix takes needs no clock change. A metal-only ECO takes spares from the nearest cluster: it disconnects the inputs it needs from the cluster's tie nets, connects them and the spare's output to the design, destroys the wires of every net it touched and routes them again among the wires that stay, as the eco stage routes its hold buffers (``flow/eco_route.tcl``). The base layers of every cell stay as they are. Each fix then goes through sign-off like any release.
 
 Power and IR
 ~~~~~~~~~~~~
 
-Sign-off figures of the fifth pass (release 1.2 full run record), against release 1.0's above and release 1.1's:
+Sign-off figures of the seventh pass (release 1.2 full run record, sixth and seventh passes), against release 1.0's above and release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -765,10 +767,10 @@ Sign-off figures of the fifth pass (release 1.2 full run record), against releas
      - release 1.2
    * - power at TT, workload run
      - 77.48 mW
-     - 77.37 mW
+     - 77.40 mW (77.395, 5 uW under the goal)
    * - of it: macros (estimate), clock, registers, other logic
      - 
-     - 58.88, 6.56, 6.46, 5.47 mW
+     - 58.88, 6.58, 6.46, 5.48 mW
    * - leakage
      - 
      - 1.37 mW
@@ -777,7 +779,7 @@ Sign-off figures of the fifth pass (release 1.2 full run record), against releas
      - 1.89% (13.2 mV), within the 3% that the block and the chip's grid share
    * - cell area
      - 8,939.8 um2
-     - 8,762.3 um2, 574 spare cells included
+     - 8,756.9 um2, 574 spare cells included
 
 The bump array, feed points and the split of the drop limit between the block and the chip's grid are release 1.0's (Power above). The spare cells take 0.08 mW, nearly all of it in the 82 spare flops' clock pins (sign-off's power of each instance, second pass). A spare that a metal-only ECO takes into use adds its own switching.
 

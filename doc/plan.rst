@@ -544,17 +544,17 @@ Figures
      - release 1.2
      - source
    * - hold cells (tree, global route, final)
-     - 3,399, 3,478, 3,619 (895 scan links, 1,604 behind input ports, 1,120 functional; 147 of them into ``clk_axi`` registers); release 1.0: 8,757
-     - release 1.2 full run record, fifth pass, ``tests/hold/hold_cells.tcl``
+     - 3,355, 3,445, 3,557 (895 scan links, 1,585 behind input ports, 1,077 functional; 126 of them into ``clk_axi`` registers); release 1.0: 8,757
+     - release 1.2 full run record, sixth and seventh passes, seventh pass, ``tests/hold/hold_cells.tcl``
    * - spread of ``clk`` at SS, tree stage's estimate
-     - 73.4 ps before the balance, 43.0 ps after four swaps
-     - release 1.2 full run record, ``reports/4_cts.txt``
+     - 73.4 ps before the balance, 39.8 ps after eleven swaps, the late branch tried first (43.0 ps after four swaps in the fifth pass, early branch first); the own check reads ``clk_axi`` at 442.5 ps of insertion at SS
+     - release 1.2 full run record, sixth and seventh passes, ``reports/4_cts.txt``
    * - spread of ``clk`` at SS, routed
-     - 53.3 ps before any swap, 62.5 ps with the leaves in the regular flavour, 49.9 ps after the trim
-     - release 1.2 full run record, fifth pass, ``reports/5_3_eco_clock.txt``
+     - 53.9 ps before any swap, 63.6 ps with the leaves in the regular flavour, 49.1 ps after the trim
+     - release 1.2 full run record, sixth and seventh passes, ``reports/5_3_eco_clock.txt``
    * - eco stage hold repair and route
-     - -0.0 to +10.0 ps at FF with 141 buffers; 282 nets of the buffers and 146 scan-enable nets routed incrementally in 19.2 min, 722 nets changed
-     - release 1.2 full run record, fifth pass
+     - -1.7 to +10.0 ps at FF with 111 buffers, then +6.7 to +23.8 ps at SS with one; 224 nets of the buffers and 148 scan-enable nets routed incrementally in 17.4 min, 691 nets changed
+     - release 1.2 full run record, sixth and seventh passes, seventh pass
    * - ``axi_clk_en`` path
-     - +13.6 ps of setup at SS at global route (flow); +24.2 ps of setup at SS and +18.1 ps of hold at FF in sign-off
-     - release 1.2 full run record, fifth pass
+     - +13.4 ps of setup at SS at global route (flow); +30.7 ps of setup at SS and +17.8 ps of hold at FF in sign-off
+     - release 1.2 full run record, sixth and seventh passes, seventh pass

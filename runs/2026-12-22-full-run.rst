@@ -314,6 +314,8 @@ The fifth pass's final database (``runs/scripts/release_picture.tcl`` and ``rele
 Not run
 -------
 
+The sixth and seventh passes, which close the tree stage's ``clk_axi`` check and rebuild the block from the tree stage, have a record of their own (release 1.2 full run, sixth and seventh passes).
+
 - The release run (one ``make signoff`` on a clean checkout with an empty build folder, then ``make handoff`` and ``signoff run --release``) was not made in this run.
 - The stages up to detailed routing of this run were built once; their repeat from an empty build folder at the same thread count was not shown for release 1.2.
 - The eco route's retry on ``DRT-1231`` did not run in a pass; the probe above ran its two sessions by hand, with a stand-in for the router's stop, outside the stage's loop.

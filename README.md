@@ -12,11 +12,11 @@ The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then
 |---|---|---|---|---|
 | 1.0 | `e3faf9b` | `runs/2026-12-21-release.rst` | released: SIGNOFF PASS in `make signoff` and with `--release`; rebuilt again on a clean clone of `9145775` with SIGNOFF PASS and views equal byte for byte (`runs/2026-12-21-eco1.rst`) | `make signoff NUM_THREADS=6` on a clean checkout of `e3faf9b` |
 | 1.1 | `838ad92` | `runs/2026-12-22-release-1.1.rst` | released: release 1.0 and the eco both SIGNOFF PASS in their halves of `make signoff` (own checks passed) and with `--release`; views equal byte for byte to that commit's `views/` and `views/eco1/`; `make signoff` ran as its two halves, not as one command (see the record) | `make signoff NUM_THREADS=6` on a clean checkout of `838ad92`, which builds release 1.0, then the eco on its final database (`build/eco1/shrimp_mrn/`) |
-| 1.2 | | `runs/2026-12-22-full-run.rst` | in work: SIGNOFF PASS with every goal in `make signoff` on the full run's fifth pass (`16ad2a6`); one own check open (the tree stage's `clk_axi` insertion delay); no release run yet | `make signoff NUM_THREADS=6` on main |
+| 1.2 | | `runs/2026-12-22-full-run.rst`, `runs/2026-12-23-full-run-sixth-seventh.rst` | in work: SIGNOFF PASS with every goal and every own check on the full run's seventh pass (`ec4cb56`, views and `--record` at the commit after it); no release run yet | `make signoff NUM_THREADS=6` on main |
 
 Release 1.0 is the block as first signed off. Release 1.1 is release 1.0's routed database with the functional eco `CTRL.rsp_pair_disable` (bit 2): while it is 1, loads, pops and rets with base RSP get no pairing override. Software that wrote 1 to the reserved bit 2 of release 1.0 (a write of 0xFFFF_FFFF, say) now disables that pairing, and reserved bits must be written 0 (`doc/interface.rst`, `doc/integration.rst`). The eco's RTL, model and testbench changes were a patch that make applied to a copy of the frozen sources, its database was made by a script on release 1.0's final database, and its sign-off had a configuration of its own (`shrimp_mrn-eco1`). The patch, the eco scripts, that configuration and the eco's views stand at `838ad92` and are no longer part of main's build.
 
-Release 1.2 is a new implementation of the whole block: release 1.1's function, with release 1.0's outline, macro places, pins and power grid, so that its LEF abstract equals release 1.0's (`views/shrimp_mrn.lef`), fewer hold cells and a field of spare cells for metal-only ecos. Its sign-off configuration is `signoff/shrimp_mrn.toml`, which now holds the goals of the release: setup at least +4 ps at SS, hold at least +5 ps at FF, cell area at most 8,800 um2 and power at TT at most 77.4 mW. `make ci` and `make signoff` build and judge release 1.2 only. `views/` holds release 1.0's LEF abstract, which the release 1.2 build writes again byte for byte, release 1.2's Liberty models and its spare-cell view, from the full run's fifth pass.
+Release 1.2 is a new implementation of the whole block: release 1.1's function, with release 1.0's outline, macro places, pins and power grid, so that its LEF abstract equals release 1.0's (`views/shrimp_mrn.lef`), fewer hold cells and a field of spare cells for metal-only ecos. Its sign-off configuration is `signoff/shrimp_mrn.toml`, which now holds the goals of the release: setup at least +4 ps at SS, hold at least +5 ps at FF, cell area at most 8,800 um2 and power at TT at most 77.4 mW. `make ci` and `make signoff` build and judge release 1.2 only. `views/` holds release 1.0's LEF abstract, which the release 1.2 build writes again byte for byte, release 1.2's Liberty models and its spare-cell view, from the full run's seventh pass.
 
 ## Results
 
@@ -48,25 +48,26 @@ The first table gives release 1.0's figures; release 1.2's follow it. The SRAM m
 | repeatability | | the release run and runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps, the SPEF in its date line | `runs/2026-12-21-release.rst` |
 | CI time | about 20 minutes | 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route, and 1,282 s on a clean clone of `838ad92` at 6 threads at low priority, beside release 1.1's release run | `.ci/run`, `make ci` |
 
-Release 1.2, full run at `16ad2a6` (`runs/2026-12-22-full-run.rst`, `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on its fifth pass, whose rows `runs/signoff.csv` now holds):
+Release 1.2, full run, seventh pass at `ec4cb56` (`runs/2026-12-23-full-run-sixth-seventh.rst`: `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`, then, with the pass's Liberty models in `views/`, `signoff run signoff/shrimp_mrn.toml --record -j 6`, whose rows `runs/signoff.csv` now holds):
 
 | target | goal or limit | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | `make signoff` |
-| setup at SS | +4 ps | +24.2 ps on `axi_clk_en`, +53.8 ps at every other endpoint | sign-off |
-| hold | +5 ps | +6.3 ps at FF, +12.7 ps at SS, +10.2 ps at TT | sign-off |
-| cell area | at most 8,800 um2 | 8,762.3 um2, spare cells included | sign-off |
-| power at TT | at most 77.4 mW | 77.37 mW | sign-off |
-| hold cells | at most 4,000 | 3,619: 895 on scan links, 1,604 behind input ports, 1,120 functional (147 into `clk_axi` registers); release 1.0: 8,757 | `make check-hold-cells` |
-| routed skew of `clk` at SS | 60 ps before any trim | 53.3 ps before, 49.9 ps after the eco stage's swaps; 390.8 ps of insertion | `make check-clock-tree-routed`, `reports/5_3_eco_clock.txt` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | `signoff run --record` |
+| setup at SS | +4 ps | +30.7 ps on `axi_clk_en`, +83.7 ps at TT, +107.5 ps at FF | sign-off |
+| hold | +5 ps | +8.5 ps at FF, +23.9 ps at SS, +16.0 ps at TT | sign-off |
+| cell area | at most 8,800 um2 | 8,756.9 um2, spare cells included | sign-off |
+| power at TT | at most 77.4 mW | 77.395 mW, 5 uW under the goal | sign-off |
+| hold cells | at most 4,000 | 3,557: 895 on scan links, 1,585 behind input ports, 1,077 functional (126 into `clk_axi` registers); release 1.0: 8,757 | `make check-hold-cells` |
+| `clk` and `clk_axi` at the tree stage, SS | skew 60 ps, insertion 450 ps | `clk` 39.6 / 391.7 ps, `clk_axi` 17.0 / 442.5 ps | `make check-clock-tree` |
+| routed skew of `clk` at SS | 60 ps before any trim | 53.9 ps before, 49.1 ps after the eco stage's swaps; 366.1 ps of insertion on the final database | `make check-clock-tree-routed`, `reports/5_3_eco_clock.txt` |
 | LEF abstract | release 1.0's | equal byte for byte | `cmp`, sign-off `rebuilt` |
 | spare cells | about 40 clusters about 25 um apart | 41 clusters of 14 cells, nearest cluster 24.70 to 25.42 um | `make check-spares` |
 
 Open work on release 1.2:
 
-- Own check: the tree stage's estimate of `clk_axi` insertion delay at SS is 462.0 ps against the plan's 450 ps (`make check-clock-tree`), because the tree stage's balance slows the gated half of the tree, the AXI clock gate with it. Routed, `clk_axi` reads 428.1 ps. So `make signoff` ends with `own checks failed`.
-- The eco route's retry on `DRT-1231` has not run on this design; every eco route of the full run completed on its first attempt.
-- The release run (one `make signoff` on a clean checkout with an empty build folder, `make handoff`, `signoff run --release`) has not been made.
+- The release run (one `make signoff` on a clean checkout of one commit with an empty build folder, `make handoff`, `signoff run --release`) has not been made.
+- Power is 5 uW under its goal of 77.4 mW: a change that adds cells or wire must read power before it is taken.
+- The eco route's retry on `DRT-1231` has run only in a probe with a stand-in stop (`runs/scripts/eco_route_retry_probe.sh`), not inside the eco stage's loop on a real stop.
 
 ## Layout of the repository
 
