@@ -505,7 +505,7 @@ Every view of the block is written again for release 1.1 and kept beside release
 Release 1.2
 -----------
 
-Release 1.2 is a new implementation of the whole block with release 1.1's function (``CTRL.rsp_pair_disable`` acts as in release 1.1, see Release 1.1 above). It is built and signed off from main by ``make signoff``; the figures in the sections above Release 1.1 are release 1.0's, and this section gives what changes for the chip team.
+Release 1.2 is a new implementation of the whole block with release 1.1's function (``CTRL.rsp_pair_disable`` acts as in release 1.1, see Release 1.1 above). It was released at ``d8cc62d`` by ``make signoff`` as one command on a clean checkout, ``make handoff`` and ``signoff run --release``, all SIGNOFF PASS with every goal and every own check (Release 1.2 record), and it is rebuilt from that commit by ``make signoff NUM_THREADS=6``; the figures in the sections above Release 1.1 are release 1.0's, and this section gives what changes for the chip team.
 
 Outline, pins and LEF
 ~~~~~~~~~~~~~~~~~~~~~
@@ -757,7 +757,7 @@ The block carries 41 clusters of spare cells on a 25 um grid (the plan, Release 
 Power and IR
 ~~~~~~~~~~~~
 
-Sign-off figures of the seventh pass (release 1.2 full run record, sixth and seventh passes), against release 1.0's above and release 1.1's:
+Sign-off figures of the seventh pass (release 1.2 full run record, sixth and seventh passes), which release 1.2's release run gave again (Release 1.2 record), against release 1.0's above and release 1.1's:
 
 .. list-table::
    :header-rows: 1

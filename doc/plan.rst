@@ -469,7 +469,7 @@ The ECO's sign-off configuration is ``signoff/shrimp_mrn_eco1.toml``, named ``sh
 Release 1.2
 -----------
 
-Release 1.2 is a new implementation of the whole block, on all layers, with release 1.1's function: ``CTRL.rsp_pair_disable`` is part of ``rtl/``, ``model/`` and ``tb/``. The outline, the macro places and orientations, the pin order and places and the power grid are release 1.0's, so the LEF abstract in ``views/`` stays release 1.0's and the Liberty models are release 1.2's. The sections above describe release 1.0 as built; this section gives what release 1.2 builds differently, and the figures of the run named in each row.
+Release 1.2 is a new implementation of the whole block, on all layers, with release 1.1's function: ``CTRL.rsp_pair_disable`` is part of ``rtl/``, ``model/`` and ``tb/``. The outline, the macro places and orientations, the pin order and places and the power grid are release 1.0's, so the LEF abstract in ``views/`` stays release 1.0's and the Liberty models are release 1.2's. The sections above describe release 1.0 as built; this section gives what release 1.2 builds differently, and the figures of the run named in each row. Release 1.2 was released at ``d8cc62d``: ``make signoff`` as one command on a clean checkout, then ``make handoff`` and ``signoff run --release``, all SIGNOFF PASS with every goal and every own check, with the seventh pass's figures and views (Release 1.2 record).
 
 Hold repair
 ~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, release 1.0, the two builds of the eco of release 1.1, and release 1.1. ``signoff.csv`` holds the main figures of release 1.2's sign-off on the seventh pass of its full run, written by ``signoff run --record``; release 1.0's and release 1.1's rows stand at ``838ad92``.
+One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, release 1.0, the two builds of the eco of release 1.1, release 1.1, the hold-cell trial and full run of release 1.2, and release 1.2. ``signoff.csv`` holds the main figures of release 1.2's sign-off on the seventh pass of its full run, written by ``signoff run --record``; release 1.0's and release 1.1's rows stand at ``838ad92``.
 
 The RTL is frozen at commit ``135a0e1``, whose RTL and design description are those of ``318f77d``, the RTL of the first routed database. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -261,6 +261,15 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - 8,756.8
      - 60,520
    * - release 1.2 full run, seventh pass at ec4cb56 (eco stage onward, hold repaired at FF and SS), make signoff --record, then signoff run --record with its views: SIGNOFF PASS, 29 passed, every goal met; every own check passed; 3,557 hold cells (2026-12-23-full-run-sixth-seventh)
+     - sign-off
+     - +30.7 (SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - clean
+     - 8,756.9
+     - 60,521
+   * - release 1.2 at d8cc62d: make signoff as one command on a clean clone with an empty build folder, make handoff, signoff run --release (SIGNOFF PASS, 30 passed; every goal met; own checks passed; views equal to views/); a first release run of the same commit was stopped in its --release step by a machine shutdown (2026-12-23-release-1.2)
      - sign-off
      - +30.7 (SS)
      - 0

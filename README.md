@@ -2,7 +2,7 @@
 
 Shrimp-MRN is the memory renaming and stack engine of the server core. It sits beside the register renamer and, for every slot of a six-slot rename group, returns a stack-pointer override and, for a load predicted to read a recent store, the physical register that holds the store's data. It holds a running RSP delta, an epoch per architectural register, a 24-entry store file read six times a cycle, and a pairing predictor and store-site table in ten SRAM macros, trained by the load-store unit's verdicts. The block is written in SystemVerilog and implemented flat on ASAP7 with M8 and M9 removed, at 800 MHz.
 
-![release 1.0: placement density of the routed block, with the ten macros along the south edge](runs/img/release-1.0.png)
+![release 1.2: the routed block, cells in grey, the ten macros in blue along the south edge, hold cells in red, spare-cell clusters in green, keep-out areas in yellow](runs/img/release-1.2-seventh-pass.png)
 
 ## Status
 
@@ -12,7 +12,7 @@ The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then
 |---|---|---|---|---|
 | 1.0 | `e3faf9b` | `runs/2026-12-21-release.rst` | released: SIGNOFF PASS in `make signoff` and with `--release`; rebuilt again on a clean clone of `9145775` with SIGNOFF PASS and views equal byte for byte (`runs/2026-12-21-eco1.rst`) | `make signoff NUM_THREADS=6` on a clean checkout of `e3faf9b` |
 | 1.1 | `838ad92` | `runs/2026-12-22-release-1.1.rst` | released: release 1.0 and the eco both SIGNOFF PASS in their halves of `make signoff` (own checks passed) and with `--release`; views equal byte for byte to that commit's `views/` and `views/eco1/`; `make signoff` ran as its two halves, not as one command (see the record) | `make signoff NUM_THREADS=6` on a clean checkout of `838ad92`, which builds release 1.0, then the eco on its final database (`build/eco1/shrimp_mrn/`) |
-| 1.2 | | `runs/2026-12-22-full-run.rst`, `runs/2026-12-23-full-run-sixth-seventh.rst` | in work: SIGNOFF PASS with every goal and every own check on the full run's seventh pass (`ec4cb56`, views and `--record` at the commit after it); no release run yet | `make signoff NUM_THREADS=6` on main |
+| 1.2 | `d8cc62d` | `runs/2026-12-23-release-1.2.rst` (full run: `runs/2026-12-22-full-run.rst`, `runs/2026-12-23-full-run-sixth-seventh.rst`) | released: SIGNOFF PASS with every goal and every own check in `make signoff` as one command on a clean checkout, and with `--release`; LEF abstract, Liberty models and spare-cell view equal byte for byte to `views/`; the same figures as the full run's seventh pass | `make signoff NUM_THREADS=6` on a clean checkout of `d8cc62d` |
 
 Release 1.0 is the block as first signed off. Release 1.1 is release 1.0's routed database with the functional eco `CTRL.rsp_pair_disable` (bit 2): while it is 1, loads, pops and rets with base RSP get no pairing override. Software that wrote 1 to the reserved bit 2 of release 1.0 (a write of 0xFFFF_FFFF, say) now disables that pairing, and reserved bits must be written 0 (`doc/interface.rst`, `doc/integration.rst`). The eco's RTL, model and testbench changes were a patch that make applied to a copy of the frozen sources, its database was made by a script on release 1.0's final database, and its sign-off had a configuration of its own (`shrimp_mrn-eco1`). The patch, the eco scripts, that configuration and the eco's views stand at `838ad92` and are no longer part of main's build.
 
@@ -63,11 +63,13 @@ Release 1.2, full run, seventh pass at `ec4cb56` (`runs/2026-12-23-full-run-sixt
 | LEF abstract | release 1.0's | equal byte for byte | `cmp`, sign-off `rebuilt` |
 | spare cells | about 40 clusters about 25 um apart | 41 clusters of 14 cells, nearest cluster 24.70 to 25.42 um | `make check-spares` |
 
+Release 1.2's release run (`runs/2026-12-23-release-1.2.rst`: `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6` as one command on a clean clone of `d8cc62d` with an empty build folder, then `make handoff` and `signoff run --release`) gave every figure of this table again.
+
 Open work on release 1.2:
 
-- The release run (one `make signoff` on a clean checkout of one commit with an empty build folder, `make handoff`, `signoff run --release`) has not been made.
 - Power is 5 uW under its goal of 77.4 mW: a change that adds cells or wire must read power before it is taken.
 - The eco route's retry on `DRT-1231` has run only in a probe with a stand-in stop (`runs/scripts/eco_route_retry_probe.sh`), not inside the eco stage's loop on a real stop.
+- One hold cell, `hold14856` behind `rn_pos[5]`, is a delay cell of the SLVT flavour: the global-route stage placed it in the regular flavour and the eco stage's slew step swapped it, since its output slew at SS read 290.7 ps against that step's 288 ps. The flow keeps delay cells out of the SLVT flavour in the hold repair only, not in the slew step.
 
 ## Layout of the repository
 
@@ -100,7 +102,7 @@ The full sign-off is:
 
     make signoff
 
-It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. The repeat of the flow was shown at 6 threads only, the count at which release 1.0's views were written, so a run that is to pass the rebuilt check uses the count of the committed views. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage. On a clean checkout of `e3faf9b` it took 2 hours 23 minutes at 6 threads (release 1.0's release run).
+It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. The repeat of the flow was shown at 6 threads only, the count at which release 1.0's views were written, so a run that is to pass the rebuilt check uses the count of the committed views. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage. On a clean checkout of `e3faf9b` it took 2 hours 23 minutes at 6 threads (release 1.0's release run). On a clean checkout of `d8cc62d` it took 2 hours 15 minutes at 6 threads, and 4 hours 40 minutes at 6 threads on a machine of the same kind with 2.0 GHz cores (the two release runs of release 1.2).
 
 | target | what it does |
 |---|---|
