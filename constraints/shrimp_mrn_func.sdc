@@ -86,3 +86,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_input_delay 0 -clock clk_axi [get_ports axi_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
+
+# axi_bvalid and axi_rvalid also fall with axi_rst_n itself, through one gate each, because the
+# axi protocol wants both low during reset. the fall has no launching edge, so it is held to one
+# clk_axi period from the pin to the master's register, the output delay included, and has no hold check
+set_max_delay 2500 -ignore_clock_latency -from [get_ports axi_rst_n] -to [get_ports {axi_bvalid axi_rvalid}]

@@ -42,10 +42,14 @@ set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # resets
-# each reset enters only the D pin of its synchronizer, whose output test mode holds inactive.
+# each reset enters the D pin of its synchronizer, whose output test mode holds inactive, and
+# axi_rst_n also gates the two axi response valids.
 # the paths are bounded as in functional mode, with an input delay of 0 as their start
 set_input_delay 0 -clock clk [get_ports {rst_n axi_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports axi_rst_n]
+# the gates that take axi_bvalid and axi_rvalid low with axi_rst_n are bounded to one shift period,
+# the output delay included, since the outputs are sampled at the shift clock here
+set_max_delay 10000 -ignore_clock_latency -from [get_ports axi_rst_n] -to [get_ports {axi_bvalid axi_rvalid}]
 # the synchronizers absorb an edge at any time, so hold is not checked
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,6 +1,7 @@
 module mrn_csr (
   input  logic        clk_axi,
   input  logic        axi_rst,
+  input  logic        axi_rst_n,
   input  logic        core_rst,
 
   input  logic        axi_awvalid,
@@ -69,13 +70,16 @@ module mrn_csr (
   logic [31:0] read_value;
   logic        read_error;
 
-  // ready and valid go low as soon as the axi reset is asserted, and the
+  // ready goes low as soon as the synchronized axi reset is asserted, and the
   // synchronous reset of the state catches up at the next clk_axi edge
   assign axi_awready = !write_address_held && !write_response_valid && !axi_rst;
   assign axi_wready = !write_data_held && !write_response_valid && !axi_rst;
-  assign axi_bvalid = write_response_valid && !axi_rst;
   assign axi_arready = !read_address_held && !read_response_valid && !axi_rst;
-  assign axi_rvalid = read_response_valid && !axi_rst;
+
+  // the axi protocol wants both response valids low during reset, so they also
+  // follow the reset input itself, ahead of its synchronizer
+  assign axi_bvalid = write_response_valid && !axi_rst && axi_rst_n;
+  assign axi_rvalid = read_response_valid && !axi_rst && axi_rst_n;
 
   // write address and data
   always_ff @(posedge clk_axi) begin

@@ -23,6 +23,8 @@ module mrn_predictor (
   input  logic [15:0]  train_predictor_address,
   input  logic [127:0] train_predictor_entry,
   input  logic         train_predictor_clear,
+  input  logic         train_predictor_capture,
+  input  logic [3:0]   train_predictor_way,
   input  logic         train_rmw_bank,
   input  logic         train_rmw_half,
   output logic [127:0] predictor_train_data,
@@ -79,22 +81,19 @@ module mrn_predictor (
 
   // predictor macros, one per way and bank
   logic [7:0][63:0] way_data;
+  logic [63:0]      write_row_q;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     for (genvar b = 0; b < 2; b++) begin : g_bank
       logic        chip_enable;
       logic [7:0]  address;
-      logic [31:0] entry;
       logic [63:0] write_data;
       logic [63:0] read_data;
       logic [63:0] read_data_q;
 
       assign chip_enable = train_predictor_enable[2*w + b] | fetch_read[b];
       assign address = fetch_read[b] ? fetch_set[8:1] : train_predictor_address[8*b +: 8];
-
-      // the other half of the row is written back as it was read
-      assign entry = train_predictor_entry[32*w +: 32];
-      assign write_data = train_predictor_clear ? 64'b0 : (train_rmw_half ? {entry, read_data_q[31:0]} : {read_data_q[63:32], entry});
+      assign write_data = train_predictor_clear ? 64'b0 : write_row_q;
 
       mrn_sram_256x64 u_sram (
         .clk          (clk),
@@ -115,11 +114,28 @@ module mrn_predictor (
   end
 
   // read-modify-write data for training
+  logic [3:0][63:0] way_write_row;
+  logic [63:0]      write_row;
+
   for (genvar w = 0; w < 4; w++) begin : g_train_way
     logic [63:0] row;
+    logic [31:0] entry;
 
     assign row = way_data[2*w + int'(train_rmw_bank)];
+    assign entry = train_predictor_entry[32*w +: 32];
     assign predictor_train_data[32*w +: 32] = train_rmw_half ? row[63:32] : row[31:0];
+
+    // the other half of the row is written back as it was read
+    assign way_write_row[w] = train_predictor_way[w] ? (train_rmw_half ? {entry, row[31:0]} : {row[63:32], entry}) : 64'b0;
+  end
+
+  assign write_row = way_write_row[0] | way_write_row[1] | way_write_row[2] | way_write_row[3];
+
+  // the write row waits here while fetch reads hold its bank
+  always_ff @(posedge clk) begin
+    if (train_predictor_capture) begin
+      write_row_q <= write_row;
+    end
   end
 
   // macro access stage

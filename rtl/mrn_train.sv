@@ -27,6 +27,8 @@ module mrn_train (
   output logic [15:0]  train_predictor_address,
   output logic [127:0] train_predictor_entry,
   output logic         train_predictor_clear,
+  output logic         train_predictor_capture,
+  output logic [3:0]   train_predictor_way,
   output logic         train_rmw_bank,
   output logic         train_rmw_half,
   input  logic [127:0] predictor_train_data,
@@ -202,23 +204,41 @@ module mrn_train (
   operation_t write_operation_q;
 
   // bank arbitration
-  // free is indexed by {site, bank} and built from registers and the fetch requests alone, so only its final
-  // select waits for the head, which can come straight from the verdict registers
+  // one operation of each table is in flight from its read to its write. free is indexed by {site, bank} and
+  // built from registers and the fetch requests alone, so only its final select waits for the head, which can
+  // come straight from the verdict registers
   logic       wait_full_q;
   logic [2:0] wait_count_q;
+  logic [6:0] limit_shift_q;
+  logic       limit_early;
+  logic       read_limit;
+  logic [1:0] pending_valid_q;
+  logic [1:0] table_busy;
   logic [3:0] free;
   logic       grant;
 
+  // wait limits
+  // a shift register lowers both limits by one edge at pseudo-random edges. with fixed limits, a loop whose fetch
+  // blocks all read one bank meets the forced accesses at one fixed spacing and can lose one block every pass
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      limit_shift_q <= 7'h01;
+    end else begin
+      limit_shift_q <= {limit_shift_q[5:0], limit_shift_q[6] ^ limit_shift_q[5]};
+    end
+  end
+
+  assign limit_early = limit_shift_q[0];
+  assign read_limit = wait_full_q | (limit_early & (&wait_count_q));
+
   for (genvar t = 0; t < 2; t++) begin : g_table
+    assign table_busy[t] = (data_valid_q & (data_operation_q.site == t[0])) | (write_valid_q & (write_operation_q.site == t[0])) | pending_valid_q[t];
+
     for (genvar b = 0; b < 2; b++) begin : g_bank
-      logic data_same_bank;
-      logic write_same_bank;
       logic fetch_conflict;
 
-      assign data_same_bank = data_valid_q & (data_operation_q.site == t[0]) & (data_operation_q.bank == b[0]);
-      assign write_same_bank = write_valid_q & (write_operation_q.site == t[0]) & (write_operation_q.bank == b[0]);
       assign fetch_conflict = (t == 0) ? fetch_predictor_request[b] : fetch_site_request[b];
-      assign free[2*t + b] = ~data_same_bank & ~write_same_bank & (~fetch_conflict | wait_full_q);
+      assign free[2*t + b] = ~table_busy[t] & (~fetch_conflict | read_limit);
     end
   end
 
@@ -350,6 +370,8 @@ module mrn_train (
 
   // new entry per way, so the write data does not wait for the way choice
   logic [31:0] learned;
+  logic [3:0]  way_raise;
+  logic [3:0]  way_lower;
 
   assign learned = {1'b1, write_operation_q.tag, write_operation_q.position, write_operation_q.distance, write_operation_q.confidence};
 
@@ -361,51 +383,130 @@ module mrn_train (
     assign confidence = way_entry[w][2:0];
     assign raised = (confidence == 3'd7) ? 3'd7 : confidence + 3'd1;
     assign lowered = (confidence < 3'd2) ? 3'd0 : confidence - 3'd2;
+    assign way_raise[w] = confidence != 3'd7;
+    assign way_lower[w] = confidence != 3'd0;
     assign train_predictor_entry[32*w +: 32] = (write_operation_q.kind == VERDICT_CONFIRM) ? {way_entry[w][31:3], raised} : ((write_operation_q.kind == VERDICT_MISPAIR) ? {way_entry[w][31:3], lowered} : learned);
+  end
+
+  // a confirm or mispair that cannot move a confidence leaves the row as it is, so it takes no write
+  logic predictor_change;
+
+  always_comb begin
+    case (write_operation_q.kind)
+      VERDICT_CONFIRM: predictor_change = |(match_select & way_raise);
+      VERDICT_MISPAIR: predictor_change = |(match_select & way_lower);
+      default: predictor_change = 1'b1;
+    endcase
   end
 
   // store-site update
   logic [31:0] site_entry;
   logic        site_match;
+  logic [15:0] site_bit;
   logic [15:0] site_mask;
+  logic        site_change;
 
   assign site_entry = write_operation_q.bank ? site_read_data[63:32] : site_read_data[31:0];
   assign site_match = site_entry[31] & (site_entry[30:16] == write_operation_q.tag[14:0]);
-  assign site_mask = (site_match ? site_entry[15:0] : 16'b0) | (16'b1 << write_operation_q.position);
-  assign train_site_data = clear_active_q ? 32'b0 : {1'b1, write_operation_q.tag[14:0], site_mask};
+  assign site_bit = 16'b1 << write_operation_q.position;
+  assign site_mask = (site_match ? site_entry[15:0] : 16'b0) | site_bit;
+  assign site_change = ~site_match | ~(|(site_entry[15:0] & site_bit));
+
+  // pending writes, one per table
+  // a write waits while a fetch block reads its bank, for at most five edges, so that the next operation of the
+  // table still reads within nine edges of becoming the head and ls_vd_ready keeps its bound
+  logic [1:0]  capture;
+  logic [1:0]  write_limit;
+  logic [1:0]  write_now;
+  logic [2:0]  pending_wait_q [2];
+  logic [1:0]  pending_bank_q;
+  logic [7:0]  pending_row_q [2];
+  logic [3:0]  pending_way_q;
+  logic [31:0] pending_site_data_q;
+
+  assign capture[0] = write_valid_q & ~write_operation_q.site & predictor_change;
+  assign capture[1] = write_valid_q & write_operation_q.site & site_change;
+
+  for (genvar t = 0; t < 2; t++) begin : g_pending
+    logic fetch_conflict;
+
+    assign fetch_conflict = (t == 0) ? fetch_predictor_request[pending_bank_q[t]] : fetch_site_request[pending_bank_q[t]];
+    assign write_limit[t] = pending_valid_q[t] & ((pending_wait_q[t] == 3'd5) | (limit_early & (pending_wait_q[t] == 3'd4)));
+    assign write_now[t] = pending_valid_q[t] & (~fetch_conflict | write_limit[t]);
+
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        pending_valid_q[t] <= 1'b0;
+      end else if (capture[t]) begin
+        pending_valid_q[t] <= 1'b1;
+      end else if (write_now[t]) begin
+        pending_valid_q[t] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (capture[t]) begin
+        pending_wait_q[t] <= '0;
+        pending_bank_q[t] <= write_operation_q.bank;
+        pending_row_q[t] <= write_operation_q.row;
+      end else if (pending_valid_q[t]) begin
+        pending_wait_q[t] <= pending_wait_q[t] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture[0]) begin
+      pending_way_q <= way_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture[1]) begin
+      pending_site_data_q <= {1'b1, write_operation_q.tag[14:0], site_mask};
+    end
+  end
+
+  assign train_predictor_capture = capture[0];
+  assign train_predictor_way = way_select;
+  assign train_site_data = clear_active_q ? 32'b0 : pending_site_data_q;
 
   // macro controls, with the clear taking every macro
   logic [1:0] predictor_read;
   logic [1:0] predictor_write;
+  logic [1:0] predictor_pending;
   logic [1:0] site_read;
   logic [1:0] site_write;
+  logic [1:0] site_pending;
   logic [1:0] predictor_forced;
   logic [1:0] site_forced;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign predictor_read[b] = grant & ~head.site & (head.bank == b[0]);
-    assign predictor_write[b] = write_valid_q & ~write_operation_q.site & (write_operation_q.bank == b[0]);
+    assign predictor_pending[b] = pending_valid_q[0] & (pending_bank_q[0] == b[0]);
+    assign predictor_write[b] = write_now[0] & (pending_bank_q[0] == b[0]);
     assign site_read[b] = grant & head.site & (head.bank == b[0]);
-    assign site_write[b] = write_valid_q & write_operation_q.site & (write_operation_q.bank == b[0]);
+    assign site_pending[b] = pending_valid_q[1] & (pending_bank_q[1] == b[0]);
+    assign site_write[b] = write_now[1] & (pending_bank_q[1] == b[0]);
 
-    // busy is taken without the fetch compare inside grant, which keeps the macro address select shallow. it
-    // equals the bank use by training wherever the fetch block requests the bank.
-    assign predictor_forced[b] = head_valid & wait_full_q & ~head.site & (head.bank == b[0]) & ~(data_valid_q & ~data_operation_q.site & (data_operation_q.bank == b[0]));
-    assign site_forced[b] = head_valid & wait_full_q & head.site & (head.bank == b[0]) & ~(data_valid_q & data_operation_q.site & (data_operation_q.bank == b[0]));
+    // busy and the training address come from registers and the head alone, without the fetch compare, which keeps
+    // the macro address select shallow. busy is set only where training takes the bank from a fetch read, and a
+    // pending write that yields to a fetch read loses the address select to it.
+    assign predictor_forced[b] = (head_valid & read_limit & ~head.site & (head.bank == b[0]) & ~table_busy[0]) | (write_limit[0] & (pending_bank_q[0] == b[0]));
+    assign site_forced[b] = (head_valid & read_limit & head.site & (head.bank == b[0]) & ~table_busy[1]) | (write_limit[1] & (pending_bank_q[1] == b[0]));
 
-    // a write owns its bank even when it finds no way to change
-    assign train_predictor_busy[b] = clear_active_q | predictor_write[b] | predictor_forced[b];
+    assign train_predictor_busy[b] = clear_active_q | predictor_forced[b];
     assign train_predictor_write[b] = clear_active_q | predictor_write[b];
-    assign train_predictor_address[8*b +: 8] = clear_active_q ? clear_row_q : (predictor_write[b] ? write_operation_q.row : head.row);
+    assign train_predictor_address[8*b +: 8] = clear_active_q ? clear_row_q : (predictor_pending[b] ? pending_row_q[0] : head.row);
 
     for (genvar w = 0; w < 4; w++) begin : g_way
-      assign train_predictor_enable[2*w + b] = clear_active_q | predictor_read[b] | (predictor_write[b] & way_select[w]);
+      assign train_predictor_enable[2*w + b] = clear_active_q | predictor_read[b] | (predictor_write[b] & pending_way_q[w]);
     end
 
-    assign train_site_busy[b] = clear_active_q | site_write[b] | site_forced[b];
+    assign train_site_busy[b] = clear_active_q | site_forced[b];
     assign train_site_enable[b] = clear_active_q | site_write[b] | site_read[b];
     assign train_site_write[b] = clear_active_q | site_write[b];
-    assign train_site_address[8*b +: 8] = clear_active_q ? clear_row_q : (site_write[b] ? write_operation_q.row : head.row);
+    assign train_site_address[8*b +: 8] = clear_active_q ? clear_row_q : (site_pending[b] ? pending_row_q[1] : head.row);
   end
 
   assign train_predictor_clear = clear_active_q;

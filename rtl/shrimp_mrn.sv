@@ -116,6 +116,8 @@ module shrimp_mrn (
   logic [15:0]  train_predictor_address;
   logic [127:0] train_predictor_entry;
   logic         train_predictor_clear;
+  logic         train_predictor_capture;
+  logic [3:0]   train_predictor_way;
   logic         train_rmw_bank;
   logic         train_rmw_half;
   logic [127:0] predictor_train_data;
@@ -219,6 +221,8 @@ module shrimp_mrn (
     .train_predictor_address (train_predictor_address),
     .train_predictor_entry   (train_predictor_entry),
     .train_predictor_clear   (train_predictor_clear),
+    .train_predictor_capture (train_predictor_capture),
+    .train_predictor_way     (train_predictor_way),
     .train_rmw_bank          (train_rmw_bank),
     .train_rmw_half          (train_rmw_half),
     .predictor_train_data    (predictor_train_data),
@@ -264,6 +268,8 @@ module shrimp_mrn (
     .train_predictor_address (train_predictor_address),
     .train_predictor_entry   (train_predictor_entry),
     .train_predictor_clear   (train_predictor_clear),
+    .train_predictor_capture (train_predictor_capture),
+    .train_predictor_way     (train_predictor_way),
     .train_rmw_bank          (train_rmw_bank),
     .train_rmw_half          (train_rmw_half),
     .predictor_train_data    (predictor_train_data),
@@ -298,6 +304,7 @@ module shrimp_mrn (
   mrn_csr u_csr (
     .clk_axi          (clk_axi),
     .axi_rst          (axi_rst),
+    .axi_rst_n        (axi_rst_n),
     .core_rst         (core_rst),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
