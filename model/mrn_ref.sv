@@ -707,13 +707,16 @@ module mrn_ref #(
   logic [127:0] train_read_ways;
   logic [31:0]  train_read_site;
 
-  logic        train_write_live;
-  logic        train_write_table;
-  logic        train_write_bank;
-  logic        train_write_change;
-  logic [11:0] train_write_word;
-  logic [8:0]  train_write_index;
-  logic [31:0] train_write_entry;
+  // operation in flight on each table, from its read to its write
+  logic [1:0]  flight_live;
+  logic [1:0]  flight_write;
+  logic [1:0]  flight_bank;
+  logic [3:0]  flight_age [2];
+  logic [11:0] flight_word [2];
+  logic [8:0]  flight_index [2];
+  logic [31:0] flight_entry [2];
+  logic [1:0]  flight_meets_fetch;
+  logic [1:0]  write_now;
 
   verdict_t    head_verdict;
   logic        head_table;
@@ -734,18 +737,68 @@ module mrn_ref #(
   assign fetch_index = site_index(fetch1_addr);
   assign clearing = core_run && !clear_done;
 
-  assign head_busy = (train_read_live && verdict_table(train_read_verdict) == head_table
-                      && verdict_bank(train_read_verdict) == head_bank)
-                  || (train_write_live && train_write_table == head_table && train_write_bank == head_bank);
+  // wait limits, a wait count of 8 and edge r + 8, each one lower at the edges that the shift register picks
+  logic [6:0] limit_shift;
+  logic       limit_early;
+  logic       read_limit;
+  logic [1:0] write_limit;
+
+  always_ff @(posedge clk)
+    if (!core_run)
+      limit_shift <= 7'd1;
+    else
+      limit_shift <= {limit_shift[5:0], limit_shift[6] ^ limit_shift[5]};
+
+  assign limit_early = limit_shift[0];
+  assign read_limit = head_wait >= 4'd8 || (limit_early && head_wait >= 4'd7);
+
+  always_comb
+    for (int t = 0; t < 2; t++)
+      write_limit[t] = flight_age[t] >= 4'd7 || (limit_early && flight_age[t] >= 4'd6);
+
+  assign head_busy = flight_live[head_table];
   assign head_meets_fetch = fetch1_live && head_bank == (head_table == TABLE_SITE ? fetch_index[0] : fetch_set[0]);
-  assign head_read = core_run && queue_count != 4'd0 && !head_busy && (!head_meets_fetch || head_wait >= 4'd8);
+  assign head_read = core_run && queue_count != 4'd0 && !head_busy && (!head_meets_fetch || read_limit);
+
+  // a write waits for an edge without a fetch read of its bank, up to its limit
+  assign flight_meets_fetch[TABLE_PREDICTOR] = fetch1_live && flight_bank[TABLE_PREDICTOR] == fetch_set[0];
+  assign flight_meets_fetch[TABLE_SITE] = fetch1_live && flight_bank[TABLE_SITE] == fetch_index[0];
+
+  always_comb
+    for (int t = 0; t < 2; t++)
+      write_now[t] = core_run && flight_live[t] && flight_write[t] && flight_age[t] >= 4'd2
+                     && (!flight_meets_fetch[t] || write_limit[t]);
 
   assign train_displaces_predictor = fetch1_live
       && ((head_read && head_table == TABLE_PREDICTOR && head_bank == fetch_set[0])
-          || (train_write_live && train_write_table == TABLE_PREDICTOR && train_write_bank == fetch_set[0]));
+          || (write_now[TABLE_PREDICTOR] && flight_meets_fetch[TABLE_PREDICTOR]));
   assign train_displaces_site = fetch1_live
       && ((head_read && head_table == TABLE_SITE && head_bank == fetch_index[0])
-          || (train_write_live && train_write_table == TABLE_SITE && train_write_bank == fetch_index[0]));
+          || (write_now[TABLE_SITE] && flight_meets_fetch[TABLE_SITE]));
+
+  // training displaces a fetch read only at a wait limit, judged once a reset has set the state
+  bit reset_seen = 1'b0;
+  logic [1:0] read_at_limit;
+  logic [1:0] write_at_limit;
+
+  always_comb
+    for (int t = 0; t < 2; t++) begin
+      read_at_limit[t] = head_read && head_table == 1'(t)
+                         && (head_wait >= 4'd8 || (limit_early && head_wait == 4'd7));
+      write_at_limit[t] = write_now[t] && (flight_age[t] == 4'd7 || (limit_early && flight_age[t] == 4'd6));
+    end
+
+  always @(posedge clk) begin
+    if (!core_run)
+      reset_seen <= 1'b1;
+    if (reset_seen && train_displaces_predictor && !read_at_limit[TABLE_PREDICTOR]
+        && !write_at_limit[TABLE_PREDICTOR])
+      $error("model: predictor fetch read displaced before a wait limit");
+    if (reset_seen && train_displaces_site && !read_at_limit[TABLE_SITE] && !write_at_limit[TABLE_SITE])
+      $error("model: store-site fetch read displaced before a wait limit");
+    if (reset_seen && head_read && flight_live[head_table])
+      $error("model: two operations of one table in flight");
+  end
 
   assign ls_vd_ready = core_run && clear_done && queue_count <= 4'(QUEUE_DEPTH - 2);
 
@@ -796,16 +849,17 @@ module mrn_ref #(
     update_way = match;
     update_entry = train_read_ways[32*match +: 32];
     if (verdict_table(verdict) == TABLE_SITE) begin
-      if (train_read_site[31] && train_read_site[30:16] == short_tag)
+      if (train_read_site[31] && train_read_site[30:16] == short_tag) begin
+        update_change = !train_read_site[verdict.store_pos];
         update_entry = train_read_site | (32'd1 << verdict.store_pos);
-      else
+      end else
         update_entry = {1'b1, short_tag, 16'd1 << verdict.store_pos};
     end else if (verdict.kind == VERDICT_CONFIRM) begin
-      update_change = found;
+      update_change = found && update_entry[2:0] != 3'd7;
       if (update_entry[2:0] != 3'd7)
         update_entry[2:0] = update_entry[2:0] + 3'd1;
     end else if (verdict.kind == VERDICT_MISPAIR) begin
-      update_change = found;
+      update_change = found && update_entry[2:0] != 3'd0;
       update_entry[2:0] = update_entry[2:0] >= 3'd2 ? update_entry[2:0] - 3'd2 : 3'd0;
     end else begin
       update_way = found ? match : free ? invalid : weakest;
@@ -850,13 +904,15 @@ module mrn_ref #(
       train_read_verdict <= '0;
       train_read_ways <= '0;
       train_read_site <= '0;
-      train_write_live <= 1'b0;
-      train_write_table <= 1'b0;
-      train_write_bank <= 1'b0;
-      train_write_change <= 1'b0;
-      train_write_word <= '0;
-      train_write_index <= '0;
-      train_write_entry <= '0;
+      flight_live <= '0;
+      flight_write <= '0;
+      flight_bank <= '0;
+      for (int t = 0; t < 2; t++) begin
+        flight_age[t] <= '0;
+        flight_word[t] <= '0;
+        flight_index[t] <= '0;
+        flight_entry[t] <= '0;
+      end
       replay_pending <= '0;
       replay_rob <= '0;
       ls_rp_valid <= '0;
@@ -881,19 +937,24 @@ module mrn_ref #(
           clear_done <= 1'b1;
       end
 
-      // every operation holds its bank for the write, even when the row keeps its value
-      train_write_live <= train_read_live;
-      train_write_table <= verdict_table(train_read_verdict);
-      train_write_bank <= verdict_bank(train_read_verdict);
-      train_write_change <= update_change;
-      train_write_word <= {predictor_set(train_read_verdict.load_addr), update_way};
-      train_write_index <= site_index(train_read_verdict.store_addr);
-      train_write_entry <= update_entry;
-      if (train_write_live && train_write_change) begin
-        if (train_write_table == TABLE_SITE)
-          site_table[train_write_index] <= train_write_entry;
-        else
-          predictor_table[train_write_word] <= train_write_entry;
+      // write, or the end of an operation that leaves its row as it is at r + 2
+      for (int t = 0; t < 2; t++)
+        if (flight_live[t]) begin
+          flight_age[t] <= flight_age[t] + 4'd1;
+          if (write_now[t] || (flight_age[t] == 4'd1 && !flight_write[t]))
+            flight_live[t] <= 1'b0;
+        end
+      if (write_now[TABLE_SITE])
+        site_table[flight_index[TABLE_SITE]] <= flight_entry[TABLE_SITE];
+      if (write_now[TABLE_PREDICTOR])
+        predictor_table[flight_word[TABLE_PREDICTOR]] <= flight_entry[TABLE_PREDICTOR];
+
+      // modified row, one edge after the read
+      if (train_read_live) begin
+        flight_write[verdict_table(train_read_verdict)] <= update_change;
+        flight_word[verdict_table(train_read_verdict)] <= {predictor_set(train_read_verdict.load_addr), update_way};
+        flight_index[verdict_table(train_read_verdict)] <= site_index(train_read_verdict.store_addr);
+        flight_entry[verdict_table(train_read_verdict)] <= update_entry;
       end
 
       // read
@@ -901,6 +962,12 @@ module mrn_ref #(
       index = site_index(head_verdict.store_addr);
       train_read_live <= head_read;
       train_read_verdict <= head_verdict;
+      if (head_read) begin
+        flight_live[head_table] <= 1'b1;
+        flight_write[head_table] <= 1'b0;
+        flight_bank[head_table] <= head_bank;
+        flight_age[head_table] <= '0;
+      end
       for (int w = 0; w < WAYS; w++)
         train_read_ways[32*w +: 32] <= predictor_table[4*int'(set) + w];
       train_read_site <= site_table[index];
@@ -1053,9 +1120,13 @@ module mrn_ref #(
   logic        bvalid_held;
   logic        rvalid_held;
 
-  // responses are held low through an axi reset, as the protocol asks
-  assign axi_bvalid = axi_run && bvalid_held;
-  assign axi_rvalid = axi_run && rvalid_held;
+  // responses fall with axi_rst_n itself, between edges and in test mode too, as the protocol asks
+  assign axi_bvalid = axi_rst_n && axi_run && bvalid_held;
+  assign axi_rvalid = axi_rst_n && axi_run && rvalid_held;
+
+  always_comb
+    if (!axi_rst_n && (axi_bvalid || axi_rvalid))
+      $error("model: axi response valid while axi_rst_n is low");
 
   assign axi_awready = axi_run && !write_address_held && !bvalid_held;
   assign axi_wready = axi_run && !write_data_held && !bvalid_held;

@@ -20,7 +20,12 @@ package mrn_tb_pkg;
   localparam logic [3:0] RBP = 4'd5;
   localparam logic [3:0] RSI = 4'd6;
   localparam logic [3:0] RDI = 4'd7;
+  localparam logic [3:0] R8 = 4'd8;
+  localparam logic [3:0] R9 = 4'd9;
+  localparam logic [3:0] R10 = 4'd10;
+  localparam logic [3:0] R11 = 4'd11;
   localparam logic [3:0] R12 = 4'd12;
+  localparam logic [3:0] R15 = 4'd15;
 
   // verdict kinds
   localparam logic [1:0] VD_CONFIRM = 2'd0;

@@ -261,6 +261,29 @@ module shrimp_mrn_tb;
   logic [31:0] counter_low = '0;
   logic [31:0] counter_high = '0;
 
+  // shift register of the wait limits, 1 after every edge at which the core reset is held, and its bit 0 before
+  // each of the last 256 edges
+  logic [6:0] limit_shift = 7'd1;
+  bit limit_history [256];
+
+  // the limits at edge target are lowered by one when bit 0 is 1 just before it
+  function automatic bit limit_lowered(int unsigned target);
+    logic [6:0] shift = limit_shift;
+    if (target <= edge_count) return limit_history[target % 256];
+    for (int unsigned e = edge_count + 1; e < target; e++) shift = {shift[5:0], shift[6] ^ shift[5]};
+    return shift[0];
+  endfunction
+
+  // read edge of a head that waits against a fetch read at every edge, with wait count 0 just after edge head
+  function automatic int unsigned limit_read(int unsigned head);
+    return limit_lowered(head + 8) ? head + 8 : head + 9;
+  endfunction
+
+  // write edge of an operation read at edge read, against a fetch read at every edge from read + 3
+  function automatic int unsigned limit_write(int unsigned read);
+    return limit_lowered(read + 7) ? read + 7 : read + 8;
+  endfunction
+
   // measured window of the workload
   bit window_open = 1'b0;
   int unsigned window_edges = 0;
@@ -268,6 +291,8 @@ module shrimp_mrn_tb;
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
+    limit_history[edge_count % 256] = limit_shift[0];
+    limit_shift = rn_ready ? {limit_shift[5:0], limit_shift[6] ^ limit_shift[5]} : 7'd1;
     if (rn_ready && rn_flush) flush_edge = edge_count;
     if (rn_ready && !rn_flush && |rn_valid) begin
       group_edge = edge_count;
@@ -2099,6 +2124,28 @@ module shrimp_mrn_tb;
     end
   end
 
+  // axi_bvalid and axi_rvalid fall with axi_rst_n and stay low while it is low, so they are checked just after its
+  // fall and just after every clk edge while it is low
+  int axi_responses_checked = 0;
+
+  function automatic void check_responses_low(string when);
+    axi_responses_checked++;
+    if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      fail($sformatf("cycle %0d axi_bvalid %b axi_rvalid %b with axi_rst_n low, %s", edge_count, axi_bvalid, axi_rvalid,
+                     when));
+  endfunction
+
+  always @(negedge axi_rst_n) begin
+    #(quarter_ns / 8.0);
+    if (compare_enable && !axi_rst_n) check_responses_low("just after its fall");
+  end
+
+  always @(clk) begin
+    #(quarter_ns / 8.0);
+    if (compare_enable && !axi_rst_n)
+      check_responses_low(clk ? "just after a rising edge" : "just after a falling edge");
+  end
+
   function automatic group_t probe_group(int block);
     return group_of(at(op_push(8'hF0), 0), at(op_store(RBX, 8, 8'hF1), 1), at(op_load(RBX, 8, RAX), 2),
                     at(op_adjust(-16), 3), at(op_nop(), 4), at(op_pop(RCX), 5), block);
@@ -2291,6 +2338,37 @@ module shrimp_mrn_tb;
     power_on();
     wait_clear();
 
+    // responses waiting as axi_rst_n falls between two clk_axi edges, in the clk cycle before a clk_axi edge and in
+    // the one after it. both fall with the input and stay low for the 12 clk edges that it is low, and are dropped
+    for (int phase = 0; phase < 2; phase++) begin
+      int unsigned fall;
+      int unsigned first_axi;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      offer_write(REG_CTRL, CTRL_RESET);
+      offer_read(REG_INFO);
+      axi_wait(2);
+      while (int'(axi_phase) != phase) step();
+      check("bvalid waiting before the axi reset", 32'd1, 32'(axi_bvalid));
+      check("rvalid waiting before the axi reset", 32'd1, 32'(axi_rvalid));
+      axi_rst_n = 1'b0;
+      fall = edge_count;
+      first_axi = edge_count + (axi_phase ? 1 : 2);
+      #(quarter_ns / 2.0);
+      check_responses_low("before the first clk_axi edge after its fall");
+      while (edge_count < fall + 12) begin
+        step();
+        if (edge_count == first_axi) check_responses_low("just after the first clk_axi edge that samples it");
+      end
+      axi_rst_n = 1'b1;
+      repeat (8) step();
+      check("bvalid after the axi reset", 32'd0, 32'(axi_bvalid));
+      check("rvalid after the axi reset", 32'd0, 32'(axi_rvalid));
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      read_register(REG_CTRL, CTRL_RESET);
+    end
+
     // push and pop at the reset threshold, so that the pop pairs under either setting
     learns.push_back(learn_site(probe_block, 9));
     learns.push_back(learn_distance(probe_block, 10, 0));
@@ -2349,8 +2427,8 @@ module shrimp_mrn_tb;
         expect_pairing(edge_count, 1, edge_count <= axi_b_next, 8'hF1);
         expect_pairing(edge_count, 5, edge_count > axi_b_next, 8'hF3);
         if (edge_count == axi_b - 1) begin
-          check("axi_bvalid before edge b", 32'd1, 32'(axi_bvalid));
-          check("axi_rvalid before edge b", 32'd1, 32'(axi_rvalid));
+          check("axi_bvalid before edge b", 32'd0, 32'(axi_bvalid));
+          check("axi_rvalid before edge b", 32'd0, 32'(axi_rvalid));
         end
         if (edge_count == axi_b) begin
           check("axi_awready after edge b", 32'd0, 32'(axi_awready));
@@ -2688,8 +2766,11 @@ module shrimp_mrn_tb;
       put_verdict(0, learn);
       cycle();
       check("edge of the learn", k + 257, verdict_edge);
-      idle(2);
+
+      // the learn reads at v + 1 and writes at v + 4, the first edge at which its write may be made
+      idle(3);
       send_fetch(3, block);
+      check("fetch block after the learn's write", k + 261, fb_edge);
       for (int round = 0; round < 2; round++) begin
         int placed = 0;
         wait_edge(k + 269 + 40 * round);
@@ -2806,34 +2887,59 @@ module shrimp_mrn_tb;
       idle(10);
     end
 
-    // no_wait_limit: a confirm waits eight edges against a fetch read at every edge, then displaces two
-    begin
-      logic [41:0] entry = block_address(208, 1);
+    // no_wait_limit: a confirm waits against a fetch read at every edge until the read limit, and its write waits
+    // until the write limit. each displaces one fetch read, and each limit is met at 8 and at its lowered value
+    for (int pass = 0; pass < 4; pass++) begin
+      logic [41:0] entry = block_address(208, 1 + pass);
+      bit read_low = pass[0];
+      bit write_low = pass[1];
       logic [31:0] displaced_before;
-      int unsigned accepted [15];
-      write_register(REG_THRESH, 32'h0000_0034);
+      int unsigned read_edge;
+      int unsigned write_edge;
+      int unsigned fetch_read [16];
+      int fetches;
+      write_register(REG_THRESH, 32'h0000_0033);
       train(learn_distance(entry, 1, 0));
       axi_read(REG_DISPLACED, displaced_before, resp);
-      for (int i = 0; i < 15; i++) begin
-        put_fetch(i, entry);
+
+      // verdict edge v with the wanted limits, the read at r = v + 8 or v + 9 and the write at r + 7 or r + 8
+      v = edge_count + 3;
+      while (limit_lowered(v + 8) != read_low || limit_lowered(limit_read(v) + 7) != write_low) v++;
+      read_edge = limit_read(v);
+      write_edge = limit_write(read_edge);
+      fetches = write_edge - v + 3;
+      wait_edge(v - 2);
+      for (int i = 0; i < fetches; i++) begin
+        put_fetch(i % 16, entry);
         if (i == 1) put_verdict(0, confirm(entry));
         cycle();
         if (!inputs_idle()) fail("fetch stream refused");
-        accepted[i] = fb_edge;
-        if (i == 1) v = verdict_edge;
+        fetch_read[i % 16] = fb_edge + 1;
       end
+      check("edge of the confirm", v, verdict_edge);
+      check("edge of the last fetch read", write_edge + 2, fb_edge + 1);
+      $display("wait limits: confirm at %0d, read at v + %0d, write at r + %0d", v, read_edge - v,
+               write_edge - read_edge);
       idle(4);
-      for (int i = 0; i < 15; i++) probe_entry(i, 1, accepted[i] >= v + 11);
+
+      // hit unless displaced at r or at the write, and the new confidence from the edge after the write
+      for (int i = 0; i < 16; i++)
+        probe_entry(i, 1, fetch_read[i] != read_edge && fetch_read[i] != write_edge);
+      write_register(REG_THRESH, 32'h0000_0034);
+      for (int i = 0; i < 16; i++) probe_entry(i, 1, fetch_read[i] > write_edge);
       idle(8);
       read_register(REG_DISPLACED, displaced_before + 2);
-      write_register(REG_THRESH, THRESH_RESET);
     end
+    write_register(REG_THRESH, THRESH_RESET);
 
-    // two verdicts on one entry, lane 0 first, with fetch reads that pin each write
+    // two verdicts on one entry, lane 0 first, with fetch reads that pin each write. the confirm reads at v + 1,
+    // its write waits out the fetch reads at v + 4 and v + 5 and is made at v + 6. the mispair waits out the read at
+    // v + 7, reads at v + 8 with a wait count of 6 and writes at v + 11. confidence is 4, then 5, then 3
     begin
       logic [41:0] entry = block_address(210, 1);
       logic [31:0] displaced_before;
-      int offsets [4] = '{2, 4, 5, 7};
+      int offsets [8] = '{2, 3, 4, 5, 7, 9, 10, 12};
+      int confidence [8] = '{4, 4, 4, 4, 5, 5, 5, 3};
       train(learn_distance(entry, 1, 0));
       axi_read(REG_DISPLACED, displaced_before, resp);
       put_verdict(0, confirm(entry));
@@ -2842,44 +2948,84 @@ module shrimp_mrn_tb;
       v = verdict_edge;
       expect_replay(v, 1, 8'hC6);
       expect_no_replay(v, 0);
-      for (int i = 0; i < 4; i++) begin
-        wait_edge(v + offsets[i] - 1);
+      for (int i = 0; i < 8; i++) begin
+        wait_edge(v + offsets[i] - 2);
         send_fetch(8 + i, entry);
-        check("fetch against the training", v + offsets[i], fb_edge);
+        check("fetch against the training", v + offsets[i] - 1, fb_edge);
       end
       idle(4);
-      write_register(REG_THRESH, 32'h0000_0040);
-      probe_entry(8, 1, 1'b0);
-      probe_entry(10, 1, 1'b0);
-      write_register(REG_THRESH, 32'h0000_0045);
-      probe_entry(9, 1, 1'b1);
-      probe_entry(11, 1, 1'b0);
-      write_register(REG_THRESH, 32'h0000_0043);
-      probe_entry(11, 1, 1'b1);
+      for (int threshold = 3; threshold <= 5; threshold++) begin
+        write_register(REG_THRESH, 32'h0000_0040 | threshold);
+        for (int i = 0; i < 8; i++) probe_entry(8 + i, 1, confidence[i] >= threshold);
+      end
       write_register(REG_THRESH, THRESH_RESET);
       idle(8);
-      read_register(REG_DISPLACED, displaced_before + 2);
+      read_register(REG_DISPLACED, displaced_before);
     end
 
-    // verdict stall: ls_vd_ready low for at most 17 edges under verdicts and fetch reads on one bank
+    // verdict stall: ls_vd_ready low for at most 17 edges under verdicts and fetch reads on one bank. the confirms
+    // find no way and make no write, so each reads at the read limit, 8 or 9 edges after its predecessor, and
+    // displaces one fetch read. the queue is followed here edge by edge, and ls_vd_ready checked after every edge
     begin
       logic [41:0] stream = block_address(212, 1);
+      logic [31:0] displaced_before;
       int longest = 0;
-      for (int i = 0; i < 300; i++) begin
-        put_fetch(i % 16, stream);
+      int queued = 0;
+      int expected_longest = 0;
+      int low_run = 0;
+      int reads_at [2] = '{0, 0};
+      int displaced = 0;
+      int unsigned head_since = 0;
+      int unsigned last_read = 0;
+      axi_read(REG_DISPLACED, displaced_before, resp);
+      for (int i = 0; i < 340; i++) begin
+        int unsigned x = edge_count + 1;
+        bit fetch_read = i >= 1 && i <= 300;
+        bit accepted;
+        bit lowered = limit_lowered(x);
+        int wait_count;
+        if (i < 300) put_fetch(i % 16, stream);
+        else fb_valid = 1'b0;
         ls_vd_valid = '0;
-        if (ls_vd_ready) begin
+        accepted = i < 300 && ls_vd_ready;
+        if (accepted) begin
           put_verdict(0, confirm(stream));
           put_verdict(1, confirm(stream));
         end
         cycle();
         if (verdict_stall > longest) longest = verdict_stall;
+
+        // head read at edge x, then the verdicts of edge x
+        wait_count = int'(x - 1 - head_since);
+        if (queued > 0 && x > head_since && x >= last_read + 3
+            && (!fetch_read || wait_count >= (lowered ? 7 : 8))) begin
+          queued--;
+          last_read = x;
+          head_since = x;
+          if (fetch_read) begin
+            displaced++;
+            reads_at[wait_count == 7 ? 0 : 1]++;
+          end
+        end
+        if (accepted) begin
+          if (queued == 0) head_since = x;
+          queued += 2;
+        end
+        check("ls_vd_ready under the verdict stream", 32'(queued <= 6), 32'(ls_vd_ready));
+        low_run = queued > 6 ? low_run + 1 : 0;
+        if (low_run > expected_longest) expected_longest = low_run;
       end
       fb_valid = 1'b0;
       ls_vd_valid = '0;
-      idle(30);
+      if (queued != 0) fail($sformatf("verdict stream left %0d operations queued", queued));
+      idle(8);
       $display("longest run of ls_vd_ready low under the verdict stream: %0d edges", longest);
+      $display("verdict stream: %0d reads at a wait count of 7 and %0d at 8, each displacing a fetch read",
+               reads_at[0], reads_at[1]);
       if (longest < 8) fail($sformatf("verdict stream held ls_vd_ready low for only %0d edges", longest));
+      check("longest run of ls_vd_ready low", expected_longest, longest);
+      if (reads_at[0] == 0 || reads_at[1] == 0) fail("verdict stream did not meet both read limits");
+      read_register(REG_DISPLACED, displaced_before + 32'(displaced));
     end
 
     // reset in traffic: nothing predicts from a row that the clear has not reached yet
@@ -3381,28 +3527,48 @@ module shrimp_mrn_tb;
       end
     write_register(REG_THRESH, THRESH_RESET);
 
-    // wait limit against fetch reads
+    // wait limit against fetch reads. the confirm on the stream's bank reads at the read limit and writes at the
+    // write limit, each displacing one stream read, and the confirm on the other bank follows once its table is free
     train(learn_distance(stream, 1, 0), learn_distance(waiting, 1, 0));
     train(learn_distance(other_bank, 1, 0));
     idle(8);
     begin
+      int unsigned read_edge;
+      int unsigned write_edge;
+      int unsigned fetch_read [16];
+      int paired = 0;
       axi_read(REG_PAIRED, paired_before, resp);
-      for (int i = 0; i < 14; i++) begin
-        put_fetch(i, stream);
+      for (int i = 0; i < 19; i++) begin
+        put_fetch(i % 16, stream);
         if (i == 1) begin
           put_verdict(0, confirm(waiting));
           put_verdict(1, confirm(other_bank));
         end
         cycle();
         if (!inputs_idle()) fail("stream fetch refused");
+        fetch_read[i % 16] = fb_edge + 1;
+        if (i == 1) v = verdict_edge;
       end
+      read_edge = limit_read(v);
+      write_edge = limit_write(read_edge);
       idle(4);
-      for (int i = 0; i < 14; i++)
+      for (int i = 0; i < 16; i++) begin
+        bit hit = fetch_read[i] != read_edge && fetch_read[i] != write_edge;
         send_group(group_of(at(op_store(R12, 32'h8000 + 32'(8 * i), 8'(i)), 0), at(op_load(R12, 32'h8000 + 32'(8 * i), RAX), 1),
                             op_empty(), op_empty(), op_empty(), op_empty(), i), e);
+        expect_pairing(e, 1, hit, 8'(i));
+        paired += int'(hit);
+      end
       idle(8);
-      read_register(REG_PAIRED, paired_before + 12);
+      check("stream reads kept", 14, paired);
+      read_register(REG_PAIRED, paired_before + 14);
       read_register(REG_DISPLACED, 32'd2);
+
+      // the confirm on the other bank read the row after the first confirm's write
+      write_register(REG_THRESH, 32'h0000_0045);
+      probe(waiting, 1'b1);
+      probe(other_bank, 1'b1);
+      write_register(REG_THRESH, THRESH_RESET);
     end
 
     // the same on each store-site bank: the forced read and the write each displace one fetch read
@@ -3411,25 +3577,197 @@ module shrimp_mrn_tb;
       logic [41:0] site_stream = site_address(330 + bank, 5);
       logic [41:0] site_learned = site_address(332 + bank, 5);
       logic [31:0] displaced_before;
-      int unsigned accepted [15];
+      int unsigned fetch_read [16];
+      int unsigned read_edge;
+      int unsigned write_edge;
       train(learn_site(site_stream, 3));
       axi_read(REG_DISPLACED, displaced_before, resp);
-      for (int i = 0; i < 15; i++) begin
-        put_fetch(i, site_stream);
+      for (int i = 0; i < 19; i++) begin
+        put_fetch(i % 16, site_stream);
         if (i == 1) put_verdict(0, learn_site(site_learned, 5));
         cycle();
         if (!inputs_idle()) fail("site stream fetch refused");
-        accepted[i] = fb_edge;
+        fetch_read[i % 16] = fb_edge + 1;
         if (i == 1) v = verdict_edge;
       end
+      read_edge = limit_read(v);
+      write_edge = limit_write(read_edge);
       idle(4);
-      for (int i = 0; i < 15; i++) begin
+      for (int i = 0; i < 16; i++) begin
         send_group(group_of(at(op_store(RDX, 32'h900, 8'h0B), 3), at(op_nop(), 4), op_empty(), op_empty(),
                             op_empty(), op_empty(), i), e);
-        expect_cand(e, 0, accepted[i] != v + 8 && accepted[i] != v + 10);
+        expect_cand(e, 0, fetch_read[i] != read_edge && fetch_read[i] != write_edge);
       end
       idle(8);
       read_register(REG_DISPLACED, displaced_before + 2);
+    end
+  endtask
+
+  // tight loop under sustained training: fetch blocks A, B and C, one group at every edge. A holds the stores and is
+  // alone on its store-site bank, and each of the five loads of B and C reads a store of A of its own iteration
+  localparam int LOOP_ITERATIONS = 400;
+  localparam int LOOP_JUDGED = 200;
+  localparam int LOOP_RELEASE_EDGES = 30;
+
+  typedef struct {
+    verdict_t    v;
+    int unsigned due;
+  } timed_verdict_t;
+
+  timed_verdict_t loop_verdicts [$];
+
+  function automatic void schedule_verdict(verdict_t v, int unsigned due);
+    timed_verdict_t entry;
+    int place = loop_verdicts.size();
+    entry.v = v;
+    entry.due = due;
+    while (place > 0 && loop_verdicts[place - 1].due > due) place--;
+    loop_verdicts.insert(place, entry);
+  endfunction
+
+  // renamed group: store data from the map, a new register for every write, the old one released later
+  function automatic group_t loop_group(int block, int unsigned accepted);
+    micro_op_t op [6];
+    group_t g;
+    foreach (op[i]) op[i] = op_empty();
+    case (block)
+      0: begin
+        op[0] = op_push(rename_map[RCX]);
+        op[1] = op_push(rename_map[RDX]);
+        op[2] = op_store(RBP, 8, rename_map[RBX]);
+        op[3] = op_call(rename_map[R15]);
+        op[4] = op_write(R9);
+      end
+      1: begin
+        op[0] = op_load(RSP, 8, RDI);
+        op[1] = op_load(RBP, 8, R8);
+        op[2] = op_ret();
+        op[3] = op_write(R10);
+      end
+      default: begin
+        op[0] = op_pop(RDX);
+        op[1] = op_pop(RCX);
+        op[2] = op_write(RBX);
+        op[3] = op_write(RBP);
+        op[4] = op_write(R15);
+        op[5] = op_write(R11);
+      end
+    endcase
+    for (int i = 0; i < 6; i++) begin
+      g.slot[i] = op[i].valid ? at(op[i], i) : op[i];
+      if (op[i].dest_valid) begin
+        logic [7:0] previous = rename_map[op[i].dest];
+        if (free_list.size() == 0) fail("loop renamer ran out of registers");
+        rename_map[op[i].dest] = free_list.pop_front();
+        preg_value[rename_map[op[i].dest]] = values_made++;
+        release_pending[previous] = 1'b1;
+        schedule_release(previous, accepted + LOOP_RELEASE_EDGES);
+      end
+    end
+    g.fb_id = 4'(accepted % 16);
+    g.fb_id_next = 4'((accepted + 1) % 16);
+    return g;
+  endfunction
+
+  task automatic run_loop(logic [41:0] address [3], output int pairs [5]);
+    int unsigned first = edge_count + 4;
+    int groups = 3 * LOOP_ITERATIONS;
+    group_t sent [int unsigned];
+    logic [7:0] store_preg [4];
+    logic [5:0] store_csn [4];
+    logic store_cand [4];
+    int store_slot [5] = '{1, 2, 3, 1, 0};
+    int rob = 0;
+    foreach (pairs[i]) pairs[i] = 0;
+
+    // group j at edge first + j, and its fetch block three edges before it
+    for (int unsigned x = first - 3; x < first + groups + 6; x++) begin
+      int j = int'(x) - int'(first);
+      rn_valid = '0;
+      fb_valid = 1'b0;
+      if (j >= 0 && j < groups) begin
+        sent[x] = loop_group(j % 3, x);
+        put_group(sent[x]);
+      end
+      if (j + 3 >= 0 && j + 3 < groups) put_fetch((x + 3) % 16, address[(j + 3) % 3]);
+
+      // two verdicts an edge, held until taken
+      if (!ls_vd_valid[0] && loop_verdicts.size() > 0 && loop_verdicts[0].due <= x)
+        put_verdict(0, loop_verdicts.pop_front().v);
+      if (ls_vd_valid[0] && !ls_vd_valid[1] && loop_verdicts.size() > 0 && loop_verdicts[0].due <= x)
+        put_verdict(1, loop_verdicts.pop_front().v);
+
+      step();
+      if (edge_count != x) fail("loop out of step");
+      if (|rn_valid && group_edge != x) fail($sformatf("cycle %0d loop group refused", x));
+      if (fb_valid && fb_edge != x) fail($sformatf("cycle %0d loop fetch block refused", x));
+      if (verdict_edge == x) ls_vd_valid = '0;
+
+      // overrides of the group accepted five edges before, and the load-store unit's answers
+      if (sent.exists(x - 5)) begin
+        group_t g = sent[x - 5];
+        int block = (int'(x) - 5 - int'(first)) % 3;
+        int iteration = (int'(x) - 5 - int'(first)) / 3;
+        if (block == 0)
+          for (int i = 0; i < 4; i++) begin
+            store_preg[i] = g.slot[i].data_preg;
+            store_csn[i] = ov_csn[6*i +: 6];
+            store_cand[i] = ov_cand[i];
+          end
+        else
+          for (int i = 0; i < (block == 1 ? 3 : 2); i++) begin
+            int load = block == 1 ? i : 3 + i;
+            int slot = store_slot[load];
+            verdict_t v = verdict(VD_LEARN, 8'(rob++), address[block], i);
+            v.load_csn = ov_csn[6*i +: 6];
+            if (ov_paired[i]) begin
+              v.kind = ov_preg[8*i +: 8] == store_preg[slot] ? VD_CONFIRM : VD_MISPAIR;
+              if (iteration >= LOOP_ITERATIONS - LOOP_JUDGED) pairs[load]++;
+            end
+            else begin
+              v.store_addr = address[0];
+              v.store_pos = 4'(slot);
+              v.store_csn = store_csn[slot];
+              v.store_cand = store_cand[slot];
+            end
+            schedule_verdict(v, x + 8 + random_below(33));
+          end
+        sent.delete(x - 5);
+      end
+    end
+
+    // training takes fewer than the five verdicts of three edges, so the rest are dropped at the end
+    $display("loop left %0d verdicts untaken", loop_verdicts.size() + $countones(ls_vd_valid));
+    loop_verdicts.delete();
+    rn_valid = '0;
+    fb_valid = 1'b0;
+    ls_vd_valid = '0;
+  endtask
+
+  task automatic test_train_loop();
+    string names [5] = '{"B load [rsp+8]", "B load [r5+8]", "B ret", "C pop r2", "C pop r1"};
+    logic [31:0] ctrl [2] = '{CTRL_RESET, CTRL_ALL_STORES};
+    logic [41:0] address [3];
+    int pairs [5];
+    int unsigned release_edge;
+    address[0] = site_address(77, 21);
+    address[1] = site_address(140, 22);
+    address[2] = site_address(202, 23);
+
+    power_on();
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) core_reset(release_edge);
+      configure(ctrl[phase], THRESH_RESET);
+      wait_clear();
+      run_loop(address, pairs);
+      for (int load = 0; load < 5; load++) begin
+        $display("loop with CTRL 0x%0h: %s paired in %0d of the last %0d iterations", ctrl[phase], names[load],
+                 pairs[load], LOOP_JUDGED);
+        if (2 * pairs[load] < LOOP_JUDGED)
+          fail($sformatf("loop with CTRL 0x%0h: %s paired in %0d of the last %0d iterations", ctrl[phase],
+                         names[load], pairs[load], LOOP_JUDGED));
+      end
+      idle(40);
     end
   endtask
 
@@ -3833,7 +4171,11 @@ module shrimp_mrn_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "epoch_wrap": test_epoch_wrap();
-      "training": test_training();
+      "training": begin
+        test_training();
+        test_train_loop();
+      end
+      "train_loop": test_train_loop();
       "workload": test_workload();
       "random": test_random();
       "release": test_release();
