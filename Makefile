@@ -104,7 +104,7 @@ synth: $(RUN_DIR)/1_synth.v
 4_cts_INPUTS = flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/hold.tcl flow/clock_wires.tcl flow/hold_ff.tcl $(SDC_FUNC) $(RUN_DIR)/3_3_spares.odb $(RUN_DIR)/scan_chains.txt
 5_1_grt_INPUTS = flow/global_route.tcl flow/corners.tcl flow/hold.tcl flow/clock_wires.tcl flow/hold_ff.tcl $(SDC_FUNC) $(RUN_DIR)/4_cts.odb
 5_2_route_INPUTS = flow/route.tcl $(RUN_DIR)/5_1_grt.odb
-5_3_eco_INPUTS = flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/hold.tcl flow/eco_route.tcl flow/wires.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_2_route.odb
+5_3_eco_INPUTS = flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/hold.tcl flow/eco_route.tcl flow/wires.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_2_route.odb
 6_final_INPUTS = flow/final.tcl flow/corner_report.tcl flow/bumps.tcl flow/corners.tcl $(SDC_FUNC) $(RCX_RULES) $(RUN_DIR)/5_3_eco.odb
 
 define openroad_stage

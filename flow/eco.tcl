@@ -215,6 +215,9 @@ foreach name [dict keys $hold_nets] {
   puts $fd $name
 }
 close $fd
+
+# slew drivers that need a larger size, legalized and routed with the hold buffers
+exec [info nameofexecutable] -no_splash -no_init -exit -threads $::env(NUM_THREADS) flow/eco_slew.tcl >@ stdout 2>@ stderr
 # a route that stops with DRT-1231 is run again with the stopped pin's net
 # among the nets without wires, up to ECO_ROUTE_ATTEMPTS routes in all
 file delete -force $results/5_3_eco_route_retry.txt $reports/5_3_eco_route_attempts.txt
