@@ -5,6 +5,8 @@ MODEL_FAULTS := $(patsubst $(MODEL_DIR)/faults/%.patch,%,$(wildcard $(MODEL_DIR)
 MODEL_TIMEOUT := 300
 
 RUMUR ?= rumur
+# 0 lets the verifier take every hardware thread
+MODEL_THREADS ?= 0
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 
@@ -17,7 +19,7 @@ model-fault: $(addprefix model-fault/,$(MODEL_FAULTS))
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(@D)
-	$(RUMUR) --quiet --output $@ $<
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -39,7 +41,7 @@ model-fault/%: $(MODEL_DIR)/faults/%.patch
 	out=$(MODEL_BUILD)/fault/$$name; \
 	expect=$$(sed -n 's/^Expect: //p' $<); \
 	patch --quiet --output=- $(MODEL_DIR)/$$model.m $< > $$out.m || exit 1; \
-	$(RUMUR) --quiet --output $$out.c $$out.m || exit 1; \
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$out.c $$out.m || exit 1; \
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $$out.bin $$out.c -lpthread || exit 1; \
 	status=0; timeout $(MODEL_TIMEOUT) $$out.bin > $$out.log 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ] && grep -qF "$$expect" $$out.log; then \

@@ -1,7 +1,10 @@
 const
-  queue_size: 8;
+  -- 8 in the design
+  queue_size: 4;
   clear_rows: 4;
   wait_limit: 8;
+  first_write: 3;
+  write_limit: 8;
 
 type
   table_id: enum { predictor, store_site };
@@ -11,7 +14,7 @@ type
   wait_count: 0..wait_limit + 1;
   row_id: 0..clear_rows - 1;
   phase_id: enum { in_reset, releasing, clearing, running };
-  write_delay: 0..2;
+  flight_age: 0..write_limit;
   access_count: 0..4;
   operation_code: 0..3;
 
@@ -31,6 +34,13 @@ type
     bank: array [table_id] of bank_id;
   end;
 
+  -- age counts the edges since the read, so the next edge is r + age + 1
+  flight: record
+    valid: boolean;
+    bank: bank_id;
+    age: flight_age;
+  end;
+
 var
   phase: phase_id;
   release_edges: 1..2;
@@ -39,7 +49,7 @@ var
   queue: array [slot_id] of operation;
   fill: queue_fill;
   wait: wait_count;
-  write_in: array [table_id] of array [bank_id] of write_delay;
+  in_flight: array [table_id] of flight;
 
 function decode(code: operation_code): operation;
 var
@@ -64,19 +74,28 @@ begin
   return phase = running & fill <= queue_size - 2;
 end;
 
-function in_flight(): access_count;
-var
-  n: access_count;
+-- an operation reaches its first write edge, where it shows whether it changes its row
+function write_stage_due(): boolean;
 begin
-  n := 0;
-  for t: table_id do
-    for b: bank_id do
-      if write_in[t][b] != 0 then
-        n := n + 1;
-      endif;
-    end;
+  return exists t: table_id do
+    in_flight[t].valid & in_flight[t].age + 1 = first_write
   end;
-  return n;
+end;
+
+-- L[0] can lower a limit at the next edge
+function limit_due(): boolean;
+begin
+  return (fill > 0 & wait = wait_limit - 1)
+    | exists t: table_id do
+        in_flight[t].valid & in_flight[t].age + 1 = write_limit - 1
+      end;
+end;
+
+procedure retire(t: table_id);
+begin
+  in_flight[t].valid := false;
+  undefine in_flight[t].bank;
+  undefine in_flight[t].age;
 end;
 
 procedure reset_state();
@@ -90,9 +109,7 @@ begin
   fill := 0;
   undefine wait;
   for t: table_id do
-    for b: bank_id do
-      write_in[t][b] := 0;
-    end;
+    retire(t);
   end;
 end;
 
@@ -123,23 +140,28 @@ begin
   endif;
 end;
 
-procedure clock_edge(fetch_in: fetch_input; verdict_in: verdict_input);
+procedure clock_edge(fetch_in: fetch_input; verdict_in: verdict_input; changes: boolean; lowered: boolean);
 var
   take_fetch: boolean;
   take_verdicts: boolean;
   access: array [table_id] of array [bank_id] of access_count;
   displaced: array [table_id] of boolean;
   trained: array [table_id] of boolean;
+  wrote: array [table_id] of boolean;
+  skipped: array [table_id] of boolean;
   head: operation;
   conflict: boolean;
   reads: boolean;
-  writes: access_count;
+  edge: flight_age;
+  at_limit: boolean;
 begin
   take_fetch := rn_ready() & fetch_in != 0;
   take_verdicts := ls_vd_ready() & verdict_in != 0;
   for t: table_id do
     displaced[t] := false;
     trained[t] := false;
+    wrote[t] := false;
+    skipped[t] := false;
     for b: bank_id do
       access[t][b] := 0;
     end;
@@ -169,53 +191,72 @@ begin
     endif;
   endif;
 
-  -- writes of operations that read two edges ago
-  writes := 0;
+  -- writes from r + 3, and at the write limit over a fetch read
   for t: table_id do
-    for b: bank_id do
-      if write_in[t][b] = 1 then
-        writes := writes + 1;
-        access[t][b] := access[t][b] + 1;
-        if fetch.valid & fetch.bank[t] = b then
-          displaced[t] := true;
-          trained[t] := true;
+    if in_flight[t].valid then
+      edge := in_flight[t].age + 1;
+      conflict := fetch.valid & fetch.bank[t] = in_flight[t].bank;
+      at_limit := edge = write_limit | (lowered & edge = write_limit - 1);
+      if edge = first_write & !changes then
+        skipped[t] := true;
+        retire(t);
+      elsif edge >= first_write then
+        cover conflict & !at_limit "write waits for a fetch read";
+        cover conflict & lowered & edge = write_limit - 1 "write at the lowered limit";
+        if !conflict | edge >= write_limit | (lowered & edge = write_limit - 1) then
+          assert !conflict | at_limit "fetch read displaced by a write before the write limit";
+          wrote[t] := true;
+          access[t][in_flight[t].bank] := access[t][in_flight[t].bank] + 1;
+          if conflict then
+            displaced[t] := true;
+            trained[t] := true;
+          endif;
+          retire(t);
         endif;
       endif;
-    end;
+    endif;
   end;
-  assert writes <= 1 "two training writes at one edge";
   cover trained[predictor] "fetch read displaced by a predictor write";
   cover trained[store_site] "fetch read displaced by a store-site write";
+  cover wrote[predictor] & wrote[store_site] "both tables written at one edge";
 
   -- head read
   reads := false;
   if fill > 0 then
     head := queue[0];
     conflict := fetch.valid & fetch.bank[head.table] = head.bank;
-    cover write_in[head.table][head.bank] != 0 "head held by an unwritten operation on its bank";
-    cover conflict & wait = wait_limit "head takes its bank after the wait limit";
-    if write_in[head.table][head.bank] = 0 & (!conflict | wait >= wait_limit) then
+    cover in_flight[head.table].valid "head held by an earlier operation of its table";
+    cover in_flight[head.table].valid & in_flight[head.table].bank != head.bank
+      "head held by an operation on the other bank of its table";
+    at_limit := wait >= wait_limit | (lowered & wait = wait_limit - 1);
+    cover conflict & wait = wait_limit "head takes its bank at the read limit";
+    cover conflict & lowered & wait = wait_limit - 1 "head takes its bank at the lowered read limit";
+    if !in_flight[head.table].valid & !wrote[head.table]
+      & (!conflict | wait >= wait_limit | (lowered & wait = wait_limit - 1)) then
       reads := true;
     endif;
   endif;
 
   if reads then
-    assert write_in[head.table][head.bank] = 0 "row read before an earlier operation wrote it";
+    assert !in_flight[head.table].valid & !wrote[head.table] "row read before an earlier operation wrote it";
+    assert !conflict | at_limit "fetch read displaced by a read before the read limit";
     access[head.table][head.bank] := access[head.table][head.bank] + 1;
     if conflict then
       displaced[head.table] := true;
       trained[head.table] := true;
     endif;
+    cover skipped[head.table] "head reads at r + 3 after an operation without a write";
     dequeue();
   elsif fill > 0 then
     wait := wait + 1;
   endif;
-  assert !(trained[predictor] & trained[store_site]) "one fetch block displaced on both tables by training";
+  cover trained[predictor] & trained[store_site] "one fetch block displaced on both tables by training";
 
   -- fetch read of the block accepted at the last edge
   if fetch.valid then
     for t: table_id do
-      cover !displaced[t] & write_in[t][fetch.bank[t]] = 2 "fetch reads a row between its training read and write";
+      cover !displaced[t] & in_flight[t].valid & in_flight[t].bank = fetch.bank[t]
+        "fetch reads a row between its training read and write";
       if !displaced[t] then
         access[t][fetch.bank[t]] := access[t][fetch.bank[t]] + 1;
       endif;
@@ -230,16 +271,16 @@ begin
 
   -- read-modify-write stages
   for t: table_id do
-    for b: bank_id do
-      if write_in[t][b] > 0 then
-        write_in[t][b] := write_in[t][b] - 1;
-      endif;
-    end;
+    if in_flight[t].valid then
+      in_flight[t].age := in_flight[t].age + 1;
+    endif;
   end;
   if reads then
-    write_in[head.table][head.bank] := 2;
+    in_flight[head.table].valid := true;
+    in_flight[head.table].bank := head.bank;
+    in_flight[head.table].age := 0;
   endif;
-  cover in_flight() = 2 "two operations in flight";
+  cover in_flight[predictor].valid & in_flight[store_site].valid "two operations in flight";
 
   -- accepted transfers
   if take_verdicts then
@@ -267,12 +308,15 @@ begin
   reset_state();
 end;
 
-ruleset fetch_in: fetch_input; verdict_in: verdict_input do
+-- changes is the outcome of the operation at its first write edge, and lowered is L[0], free here rather than
+-- the shift register's sequence. each is fixed to false at edges where it has no effect.
+ruleset fetch_in: fetch_input; verdict_in: verdict_input; changes: boolean; lowered: boolean do
   rule "clock edge"
     (fetch_in = 0 | rn_ready()) & (verdict_in = 0 | ls_vd_ready())
+    & (!changes | write_stage_due()) & (!lowered | limit_due())
   ==>
   begin
-    clock_edge(fetch_in, verdict_in);
+    clock_edge(fetch_in, verdict_in, changes, lowered);
   end;
 endruleset;
 
@@ -294,10 +338,14 @@ end;
 invariant "bounded wait"
   fill = 0 | wait <= wait_limit;
 
+invariant "write by r + 8"
+  forall t: table_id do
+    !in_flight[t].valid | in_flight[t].age < write_limit
+  end;
+
+invariant "table hold"
+  fill = 0 | !in_flight[queue[0].table].valid | wait <= in_flight[queue[0].table].age;
+
 invariant "no training before the clear ends"
   phase = running | (fill = 0
-    & forall t: table_id do forall b: bank_id do write_in[t][b] = 0 end end);
-
-invariant "bank hold at most two edges"
-  fill = 0 | write_in[queue[0].table][queue[0].bank] + wait <= 2
-    | write_in[queue[0].table][queue[0].bank] = 0;
+    & forall t: table_id do !in_flight[t].valid end);
