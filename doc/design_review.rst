@@ -186,3 +186,43 @@ The plan's section on release 1.2, a new implementation of the whole block with 
      - serious
      - The spare flops are connected to ``clk`` before the tree is built, so that the builder places them on ungated branches of the register tree, and the spare view gives each flop's clock leaf.
      - ``make check-spares`` (count, spacing, open outputs, ties, keep-out, chains, and the clock of each flop, with four bad inputs)
+
+Release 1.3
+-----------
+
+Release 1.3 changes the bank arbitration of the training path and the reset behaviour of the two AXI response valids. The change, as stated in *Shrimp-MRN interface* (Bank arbitration, Reset and clear) and first written in the RTL, was reviewed once in one independent pass that had the requirements, the two faults of release 1.2 that it answers, the changed interface, RTL and constraints, and the plan. The pass drove the RTL with a loop of fetch blocks at one block per edge and both verdict lanes held valid, counted the displaced reads of each block over the last 100 passes, and timed the unplaced netlists at SS. The five cases below were fixed before the layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - A loop of nine fetch blocks that all read one bank is still locked out of its training. With sustained training of that bank every access is made at the wait limit, and the accesses recur every 9 edges, so the same block is displaced in 100 of 100 passes, on the store-site table and on the predictor alike.
+     - serious
+     - A 7-bit shift register lowers both limits by one edge at pseudo-random edges, so the forced accesses have no fixed spacing. The same drive then displaced each block of a 9-block loop in 10 to 28 of the last 100 passes, and the ready bound stayed at 17 edges.
+     - ``test=train_loop``, the reference model's displacement check, and ``training_pipeline.m`` (either limit at each edge)
+   * - 28
+     - The interface claimed that training displaces no fetch read while its bank has a free edge among every eight. An 8-block loop with seven blocks on one predictor bank gave 111 displaced reads in 100 passes, because the next head's wait count rises while its predecessor's write is pending and it reaches its limit at the edge after that write.
+     - moderate
+     - The claim is removed. The interface says that a displacement happens only at a limit and why a head can reach its limit at the first free edge of its table.
+     - ``training_pipeline.m`` (displacement only at a limit)
+   * - 29
+     - The no-write rule read as covering every operation that leaves its row unchanged, but a learn with ``store_cand`` = 1 that finds its way as it would write it is written.
+     - minor
+     - The interface names the four kinds that make no write and says that every other operation writes.
+     - ``test=protocol`` and the reference model
+   * - 30
+     - The fetch compare entered the macros' address select. With the write's yield decided from the fetch request, the path from ``fetch_address_q`` to a predictor macro's ``addr_in`` grew from 409 to 535 ps on the unplaced netlist at SS.
+     - moderate
+     - Busy and the training address come from registers and the head alone, as in release 1.2. A pending write that yields loses the address select to the fetch read, and only its write enable sees the fetch request.
+     - sign-off ``slack`` at SS on the macro pins
+   * - 31
+     - Two constraint comments said that each reset enters only the D pin of its synchronizer, which is no longer true of ``axi_rst_n``.
+     - minor
+     - The scan-shift comment names the gates of the two valids, the functional file gives them their own lines after the reset lines, and the new path has a maximum delay with its reason in each mode.
+     - sign-off ``exceptions`` and ``sdc``

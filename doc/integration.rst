@@ -185,7 +185,7 @@ Every figure in the table is from runs A and B. The routed figures of ``clk`` fo
 Resets
 ------
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and asynchronous at the pin. Each passes through two plain flip-flops in its own domain, for assertion and release alike, and the rest of the domain sees only the synchronized reset. The SDC bounds each pin-to-synchronizer path by one period of its domain (1.25 ns and 2.5 ns) and checks no hold on it. The parent must keep a reset low for at least three rising edges of its domain's clock, and ``clk`` must run while either reset is low.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and asynchronous at the pin. Each passes through two plain flip-flops in its own domain, for assertion and release alike, and the rest of the domain sees only the synchronized reset, apart from ``axi_bvalid`` and ``axi_rvalid``, which ``axi_rst_n`` also takes low directly. The SDC bounds each pin-to-synchronizer path by one period of its domain (1.25 ns and 2.5 ns) and checks no hold on it. The parent must keep a reset low for at least three rising edges of its domain's clock, and ``clk`` must run while either reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +195,11 @@ Resets
    * - ``rst_n``
      - ``rn_ready`` and ``ls_vd_ready`` low from the second ``clk`` edge after the fall, every other core output 0 one edge later. ``clk_axi`` keeps running, the AXI registers keep their values and AXI traffic goes on, with reads of the counters answered ``SLVERR``. After release ``rn_ready`` is high from the second edge, and ``ls_vd_ready`` stays low for a further 256 cycles while the macros are cleared.
    * - ``axi_rst_n``
-     - the AXI ready and valid outputs low from the second ``clk_axi`` edge after the fall, a pending response dropped, and ``CTRL`` and ``THRESH`` back to their defaults one edge later. Groups, fetch blocks and verdicts go on being accepted under the default settings.
+     - ``axi_bvalid`` and ``axi_rvalid`` low from the fall, between ``clk_axi`` edges, and the AXI ready outputs low from the second ``clk_axi`` edge after the fall. A pending response is dropped, and ``CTRL`` and ``THRESH`` are back to their defaults one edge later. Groups, fetch blocks and verdicts go on being accepted under the default settings.
 
-No port accepts a transfer while the logic behind it is in reset. The edges are specified in the interface document, section Reset and clear. In test mode both synchronized resets are held inactive.
+No port accepts a transfer while the logic behind it is in reset. The edges are specified in the interface document, section Reset and clear. In test mode both synchronized resets are held inactive, and ``axi_rst_n`` still takes the two valids low.
+
+The two valids fall through one gate each from the ``axi_rst_n`` pin, because the AXI protocol has a slave drive both low during reset. This is a path from an input to two outputs with no register between, and the fall has no launching edge. The functional SDC bounds it by one ``clk_axi`` period from the pin, the output delay of the AXI outputs included, and the scan shift SDC by one shift period, that mode's output delay included (Port budgets). Neither checks hold on it. In the top the path runs from the source of ``axi_rst_n`` through the block to the registers of the AXI master that take the two valids. The block's bound starts at its pin, so the top must time the whole path, its own wire to the pin included, with a bound of its own where the reset is not launched by a clock edge. The fall can reach the master at any time in the cycle, so the master must be reset by the same ``axi_rst_n``, as the AXI protocol has one reset for both ends of an interface.
 
 Scan
 ----
@@ -229,7 +231,7 @@ In runs A and B ``make check-scan`` shifted 1,074 random bits through every chai
 Port budgets
 ------------
 
-The block's SDC gives each port a delay outside the block, counted from the mean clock arrival at the block's registers, with 40 ps of setup uncertainty. The inside column is what the block keeps for itself, and the parent must meet the outside figure. Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF.
+The block's SDC gives each port a delay outside the block, counted from the mean clock arrival at the block's registers, with 40 ps of setup uncertainty. The inside column is what the block keeps for itself, and the parent must meet the outside figure. Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF. The path from ``axi_rst_n`` to the two valids is a maximum delay from the pin with the output delay included, which the timer takes without uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -266,10 +268,18 @@ The block's SDC gives each port a delay outside the block, counted from the mean
      - ``clk_axi``
      - 1.00
      - 1.46
+   * - ``axi_rst_n`` to ``axi_bvalid`` and ``axi_rvalid``
+     - ``clk_axi``
+     - 1.00
+     - 1.50
    * - every port in ``scan_shift``
      - ``clk``
      - 2.50
      - 7.46
+   * - ``axi_rst_n`` to ``axi_bvalid`` and ``axi_rvalid`` in ``scan_shift``
+     - ``clk``
+     - 2.50
+     - 7.50
 
 Views and Liberty models
 ------------------------
@@ -424,7 +434,7 @@ It is run as:
 Neighbouring units
 ------------------
 
-The renamer must report every physical register that it returns to its free list on ``rn_free_valid`` and ``rn_free_preg``, and must not release the data register of a store before the third ``clk`` edge after the store's group is accepted. The front end must send a fetch block at least three edges before the first group that reads its prediction and keep at most 16 fetch blocks between ``fb_`` and ``rn_``. The load-store unit must return the store's ``ov_cand`` as ``ls_vd_store_cand`` in each learn verdict, check every paired load by store identity, and withdraw the verdict of a load killed by a flush before the next edge. The core must not reuse a flushed ROB index before the replay of that index has left the block.
+The renamer must report every physical register that it returns to its free list on ``rn_free_valid`` and ``rn_free_preg``, and must not release the data register of a store at the edge at which the store's group is accepted or at the two edges after it. The front end must send a fetch block at least three edges before the first group that reads its prediction and keep at most 16 fetch blocks between ``fb_`` and ``rn_``. The load-store unit must return the store's ``ov_cand`` as ``ls_vd_store_cand`` in each learn verdict, check every paired load by store identity, and withdraw the verdict of a load killed by a flush before the next edge. The core must not reuse a flushed ROB index before the replay of that index has left the block.
 
 Release 1.1
 -----------
@@ -510,7 +520,7 @@ Release 1.2 is a new implementation of the whole block with release 1.1's functi
 Outline, pins and LEF
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline, the pin order and places, the macro places and orientations and the power grid are release 1.0's, and ``views/shrimp_mrn.lef`` is release 1.0's abstract, unchanged. The sign-off's rebuilt check compares it with the abstract that the release 1.2 build writes. A top that took release 1.0 or 1.1 takes release 1.2 with no change to its floorplan, pin assignment or power connection. The clocks, resets, port budgets, modes and the constraints of both modes are the same.
+The outline, the pin order and places, the macro places and orientations and the power grid are release 1.0's, and ``views/shrimp_mrn.lef`` is release 1.0's abstract, unchanged. The sign-off's rebuilt check compares it with the abstract that the release 1.2 build writes. A top that took release 1.0 or 1.1 takes release 1.2 with no change to its floorplan, pin assignment or power connection. The clocks, resets, port budgets, modes and the constraints of both modes are release 1.0's. The path from ``axi_rst_n`` to the AXI response valids in Resets and Port budgets above is release 1.3's.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -782,6 +792,38 @@ Sign-off figures of the seventh pass (release 1.2 full run record, sixth and sev
      - 8,756.9 um2, 574 spare cells included
 
 The bump array, feed points and the split of the drop limit between the block and the chip's grid are release 1.0's (Power above). The spare cells take 0.08 mW, nearly all of it in the 82 spare flops' clock pins (sign-off's power of each instance, second pass). A spare that a metal-only ECO takes into use adds its own switching.
+
+Release 1.3
+-----------
+
+Release 1.3 is in preparation. It is release 1.2's implementation run again from RTL with two changes of function, and it keeps release 1.2's outline, pin order and places, macro places, power grid and spare-cell field, so ``views/shrimp_mrn.lef`` stays release 1.0's abstract and a top that took release 1.2 takes release 1.3 with no change to its floorplan, pin assignment or power connection. Its figures, Liberty models, spare-cell view and scan chain list will come from its release run and be given in that run's record. What changes for the chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - ``axi_bvalid`` and ``axi_rvalid`` when ``axi_rst_n`` falls
+     - low from the second ``clk_axi`` edge after the fall, with the ready outputs
+     - low from the fall, between edges (Resets)
+   * - constraints and timing of the top
+     - as in Port budgets, without the reset path
+     - a maximum delay from ``axi_rst_n`` to the two valids in each mode (Resets, Port budgets)
+   * - a training access and a fetch read of one bank
+     - a training write takes its bank two edges after its read and displaces a fetch read there
+     - the fetch read wins, and training takes a bank from a fetch read only at a wait limit (interface document, Bank arbitration)
+   * - ``DISPLACED``
+     - rises whenever a training write meets a fetch read of its bank, and at a training read's wait limit
+     - rises only where training takes a bank at a wait limit
+   * - ``ls_vd_ready`` outside reset and the clear
+     - low for at most 17 edges in a row
+     - the same
+   * - scan chains
+     - 8,071 scan flops
+     - more scan flops, for the pending training writes and the predictor's write row, so test patterns must come from release 1.3's own chain list
+
+The registers, their addresses and reset values and the verdict and replay protocol are unchanged. The Liberty models are written by ``make views`` as before. ``make check-views`` compares setup, hold and clock-to-output figures and no arc from an input to an output, so a parent that times the path from ``axi_rst_n`` with the models must check that they carry it, and otherwise times it with the bound in Port budgets.
 
 Not checked
 -----------

@@ -3,7 +3,7 @@ Shrimp-MRN interface
 
 Shrimp-MRN sits beside the register renamer. For every slot of a six-slot rename group it returns a stack-pointer override and, for a load that is predicted to read a recent store, the physical register that holds the store's data. This document gives everything that is visible at the ports and registers, cycle by cycle, and is the reference for the testbench and the reference model.
 
-Time is counted in rising edges of ``clk``. A transfer is accepted at edge *n* when its valid and ready are high just before that edge. Unless stated otherwise an output changes just after an edge and holds until the next one.
+Time is counted in rising edges of ``clk``. A transfer is accepted at edge *n* when its valid and ready are high just before that edge. Unless stated otherwise an output changes just after an edge and holds until the next one. The exceptions are ``axi_bvalid`` and ``axi_rvalid``, which also fall as ``axi_rst_n`` falls, in test mode too (Reset and clear).
 
 Ports
 -----
@@ -278,7 +278,7 @@ Released registers
 
 The renamer reports every physical register that it returns to its free list on ``rn_free_valid`` and ``rn_free_preg``, one register a lane. A lane is taken at edge *n* when its valid and ``rn_ready`` are high, whatever the other ``rn_`` inputs carry, flush included. Every store-file entry whose ``data_preg`` equals a register released at edge *n* becomes invalid at edge *n* + 1. A load whose entry holds a register released at edges *g* + 3 to *g* + 5 does not pair, so no override names a register that was released at or before the edge just after which the override is sent.
 
-A register that a group accepted at edge *g* names as the data register of a store must not be released before edge *g* + 3. A renamer meets this without effort, because it releases a register only when a later writer of the same architectural register retires, long after the store's override. Under that rule a release never meets a candidate store that has not yet been written to the store file, and the block does not compare releases with stores in flight.
+A register that a group accepted at edge *g* names as the data register of a store must not be released at edges *g* to *g* + 2. A renamer meets this without effort, because it releases a register only when a later writer of the same architectural register retires, long after the store's override. Under that rule a release never meets a candidate store that has not yet been written to the store file, and the block does not compare releases with stores in flight.
 
 Flush
 ~~~~~
@@ -339,7 +339,7 @@ A verdict need not be held while ``ls_vd_ready`` is low, and the load-store unit
 
 A mispair raises ``ls_rp_valid`` of its lane with ``ls_rp_rob`` = its ``rob`` just after edge *v* + 1, for one cycle. Replay does not depend on the queue or on ``CTRL.train_enable``. A mispair accepted in the flush cycle still raises its replay, and the core ignores a replay for a load that it has flushed. The core must not give that ROB index to a new micro-op before the replay has left, which holds when ROB entries are allocated from the overrides, since the first group after a flush sends its overrides six edges after the flush.
 
-Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at edge *v*, and are dropped otherwise. ``THRESH.init`` is also taken at edge *v* and travels with the operation. An operation leaves the queue at the edge at which it reads, and its write two edges later is tracked outside the queue. ``ls_vd_ready`` is high when the queue held at most six operations after the last edge, the core is out of reset and the clear has finished. Outside reset and the clear it is never low for more than 17 edges in a row, a bound that follows from the arbitration rules below. A queued operation is applied by a read-modify-write of one table:
+Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at edge *v*, and are dropped otherwise. ``THRESH.init`` is also taken at edge *v* and travels with the operation. An operation leaves the queue at the edge at which it reads, and its write is tracked outside the queue. ``ls_vd_ready`` is high when the queue held at most six operations after the last edge, the core is out of reset and the clear has finished. Outside reset and the clear it is never low for more than 17 edges in a row, a bound that follows from the arbitration rules below. A queued operation is applied by a read-modify-write of one table:
 
 .. list-table::
    :header-rows: 1
@@ -360,12 +360,16 @@ Kinds 0 to 2 enter an 8-entry training queue when ``CTRL.train_enable`` is 1 at 
      - store site, store address
      - with valid and equal tag: set ``mask[store_pos]``, else the entry becomes valid with the tag and only that bit
 
-A confirm or mispair that finds no way, or a confirm at confidence 7, leaves the row unchanged, but still holds its bank at *r* + 2 as a write would.
+Four kinds of operation make no write and take no bank after their read, because they would leave the row as it is: a confirm or mispair that finds no way, a confirm at confidence 7, a mispair at confidence 0, and a learn with ``store_cand`` = 0 whose entry is valid with an equal tag and already has ``mask[store_pos]`` set. Every other operation writes, including a learn with ``store_cand`` = 1 that finds its way already as it would write it.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Each bank of each table is single-ported. A bank is one bank bit of one table, so predictor bank 0 and store-site bank 0 never conflict. A fetch block accepted at edge *f* reads one bank of each table at edge *f* + 1. The queue is applied in order, one operation at a time from its head. The head operation reads all ways of its row at edge *r*, and writes one macro row at *r* + 2. It may read at edge *r* when no earlier operation on the same bank writes at *r* or later and either no fetch block reads that bank at *r* or its wait count is 8 or more. The wait count is 0 when the operation becomes the head and rises by one at every edge at which it does not read. The earliest read of an operation queued at edge *v* is at edge *v* + 1, and a new head can read at the edge after its predecessor read. In that last case, and whenever a write at *r* + 2 meets a fetch read of the same bank, the fetch read is displaced. A displaced read affects only its own table. Fetch blocks that a flush discards still read the tables, take part in arbitration and can be displaced. A fetch read at *r* + 1 of the bank being trained reads the row before the write.
+Each bank of each table is single-ported. A bank is one bank bit of one table, so predictor bank 0 and store-site bank 0 never conflict. A fetch block accepted at edge *f* reads one bank of each table at edge *f* + 1. The queue is applied in order, one operation at a time from its head, and each table has at most one operation in flight, from its read to its write. The head operation reads all ways of its row at edge *r*. It may read at *r* when every earlier operation of its table has read at *r* - 3 or before and has written before *r* or makes no write, and either no fetch block reads its bank at *r* or it has reached the read limit. The wait count is 0 when the operation becomes the head and rises by one at every edge at which it does not read. The earliest read of an operation queued at edge *v* is at edge *v* + 1, and a new head can read at the edge after its predecessor read when the predecessor trained the other table.
+
+An operation that writes holds its new row from *r* + 2 and writes one macro row at the first edge from *r* + 3 on at which no fetch block reads its bank or it has reached the write limit.
+
+The read limit is a wait count of 8, and the write limit is edge *r* + 8. A 7-bit shift register *L* lowers both by one at some edges, to a wait count of 7 and to edge *r* + 7, when ``L[0]`` is 1 just before the edge. *L* is 1 just after every edge at which the core synchronizer holds the reset, and at every other edge it becomes ``{L[5:0], L[6] ^ L[5]}``, a sequence of period 127. The lowered limits break the fixed spacing that forced accesses would otherwise keep where every fetch block of a loop reads one bank, so that the displaced reads of such a loop move from block to block instead of falling on the same blocks at every pass. A fetch read is displaced only by a training access at one of the limits. A read's wait count also rises while an earlier operation of its table holds it, so a head that waited on its predecessor's write can reach its limit at the first edge at which its table is free. A displaced read affects only its own table, and one fetch block can be displaced on both tables at one edge. Fetch blocks that a flush discards still read the tables, take part in arbitration and can be displaced. A fetch read of the trained row at any edge from *r* + 1 up to the write reads the row before the write.
 
 Reset and clear
 ---------------
@@ -374,7 +378,7 @@ Each reset input is synchronized in its own domain by two flip-flops without an 
 
 Let edge *p* be the second rising edge of ``clk`` after ``rst_n`` falls. ``rn_ready`` and ``ls_vd_ready`` go low just after edge *p*, so a transfer can still be accepted at edge *p*, and a group or fetch block accepted there is discarded with everything else in flight. Every state of the core domain takes its reset value at edge *p* + 1, and every other output of the core domain is 0 from then on. Let edge *k* be the second rising edge of ``clk`` after ``rst_n`` rises. ``rn_ready`` is high just after edge *k*, so the first transfer can be accepted at edge *k* + 1. The block then writes row *j* of every macro invalid at edge *k* + 1 + *j*, for *j* = 0 to 255. A fetch read at any of those edges is displaced. ``ls_vd_ready`` is high just after edge *k* + 256 when the queue allows, so the first verdict can be accepted at edge *k* + 257. A core reset returns *D*, *S*, the epochs, *W*, *C*, the store file, the prediction buffer, the training queue, the counters and the pipelines to their reset values, and leaves the AXI registers unchanged. While the core synchronizer holds the reset, an AXI read of a counter returns ``SLVERR`` with data 0, and other registers answer as usual.
 
-An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. Let edge *b* be the second rising edge of ``clk_axi`` after ``axi_rst_n`` falls. ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` go low just after edge *b*, so no AXI transfer is accepted while the AXI domain is in reset, and a response still pending is dropped. The responses, ``CTRL`` and ``THRESH`` take their reset values at edge *b* + 1, so groups, fetch blocks and verdicts accepted at ``clk`` edges after *b* + 1 see the defaults. The ready signals rise again just after the second ``clk_axi`` edge after ``axi_rst_n`` rises.
+An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. Let edge *b* be the second rising edge of ``clk_axi`` after ``axi_rst_n`` falls. ``axi_bvalid`` and ``axi_rvalid`` follow ``axi_rst_n`` itself and are low while it is low, from its fall on, between edges. ``axi_awready``, ``axi_wready`` and ``axi_arready`` go low just after edge *b*, so no AXI transfer is accepted while the AXI domain is in reset, and a response still pending is dropped. The responses, ``CTRL`` and ``THRESH`` take their reset values at edge *b* + 1, so groups, fetch blocks and verdicts accepted at ``clk`` edges after *b* + 1 see the defaults. The ready signals rise again just after the second ``clk_axi`` edge after ``axi_rst_n`` rises.
 
 In test mode both synchronized resets are held inactive, so that scan controls every other flip-flop.
 
@@ -470,7 +474,7 @@ The table gives the outcome wherever two requests can meet on one address, entry
    * - a release and a store-file entry written at the same edge or earlier
      - the entry is invalid from the edge after the release
    * - a release and a candidate store of that register not yet written
-     - excluded: the renamer releases a store's data register no earlier than edge *g* + 3 of the store's group. An entry written after the release stays valid
+     - excluded: the renamer does not release a store's data register at edges *g* to *g* + 2 of the store's group. An entry written after the release stays valid
    * - one register released on several lanes, or with no entry holding it
      - the same as one release, and no effect beyond the store file
    * - a release together with ``rn_flush``
@@ -488,13 +492,13 @@ The table gives the outcome wherever two requests can meet on one address, entry
    * - two fetch blocks on one ``fb_id``
      - the later one's entry replaces the earlier one at its edge *f* + 3. A group sees the entry as written at or before its own acceptance edge
    * - a fetch read and a training read of one bank
-     - the fetch read wins unless the operation has waited eight edges, and then the fetch read is displaced
+     - the fetch read wins unless the operation has reached the read limit, and then the fetch read is displaced
    * - a fetch read and a training write of one bank
-     - the write wins and the fetch read is displaced. A fetch read at *r* + 1 of the trained row reads it before the write
+     - the fetch read wins and the write waits until the write limit (*r* + 7 or *r* + 8), where the write wins and the fetch read is displaced. A fetch read of the trained row before the write reads the row as it was
    * - a training operation on a predictor bank and one on the store-site bank of the same number
      - independent, since they are different macros
    * - two training operations on one bank, including two verdicts on one entry in one cycle
-     - applied in queue order, lane 0 first. The later one reads after the earlier one writes, so it sees its result
+     - applied in queue order, lane 0 first. The later one reads after the earlier one writes, so it sees its result. Two operations of one table never overlap, so this holds for two banks of one table as well
    * - two mispair verdicts in one cycle, on one ROB index or two
      - each lane raises its own replay at *v* + 1
    * - the clear after a core reset and fetch reads

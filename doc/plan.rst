@@ -129,7 +129,13 @@ Memories
      - 2 x ``fakeram7_256x32`` (8.36 x 42.0 um)
      - index bit 0 selects the bank
 
-Every macro is single-ported. A fetch reads one bank of each table, and training uses the other bank, so the two rarely meet. A training read-modify-write reads a row at one edge and writes it two edges later, and only one such operation is in flight per bank. The macro area is 8 x 702.24 + 2 x 351.12 = 6,320 um2.
+Every macro is single-ported. A fetch block reads one bank of each table at the edge after it is accepted, and training shares the same ports by read-modify-write: an operation reads all ways of its row at one edge and writes one macro row three to eight edges later. The fetch read has priority, because a displaced read leaves its block without that table's prediction, while a training operation that waits is only applied later. A training read or write therefore takes its bank at an edge at which no fetch block reads it, and displaces a fetch read only at its wait limit, a read once its operation has waited eight edges at the head of the queue and a write eight edges after its read. An operation that would leave its row as it is (a confirm at the top confidence, say) makes no write.
+
+Each table has one operation in flight from its read to its write, and the row to be written waits in a register of that table, because the read-data registers beside the macros are reloaded by the fetch reads that the write waits for. One 64-bit register (``write_row_q`` in ``mrn_predictor``) feeds the write data of all eight predictor macros, and a 32-bit register in ``mrn_train`` that of the store-site pair. An operation reads at most nine edges after it becomes the head of the queue, which keeps the bound on ``ls_vd_ready`` that the interface document gives.
+
+The wait limits bound the delay of training, not the loss of fetch reads. Where every fetch block of a loop reads one bank of a table and that bank is trained without pause, every training access of the bank is made at a wait limit. With fixed limits these accesses recur every nine edges, and a loop of nine such blocks would lose the reads of the same blocks at every pass. A 7-bit shift register therefore lowers both limits by one edge at pseudo-random edges, which moves the displaced reads from block to block and keeps every limit within the bound on ``ls_vd_ready``. The exact rules are in the interface document (Bank arbitration).
+
+The macro area is 8 x 702.24 + 2 x 351.12 = 6,320 um2.
 
 Clocks and resets
 -----------------
@@ -200,7 +206,7 @@ Routed, the skew of ``clk`` at SS came to 60.9 ps before the eco stage. The tree
 Resets and scan
 ~~~~~~~~~~~~~~~
 
-Each reset input passes through two plain flops in its own domain, for assertion as well as release, because an assertion that reached the synchronous-reset flops directly could arrive inside their setup window and reset some enable and threshold bits but not others while the other domain runs on. All other flops take the synchronized reset synchronously, and only control state is reset. The ready outputs and the counter-read error are derived from the synchronized resets. In test mode the synchronized resets are held inactive and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. Once the tree is built, the tree stage stitches each chain again with the same flops taken leaf by leaf, because a link between flops on different leaves needs hold buffers for the skew between them. In the closure run 6,299 of the 8,053 links joined flops on one leaf. The reset synchronizer flops are not scanned.
+Each reset input passes through two plain flops in its own domain, for assertion as well as release, because an assertion that reached the synchronous-reset flops directly could arrive inside their setup window and reset some enable and threshold bits but not others while the other domain runs on. All other flops take the synchronized reset synchronously, and only control state is reset. The ready outputs and the counter-read error are derived from the synchronized resets. ``axi_bvalid`` and ``axi_rvalid`` are also gated by ``axi_rst_n`` itself, one gate each, because the AXI protocol has a slave drive both low during reset and the synchronizer asserts only after the second ``clk_axi`` edge. The gates join an input pin to two output pins with no register between, and the fall has no launching edge, so the functional SDC bounds the path by one ``clk_axi`` period from the pin with the output delay included and the scan shift SDC by one shift period, and neither checks hold on it. In test mode the synchronized resets are held inactive, the gate on the two valids still acts, and every clock gate is opened by its test enable. Scan uses 16 chains of ``SDFHx1`` flops, stitched by placement. Once the tree is built, the tree stage stitches each chain again with the same flops taken leaf by leaf, because a link between flops on different leaves needs hold buffers for the skew between them. In the closure run 6,299 of the 8,053 links joined flops on one leaf. The reset synchronizer flops are not scanned.
 
 Floorplan
 ---------
@@ -310,6 +316,8 @@ Budgets
      - 1.25 - 0.68 - 0.04 = 0.53 ns
    * - ``axi_clk_en`` to the phase register
      - 1.25 - 1.00 - 0.04 = 0.21 ns
+   * - ``axi_rst_n`` to ``axi_bvalid`` and ``axi_rvalid``
+     - 2.50 - 1.00 = 1.50 ns, a maximum delay from the pin, which the timer takes without uncertainty
    * - SRAM clock to output
      - about 0.22 ns, 0.24 ns with the 10% typical-view derate
    * - static IR drop
@@ -317,7 +325,7 @@ Budgets
    * - power at TT
      - about 40 mW of logic and 36 mW of macros (estimate)
 
-Every input and output is registered at the pins, so each port budget leaves most of a cycle for one register and its wire. The one exception is the released-register input, which is also compared with the six selected store-file entries in the cycle that registers the overrides, so that no override names a register released at its own edge. That path has the 0.71 ns of any ``rn_`` input. The inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+Every input and output is registered at the pins, so each port budget leaves most of a cycle for one register and its wire. There are two exceptions. The released-register input is also compared with the six selected store-file entries in the cycle that registers the overrides, so that no override names a register released at its own edge, and that path has the 0.71 ns of any ``rn_`` input. The other is the gate from ``axi_rst_n`` to the two AXI response valids (Resets and scan). The inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 
 Size
 ----
@@ -469,7 +477,7 @@ The ECO's sign-off configuration is ``signoff/shrimp_mrn_eco1.toml``, named ``sh
 Release 1.2
 -----------
 
-Release 1.2 is a new implementation of the whole block, on all layers, with release 1.1's function: ``CTRL.rsp_pair_disable`` is part of ``rtl/``, ``model/`` and ``tb/``. The outline, the macro places and orientations, the pin order and places and the power grid are release 1.0's, so the LEF abstract in ``views/`` stays release 1.0's and the Liberty models are release 1.2's. The sections above describe release 1.0 as built; this section gives what release 1.2 builds differently, and the figures of the run named in each row. Release 1.2 was released at ``d8cc62d``: ``make signoff`` as one command on a clean checkout, then ``make handoff`` and ``signoff run --release``, all SIGNOFF PASS with every goal and every own check, with the seventh pass's figures and views (Release 1.2 record).
+Release 1.2 is a new implementation of the whole block, on all layers, with release 1.1's function: ``CTRL.rsp_pair_disable`` is part of ``rtl/``, ``model/`` and ``tb/``. The outline, the macro places and orientations, the pin order and places and the power grid are release 1.0's, so the LEF abstract in ``views/`` stays release 1.0's and the Liberty models are release 1.2's. The sections above describe release 1.0 as built, apart from the bank arbitration (Memories) and the response valids under ``axi_rst_n`` (Resets and scan), which are release 1.3's; this section gives what release 1.2 builds differently, and the figures of the run named in each row. Release 1.2 was released at ``d8cc62d``: ``make signoff`` as one command on a clean checkout, then ``make handoff`` and ``signoff run --release``, all SIGNOFF PASS with every goal and every own check, with the seventh pass's figures and views (Release 1.2 record).
 
 Hold repair
 ~~~~~~~~~~~
@@ -558,3 +566,52 @@ Figures
    * - ``axi_clk_en`` path
      - +13.4 ps of setup at SS at global route (flow); +30.7 ps of setup at SS and +17.8 ps of hold at FF in sign-off
      - release 1.2 full run record, sixth and seventh passes, seventh pass
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's implementation run again from RTL with two changes of function, both specified in the interface document: the bank arbitration of Memories above (Verdicts, training and replay, and Bank arbitration), and ``axi_bvalid`` and ``axi_rvalid`` held low while ``axi_rst_n`` is low (Reset and clear), with the constraint given in Resets and scan. The outline, the macro places and orientations, the pins and the power grid are release 1.2's, so the LEF abstract stays release 1.0's. The spare-cell field and the flow are those of Release 1.2 above. Release 1.3 is in preparation. Its full run signed off with every goal (Release 1.3 full run record), and its release run is still to be made.
+
+The release is made by a new full run and not by an ECO on release 1.2's routed database, because the arbitration adds registers and control across the predictor and the training logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+     - register bits added
+   * - ``mrn_train``
+     - a pending write per table with its row, bank, ways and wait count, held while fetch blocks read its bank, the store-site write data, and a check that drops the write of an unchanged row
+     - 69: rows 2 x 8, banks 2, valid bits 2, wait counts 2 x 3, ways 4, store-site data 32, the 7-bit shift register of the wait limits
+   * - ``mrn_predictor``
+     - the row of the chosen way, with the new entry in its half, is held in ``write_row_q`` and drives the write data of all eight macros, in place of a multiplexer of each macro's own read data
+     - 64
+   * - ``mrn_csr``
+     - ``axi_bvalid`` and ``axi_rvalid`` also gated by ``axi_rst_n``
+     - none
+
+Each bit of ``write_row_q`` reaches a write-data pin of all eight predictor macros along the macro row, and the row is assembled from the read data of all eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - measured by
+   * - setup slack at SS
+     - at least +4 ps
+     - sign-off, ``setup_slack_ns``
+   * - hold slack at FF
+     - at least +5 ps
+     - sign-off, ``hold_slack_ns``
+   * - hold cells
+     - at most 4,000
+     - ``make check-hold-cells``
+   * - cell area
+     - at most 8,800 um2
+     - sign-off, ``cell_area_um2``
+   * - power at TT, workload run
+     - at most 77.4 mW
+     - sign-off, ``power_mw``
+
+The goals are release 1.2's, and every locked limit stands. Release 1.2 came in 43.1 um2 under the area goal and 5 uW under the power goal (Release 1.2 record). The change adds 132 flip-flops and 4 clock gates and removes the write-data multiplexer in front of each predictor macro bit. Synthesis gave 13,111.0 um2 with the macros against 13,105.9 um2 for release 1.2's RTL, and the full run's sign-off read 8,697.7 um2 of cells and 77.328 mW at TT (Release 1.3 full run record).
