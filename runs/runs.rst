@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, release 1.0, the two builds of the eco of release 1.1, release 1.1, the hold-cell trial and full run of release 1.2, and release 1.2. ``signoff.csv`` holds the main figures of release 1.2's sign-off on the seventh pass of its full run, written by ``signoff run --record``; release 1.0's and release 1.1's rows stand at ``838ad92``.
+One row per run that decided something. Up to placement, slack is at the SS corner in mode ``func`` with ideal clocks, the derates and the setup uncertainty of the SDC, and set_wire_rc from the kit's RC rules. After the clock tree it is timed with propagated clocks, setup at SS and hold at FF, one corner a session, and after routing with extracted parasitics. Records: first synthesis and store-file depth, placement timing, first pass from scan to GDS, first full sign-off, ``make signoff`` with the eco stage, the closure run with the routed clock skew, scan order and eco hold, the first release attempt with the two repeat runs that followed it, release 1.0, the two builds of the eco of release 1.1, release 1.1, the hold-cell trial and full run of release 1.2, release 1.2, and the full run of release 1.3. ``signoff.csv`` holds the main figures of the sign-off of release 1.3's full run, second pass, written by ``signoff run --record`` through ``make signoff``; release 1.2's rows stand at ``d8cc62d`` and release 1.0's and release 1.1's at ``838ad92``.
 
 The RTL is frozen at commit ``135a0e1``, whose RTL and design description are those of ``318f77d``, the RTL of the first routed database. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -278,3 +278,21 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - clean
      - 8,756.9
      - 60,521
+   * - release 1.3 full run, first pass at 352ec5b (arbitration and AXI valid mends, 10 threads), make signoff --record: SIGNOFF FAIL on slew alone (two pins of net9852 at 340.6 and 337.9 ps at SS against 320); every goal met, every own check passed; 2,491 hold cells (2026-12-24-release-1.3-full-run)
+     - sign-off
+     - +44.3 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - clean
+     - 8,697.6
+     - 59,551
+   * - release 1.3 full run, second pass at a9079d6 (eco stage onward, eco_slew.tcl sizes place9852 to BUFx8), make signoff --record with its views, then signoff run without --record: SIGNOFF PASS, every goal met, every own check passed (2026-12-24-release-1.3-full-run)
+     - sign-off
+     - +46.7 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - clean
+     - 8,697.7
+     - 59,551
