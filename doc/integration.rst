@@ -313,7 +313,7 @@ The GDS, the netlist, the SPEF and the SDC of each mode are too large to commit.
      - ``build/shrimp_mrn/handoff/``
      - the block's constraints for each mode, as the timer read them, without port drivers and loads
 
-Every arc of the Liberty models is related to ``clk`` and includes the block's clock tree (``min_clock_tree_path`` and ``max_clock_tree_path`` at the ``clk`` pin), so the parent times the model with a propagated clock at the pin and no separate latency. Inputs carry setup and hold checks and outputs clock-to-output arcs. The arcs of the AXI4-Lite ports are related to ``clk`` as well, because ``clk_axi`` is every second rising edge of ``clk`` as ``axi_clk_en`` selects it, and the parent must time them on those edges. The reset inputs carry a setup check only, from the one-period bound of the SDC. There are no arcs for ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, which are constant in the functional SDC, nor for the inputs that the block does not read or outputs that it holds constant (``axi_wdata[31:7]``, ``axi_wstrb[3:1]``, ``axi_bresp[0]``, ``axi_rresp[0]`` and the six store-address bits of the verdict lanes). The parent times the scan ports against the budgets above, which the hand-off SDC also carries. No port arc passes through an SRAM macro. The macros have a typical timing view only, and the header of each model marks every figure through them as an estimate.
+Every arc of the Liberty models but two is related to ``clk`` and includes the block's clock tree (``min_clock_tree_path`` and ``max_clock_tree_path`` at the ``clk`` pin), so the parent times the model with a propagated clock at the pin and no separate latency. Inputs carry setup and hold checks and outputs clock-to-output arcs. The arcs of the AXI4-Lite ports are related to ``clk`` as well, because ``clk_axi`` is every second rising edge of ``clk`` as ``axi_clk_en`` selects it, and the parent must time them on those edges. The reset inputs carry a setup check only, from the one-period bound of the SDC. The two exceptions are the combinational arcs from ``axi_rst_n`` to ``axi_bvalid`` and ``axi_rvalid`` (Resets). There are no arcs for ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, which are constant in the functional SDC, nor for the inputs that the block does not read or outputs that it holds constant (``axi_wdata[31:7]``, ``axi_wstrb[3:1]``, ``axi_bresp[0]``, ``axi_rresp[0]`` and the six store-address bits of the verdict lanes). The parent times the scan ports against the budgets above, which the hand-off SDC also carries. No port arc passes through an SRAM macro. The macros have a typical timing view only, and the header of each model marks every figure through them as an estimate.
 
 In runs A and B ``make check-views`` passed 39 items: the ports of the netlist, SPEF, LEF and Liberty models against the RTL top, the LEF outline and layers against the GDS, and the setup, hold and clock-to-output figures of each model against the block's own timing report at its corner, within 1% or 5 ps.
 
@@ -796,7 +796,7 @@ The bump array, feed points and the split of the drop limit between the block an
 Release 1.3
 -----------
 
-Release 1.3 is in preparation. It is release 1.2's implementation run again from RTL with two changes of function, and it keeps release 1.2's outline, pin order and places, macro places, power grid and spare-cell field, so ``views/shrimp_mrn.lef`` stays release 1.0's abstract and a top that took release 1.2 takes release 1.3 with no change to its floorplan, pin assignment or power connection. Its figures, Liberty models, spare-cell view and scan chain list will come from its release run and be given in that run's record. What changes for the chip team:
+Release 1.3 is in preparation. It is release 1.2's implementation run again from RTL with two changes of function, and it keeps release 1.2's outline, pin order and places, macro places, power grid and spare-cell field, so ``views/shrimp_mrn.lef`` stays release 1.0's abstract and a top that took release 1.2 takes release 1.3 with no change to its floorplan, pin assignment or power connection. Its full run signed off with every goal, and ``views/`` holds that run's Liberty models and spare-cell view (Release 1.3 full run record). The release run on a clean checkout is still to be made, and the release's figures and scan chain list will be those of that run. What changes for the chip team:
 
 .. list-table::
    :header-rows: 1
@@ -821,9 +821,9 @@ Release 1.3 is in preparation. It is release 1.2's implementation run again from
      - the same
    * - scan chains
      - 8,071 scan flops
-     - more scan flops, for the pending training writes and the predictor's write row, so test patterns must come from release 1.3's own chain list
+     - 8,203 scan flops in sixteen chains of 512 to 513 (full run), for the pending training writes, the predictor's write row and the shift register of the wait limits, so test patterns must come from release 1.3's own chain list
 
-The registers, their addresses and reset values and the verdict and replay protocol are unchanged. The Liberty models are written by ``make views`` as before. ``make check-views`` compares setup, hold and clock-to-output figures and no arc from an input to an output, so a parent that times the path from ``axi_rst_n`` with the models must check that they carry it, and otherwise times it with the bound in Port budgets.
+The registers, their addresses and reset values and the verdict and replay protocol are unchanged. The Liberty models are written by ``make views`` as before. The models of the full run carry a combinational arc from ``axi_rst_n`` to each of the two valids at SS, TT and FF. ``make check-views`` compares setup, hold and clock-to-output figures and no arc from an input to an output, so those arcs are not checked against the netlist, and a parent can time the path with the bound in Port budgets instead.
 
 Not checked
 -----------

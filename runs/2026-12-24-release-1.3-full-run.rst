@@ -56,7 +56,7 @@ The 172 nets are the 170 of the hold buffers and the two of ``place9852``. No ``
 Second pass: sign-off
 ---------------------
 
-``make signoff``: ``make signoff: SIGNOFF PASS shrimp_mrn: 29 passed; not applicable: frozen, antenna, levels, faults, record; own checks passed``, with release 1.3's Liberty models in ``views/`` (``rebuilt`` passed 4 of 4; the LEF abstract is release 1.0's, equal byte for byte). The ``--record`` run wrote ``runs/signoff.csv``. The result of the sign-off run without ``--record``, which compares ``record``, is given under What was not checked.
+``make signoff``: ``make signoff: SIGNOFF PASS shrimp_mrn: 29 passed; not applicable: frozen, antenna, levels, faults, record; own checks passed``, with release 1.3's Liberty models in ``views/`` (``rebuilt`` passed 4 of 4; the LEF abstract is release 1.0's, equal byte for byte). The ``--record`` run wrote ``runs/signoff.csv``. The sign-off run that followed without ``--record`` (``build/signoff/verify``, 891 s at ``-j 10``) read ``SIGNOFF PASS shrimp_mrn: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` passing 17 of 17 figures against those rows.
 
 .. list-table::
    :header-rows: 1

@@ -49,7 +49,7 @@ The first table gives release 1.0's figures; release 1.2's follow it. The SRAM m
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 | hand-off views | agree with the RTL top, the GDS and the block's timing | passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
 | repeatability | | the release run and runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps, the SPEF in its date line | `runs/2026-12-21-release.rst` |
-| CI time | about 20 minutes | 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route, and 1,282 s on a clean clone of `838ad92` at 6 threads at low priority, beside release 1.1's release run | `.ci/run`, `make ci` |
+| CI time | about 20 minutes | 577 s on a clean clone of `c53f83c` at 6 threads at low priority (release 1.3); 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route, and 1,282 s on a clean clone of `838ad92` at 6 threads at low priority, beside release 1.1's release run | `.ci/run`, `make ci` |
 
 Release 1.2, full run, seventh pass at `ec4cb56` (`runs/2026-12-23-full-run-sixth-seventh.rst`: `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`, then, with the pass's Liberty models in `views/`, `signoff run signoff/shrimp_mrn.toml --record -j 6`, whose rows stand in `runs/signoff.csv` at `d8cc62d`):
 
@@ -72,7 +72,7 @@ Release 1.3, full run, second pass (`runs/2026-12-24-release-1.3-full-run.rst`: 
 
 | target | goal or limit | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff`; own checks passed | `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff`, own checks passed; then 30 passed with `record` in `signoff run` without `--record` | `make signoff`, `signoff run` |
 | setup at SS | +4 ps | +46.7 ps on `axi_clk_en`, +92.8 ps at TT, +114.8 ps at FF | sign-off |
 | hold | +5 ps | +7.5 ps at FF, +19.5 ps at SS, +14.0 ps at TT | sign-off |
 | data slew at SS | at most 320 ps | 281.0 ps, 0 pins over (the first pass read 340.6 ps on two pins, which `flow/eco_slew.tcl` now repairs) | sign-off |
