@@ -378,7 +378,7 @@ Each reset input is synchronized in its own domain by two flip-flops without an 
 
 Let edge *p* be the second rising edge of ``clk`` after ``rst_n`` falls. ``rn_ready`` and ``ls_vd_ready`` go low just after edge *p*, so a transfer can still be accepted at edge *p*, and a group or fetch block accepted there is discarded with everything else in flight. Every state of the core domain takes its reset value at edge *p* + 1, and every other output of the core domain is 0 from then on. Let edge *k* be the second rising edge of ``clk`` after ``rst_n`` rises. ``rn_ready`` is high just after edge *k*, so the first transfer can be accepted at edge *k* + 1. The block then writes row *j* of every macro invalid at edge *k* + 1 + *j*, for *j* = 0 to 255. A fetch read at any of those edges is displaced. ``ls_vd_ready`` is high just after edge *k* + 256 when the queue allows, so the first verdict can be accepted at edge *k* + 257. A core reset returns *D*, *S*, the epochs, *W*, *C*, the store file, the prediction buffer, the training queue, the counters and the pipelines to their reset values, and leaves the AXI registers unchanged. While the core synchronizer holds the reset, an AXI read of a counter returns ``SLVERR`` with data 0, and other registers answer as usual.
 
-An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. Let edge *b* be the second rising edge of ``clk_axi`` after ``axi_rst_n`` falls. ``axi_bvalid`` and ``axi_rvalid`` follow ``axi_rst_n`` itself and are low while it is low, from its fall on, between edges. ``axi_awready``, ``axi_wready`` and ``axi_arready`` go low just after edge *b*, so no AXI transfer is accepted while the AXI domain is in reset, and a response still pending is dropped. The responses, ``CTRL`` and ``THRESH`` take their reset values at edge *b* + 1, so groups, fetch blocks and verdicts accepted at ``clk`` edges after *b* + 1 see the defaults. The ready signals rise again just after the second ``clk_axi`` edge after ``axi_rst_n`` rises.
+An AXI reset alone returns the AXI registers to their defaults and the AXI interface to idle, and traffic on the other ports continues with the default settings. Let edge *b* be the second rising edge of ``clk_axi`` after ``axi_rst_n`` falls. ``axi_bvalid`` and ``axi_rvalid`` follow ``axi_rst_n`` itself and are low while it is low, from its fall on, between edges. While ``axi_rst_n`` is low, a response is dropped at a ``clk_axi`` edge at which its ready is high, and until edge *b* the ready outputs follow their usual rules. ``axi_awready``, ``axi_wready`` and ``axi_arready`` go low just after edge *b*, so no AXI transfer is accepted while the AXI domain is in reset, and a response still pending is dropped. The responses, ``CTRL`` and ``THRESH`` take their reset values at edge *b* + 1, so groups, fetch blocks and verdicts accepted at ``clk`` edges after *b* + 1 see the defaults. The ready signals rise again just after the second ``clk_axi`` edge after ``axi_rst_n`` rises.
 
 In test mode both synchronized resets are held inactive, so that scan controls every other flip-flop.
 
