@@ -296,3 +296,12 @@ The RTL is frozen at commit ``135a0e1``, whose RTL and design description are th
      - clean
      - 8,697.7
      - 59,551
+   * - release 1.3 at 61f66c7: make signoff as one command on a clean clone with an empty build folder at 10 threads, make handoff, signoff run --release (SIGNOFF PASS, 30 passed; every goal met; own checks passed; every database and view equal to the full run's second pass) (2026-12-24-release-1.3)
+     - sign-off
+     - +46.7 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - clean
+     - 8,697.7
+     - 59,551
