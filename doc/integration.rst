@@ -796,7 +796,7 @@ The bump array, feed points and the split of the drop limit between the block an
 Release 1.3
 -----------
 
-Release 1.3 is in preparation. It is release 1.2's implementation run again from RTL with two changes of function, and it keeps release 1.2's outline, pin order and places, macro places, power grid and spare-cell field, so ``views/shrimp_mrn.lef`` stays release 1.0's abstract and a top that took release 1.2 takes release 1.3 with no change to its floorplan, pin assignment or power connection. Its full run signed off with every goal, and ``views/`` holds that run's Liberty models and spare-cell view (Release 1.3 full run record). The release run on a clean checkout is still to be made, and the release's figures and scan chain list will be those of that run. What changes for the chip team:
+Release 1.3 is release 1.2's implementation run again from RTL with two changes of function, and it keeps release 1.2's outline, pin order and places, macro places, power grid and spare-cell field, so ``views/shrimp_mrn.lef`` stays release 1.0's abstract and a top that took release 1.2 takes release 1.3 with no change to its floorplan, pin assignment or power connection. It was released at ``61f66c7``. Its release run, ``make signoff`` on a clean checkout followed by ``make handoff`` and ``signoff run --release``, passed and built every database, the scan chain list and every view equal byte for byte to those of its full run, so ``views/`` holds the release's Liberty models and spare-cell view and the full run's figures are the release's (Release 1.3 record). What changes for the chip team:
 
 .. list-table::
    :header-rows: 1
@@ -821,9 +821,9 @@ Release 1.3 is in preparation. It is release 1.2's implementation run again from
      - the same
    * - scan chains
      - 8,071 scan flops
-     - 8,203 scan flops in sixteen chains of 512 to 513 (full run), for the pending training writes, the predictor's write row and the shift register of the wait limits, so test patterns must come from release 1.3's own chain list
+     - 8,203 scan flops in sixteen chains of 512 to 513, for the pending training writes, the predictor's write row and the shift register of the wait limits, so test patterns must come from release 1.3's own chain list
 
-The registers, their addresses and reset values and the verdict and replay protocol are unchanged. The Liberty models are written by ``make views`` as before. The models of the full run carry a combinational arc from ``axi_rst_n`` to each of the two valids at SS, TT and FF. ``make check-views`` compares setup, hold and clock-to-output figures and no arc from an input to an output, so those arcs are not checked against the netlist, and a parent can time the path with the bound in Port budgets instead.
+The registers, their addresses and reset values and the verdict and replay protocol are unchanged. The Liberty models are written by ``make views`` as before. The models of release 1.3 carry a combinational arc from ``axi_rst_n`` to each of the two valids at SS, TT and FF. ``make check-views`` compares setup, hold and clock-to-output figures and no arc from an input to an output, so those arcs are not checked against the netlist, and a parent can time the path with the bound in Port budgets instead.
 
 Not checked
 -----------

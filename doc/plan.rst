@@ -570,7 +570,7 @@ Figures
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2's implementation run again from RTL with two changes of function, both specified in the interface document: the bank arbitration of Memories above (Verdicts, training and replay, and Bank arbitration), and ``axi_bvalid`` and ``axi_rvalid`` held low while ``axi_rst_n`` is low (Reset and clear), with the constraint given in Resets and scan. The outline, the macro places and orientations, the pins and the power grid are release 1.2's, so the LEF abstract stays release 1.0's. The spare-cell field and the flow are those of Release 1.2 above. Release 1.3 is in preparation. Its full run signed off with every goal (Release 1.3 full run record), and its release run is still to be made.
+Release 1.3 is release 1.2's implementation run again from RTL with two changes of function, both specified in the interface document: the bank arbitration of Memories above (Verdicts, training and replay, and Bank arbitration), and ``axi_bvalid`` and ``axi_rvalid`` held low while ``axi_rst_n`` is low (Reset and clear), with the constraint given in Resets and scan. The outline, the macro places and orientations, the pins and the power grid are release 1.2's, so the LEF abstract stays release 1.0's. The spare-cell field and the flow are those of Release 1.2 above. Release 1.3 was released at ``61f66c7``: ``make signoff`` as one command on a clean checkout, then ``make handoff`` and ``signoff run --release``, all SIGNOFF PASS with every goal and every own check, with the figures and views of its full run's second pass (Release 1.3 record).
 
 The release is made by a new full run and not by an ECO on release 1.2's routed database, because the arbitration adds registers and control across the predictor and the training logic:
 

@@ -13,13 +13,13 @@ The RTL is frozen at commit `135a0e1`, whose RTL is that of `318f77d`: from then
 | 1.0 | `e3faf9b` | `runs/2026-12-21-release.rst` | released: SIGNOFF PASS in `make signoff` and with `--release`; rebuilt again on a clean clone of `9145775` with SIGNOFF PASS and views equal byte for byte (`runs/2026-12-21-eco1.rst`) | `make signoff NUM_THREADS=6` on a clean checkout of `e3faf9b` |
 | 1.1 | `838ad92` | `runs/2026-12-22-release-1.1.rst` | released: release 1.0 and the eco both SIGNOFF PASS in their halves of `make signoff` (own checks passed) and with `--release`; views equal byte for byte to that commit's `views/` and `views/eco1/`; `make signoff` ran as its two halves, not as one command (see the record) | `make signoff NUM_THREADS=6` on a clean checkout of `838ad92`, which builds release 1.0, then the eco on its final database (`build/eco1/shrimp_mrn/`) |
 | 1.2 | `d8cc62d` | `runs/2026-12-23-release-1.2.rst` (full run: `runs/2026-12-22-full-run.rst`, `runs/2026-12-23-full-run-sixth-seventh.rst`) | released: SIGNOFF PASS with every goal and every own check in `make signoff` as one command on a clean checkout, and with `--release`; LEF abstract, Liberty models and spare-cell view equal byte for byte to `views/`; the same figures as the full run's seventh pass | `make signoff NUM_THREADS=6` on a clean checkout of `d8cc62d` |
-| 1.3 | main | `runs/2026-12-24-release-1.3-full-run.rst` | in preparation: the full run's second pass is SIGNOFF PASS with every goal and every own check in `make signoff`, with its Liberty models and spare-cell view in `views/`; the release run on a clean checkout has not been made | `make signoff NUM_THREADS=10` on a clean checkout of main |
+| 1.3 | `61f66c7` | `runs/2026-12-24-release-1.3.rst` (full run: `runs/2026-12-24-release-1.3-full-run.rst`) | released: SIGNOFF PASS with every goal and every own check in `make signoff` as one command on a clean checkout, and with `--release`; every database, the LEF abstract, Liberty models and spare-cell view equal byte for byte to the full run's and to `views/` | `make signoff NUM_THREADS=10` on a clean checkout of `61f66c7` |
 
 Release 1.0 is the block as first signed off. Release 1.1 is release 1.0's routed database with the functional eco `CTRL.rsp_pair_disable` (bit 2): while it is 1, loads, pops and rets with base RSP get no pairing override. Software that wrote 1 to the reserved bit 2 of release 1.0 (a write of 0xFFFF_FFFF, say) now disables that pairing, and reserved bits must be written 0 (`doc/interface.rst`, `doc/integration.rst`). The eco's RTL, model and testbench changes were a patch that make applied to a copy of the frozen sources, its database was made by a script on release 1.0's final database, and its sign-off had a configuration of its own (`shrimp_mrn-eco1`). The patch, the eco scripts, that configuration and the eco's views stand at `838ad92` and are no longer part of main's build.
 
 Release 1.2 is a new implementation of the whole block: release 1.1's function, with release 1.0's outline, macro places, pins and power grid, so that its LEF abstract equals release 1.0's (`views/shrimp_mrn.lef`), fewer hold cells and a field of spare cells for metal-only ecos. Its sign-off configuration is `signoff/shrimp_mrn.toml`, which now holds the goals of the release: setup at least +4 ps at SS, hold at least +5 ps at FF, cell area at most 8,800 um2 and power at TT at most 77.4 mW. `make ci` and `make signoff` build and judge main, which is release 1.3.
 
-Release 1.3 is release 1.2's implementation run again from RTL with two mends of function. In release 1.2 a training write always took its bank two edges after its read, so sustained training of a loop fetched every third edge could keep one fetch block's table read displaced at every pass and the loop never learned. Now the fetch read wins over training reads and writes alike, each table has one training operation in flight, a pending write waits in a register for an edge without a fetch read of its bank, and training displaces a fetch read only at a wait limit, which a 7-bit shift register lowers by one edge at pseudo-random edges (`doc/interface.rst`, Bank arbitration). `axi_bvalid` and `axi_rvalid` now fall with `axi_rst_n` itself, between edges, as the AXI protocol wants of a slave in reset, and the new path from the pin has a maximum delay with its reason in each SDC (`doc/integration.rst`, Resets). Outline, pins, macros, power grid, spare-cell field and goals are release 1.2's, and the LEF abstract stays release 1.0's, equal byte for byte. `views/` holds that abstract and release 1.3's Liberty models and spare-cell view, from the full run's second pass, written at 10 threads.
+Release 1.3 is release 1.2's implementation run again from RTL with two mends of function. In release 1.2 a training write always took its bank two edges after its read, so sustained training of a loop fetched every third edge could keep one fetch block's table read displaced at every pass and the loop never learned. Now the fetch read wins over training reads and writes alike, each table has one training operation in flight, a pending write waits in a register for an edge without a fetch read of its bank, and training displaces a fetch read only at a wait limit, which a 7-bit shift register lowers by one edge at pseudo-random edges (`doc/interface.rst`, Bank arbitration). `axi_bvalid` and `axi_rvalid` now fall with `axi_rst_n` itself, between edges, as the AXI protocol wants of a slave in reset, and the new path from the pin has a maximum delay with its reason in each SDC (`doc/integration.rst`, Resets). Outline, pins, macros, power grid, spare-cell field and goals are release 1.2's, and the LEF abstract stays release 1.0's, equal byte for byte. `views/` holds that abstract and release 1.3's Liberty models and spare-cell view, from the full run's second pass, written at 10 threads, which the release run built again equal byte for byte.
 
 ## Results
 
@@ -49,7 +49,7 @@ The first table gives release 1.0's figures; release 1.2's follow it. The SRAM m
 | four-state | no control output unknown after reset | none unknown on the RTL and both netlists | `make check-4state*` |
 | hand-off views | agree with the RTL top, the GDS and the block's timing | passed at SS, TT and FF; the Liberty models carry no arc through the SRAM macros | `make check-views` |
 | repeatability | | the release run and runs A and B equal byte for byte in every database and view; the GDS differ only in date stamps, the SPEF in its date line | `runs/2026-12-21-release.rst` |
-| CI time | about 20 minutes | 577 s on a clean clone of `c53f83c` at 6 threads at low priority (release 1.3); 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route, and 1,282 s on a clean clone of `838ad92` at 6 threads at low priority, beside release 1.1's release run | `.ci/run`, `make ci` |
+| CI time | about 20 minutes | 497 s on a clean clone of `61f66c7` at 4 threads at low priority, beside release 1.3's release run; 577 s on a clean clone of `c53f83c` at 6 threads at low priority; 520 s for `e3faf9b` and 590 s on a clean clone of `0abf9d0`, both at 14 threads with an empty HOME; with the eco's groups, 1,118 s on a clean clone of `58a2384` at 8 threads, beside the eco's route, and 1,282 s on a clean clone of `838ad92` at 6 threads at low priority, beside release 1.1's release run | `.ci/run`, `make ci` |
 
 Release 1.2, full run, seventh pass at `ec4cb56` (`runs/2026-12-23-full-run-sixth-seventh.rst`: `make signoff NUM_THREADS=6 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`, then, with the pass's Liberty models in `views/`, `signoff run signoff/shrimp_mrn.toml --record -j 6`, whose rows stand in `runs/signoff.csv` at `d8cc62d`):
 
@@ -86,9 +86,12 @@ Release 1.3, full run, second pass (`runs/2026-12-24-release-1.3-full-run.rst`: 
 | throughput | 4,800 micro-ops/us | 4,800 | bench, run `test=workload` |
 | training under sustained verdicts | each of five loads pairs in at least half of the last 200 iterations of a three-block loop | 178, 200, 200, 200 and 196 of 200 (`CTRL` 0x9), 200 each (0xB); none on release 1.2's RTL | bench, run `test=training` |
 
+Release 1.3's release run (`runs/2026-12-24-release-1.3.rst`: `make signoff NUM_THREADS=10 SIGNOFF_JOBS=10` as one command on a clean clone of `61f66c7` with an empty build folder, then `make handoff` and `signoff run --release`) gave every figure of this table again, with every database equal byte for byte to the full run's.
+
 Open work:
 
-- Release 1.3's release run, one `make signoff NUM_THREADS=10` on a clean checkout with an empty build folder, then `make handoff` and `signoff run --release`, has not been made, and no second build has been compared with the full run's.
+- Sign-off's DRC check judges 65 of the die's 324 windows a run. Over its default draw and seeds 1 to 14 on release 1.3's final database the deck judged 229 windows with no violation, and 95 windows, most of them in the macro row and along the west and east edges, have not been judged (`runs/2026-12-24-release-1.3.rst`, DRC windows).
+- `make handoff` writes the SDC of each mode with `write_sdc`, whose order of the macros' per-cell derates changed between the full run and the release run, so those two files repeat only as sets of lines.
 - The eco route's retry on `DRT-1231` has run only in a probe with a stand-in stop (`runs/scripts/eco_route_retry_probe.sh`), not inside the eco stage's loop on a real stop.
 - Two hold cells of release 1.3's final database are delay cells of the SLVT flavour, swapped by the eco stage's slew step, which keeps delay cells out of SLVT only in the hold repair.
 - Where every fetch block of a loop reads one bank of a table and that bank is trained without pause, training still takes the bank from fetch reads at its wait limits. The lowered limits spread those losses over the blocks (10 to 28 of 100 passes per block of a nine-block loop, in a drive of the RTL outside the testbench), but they are not removed.
@@ -124,7 +127,7 @@ The full sign-off is:
 
     make signoff
 
-It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. The repeat of the flow was shown at 6 threads only, for releases 1.0 to 1.2. A run that is to pass the rebuilt check uses the count at which the committed views were written, which is 10 for release 1.3's views in `views/`. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage. On a clean checkout of `e3faf9b` it took 2 hours 23 minutes at 6 threads (release 1.0's release run). On a clean checkout of `d8cc62d` it took 2 hours 15 minutes at 6 threads, and 4 hours 40 minutes at 6 threads on a machine of the same kind with 2.0 GHz cores (the two release runs of release 1.2). Release 1.3's views were written at 10 threads, at which the flow from synthesis to GDS took 1 hour 31 minutes and sign-off with the own checks 29 minutes (its full run).
+It rebuilds every result from the checkout to GDS, runs `signoff run signoff/shrimp_mrn.toml` and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. The repeat of the flow was shown at 6 threads for releases 1.0 to 1.2 and at 10 threads for release 1.3. A run that is to pass the rebuilt check uses the count at which the committed views were written, which is 10 for release 1.3's views in `views/`. Each stage records the thread count among its inputs, so a run at another count rebuilds every stage. On a clean checkout of `e3faf9b` it took 2 hours 23 minutes at 6 threads (release 1.0's release run). On a clean checkout of `d8cc62d` it took 2 hours 15 minutes at 6 threads, and 4 hours 40 minutes at 6 threads on a machine of the same kind with 2.0 GHz cores (the two release runs of release 1.2). Release 1.3's views were written at 10 threads. On a clean checkout of `61f66c7` at 10 threads `make signoff` took 1 hour 45 minutes, 1 hour 16 minutes of it from synthesis to GDS (release 1.3's release run).
 
 | target | what it does |
 |---|---|
