@@ -75,7 +75,7 @@ The full run's working build, in which the eco stage had been run a second time 
      - the full run's build
      - equal byte for byte
 
-So the flow repeats at 10 threads, and the full run's two passes built what one ``make signoff`` builds from a clean checkout. Sign-off's ``rebuilt`` check passed 4 of 4 views and ``record`` 17 of 17 figures against the full run's rows in ``runs/signoff.csv``. ``flow/views_sdc.tcl`` writes the hand-off SDC with ``write_sdc``, whose order of the per-cell derates changed between the two sessions. Both orders give the same timing, and the hand-off SDC is not committed.
+So the flow repeats at 10 threads, and the full run's two passes built what one ``make signoff`` builds from a clean checkout. Sign-off's ``rebuilt`` check passed 4 of 4 views and ``record`` 17 of 17 figures against the full run's rows in ``runs/signoff.csv``. ``flow/views_sdc.tcl`` writes the hand-off SDC with ``write_sdc``, whose order of the per-cell derates changed between the two runs. Both orders give the same timing, and the hand-off SDC is not committed.
 
 The layout picture was drawn again from this run's final database with the committed generator (``runs/scripts/release_picture.tcl`` and ``release_picture.py``; 2,491 hold cells, 574 spare cells in 41 clusters, 12 keep-out areas, 56,486 other cells). The PNG file equals ``runs/img/release-1.3-full-run.png`` byte for byte, so that picture is this release's, and no new one is committed.
 
